@@ -1,0 +1,137 @@
+# Top constraints for every mode; the mode file sets the figures and case analysis first
+
+# clk_prof and the core clocks
+create_clock -name clk_prof -period $period [get_ports clk_prof]
+foreach core {0 1 2 3 4 5 6 7} {
+  create_clock -name clk_trc$core -period $period [get_ports clk_trc$core]
+}
+
+# divider output
+# Synthesis names neither the bypass mux nor its net, so in a netlist we take the load of u_clk_div's toggle register
+# that is not in the toggle's own feedback. Before mapping, that search finds nothing and the RTL net serves.
+set divider_output {}
+set toggle [get_cells -quiet -hierarchical *u_clk_div*toggle*]
+if {[llength $toggle] == 1 && [info commands get_fanin] ne ""} {
+  set feedback [lmap cell [get_fanin -to [get_pins -quiet -of_objects $toggle -filter "direction == input"] -flat -only_cells] {get_full_name $cell}]
+  set toggle_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $toggle -filter "direction == output"]]
+  foreach load [get_pins -quiet -of_objects $toggle_net -filter "direction == input"] {
+    set cell [get_cells -quiet -of_objects $load]
+    if {[get_full_name $cell] ni $feedback} {
+      lappend divider_output {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+    }
+  }
+}
+if {[llength $divider_output] != 1} {
+  set divider_output [get_nets -quiet clk_cfg]
+}
+if {[llength $divider_output] != 1} {
+  error "clk_cfg: expected one bypass mux output after the toggle register of u_clk_div, found [llength $divider_output]"
+}
+# clk_cfg is defined on the bypass mux after the divider's toggle register, because a generated clock on the
+# register's own output stops the tree builder.
+create_generated_clock -name clk_cfg -source [get_ports clk_prof] {*}$divider_mode $divider_output
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The register file has a typical view only, so its cells take twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# port drivers and loads
+# A timing view is written with no driving cell, because the view would count the clock port's driver into every
+# arc. The session that writes the views sets writing_views first.
+if {![info exists ::writing_views] || !$::writing_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# retire interface of core K, clk_trcK
+foreach core {0 1 2 3 4 5 6 7} {
+  set outside [at_mean_arrival clk_trc$core]
+  set retire_inputs [get_ports "rt${core}_valid[*] rt${core}_pc[*] rt${core}_taken[*] rt${core}_backward[*]"]
+  set_input_delay {*}$outside -max $retire_delay $retire_inputs
+  set_input_delay {*}$outside -min 0 $retire_inputs
+  set_output_delay {*}$outside -max $retire_delay [get_ports rt${core}_drop]
+  set_output_delay {*}$outside -min 0 [get_ports rt${core}_drop]
+}
+
+# AXI4-Lite, clk_cfg
+set outside [at_mean_arrival clk_cfg]
+set axil_inputs [get_ports -filter "direction == input" axil_*]
+set axil_outputs [get_ports -filter "direction == output" axil_*]
+set_input_delay {*}$outside -max $axil_delay $axil_inputs
+set_input_delay {*}$outside -min 0 $axil_inputs
+set_output_delay {*}$outside -max $axil_delay $axil_outputs
+set_output_delay {*}$outside -min 0 $axil_outputs
+
+# export link and clock phase, clk_prof
+set outside [at_mean_arrival clk_prof]
+set_input_delay {*}$outside -max $export_delay [get_ports exp_ready]
+set_input_delay {*}$outside -min 0 [get_ports exp_ready]
+set export_outputs [get_ports {exp_valid exp_data[*] exp_last cfg_phase}]
+set_output_delay {*}$outside -max $export_delay $export_outputs
+set_output_delay {*}$outside -min 0 $export_outputs
+
+# scan ports, on the clock of their chain
+set chain_clocks {}
+foreach core {0 1 2 3 4 5 6 7} {
+  dict set chain_clocks [expr {2 * $core}] clk_trc$core
+  dict set chain_clocks [expr {2 * $core + 1}] clk_prof
+  dict set chain_clocks [expr {16 + $core}] clk_trc$core
+}
+dict set chain_clocks 24 clk_cfg
+foreach chain {25 26 27 28 29 30 31} {
+  dict set chain_clocks $chain clk_prof
+}
+dict for {chain clock} $chain_clocks {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside -max $scan_delay [get_ports "scan_in[$chain]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in[$chain]"]
+  set_output_delay {*}$outside -max $scan_delay [get_ports "scan_out[$chain]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out[$chain]"]
+}
+
+# reset inputs
+# Every reset port is asserted asynchronously and enters a reset synchronizer, so it is bounded by one period of
+# the fastest clock and has no hold check.
+set_max_delay -ignore_clock_latency $period -from [get_ports {rst_prof_n rst_cfg_n rst_trc*_n}]
+# No hold check on the raw reset ports.
+set_false_path -hold -from [get_ports {rst_prof_n rst_cfg_n rst_trc*_n}]
+
+# rst_trcK_n also runs raw to partition K, whose own synchronizer holds the other 30% of the period.
+set_max_delay -ignore_clock_latency $async_outside -from [get_ports rst_trc*_n] -to [get_pins u_part*/rst_trc_n]
+
+# core clocks to clk_prof
+# ev_wptr_gray and ev_flush leave each partition on clk_trcK and enter two-flop synchronizers on the ungated
+# clk_prof trunk. The bound is one period of the faster clock.
+set_max_delay -ignore_clock_latency $period -from [get_clocks clk_trc*] -to [get_clocks clk_prof]
+# No hold check from the core clocks to clk_prof, which are asynchronous.
+set_false_path -hold -from [get_clocks clk_trc*] -to [get_clocks clk_prof]
+
+# core clocks to clk_cfg
+# st_drained and st_drops_req enter synchronizers on clk_cfg, and st_drops is held stable while st_drops_req is
+# high, so it is sampled only after the synchronized request. The bound is one period of the faster clock.
+set_max_delay -ignore_clock_latency $period -from [get_clocks clk_trc*] -to [get_clocks clk_cfg]
+# No hold check from the core clocks to clk_cfg, which are asynchronous.
+set_false_path -hold -from [get_clocks clk_trc*] -to [get_clocks clk_cfg]
+
+# clk_cfg to the partitions
+# cfg_enable and st_drops_ack run from clk_cfg registers to synchronizers on clk_trc inside each partition. The top
+# holds 70% of one clk_trc period and the partition the rest.
+set_max_delay -ignore_clock_latency $async_outside -from [get_clocks clk_cfg] -to [get_pins {u_part*/cfg_enable u_part*/st_drops_ack}]
+# No hold check into the partitions' synchronizers.
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_pins {u_part*/cfg_enable u_part*/st_drops_ack}]
+
+# HASH_SEED is static. Software changes it only while every partition is disabled and drained, so no hash
+# register captures it while it moves. It keeps the top's share of an asynchronous input to bound its wires.
+set_max_delay -ignore_clock_latency $async_outside -from [get_clocks clk_cfg] -to [get_pins {u_part*/cfg_hash_seed[*]}]
+# No hold check on the static hash seed.
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_pins {u_part*/cfg_hash_seed[*]}]

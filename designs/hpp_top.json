@@ -1,0 +1,175 @@
+{
+  "top": "hpp_top",
+  "files": [
+    "rtl/common/hpp_clk_div2.sv",
+    "rtl/common/hpp_clk_gate.sv",
+    "rtl/common/hpp_reset_sync.sv",
+    "rtl/common/hpp_sram_2p128x64.sv",
+    "rtl/common/hpp_sync2.sv",
+    "rtl/part/hpp_part.sv",
+    "rtl/part/part_comb_cache.sv",
+    "rtl/part/part_evict_fifo.sv",
+    "rtl/part/part_evict_read.sv",
+    "rtl/part/part_first_one.sv",
+    "rtl/part/part_hash.sv",
+    "rtl/part/part_min_select.sv",
+    "rtl/part/part_retire_in.sv",
+    "rtl/part/part_sig_builder.sv",
+    "rtl/part/part_status.sv",
+    "rtl/top/hpp_top.sv",
+    "rtl/top/top_activity.sv",
+    "rtl/top/top_axil.sv",
+    "rtl/top/top_bank.sv",
+    "rtl/top/top_bank_owed.sv",
+    "rtl/top/top_chain_stage.sv",
+    "rtl/top/top_export.sv",
+    "rtl/top/top_ingress.sv",
+    "rtl/top/top_retire_port.sv",
+    "rtl/top/top_sweep.sv",
+    "rtl/top/top_topk.sv",
+    "rtl/top/top_xbar_arb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_prof",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc0",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc1",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc2",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc3",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc4",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc5",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc6",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "clk_trc7",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_prof_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc0_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc1_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc3_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc4_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc5_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc6_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_trc7_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb",
+    "files": [
+      "rtl/macro/fakeregfile_128x64.sv",
+      "tb/icg_model.sv",
+      "tb/hpp_ref_pkg.sv",
+      "tb/hpp_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 30,
+    "plusargs": [
+      "+test=workload",
+      "+test=sweep",
+      "+test=resets",
+      "+test=review",
+      "+test=axil",
+      "+test=export"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/hpp_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "hpp_part"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/hpp_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_updates_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

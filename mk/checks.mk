@@ -1,0 +1,39 @@
+# floorplan and scan targets of the placed levels
+
+KIT_LEF_DIR  ?= $(FLOW_HOME)/platforms/asap7/lef
+FLOORPLAN_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(KIT_LEF_DIR)/fakeregfile_128x64.lef
+PART_DEF     ?= $(BUILD)/hpp_part/placed.def
+TOP_DEF      ?= $(BUILD)/hpp_top/placed.def
+PART_LEF     ?= $(BUILD)/hpp_part/views/hpp_part.lef
+PART_SETTINGS ?= $(BUILD)/hpp_part/settings.mk
+TOP_SETTINGS  ?= $(BUILD)/hpp_top/settings.mk
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+
+.PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-cases
+
+check-floorplan: check-floorplan-cases check-floorplan-part check-floorplan-top
+
+check-floorplan-part:
+	$(CHECK_FLOORPLAN) --level hpp_part --def $(PART_DEF) --lef $(FLOORPLAN_LEFS) \
+	  --settings $(PART_SETTINGS) --pending signoff/pending
+
+check-floorplan-top:
+	$(CHECK_FLOORPLAN) --level hpp_top --def $(TOP_DEF) --lef $(FLOORPLAN_LEFS) $(PART_LEF) \
+	  --settings $(TOP_SETTINGS) --pending signoff/pending
+
+# The good case must pass and every bad case must fail, so a check that stops finding its fault is seen.
+check-floorplan-cases:
+	$(CHECK_FLOORPLAN) --level hpp_part --def tests/cases/floorplan_good_part/placed.def \
+	  --lef $(FLOORPLAN_LEFS) --settings tests/cases/floorplan_good_part/settings.mk
+	@for case in tests/cases/floorplan_bad_*; do \
+	  if $(CHECK_FLOORPLAN) --level hpp_part --def $$case/placed.def --lef $(FLOORPLAN_LEFS) \
+	      --settings $$case/settings.mk; then \
+	    echo "check-floorplan-cases: $$case passed but must fail"; exit 1; \
+	  else \
+	    echo "check-floorplan-cases: $$case failed as it must"; \
+	  fi; \
+	done
