@@ -1,0 +1,238 @@
+// AXI4-Lite slave and the configuration and status registers, on clk_cfg.
+// Every AXI input is registered, and a ready is raised for one cycle only
+// after the registered valid has been seen, so one write and one read can be
+// in flight. The response valids drop at the edge where the master's ready
+// is seen, which is the only port that reaches a flop through a gate.
+module top_axil (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             axil_awvalid,
+  output logic             axil_awready,
+  input  logic [11:0]      axil_awaddr,
+  input  logic             axil_wvalid,
+  output logic             axil_wready,
+  input  logic [31:0]      axil_wdata,
+  input  logic [3:0]       axil_wstrb,
+  output logic             axil_bvalid,
+  input  logic             axil_bready,
+  output logic [1:0]       axil_bresp,
+  input  logic             axil_arvalid,
+  output logic             axil_arready,
+  input  logic [11:0]      axil_araddr,
+  output logic             axil_rvalid,
+  input  logic             axil_rready,
+  output logic [31:0]      axil_rdata,
+  output logic [1:0]       axil_rresp,
+
+  output logic [7:0]       part_enable,
+  output logic [31:0]      hash_seed,
+  output logic [15:0]      sweep_period,
+  output logic             export_on_tick,
+  output logic             export_toggle,
+  output logic             perf_snap_toggle,
+
+  input  logic [7:0]       st_drained,
+  input  logic [7:0][15:0] st_drops,
+  input  logic [7:0]       st_drops_req,
+  output logic [7:0]       st_drops_ack,
+
+  input  logic             export_busy,
+  input  logic [31:0]      cycles_snap,
+  input  logic [7:0][31:0] updates_snap,
+  input  logic [7:0][31:0] idle_snap
+);
+
+  localparam logic [31:0] DESIGN_ID = 32'h4850_5001;
+
+  // word addresses
+  localparam logic [9:0] ADDR_ID           = 10'h000;
+  localparam logic [9:0] ADDR_CTRL         = 10'h001;
+  localparam logic [9:0] ADDR_PART_ENABLE  = 10'h002;
+  localparam logic [9:0] ADDR_HASH_SEED    = 10'h003;
+  localparam logic [9:0] ADDR_SWEEP_PERIOD = 10'h004;
+  localparam logic [9:0] ADDR_STATUS       = 10'h005;
+  localparam logic [9:0] ADDR_EXPORT       = 10'h006;
+  localparam logic [9:0] ADDR_PERF_SNAP    = 10'h007;
+  localparam logic [9:0] ADDR_DROPS        = 10'h008;
+  localparam logic [9:0] ADDR_CYCLES_SNAP  = 10'h010;
+  localparam logic [9:0] ADDR_UPDATES_SNAP = 10'h018;
+  localparam logic [9:0] ADDR_IDLE_SNAP    = 10'h020;
+
+  // input registers
+  logic        aw_valid;
+  logic [9:0]  aw_word;
+  logic        w_valid;
+  logic [31:0] w_data;
+  logic [3:0]  w_strobe;
+  logic        ar_valid;
+  logic [9:0]  ar_word;
+
+  // registers
+  logic        ctrl_enable;
+  logic [7:0]  part_enable_bits;
+  logic [31:0] byte_mask;
+  logic [31:0] read_value;
+  logic [7:0]  drained_sync;
+  logic [7:0]  drops_req_sync;
+  logic [7:0][15:0] drops;
+
+  logic        write_start;
+  logic        write_now;
+  logic        read_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aw_valid <= 1'b0;
+      w_valid  <= 1'b0;
+      ar_valid <= 1'b0;
+    end else begin
+      aw_valid <= axil_awvalid;
+      w_valid  <= axil_wvalid;
+      ar_valid <= axil_arvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    aw_word  <= axil_awaddr[11:2];
+    w_data   <= axil_wdata;
+    w_strobe <= axil_wstrb;
+    ar_word  <= axil_araddr[11:2];
+  end
+
+  // write channel
+  assign write_start = aw_valid && w_valid && !axil_awready && !axil_bvalid;
+  assign write_now   = axil_awready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axil_awready <= 1'b0;
+      axil_bvalid  <= 1'b0;
+    end else begin
+      axil_awready <= write_start;
+      axil_bvalid  <= write_now || (axil_bvalid && !axil_bready);
+    end
+  end
+
+  assign axil_wready = axil_awready;
+  assign axil_bresp  = 2'b00;
+
+  // register writes, at the AW and W handshake
+  assign byte_mask = {{8{w_strobe[3]}}, {8{w_strobe[2]}}, {8{w_strobe[1]}}, {8{w_strobe[0]}}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_enable      <= 1'b0;
+      export_on_tick   <= 1'b0;
+      part_enable_bits <= '0;
+      hash_seed        <= '0;
+      sweep_period     <= '0;
+      export_toggle    <= 1'b0;
+      perf_snap_toggle <= 1'b0;
+    end else if (write_now) begin
+      if (aw_word == ADDR_CTRL && w_strobe[0]) begin
+        ctrl_enable    <= w_data[0];
+        export_on_tick <= w_data[1];
+      end
+      if (aw_word == ADDR_PART_ENABLE && w_strobe[0])
+        part_enable_bits <= w_data[7:0];
+      if (aw_word == ADDR_HASH_SEED)
+        hash_seed <= (hash_seed & ~byte_mask) | (w_data & byte_mask);
+      if (aw_word == ADDR_SWEEP_PERIOD)
+        sweep_period <= (sweep_period & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
+      if (aw_word == ADDR_EXPORT && w_strobe[0] && w_data[0])
+        export_toggle <= !export_toggle;
+      if (aw_word == ADDR_PERF_SNAP && w_strobe[0] && w_data[0])
+        perf_snap_toggle <= !perf_snap_toggle;
+    end
+  end
+
+  // Partition enables leave from one flop each, because they cross into the
+  // trace clocks.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      part_enable <= '0;
+    else
+      part_enable <= part_enable_bits & {8{ctrl_enable}};
+  end
+
+  // partition status
+  hpp_sync2 #(
+    .WIDTH (8)
+  ) u_drained_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (st_drained),
+    .q     (drained_sync)
+  );
+
+  hpp_sync2 #(
+    .WIDTH (8)
+  ) u_drops_req_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (st_drops_req),
+    .q     (drops_req_sync)
+  );
+
+  // drop count handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_drops_ack <= '0;
+      drops        <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (drops_req_sync[k] && !st_drops_ack[k]) begin
+          drops[k]        <= st_drops[k];
+          st_drops_ack[k] <= 1'b1;
+        end else if (!drops_req_sync[k] && st_drops_ack[k]) begin
+          st_drops_ack[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // read channel
+  assign read_start = ar_valid && !axil_arready && !axil_rvalid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      axil_arready <= 1'b0;
+      axil_rvalid  <= 1'b0;
+    end else begin
+      axil_arready <= read_start;
+      axil_rvalid  <= axil_arready || (axil_rvalid && !axil_rready);
+    end
+  end
+
+  assign axil_rresp = 2'b00;
+
+  // read mux
+  always_comb begin
+    read_value = '0;
+    case (ar_word)
+      ADDR_ID:           read_value = DESIGN_ID;
+      ADDR_CTRL:         read_value = {30'd0, export_on_tick, ctrl_enable};
+      ADDR_PART_ENABLE:  read_value = {24'd0, part_enable_bits};
+      ADDR_HASH_SEED:    read_value = hash_seed;
+      ADDR_SWEEP_PERIOD: read_value = {16'd0, sweep_period};
+      ADDR_STATUS:       read_value = {23'd0, export_busy, drained_sync};
+      ADDR_CYCLES_SNAP:  read_value = cycles_snap;
+      default:           read_value = '0;
+    endcase
+    for (int k = 0; k < 8; k++) begin
+      if (ar_word == ADDR_DROPS + 10'(k))
+        read_value = {16'd0, drops[k]};
+      if (ar_word == ADDR_UPDATES_SNAP + 10'(k))
+        read_value = updates_snap[k];
+      if (ar_word == ADDR_IDLE_SNAP + 10'(k))
+        read_value = idle_snap[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axil_arready)
+      axil_rdata <= read_value;
+  end
+
+endmodule
