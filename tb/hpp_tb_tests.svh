@@ -1,0 +1,605 @@
+// Directed tests of the top-level testbench, included inside module tb
+
+function automatic path_spec_t hot_path(int bank, int length);
+  return fresh_path(bank, length, length);
+endfunction
+
+// Fresh single-cycle paths for traffic around a reset, whose counts are only bounded
+task automatic push_uncertain(int k, int cycles, ref path_spec_t pool [$]);
+  path_spec_t cycle_paths [$];
+  for (int c = 0; c < cycles; c++) begin
+    cycle_paths = {};
+    cycle_paths.push_back(pool[$urandom_range(pool.size() - 1)]);
+    cycle_paths.push_back(cycle_paths[0]);
+    push_cycle(k, cycle_paths, 1'b1);
+  end
+endtask
+
+task automatic figure_bank_updates(string name, int window);
+  logic [31:0] cycles_a;
+  logic [31:0] cycles_b;
+  logic [31:0] updates_a [BANKS];
+  logic [31:0] updates_b [BANKS];
+  logic [31:0] idle_a [BANKS];
+  logic [31:0] idle_b [BANKS];
+  int          lowest = 1 << 30;
+  int          rate;
+  perf_snap(cycles_a, updates_a, idle_a);
+  prof_cycles(window);
+  perf_snap(cycles_b, updates_b, idle_b);
+  for (int b = 0; b < BANKS; b++) begin
+    rate = int'((1000.0 * real'(updates_b[b] - updates_a[b])) / real'(cycles_b - cycles_a) + 0.5);
+    if (idle_b[b] != idle_a[b])
+      check_fail($sformatf("bank %0d input went empty %0d times in the figure window", b, idle_b[b] - idle_a[b]));
+    if (rate < lowest)
+      lowest = rate;
+  end
+  $display("FIGURE %s %0d", name, lowest);
+  if (lowest < 1000)
+    check_fail($sformatf("%s is %0d, target 1000", name, lowest));
+endtask
+
+// UPDATES totals against the records that the model made
+task automatic check_updates(string phase, logic [31:0] base [BANKS]);
+  logic [31:0] cycles;
+  logic [31:0] updates [BANKS];
+  logic [31:0] idle [BANKS];
+  perf_snap(cycles, updates, idle);
+  for (int b = 0; b < BANKS; b++)
+    if (updates[b] - base[b] != records_made[b])
+      check_fail($sformatf("%s: bank %0d retired %0d updates, model made %0d records", phase, b,
+                           updates[b] - base[b], records_made[b]));
+endtask
+
+task automatic snap_base(output logic [31:0] base [BANKS]);
+  logic [31:0] cycles;
+  logic [31:0] idle [BANKS];
+  perf_snap(cycles, base, idle);
+  foreach (records_made[b])
+    records_made[b] = 0;
+endtask
+
+// Hot loops of four valid lanes every cycle for 1000 cycles, then the miss streams
+task automatic test_workload();
+  path_spec_t  loop [$];
+  logic [31:0] base [BANKS];
+  int          branches [PARTITIONS];
+  int          lowest = 1 << 30;
+  snapshot_t   snapshot;
+
+  power_on();
+  write_seed(32'h5A3C_9617);
+  write_enable(8'hFF);
+
+  // branches figure (R4: one key merging four hits a cycle)
+  for (int k = 0; k < PARTITIONS; k++) begin
+    loop = {};
+    case (k % 4)
+      0: loop.push_back(hot_path(k, 1));
+      1: begin
+        loop.push_back(hot_path(k, 3));
+        loop.push_back(hot_path(k, 5));
+      end
+      2: loop.push_back(hot_path(k, 16));
+      default: begin
+        loop.push_back(hot_path(k, 2));
+        loop.push_back(hot_path(k, 6));
+      end
+    endcase
+    push_loop(k, loop, (k % 4 == 0) ? 4000 : (k % 4 == 2) ? 250 : 500);
+  end
+  final_check("hot loops");
+  export_now(snapshot);
+  for (int k = 0; k < PARTITIONS; k++)
+    branches[k] = 0;
+  for (int e = 0; e < 16; e++)
+    if (snapshot[e].valid && key_length.exists(snapshot[e].key))
+      branches[key_bank(snapshot[e].key)] += snapshot[e].count * key_length[snapshot[e].key];
+  foreach (branches[k])
+    if (branches[k] < lowest)
+      lowest = branches[k];
+  $display("FIGURE branches_per_kcycle %0d", lowest);
+  if (lowest < 4000)
+    check_fail($sformatf("branches_per_kcycle is %0d, target 4000", lowest));
+  foreach (drop_pulses[k])
+    if (drop_pulses[k] != 0)
+      check_fail($sformatf("partition %0d raised rt_drop %0d times in the hot loops", k, drop_pulses[k]));
+
+  // bank figure: partition K sends only misses of bank K (R6: one record a cycle)
+  pulse_prof_reset();
+  prof_cycles(40);
+  snap_base(base);
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_misses(k, k, 2400);
+  trc_cycles(0, 400);
+  figure_bank_updates("bank_updates_per_kcycle", 1200);
+  final_check("miss streams");
+  check_updates("miss streams", base);
+  foreach (drop_pulses[k])
+    if (drop_pulses[k] != 0)
+      check_fail($sformatf("partition %0d raised rt_drop %0d times", k, drop_pulses[k]));
+endtask
+
+// R5 and the first case of the second review: the shortest sweep period
+task automatic test_sweep();
+  path_spec_t  hot [$];
+  path_spec_t  key_h;
+  logic [31:0] base [BANKS];
+  snapshot_t   snapshot;
+  int          ticks_before;
+  int          expected;
+
+  power_on();
+  write_seed(32'h0BAD_F00D);
+
+  // sustained misses with a tick every 64 cycles
+  axi_write(ADDR_CTRL, 32'h3);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  sweep_model = 1'b1;
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_misses(k, k, 2000, 1'b1);
+  trc_cycles(0, 400);
+  figure_bank_updates("bank_updates_per_kcycle_sweep1", 1000);
+  drain_slowly();
+
+  // twelve ticks empty the table and the tracker
+  ticks_before = ticks_seen;
+  while (ticks_seen < ticks_before + 14)
+    prof_cycles(16);
+  wait_tick_then_stop();
+  export_now(snapshot);
+  for (int e = 0; e < 16; e++)
+    if (snapshot[e].valid)
+      check_fail($sformatf("sweep: tracker entry %0d still valid (count %0d) after 14 ticks", e,
+                           snapshot[e].count));
+  table_model.clear();
+
+  // bank pair 3 alone holds 2000, its gate closes, then five ticks
+  key_h = hot_path(6, 1);
+  hot = {key_h};
+  write_enable(8'h08);
+  push_loop(3, hot, 2000);
+  drain_slowly();
+  export_now(snapshot);
+  check_counts("pair 3 alone", snapshot);
+  prof_cycles(300);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  ticks_before = ticks_seen;
+  while (ticks_seen < ticks_before + 5)
+    prof_cycles(4);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h0);
+  prof_cycles(200);
+  if (ticks_seen != ticks_before + 5)
+    check_fail($sformatf("sweep: %0d ticks seen, five intended", ticks_seen - ticks_before));
+  export_now(snapshot);
+  check_counts("after five ticks", snapshot);
+  expected = table_model.lookup(key_h.key);
+  if (expected != (2000 >> (ticks_seen - ticks_before)))
+    check_fail($sformatf("sweep model holds %0d", expected));
+
+  // a touch shows the bank's own decayed count
+  write_enable(8'h08);
+  push_loop(3, hot, 3);
+  drain_slowly();
+  export_now(snapshot);
+  check_counts("touch after decay", snapshot);
+
+  // a second hot key, then sustained misses with the sweep on, then a touch:
+  // the bank's lazily halved count against the model's eager halving
+  key_h = hot_path(6, 1);
+  hot = {key_h};
+  write_enable(8'h08);
+  push_loop(3, hot, 3000);
+  drain_slowly();
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  write_enable(8'hF7);
+  for (int k = 0; k < PARTITIONS; k++)
+    if (k != 3)
+      push_misses(k, k, 250, 1'b1);
+  wait_all_lanes_done();
+  prof_cycles(60);
+  wait_tick_then_stop();
+  write_enable(8'hFF);
+  push_loop(3, hot, 5);
+  drain_slowly();
+  export_now(snapshot);
+  check_counts("lazy halving", snapshot, 0);
+  $display("sweep: hot key decayed to %0d over %0d ticks", table_model.lookup(key_h.key), ticks_seen);
+  sweep_model = 1'b0;
+endtask
+
+// Stops the sweep just after a tick, so that no tick is left in flight
+task automatic wait_tick_then_stop();
+  int earlier = ticks_seen;
+  while (ticks_seen == earlier)
+    @(negedge clk_prof);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h0);
+  prof_cycles(100);
+endtask
+
+// Each reset alone in mid-traffic, at its minimum length, then fresh keys
+task automatic reset_round(string kind, int k_a, int k_b);
+  path_spec_t before_a [$];
+  path_spec_t before_b [$];
+  path_spec_t pool [$];
+  path_spec_t after [$];
+  logic [31:0] data;
+
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  write_enable((8'h1 << k_a) | (8'h1 << k_b));
+
+  // certain traffic
+  before_a = {hot_path(-1, 1), hot_path(-1, 3)};
+  before_b = {hot_path(-1, 2)};
+  push_loop(k_a, before_a, 120, 20);
+  push_loop(k_b, before_b, 150, 10);
+  wait_lanes_done(k_a);
+  wait_lanes_done(k_b);
+
+  // uncertain traffic across the reset
+  pool = {hot_path(-1, 1), hot_path(-1, 2)};
+  model_on[k_a] = 1'b0;
+  model_on[k_b] = 1'b0;
+  push_uncertain(k_a, 200, pool);
+  push_uncertain(k_b, 200, pool);
+  trc_cycles(k_a, 40);
+  case (kind)
+    "prof": begin
+      pulse_prof_reset();
+      // access in the first cycle after the reset
+      ready_percent = 100;
+      axi_write(ADDR_SWEEP_PERIOD, 32'h0);
+    end
+    "cfg": begin
+      pulse_cfg_reset();
+      axi_write(ADDR_CTRL, 32'h1);
+      expect_read(ADDR_CTRL, 32'h1);
+      expect_read(ADDR_PART_ENABLE, 32'h0);
+    end
+    "trace": begin
+      pulse_trace_reset(k_a);
+    end
+    "all": begin
+      fork
+        pulse_prof_reset();
+        pulse_cfg_reset();
+        pulse_trace_reset(k_a);
+        pulse_trace_reset(k_b);
+      join
+      axi_write(ADDR_CTRL, 32'h1);
+    end
+  endcase
+  wait_lanes_done(k_a);
+  wait_lanes_done(k_b);
+  if (kind == "cfg" || kind == "all") begin
+    wait_drained(8'hFF);
+    write_seed(hash_seed == 0 ? 32'h1234_5678 : hash_seed);
+  end
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  prof_cycles(100);
+  model_on[k_a] = 1'b1;
+  model_on[k_b] = 1'b1;
+  if (kind == "trace" || kind == "all") begin
+    cache[k_a].drops = 0;
+    if (kind == "all")
+      cache[k_b].drops = 0;
+  end
+
+  // fresh keys after the reset are counted exactly
+  write_enable((8'h1 << k_a) | (8'h1 << k_b));
+  after = {hot_path(-1, 1), hot_path(-1, 4)};
+  push_loop(k_a, after, 150, 5);
+  after = {hot_path(-1, 2)};
+  push_loop(k_b, after, 100, 0);
+  final_check({"reset ", kind}, (8'h1 << k_a) | (8'h1 << k_b));
+  pulse_prof_reset();
+  prof_cycles(40);
+endtask
+
+task automatic test_resets();
+  power_on();
+  write_seed(32'h1234_5678);
+  reset_round("prof", 0, 5);
+  reset_round("trace", 2, 6);
+  reset_round("cfg", 1, 7);
+  reset_round("all", 3, 4);
+  // first-cycle lanes after the trace reset of a partition that keeps running
+  check_counts("end", '0, 0);
+endtask
+
+// Review findings and the second review's cases
+task automatic test_review();
+  path_spec_t  hot [$];
+  path_spec_t  same_set [$];
+  logic [31:0] base [BANKS];
+  logic [31:0] data;
+  logic [31:0] period_before;
+  snapshot_t   snapshot;
+  int          phase_rises;
+  int          total_exec;
+  int          drops_total;
+  int          drops_base;
+  logic [31:0] cycles;
+  logic [31:0] updates [BANKS];
+  logic [31:0] idle [BANKS];
+
+  power_on();
+  write_seed(32'hC0FF_EE11);
+
+  // R1: rst_prof_n while every partition gate is closed
+  prof_cycles(200);
+  pulse_prof_reset();
+  prof_cycles(40);
+  export_now(snapshot);
+  for (int e = 0; e < 16; e++)
+    if (snapshot[e].valid)
+      check_fail($sformatf("R1: tracker entry %0d valid after reset", e));
+  write_enable(8'h11);
+  hot = {hot_path(-1, 1), hot_path(-1, 5)};
+  push_loop(0, hot, 100);
+  push_loop(4, hot, 60);
+  final_check("R1");
+
+  // second review case 5: one set takes four new paths after rst_prof_n
+  same_set = {};
+  for (int i = 0; i < 4; i++)
+    same_set.push_back(fresh_path(2, 1, 1, 77));
+  write_enable(8'h01);
+  foreach (same_set[i])
+    push_loop(0, '{same_set[i]}, 300 + 50 * i);
+  final_check("set filled before reset");
+  pulse_prof_reset();
+  prof_cycles(40);
+  same_set = {};
+  for (int i = 0; i < 4; i++)
+    same_set.push_back(fresh_path(2, 1, 1, 77));
+  write_enable(8'h01);
+  foreach (same_set[i])
+    push_loop(0, '{same_set[i]}, 10 + 10 * i);
+  final_check("case 5");
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // second review case 2: two entries at 255 close in one cycle
+  hot = {hot_path(-1, 1), hot_path(-1, 1)};
+  write_enable(8'h02);
+  push_loop(1, '{hot[0]}, 255);
+  push_loop(1, '{hot[1]}, 255);
+  push_cycle(1, '{hot[0], hot[0], hot[1], hot[1]}, 1'b0);
+  wait_lanes_done(1);
+  drain_slowly();
+  export_now(snapshot);
+  begin
+    int found [2];
+    found = '{-1, -1};
+    for (int e = 0; e < 16; e++)
+      for (int i = 0; i < 2; i++)
+        if (snapshot[e].valid && snapshot[e].key == hot[i].key)
+          found[i] = snapshot[e].count;
+    if (!((found[0] == 257 && found[1] == 255) || (found[0] == 255 && found[1] == 257)))
+      check_fail($sformatf("case 2: counts %0d and %0d, expected 257 and 255 in some order", found[0], found[1]));
+  end
+  check_drops("case 2", 8'h02);
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // R3: partitions 0 to 3 send to bank 0, core 3 goes idle
+  snap_base(base);
+  drops_base = 0;
+  for (int k = 0; k < 4; k++) begin
+    axi_read(ADDR_DROPS + 12'(4 * k), data);
+    drops_base += data[15:0];
+  end
+  for (int k = 0; k < 4; k++)
+    drop_exact[k] = 1'b0;
+  write_enable(8'h0F);
+  for (int k = 0; k < 3; k++)
+    push_misses(k, 0, 900, 1'b0);
+  push_misses(3, 0, 300, 1'b0);
+  drain_slowly();
+  perf_snap(cycles, updates, idle);
+  total_exec = 0;
+  foreach (exec_count[key])
+    total_exec += exec_count[key];
+  drops_total = -drops_base;
+  for (int k = 0; k < 4; k++) begin
+    axi_read(ADDR_DROPS + 12'(4 * k), data);
+    drops_total += data[15:0];
+  end
+  if (updates[0] - base[0] + drops_total != total_exec)
+    check_fail($sformatf("R3: %0d updates plus %0d drops against %0d executions", updates[0] - base[0],
+                         drops_total, total_exec));
+  for (int b = 1; b < BANKS; b++)
+    if (updates[b] != base[b])
+      check_fail($sformatf("R3: bank %0d took %0d updates", b, updates[b] - base[b]));
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // R6: two partitions on one bank
+  snap_base(base);
+  drops_base = 0;
+  for (int k = 4; k < 6; k++) begin
+    axi_read(ADDR_DROPS + 12'(4 * k), data);
+    drops_base += data[15:0];
+  end
+  for (int k = 4; k < 6; k++)
+    drop_exact[k] = 1'b0;
+  write_enable(8'h30);
+  push_misses(4, 2, 800, 1'b0);
+  push_misses(5, 2, 800, 1'b0);
+  drain_slowly();
+  perf_snap(cycles, updates, idle);
+  total_exec = 0;
+  foreach (exec_count[key])
+    total_exec += exec_count[key];
+  drops_total = -drops_base;
+  for (int k = 4; k < 6; k++) begin
+    axi_read(ADDR_DROPS + 12'(4 * k), data);
+    drops_total += data[15:0];
+  end
+  if (updates[2] - base[2] + drops_total != total_exec)
+    check_fail($sformatf("R6: %0d updates plus %0d drops against %0d executions", updates[2] - base[2],
+                         drops_total, total_exec));
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // R7: bursts of three drops a cycle at a random trace phase, DROPS read while they happen
+  trc_period[6] = 0.9 + 0.4 * real'($urandom_range(100)) / 100.0;
+  write_enable(8'h40);
+  for (int burst = 0; burst < 12; burst++) begin
+    int cycles_burst = 1 + int'($urandom_range(2));
+    for (int c = 0; c < cycles_burst; c++)
+      push_cycle(6, '{fresh_path(-1, 1, 1), fresh_path(-1, 1, 1), fresh_path(-1, 1, 1), fresh_path(-1, 1, 1)}, 1'b0);
+    for (int c = 0; c < int'($urandom_range(9)); c++)
+      lane_queue[6].push_back('0);
+    axi_read(ADDR_DROPS + 12'(4 * 6), data);
+    if (data[15:0] != 0 && !(data[15:0] inside {drop_history[6]}))
+      check_fail($sformatf("R7: DROPS_6 read %0d, a value the counter never held", data[15:0]));
+  end
+  wait_lanes_done(6);
+  check_drops("R7", 8'h40);
+  trc_period[6] = 0.833;
+  write_enable(8'h00);
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // second review case 4: rst_prof_n alone with a write arriving
+  axi_read(ADDR_SWEEP_PERIOD, period_before);
+  phase_rises = 0;
+  fork
+    begin
+      @(negedge clk_prof);
+      rst_prof_n = 1'b0;
+      model_prof_reset();
+      repeat (16) begin
+        @(negedge clk_prof);
+        if (cfg_phase === 1'b1)
+          phase_rises++;
+      end
+      rst_prof_n = 1'b1;
+    end
+    begin
+      prof_cycles(3);
+      axi_write(ADDR_SWEEP_PERIOD, 32'h0000_0123);
+    end
+  join
+  if (phase_rises < 7)
+    check_fail($sformatf("case 4: cfg_phase high in %0d of 16 cycles of rst_prof_n", phase_rises));
+  expect_read(ADDR_SWEEP_PERIOD, 32'h0000_0123, 32'h0000_FFFF);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h0);
+  prof_cycles(40);
+
+  // second review case 3: trace reset of partition 0 while it sends, eight times
+  write_enable(8'h01);
+  drop_exact[0] = 1'b0;
+  for (int i = 0; i < 8; i++) begin
+    push_misses(0, 0, 80, 1'b1);
+    trc_cycles(0, 30 + i);
+    lane_queue[0].delete();
+    pulse_trace_reset(0);
+    trc_cycles(0, 40);
+    model_on[0] = 1'b1;
+  end
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  write_enable(8'h01);
+  push_misses(0, 0, 1700, 1'b1);
+  trc_cycles(0, 200);
+  begin
+    logic [31:0] cycles_a;
+    logic [31:0] updates_a [BANKS];
+    logic [31:0] idle_a [BANKS];
+    int          rate;
+    perf_snap(cycles_a, updates_a, idle_a);
+    prof_cycles(1000);
+    perf_snap(cycles, updates, idle);
+    rate = int'(1000.0 * real'(updates[0] - updates_a[0]) / real'(cycles - cycles_a) + 0.5);
+    $display("FIGURE partition0_records_per_kcycle_after_trace_resets %0d", rate);
+    if (rate < 990)
+      check_fail($sformatf("case 3: partition 0 delivers %0d records per 1000 cycles after eight trace resets", rate));
+  end
+  drop_exact[0] = 1'b1;
+  drain_slowly();
+endtask
+
+// Register map, strobes, unmapped addresses, read beside a write, random ready
+task automatic test_axil();
+  logic [31:0] data;
+  power_on();
+  expect_read(ADDR_ID, 32'h4850_5001);
+  expect_read(ADDR_CTRL, 32'h1);
+  expect_read(ADDR_PART_ENABLE, 32'h0);
+  expect_read(ADDR_HASH_SEED, 32'h0);
+  expect_read(ADDR_SWEEP_PERIOD, 32'h0);
+  for (int k = 0; k < PARTITIONS; k++)
+    expect_read(ADDR_DROPS + 12'(4 * k), 32'h0);
+  expect_read(12'h0FC, 32'h0);
+  expect_read(12'h800, 32'h0);
+
+  axi_random_ready = 1'b1;
+  axi_write(ADDR_HASH_SEED, 32'hA5A5_A5A5);
+  axi_write(ADDR_HASH_SEED, 32'h1234_5678, 4'b0101);
+  expect_read(ADDR_HASH_SEED, 32'hA534_A578);
+  axi_write(ADDR_SWEEP_PERIOD, 32'hFFFF_FFFF);
+  expect_read(ADDR_SWEEP_PERIOD, 32'h0000_FFFF, 32'h0000_FFFF);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h0);
+  axi_write(ADDR_ID, 32'h0);
+  expect_read(ADDR_ID, 32'h4850_5001);
+  axi_write(12'h0F0, 32'hFFFF_FFFF);
+  expect_read(12'h0F0, 32'h0);
+  axi_write(ADDR_HASH_SEED, 32'h0);
+  hash_seed = 32'h0;
+  axi_random_ready = 1'b0;
+
+  // AXI during traffic, the seed set while drained
+  write_seed(32'h7777_0001);
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_loop(k, '{hot_path(-1, 1 + k % 4)}, 300, 15);
+  repeat (30)
+    axi_read(ADDR_STATUS, data);
+  expect_read(ADDR_PART_ENABLE, 32'hFF);
+  final_check("axil traffic");
+endtask
+
+// Export under back-pressure while the tracker updates, and a request while busy
+task automatic test_export();
+  snapshot_t snapshot;
+  int        earlier;
+  power_on();
+  write_seed(32'h0000_BEEF);
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_loop(k, '{hot_path(-1, 1), hot_path(-1, 2)}, 500, 10);
+  ready_percent = 40;
+  repeat (6) begin
+    export_now(snapshot);
+    check_counts("export during traffic", snapshot, 0);
+  end
+  // second request while busy is ignored
+  ready_percent = 10;
+  earlier = snapshots.size();
+  axi_write(ADDR_EXPORT, 32'h1);
+  axi_write(ADDR_EXPORT, 32'h1);
+  prof_cycles(1200);
+  if (snapshots.size() != earlier + 1)
+    check_fail($sformatf("export: %0d snapshots from a request made while busy", snapshots.size() - earlier));
+  ready_percent = 100;
+  final_check("export");
+endtask
+
+task automatic run_test(string name);
+  case (name)
+    "workload": test_workload();
+    "sweep":    test_sweep();
+    "resets":   test_resets();
+    "review":   test_review();
+    "axil":     test_axil();
+    "export":   test_export();
+    default:    check_fail({"unknown test ", name});
+  endcase
+endtask
