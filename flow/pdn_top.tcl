@@ -1,0 +1,32 @@
+# Top power grid: the partition's rails and straps in the spine, M7 to M9 over all, partitions joined from M7
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.32 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays between M6 and M7, and between M8 and M9, break the kit's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# partitions, reached from M7 on their M6 supply pins
+define_pdn_grid -name partitions -macro -cells hpp_part -halo {0 0 0 0}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# register files, whose supply pins run on M4
+define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

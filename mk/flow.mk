@@ -1,0 +1,139 @@
+# Layout flow: synthesis, floorplan, scan, placement and partition views for both levels
+
+.PHONY: synth-part floorplan-part place-part views-part synth-top floorplan-top place-top FORCE
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIB    := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# libraries per corner, RVT then LVT
+# SLVT is left out here, so that the limit of 25% SLVT cells is kept by construction.
+VTS := R L
+corner_libs = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+export FLOW_PLATFORM := $(PLATFORM_DIR)
+export LIBS_SS := $(strip $(call corner_libs,SS))
+export LIBS_FF := $(strip $(call corner_libs,FF))
+export LIBS_TT := $(strip $(call corner_libs,TT))
+
+# The kit's smallest cells and every flop without a scan twin (DFFHQx4 has Q
+# only, the rest are latches, falling-edge or asynchronous-reset cells) stay out.
+# Scan and clock-gate cells come only from the scan swap and the RTL's wrappers.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+SDC_DIR ?= constraints
+
+PART_DIR := $(BUILD)/hpp_part
+TOP_DIR  := $(BUILD)/hpp_top
+FLOW     := $(ROOT)/flow
+
+PART_RTL := $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/part/*.sv))
+TOP_RTL  := $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/top/*.sv)) $(ROOT)/rtl/part/hpp_part.sv
+PART_SDC := $(SDC_DIR)/hpp_part.common.sdc $(SDC_DIR)/hpp_part.func.sdc $(SDC_DIR)/hpp_part.shift.sdc
+TOP_SDC  := $(SDC_DIR)/hpp_top.common.sdc $(SDC_DIR)/hpp_top.func.sdc $(SDC_DIR)/hpp_top.shift.sdc
+PART_VIEWS := $(PART_DIR)/views
+
+FLOW_SETTINGS = $(TOOL_VERSIONS) $(LIBS_SS) $(DONT_USE_CELLS) $(SDC_DIR)
+
+# stage stamps
+# A stamp holds the hash of its stage's inputs and is rewritten only when that
+# hash changes, so a stage runs again only on a change of content.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(FLOW_SETTINGS) $(2)'; sha256sum $(1); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# timed stage: $(call timed,NAME,LEVEL_DIR,COMMANDS)
+timed = start=$$(date +%s); $(3); status=$$?; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" >> $(2)/reports/stage_times.txt; exit $$status
+
+# partition
+part_env = LEVEL=hpp_part LEVEL_DIR=$(PART_DIR) TOP_ROUTING_LAYER=M6 \
+  NETLIST=$(PART_DIR)/synth.v SDC_FUNC=$(SDC_DIR)/hpp_part.func.sdc SDC_SHIFT=$(SDC_DIR)/hpp_part.shift.sdc \
+  PLACE_DENSITY=0.70
+
+$(PART_DIR)/synth.stamp: FORCE
+	$(call stamp,$(PART_RTL) $(PART_SDC) $(ROOT)/tools/synth.tcl)
+
+$(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp
+	@mkdir -p $(PART_DIR)/reports
+	$(call timed,synth,$(PART_DIR),$(call synthesize,hpp_part,$(PART_DIR),$(PART_RTL),$(SDC_DIR)/hpp_part.func.sdc,,))
+
+$(PART_DIR)/floorplan.stamp: FORCE | $(PART_DIR)/synth.v
+	$(call stamp,$(PART_DIR)/synth.v $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/floorplan_part.tcl $(FLOW)/pdn_part.tcl $(FLOW)/scan_swap.tcl)
+
+$(PART_DIR)/floorplan.odb: $(PART_DIR)/floorplan.stamp
+	$(call timed,floorplan,$(PART_DIR),$(part_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/floorplan_part.tcl,$(PART_DIR)/floorplan.log))
+
+$(PART_DIR)/place.stamp: FORCE | $(PART_DIR)/floorplan.odb
+	$(call stamp,$(PART_DIR)/floorplan.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report.tcl $(FLOW)/picture.tcl)
+
+$(PART_DIR)/placed.odb: $(PART_DIR)/place.stamp
+	$(call timed,place,$(PART_DIR),$(part_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/place.tcl,$(PART_DIR)/place.log))
+	$(part_env) FLOW_CORNERS=ss REPORT_MODE=func $(call layout,$(FLOW)/report.tcl,$(PART_DIR)/report_func.log)
+	$(part_env) FLOW_CORNERS=ss REPORT_MODE=shift $(call layout,$(FLOW)/report.tcl,$(PART_DIR)/report_shift.log)
+	$(call picture,$(PART_DIR),placed,)
+
+$(PART_VIEWS)/sdc/hpp_part.func.sdc: $(PART_SDC)
+	@mkdir -p $(@D)
+	for file in hpp_part.common.sdc hpp_part.func.sdc; do grep -v set_driving_cell $(SDC_DIR)/$$file > $(@D)/$$file; done
+
+$(PART_DIR)/views.stamp: FORCE | $(PART_DIR)/placed.odb $(PART_VIEWS)/sdc/hpp_part.func.sdc
+	$(call stamp,$(PART_DIR)/placed.odb $(PART_VIEWS)/sdc/hpp_part.func.sdc $(FLOW)/common.tcl $(FLOW)/views_part.tcl)
+
+# One session a corner, so that each view carries its own corner's delays.
+$(PART_VIEWS)/hpp_part.lef: $(PART_DIR)/views.stamp
+	$(call timed,views,$(PART_DIR),for corner in ss ff tt; do \
+	  $(part_env) FLOW_CORNERS=$$corner SDC_VIEWS=$(PART_VIEWS)/sdc/hpp_part.func.sdc \
+	  $(call layout,$(FLOW)/views_part.tcl,$(PART_DIR)/views_$$corner.log); done)
+
+synth-part: $(PART_DIR)/synth.v
+floorplan-part: $(PART_DIR)/floorplan.odb
+place-part: $(PART_DIR)/placed.odb
+views-part: $(PART_VIEWS)/hpp_part.lef
+
+# top
+top_env = LEVEL=hpp_top LEVEL_DIR=$(TOP_DIR) TOP_ROUTING_LAYER=M7 \
+  NETLIST=$(TOP_DIR)/synth.v SDC_FUNC=$(SDC_DIR)/hpp_top.func.sdc SDC_SHIFT=$(SDC_DIR)/hpp_top.shift.sdc \
+  PART_LEF=$(PART_VIEWS)/hpp_part.lef PART_VIEWS=$(PART_VIEWS) PLACE_DENSITY=0.70
+
+$(TOP_DIR)/synth.stamp: FORCE | $(PART_VIEWS)/hpp_part.lef
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(PART_VIEWS)/hpp_part_ss.lib)
+
+$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
+	@mkdir -p $(TOP_DIR)/reports
+	$(call timed,synth,$(TOP_DIR),$(call synthesize,hpp_top,$(TOP_DIR),$(TOP_RTL),$(SDC_DIR)/hpp_top.func.sdc,hpp_part,$(MACRO_LIB) $(PART_VIEWS)/hpp_part_ss.lib))
+
+$(TOP_DIR)/floorplan.stamp: FORCE | $(TOP_DIR)/synth.v
+	$(call stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(PART_VIEWS)/hpp_part.lef $(FLOW)/common.tcl $(FLOW)/floorplan_top.tcl $(FLOW)/pdn_top.tcl $(FLOW)/scan_swap.tcl)
+
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
+	$(call timed,floorplan,$(TOP_DIR),$(top_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/floorplan_top.tcl,$(TOP_DIR)/floorplan.log))
+
+$(TOP_DIR)/place.stamp: FORCE | $(TOP_DIR)/floorplan.odb
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report.tcl $(FLOW)/picture.tcl)
+
+$(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
+	$(call timed,place,$(TOP_DIR),$(top_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/place.tcl,$(TOP_DIR)/place.log))
+	$(top_env) FLOW_CORNERS=ss REPORT_MODE=func $(call layout,$(FLOW)/report.tcl,$(TOP_DIR)/report_func.log)
+	$(top_env) FLOW_CORNERS=ss REPORT_MODE=shift $(call layout,$(FLOW)/report.tcl,$(TOP_DIR)/report_shift.log)
+	$(call picture,$(TOP_DIR),placed,$(PART_VIEWS)/hpp_part.lef)
+
+synth-top: $(TOP_DIR)/synth.v
+floorplan-top: $(TOP_DIR)/floorplan.odb
+place-top: $(TOP_DIR)/placed.odb
+
+# layout picture, drawn by OpenROAD from the DEF
+picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(3)' \
+  PICTURE_DEF=$(1)/$(2).def PICTURE_PNG=$(1)/reports/$(2).png \
+  openroad -exit -no_splash -threads 2 $(FLOW)/picture.tcl > $(1)/picture.log 2>&1 || { tail -5 $(1)/picture.log; exit 1; }
