@@ -1,0 +1,513 @@
+=======================
+Quiraing-HPP interface
+=======================
+
+Quiraing-HPP has three kinds of traffic at its ports. Eight cores each push up
+to four retired branches per trace cycle into a retire port that does not
+stall. The cluster's configuration master reads and writes registers over
+AXI4-Lite. The hottest paths leave as 64-bit beats on a valid/ready export
+link. Between the top and each partition runs the eviction port, which
+carries 80-bit records under credit flow control.
+
+How the block works inside is described in *Quiraing-HPP specification*. This
+document gives what can be seen from outside, which is what the testbench
+checks.
+
+
+Top ports
+=========
+
+Budgets are the external delay, counted from the mean clock arrival at the
+port registers, for setup in ``func`` mode. Each port is registered at the
+boundary.
+
++----------------------------------+-------+-----+--------------+-------------------------------+
+| Port                             | Width | Dir | Clock        | Budget                        |
++==================================+=======+=====+==============+===============================+
+| ``clk_prof``                     | 1     | in  |              |                               |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``clk_trc0`` .. ``clk_trc7``     | 1     | in  |              |                               |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rst_prof_n``                   | 1     | in  | asynchronous | 833 ps to its synchronizer    |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rst_cfg_n``                    | 1     | in  | asynchronous | 833 ps to its synchronizers   |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rst_trc0_n`` .. ``rst_trc7_n`` | 1     | in  | asynchronous | 833 ps to its synchronizers   |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rtK_valid``                    | 4     | in  | ``clk_trcK`` | 542 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rtK_pc``                       | 168   | in  | ``clk_trcK`` | 542 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rtK_taken``                    | 4     | in  | ``clk_trcK`` | 542 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rtK_backward``                 | 4     | in  | ``clk_trcK`` | 542 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``rtK_drop``                     | 1     | out | ``clk_trcK`` | 542 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_awvalid``                 | 1     | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_awready``                 | 1     | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_awaddr``                  | 12    | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_awprot``                  | 3     | in  | ``clk_cfg``  | 700 ps, not used              |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_wvalid``                  | 1     | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_wready``                  | 1     | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_wdata``                   | 32    | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_wstrb``                   | 4     | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_bvalid``                  | 1     | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_bready``                  | 1     | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_bresp``                   | 2     | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_arvalid``                 | 1     | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_arready``                 | 1     | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_araddr``                  | 12    | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_arprot``                  | 3     | in  | ``clk_cfg``  | 700 ps, not used              |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_rvalid``                  | 1     | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_rready``                  | 1     | in  | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_rdata``                   | 32    | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``axil_rresp``                   | 2     | out | ``clk_cfg``  | 700 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``cfg_phase``                    | 1     | out | ``clk_prof`` | 375 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``exp_valid``                    | 1     | out | ``clk_prof`` | 375 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``exp_data``                     | 64    | out | ``clk_prof`` | 375 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``exp_last``                     | 1     | out | ``clk_prof`` | 375 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``exp_ready``                    | 1     | in  | ``clk_prof`` | 375 ps                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``scan_en``                      | 1     | in  | shift clock  | 2.5 ns, held at 0 in ``func`` |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``test_mode``                    | 1     | in  | static       | held at 0 in ``func``         |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``scan_in``                      | 32    | in  | shift clock  | 2.5 ns                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+| ``scan_out``                     | 32    | out | shift clock  | 2.5 ns                        |
++----------------------------------+-------+-----+--------------+-------------------------------+
+
+K runs from 0 to 7, so each ``rtK_*`` row stands for eight ports. Scan chain
+2K is partition K's ``clk_trc`` chain and 2K+1 its ``clk_prof`` chain, chain
+16+K holds the top's retire registers for core K, chain 24 is ``clk_cfg`` and
+chains 25 to 31 are the top's ``clk_prof`` logic.
+
+
+Retire port
+===========
+
+A core presents up to four retired branches per ``clk_trcK`` cycle. There is
+no ready signal, and the port takes each valid lane or drops it and says so
+on ``rtK_drop``.
+
++------+------------------------+------------------+------------------+---------------------+
+| Lane | Address (``pc[43:2]``) | Valid            | Outcome          | Backward            |
++======+========================+==================+==================+=====================+
+| 0    | ``rtK_pc[41:0]``       | ``rtK_valid[0]`` | ``rtK_taken[0]`` | ``rtK_backward[0]`` |
++------+------------------------+------------------+------------------+---------------------+
+| 1    | ``rtK_pc[83:42]``      | ``rtK_valid[1]`` | ``rtK_taken[1]`` | ``rtK_backward[1]`` |
++------+------------------------+------------------+------------------+---------------------+
+| 2    | ``rtK_pc[125:84]``     | ``rtK_valid[2]`` | ``rtK_taken[2]`` | ``rtK_backward[2]`` |
++------+------------------------+------------------+------------------+---------------------+
+| 3    | ``rtK_pc[167:126]``    | ``rtK_valid[3]`` | ``rtK_taken[3]`` | ``rtK_backward[3]`` |
++------+------------------------+------------------+------------------+---------------------+
+
+Lanes are taken in lane order, and valid lanes need not be contiguous.
+``rtK_backward`` is set for a branch with a negative offset. A path closes
+after a backward taken branch or after its 16th branch.
+
+``rtK_drop`` is high for one ``clk_trcK`` cycle for each cycle of the
+combining cache that dropped anything. It is not a count, and the exact number
+of lost path executions is in ``DROPS_K``.
+
+
+Eviction port and record
+========================
+
+Between partition K and the top, ``ev_valid`` marks a record on
+``ev_record`` for one ``clk_prof`` cycle. The top returns one ``ev_credit``
+pulse for each record it pops from its ingress buffer. The partition starts
+with 6 credits after ``rst_prof_n``, ignores a credit pulse that arrives while
+``rst_prof_n`` is asserted, sends only while it holds a credit and
+never sends more than one record per cycle. The same 80-bit layout is used for
+evictions, spills and drain evictions.
+
++---------+-------+---------------------------------------------+
+| Bits    | Field | Meaning                                     |
++=========+=======+=============================================+
+| [79:38] | start | start address of the path (``pc[43:2]``)    |
++---------+-------+---------------------------------------------+
+| [37:35] | bank  | count bank, ``z[9:7]`` of the hash          |
++---------+-------+---------------------------------------------+
+| [34:28] | set   | set within the bank, ``z[6:0]``             |
++---------+-------+---------------------------------------------+
+| [27:8]  | tag   | ``z[29:10]``                                |
++---------+-------+---------------------------------------------+
+| [7:0]   | count | executions carried by this record, 1 to 255 |
++---------+-------+---------------------------------------------+
+
+
+Export link
+===========
+
+A snapshot of the tracker goes out as 32 beats, two per entry in entry order
+(entry e in beats 2e and 2e+1). A beat transfers on a ``clk_prof`` edge at
+which ``exp_valid`` and ``exp_ready`` are both high. While ``exp_valid`` is
+high and ``exp_ready`` low, ``exp_valid``, ``exp_data`` and ``exp_last`` hold.
+``exp_last`` is high on beat 31 only. The link may leave idle cycles between
+beats, so a receiver must not rely on consecutive beats.
+
+Beat 2e:
+
++---------+-------+-----------------------------------+
+| Bits    | Field | Meaning                           |
++=========+=======+===================================+
+| [63:52] | count | tracker count of entry e, 12 bits |
++---------+-------+-----------------------------------+
+| [51:49] | bank  | bank of the key                   |
++---------+-------+-----------------------------------+
+| [48:42] | set   | set of the key                    |
++---------+-------+-----------------------------------+
+| [41:22] | tag   | tag of the key                    |
++---------+-------+-----------------------------------+
+| [21:1]  |       | 0                                 |
++---------+-------+-----------------------------------+
+| [0]     | valid | entry e is valid                  |
++---------+-------+-----------------------------------+
+
+Beat 2e+1:
+
++---------+-------+---------------------------+
+| Bits    | Field | Meaning                   |
++=========+=======+===========================+
+| [63:42] |       | 0                         |
++---------+-------+---------------------------+
+| [41:0]  | start | start address of the path |
++---------+-------+---------------------------+
+
+An invalid entry is sent in its place with both beats all zero.
+
+
+AXI4-Lite and registers
+=======================
+
+The slave runs on ``clk_cfg`` with a 12-bit byte address and 32-bit data. It
+follows these rules:
+
+* Addresses are word aligned, and address bits [1:0] are ignored.
+* The ready outputs are low while idle. When the slave sees ``axil_awvalid``
+  and ``axil_wvalid`` both high and no write in flight, it raises
+  ``axil_awready`` and ``axil_wready`` together for one cycle, and the write
+  takes place at the edge that ends that cycle. ``axil_bvalid`` rises in the
+  next cycle and holds until ``axil_bready``.
+* A read is the same with ``axil_arready`` for one cycle, then ``axil_rvalid``
+  with the data, held until ``axil_rready``. The data is the register's value
+  at the edge of the address handshake.
+* At most one write and one read are in flight. Reads and writes are
+  independent of each other.
+* ``axil_wstrb`` enables each byte on its own.
+* All responses are OKAY (``bresp`` and ``rresp`` are 0). An unmapped address
+  reads 0 and ignores writes. Writes to a read-only register are ignored, and
+  write-only registers read 0.
+* As AXI requires, the master keeps its valid outputs low while ``rst_cfg_n``
+  is asserted.
+
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| Address    | Name               | Access | Reset      | Fields                                                 |
++============+====================+========+============+========================================================+
+| 0x000      | ``ID``             | RO     | 0x48505001 | [31:0] identifier                                      |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x004      | ``CTRL``           | RW     | 0          | [0] enable, [1] export_on_tick                         |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x008      | ``PART_ENABLE``    | RW     | 0          | [7:0] partition K takes input when bit K and           |
+|            |                    |        |            | ``CTRL.enable`` are both set                           |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x00C      | ``HASH_SEED``      | RW     | 0          | [31:0] hash seed of every partition                    |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x010      | ``SWEEP_PERIOD``   | RW     | 0          | [15:0] sweep interval in units of 64 ``clk_prof``      |
+|            |                    |        |            | cycles, 0 stops the sweep                              |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x014      | ``STATUS``         | RO     | 0          | [7:0] partition K drained, [8] export busy             |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x018      | ``EXPORT``         | WO     |            | [0] write 1 to start a snapshot                        |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x01C      | ``PERF_SNAP``      | WO     |            | [0] write 1 to copy the performance counters           |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x020 + 4K | ``DROPS_K``        | RO     | 0          | [15:0] partition K's drop count                        |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x040      | ``CYCLES_SNAP``    | RO     | 0          | [31:0] ``clk_prof`` cycles                             |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x060 + 4b | ``UPDATES_SNAP_b`` | RO     | 0          | [31:0] updates retired by bank b                       |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+| 0x080 + 4b | ``IDLE_SNAP_b``    | RO     | 0          | [31:0] cycles in which no ingress head targeted bank b |
++------------+--------------------+--------+------------+--------------------------------------------------------+
+  
+Bits not listed read 0 and igno  re writes. K and b run from 0 to 7.
+
+``HASH_SEED`` may be changed only while every partition is disabled and
+drained. ``STATUS[K]`` is partition K's ``st_drained`` through a
+synchronizer. It is high when the partition is disabled, its cache is empty,
+its queue is empty and its write side is running, and it reads 0 for two
+``clk_cfg`` cycles after ``rst_cfg_n``. ``STATUS[8]`` is high while a snapshot
+is being sent, when a new export request would be ignored.
+
+``DROPS_K`` holds the latest snapshot of partition K's drop counter. The
+counter counts lost path executions, saturates at 65535 and is reset only by
+``rst_trcK_n``. Snapshots arrive one after another through a handshake, so
+``DROPS_K`` trails the counter by a few cycles of both clocks.
+
+A write of 1 to ``PERF_SNAP`` copies, at one ``clk_prof`` edge within 2
+``clk_prof`` cycles of the write handshake, the cycle counter into
+``CYCLES_SNAP`` and each bank's update and idle counters into
+``UPDATES_SNAP_b`` and ``IDLE_SNAP_b``. The cycle and idle counters run on the
+ungated ``clk_prof``, the update counters count updates (not walker
+operations) on the bank pair's clock, and all three wrap. They are reset by
+``rst_prof_n``. The testbench takes ``bank_updates_per_kcycle`` from two
+snapshots around a window in which ``IDLE_SNAP_b`` did not change, as 1000 x
+the change in ``UPDATES_SNAP_b`` over the change in ``CYCLES_SNAP``.
+
+``cfg_phase``
+-------------
+
+``cfg_phase`` is a registered ``clk_prof`` output, high in each ``clk_prof``
+cycle that a ``clk_cfg`` rising edge starts. A neighbour on ``clk_prof`` that
+drives the AXI4-Lite port counts a transfer at a ``clk_prof`` edge only if
+``cfg_phase`` is high in the cycle after that edge. While ``rst_prof_n`` and
+``rst_cfg_n`` are both asserted, ``clk_cfg`` is held low and ``cfg_phase``
+stays low.
+
+
+Partition ports
+===============
+
+Partition ports are registered on both sides. The partition keeps 30% of the
+period (250 ps) and is constrained with 583 ps of external delay on each
+synchronous port. A port that crosses clocks is bounded by a maximum delay of
+833 ps from the launching register to the first synchronizer flop, of which
+250 ps are inside the partition and 583 ps outside.
+
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| Port              | Width | Dir | Clock                             | Budget                |
++===================+=======+=====+===================================+=======================+
+| ``clk_trc``       | 1     | in  |                                   |                       |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``clk_prof``      | 1     | in  | gated by the top's trunk gate     |                       |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``rst_trc_n``     | 1     | in  | asynchronous, synchronized inside | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``rst_prof_n``    | 1     | in  | ``clk_prof``, already synchronous | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``rt_valid``      | 4     | in  | ``clk_trc``                       | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``rt_pc``         | 168   | in  | ``clk_trc``                       | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``rt_taken``      | 4     | in  | ``clk_trc``                       | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``rt_backward``   | 4     | in  | ``clk_trc``                       | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``rt_drop``       | 1     | out | ``clk_trc``                       | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``ev_valid``      | 1     | out | ``clk_prof``                      | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``ev_record``     | 80    | out | ``clk_prof``                      | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``ev_credit``     | 1     | in  | ``clk_prof``                      | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``ev_rptr_gray``  | 5     | out | ``clk_prof``                      | 583 ps                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``ev_wptr_gray``  | 5     | out | ``clk_trc`` to ``clk_prof``       | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``ev_flush``      | 1     | out | ``clk_trc`` to ``clk_prof``       | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``cfg_enable``    | 1     | in  | ``clk_cfg`` to ``clk_trc``        | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``cfg_hash_seed`` | 32    | in  | static                            | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``st_drained``    | 1     | out | ``clk_trc`` to ``clk_cfg``        | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``st_drops``      | 16    | out | ``clk_trc`` to ``clk_cfg``        | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``st_drops_req``  | 1     | out | ``clk_trc`` to ``clk_cfg``        | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``st_drops_ack``  | 1     | in  | ``clk_cfg`` to ``clk_trc``        | 833 ps crossing bound |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``scan_en``       | 1     | in  | shift clock                       | 3.5 ns                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``test_mode``     | 1     | in  | static                            |                       |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``scan_in``       | 2     | in  | shift clock                       | 3.5 ns                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+| ``scan_out``      | 2     | out | shift clock                       | 3.5 ns                |
++-------------------+-------+-----+-----------------------------------+-----------------------+
+
+Chain 0 of the partition is on ``clk_trc`` and chain 1 on ``clk_prof``. The
+lane packing of ``rt_*`` is that of the top's ``rtK_*``, and ``ev_record``
+has the layout above. ``ev_flush`` is high while the write side of the queue
+is not running, and the top keeps the partition's trunk gate open while it
+sees it.
+
+
+Reset behaviour at the ports
+============================
+
++----------------------------------+----------------+----------------------------------------------------+
+| Ports                            | Reset          | Behaviour                                          |
++==================================+================+====================================================+
+| ``rtK_*`` inputs                 | ``rst_trcK_n`` | Ignored during the reset and until the write side  |
+|                                  |                | runs again, at most 32 ``clk_trcK`` plus 32        |
+|                                  |                | ``clk_prof`` cycles after release. Ignored lanes   |
+|                                  |                | are not drops.                                     |
++----------------------------------+----------------+----------------------------------------------------+
+| ``rtK_*`` inputs                 | ``rst_prof_n`` | Ignored while partition K's write side takes part  |
+|                                  |                | in the flush, at most 32 ``clk_trcK`` plus 32      |
+|                                  |                | ``clk_prof`` cycles after release. Ignored lanes   |
+|                                  |                | are not drops.                                     |
++----------------------------------+----------------+----------------------------------------------------+
+| ``rtK_drop``                     | ``rst_trcK_n`` | 0 during the reset.                                |
++----------------------------------+----------------+----------------------------------------------------+
+| ``axil_*ready``, ``axil_*valid`` | ``rst_cfg_n``  | 0 during the reset, and until the synchronizer     |
+|                                  |                | releases two ``clk_cfg`` edges after the port      |
+|                                  |                | rises. A request offered in the first cycle after  |
+|                                  |                | release waits and is then served.                  |
++----------------------------------+----------------+----------------------------------------------------+
+| ``axil_*``                       | both with      | ``clk_cfg`` is held low. The outputs keep their    |
+|                                  | ``rst_prof_n`` | values until the configuration logic has taken its |
+|                                  |                | reset after ``clk_cfg`` restarts.                  |
++----------------------------------+----------------+----------------------------------------------------+
+| ``cfg_phase``                    | ``rst_prof_n`` | Keeps running. It stops low only while both        |
+|                                  | alone          | ``rst_prof_n`` and ``rst_cfg_n`` are asserted.     |
++----------------------------------+----------------+----------------------------------------------------+
+| ``exp_valid``, ``exp_last``      | ``rst_prof_n`` | 0 during the reset. A snapshot in progress is      |
+|                                  |                | abandoned. ``exp_valid`` stays 0 after release     |
+|                                  |                | until a new snapshot is requested.                 |
++----------------------------------+----------------+----------------------------------------------------+
+
+A reset of one domain leaves the ports of the other domains working.
+``rst_cfg_n`` alone clears the enables, so each partition stops taking
+input and drains, but the export link keeps running. ``rst_prof_n`` alone
+flushes all eight queues. Each partition then ignores its lanes while its write
+side takes part in the flush, which ends at most 32 ``clk_trcK`` plus 32
+``clk_prof`` cycles after ``rst_prof_n`` rises. Lanes already in the trace
+pipeline finish, and those whose evictions need the queue meanwhile are
+dropped and counted.
+``rst_trcK_n`` alone touches only core K's retire port.
+
+The minimum reset lengths are 16 ``clk_prof`` cycles for ``rst_prof_n``, 16
+``clk_trcK`` cycles for ``rst_trcK_n`` and 8 ``clk_cfg`` cycles for
+``rst_cfg_n``. When both ``rst_prof_n`` and ``rst_cfg_n`` are asserted,
+``clk_cfg`` stops, and both domains then leave reset about 4 ``clk_prof``
+cycles after the later of the two releases, the configuration registers
+first.
+
+
+Latencies
+=========
+
++-----------------------------------+-------------------------------------------------------------------+
+| From                              | To                                                                |
++===================================+===================================================================+
+| lanes sampled at top edge n       | ``rtK_drop`` high from ``clk_trcK`` edge n+7 to n+8 if that group |
+|                                   | of lanes caused a drop                                            |
++-----------------------------------+-------------------------------------------------------------------+
+| lanes sampled at partition edge n | ``rt_drop`` high from ``clk_trc`` edge n+5 to n+6                 |
++-----------------------------------+-------------------------------------------------------------------+
+| AXI write handshake at edge m     | register written at edge m, ``axil_bvalid`` high from edge m      |
++-----------------------------------+-------------------------------------------------------------------+
+| AXI read handshake at edge m      | data is the value before edge m, ``axil_rvalid`` high from edge m |
++-----------------------------------+-------------------------------------------------------------------+
+| ``PERF_SNAP`` write handshake     | snapshot registers copied within 2 ``clk_prof`` cycles            |
++-----------------------------------+-------------------------------------------------------------------+
+| ``SWEEP_PERIOD`` = P, not 0       | one tick every P x 64 ``clk_prof`` cycles                         |
++-----------------------------------+-------------------------------------------------------------------+
+
+The time from a record's eviction to its count in a bank, and from an export
+request to the first beat, is not fixed. The testbench waits for drained
+status and for ``exp_valid`` instead.
+
+
+Requests that meet
+==================
+
+This section gives the outcome wherever two requests can meet on one address
+or resource, or says that their order is free.
+
+Two lanes with one key
+    Lanes whose closed paths carry equal keys in one cycle merge into the
+    lowest of those lanes. The group counts once with n equal to its number
+    of lanes, so one entry is hit or allocated with count n.
+
+A hit on the victim slot
+    The victim is treated like any other entry. A hit adds to its count, and
+    if the victim is also evicted in that cycle to make room for a new key,
+    the eviction record carries the count including the hit. A hit that makes
+    the victim spill competes for the queue write like any other spill.
+
+A spill and an allocation in one cycle
+    The spill takes the cycle's single queue write. The allocation still
+    happens if the victim slot is invalid, because it then needs no write. If
+    the victim is valid, the miss group is dropped and counted (n).
+
+Two spills in one cycle
+    The lower-numbered entry spills, writing a record of 255 and keeping the
+    remainder. The other entry stays at 255 and its excess (new - 255) is
+    dropped and counted.
+
+Back-to-back updates to one set
+    Each bank retires one update per cycle with no stall, by forwarding past
+    the SRAM read. The table ends as if the updates were applied one
+    at a time in grant order.
+
+A sweep tick during updates
+    A tick adds one owed halving to all sets in the same cycle. An update
+    that clears a set's owed count in the cycle of the tick leaves the owed
+    count at 1, so the tick acts after that update. An update that clears it
+    later sees the tick. In the tracker, a tick and a candidate in one cycle
+    apply the halving first and then the candidate.
+
+Two partitions on one bank
+    The bank's arbiter grants in round-robin order, starting after the last
+    partition granted. The order in which the two records are added is
+    otherwise free, and the final counts do not depend on it. Which path is
+    offered to the tracker first can differ, since candidates depend on the
+    counts at the moment of each update.
+
+Export while the tracker updates
+    The snapshot copies all 16 entries at one edge. Tracker updates after that
+    edge are not in it and appear in the next snapshot. An export request
+    while a snapshot is being sent is ignored.
+
+AXI4-Lite access during traffic
+    A change of ``PART_ENABLE`` or ``CTRL.enable`` reaches a partition through
+    a synchronizer, so lanes in the few trace cycles around the change may be
+    taken or not. A new ``SWEEP_PERIOD`` applies to the interval already
+    running, and if that interval is already longer, the tick comes in the
+    next cycle. ``STATUS`` and ``DROPS_K`` show values some cycles old.
+    ``HASH_SEED`` must not change while a partition is enabled or still
+    draining, and if it does, executions of one path can be counted under two
+    keys.
+
+A read and a write to one register in one cycle
+    A read whose address handshake falls on the same edge as a write to the
+    same register returns the old value.
+
+A reset of one side of the queue during a transfer
+    The queue is empty once both sides run again. A record that left on
+    ``ev_record`` before the read side began its flush is counted once. Every
+    other record in the queue is lost and is not counted as a drop. Credits
+    are unaffected by a reset of ``rst_trcK_n``, because a record already sent
+    still returns its credit. A reset of ``rst_prof_n`` resets the credits and
+    empties the ingress buffers at the same edge.
