@@ -1,6 +1,6 @@
 // Trace partition: retire ports on clk_trc, eviction port on clk_prof
 module hpp_part #(
-  parameter int CC_ENTRIES = 48
+  parameter int CC_ENTRIES = 32
 ) (
   input  logic         clk_trc,
   input  logic         clk_prof,
