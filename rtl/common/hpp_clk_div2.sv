@@ -10,6 +10,7 @@ module hpp_clk_div2 (
 
   logic toggle;
   logic toggle_next;
+  logic clk_selected;
 
   assign toggle_next = ~toggle;
 
@@ -21,6 +22,13 @@ module hpp_clk_div2 (
   end
 
   // bypass mux
-  assign clk_div = test_mode ? clk : toggle;
+  assign clk_selected = test_mode ? clk : toggle;
+
+  // The constraints define clk_cfg on this buffer's output, so it is a kit cell
+  // with a fixed name that synthesis and repair keep.
+  BUFx4_ASAP7_75t_R u_clk_out (
+    .A (clk_selected),
+    .Y (clk_div)
+  );
 
 endmodule
