@@ -22,7 +22,9 @@ edge.
 Every crossing signal (``wptr_gray``, ``w_req``, ``w_ack``, ``rptr_gray``,
 ``r_flush``, and the copies of ``ev_wptr_gray`` and ``ev_flush`` that the
 activity logic uses) goes through a synchronizer modelled as a register that
-may or may not take the source value on each edge of its own clock. The two
+may or may not take the source value on each edge of its own clock. As in the
+RTL, the activity logic's copies are cleared by ``rst_prof_n`` and the five
+handshake and pointer synchronizers have no reset. The two
 clocks step in any order. The partition gate and the bank pair gate use the
 enables of the specification, evaluated from the state before each edge. A
 gated region takes no step while its gate is closed. Either reset can be
@@ -87,6 +89,12 @@ We had to settle these while writing the model:
 * The model applies ``rst_prof_n`` to the whole ``clk_prof`` domain on one
   edge with every gate open, so the four cycles of gate hold after release
   are not modelled.
+* The model starts from a clean state with both sides in RUN. An unknown
+  state at power-up is handled in the RTL by the form of the reset: W in
+  reset keeps ACK only when its flag is set and otherwise enters REQ, and R
+  keeps WAIT only when both its flag and ``w_ack`` are set and otherwise
+  enters FLUSH. A four-state simulation therefore leaves reset in REQ and
+  FLUSH.
 * The activity logic compares its synchronized write pointer with R's read
   pointer register itself. The real ``ev_rptr_gray`` output is one register
   later, which only keeps the gate open one cycle longer.
@@ -99,24 +107,44 @@ We had to settle these while writing the model:
   next write or request opens the gate. The liveness property accepts WAIT
   for this reason.
 
-Rules changed by the model
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Handshake rules
+~~~~~~~~~~~~~~~
 
-The handshake as first written failed three times. The specification must
-carry the corrected rules, which the model checks:
+The handshake as first written failed three times in the model, and the
+RTL's first version failed twice more. These are the rules that both the
+model and the RTL now implement.
 
-* W holds its write pointer in REQ and clears it on entering ACK. In REQ it
-  still makes no writes.
-* R goes from RUN to FLUSH on its own reset or ``w_req``. It goes from
-  FLUSH to WAIT when its reset is released, ``w_ack`` is seen high,
-  ``w_req`` is seen low and the write pointer is seen as zero. It goes from
-  WAIT to RUN when ``w_ack`` is seen low, and a new ``w_req`` is then taken
-  from RUN.
-* A reset of R in FLUSH keeps FLUSH. A reset in WAIT keeps WAIT until
-  ``w_ack`` is seen low and then enters FLUSH, so two rounds of the
-  handshake never overlap.
-* The synchronizers of the handshake and of both queue pointers take no
-  reset from the receiving side.
+========= ========================================= ==========================================
+side      transition                                condition
+========= ========================================= ==========================================
+W         RUN to ACK                                ``r_flush`` seen high
+W         RUN or REQ to REQ                         own reset
+W         REQ to ACK                                ``r_flush`` seen high, own reset released
+W         ACK to RUN                                own reset released, ``r_flush`` seen low,
+                                                    read pointer seen as zero
+R         RUN or FLUSH to FLUSH                     own reset
+R         WAIT to FLUSH                             own reset and ``w_ack`` seen low
+R         RUN to FLUSH                              ``w_req`` seen high
+R         FLUSH to WAIT                             own reset released, ``w_ack`` seen high,
+                                                    ``w_req`` seen low, write pointer seen as zero
+R         WAIT to RUN                               ``w_ack`` seen low
+========= ========================================= ==========================================
+
+W makes no writes outside RUN. It holds its write pointer in REQ, clears it
+on entering ACK and keeps it at zero throughout ACK. Its own reset does not
+end ACK, which waits for the release. R reads only in RUN, never in the
+cycle in which it sees ``w_req``, and its read pointer is zero from its
+reset or the FLUSH entry until it runs again. ``w_req`` is ignored in WAIT
+and taken from RUN on the next edge. That rule matters when W goes from ACK
+through RUN back to REQ while R waits with its gated clock stopped: R then
+sees ``w_ack`` low and ``w_req`` high together, and a WAIT that also waited
+for ``w_req`` to fall would never end.
+
+The synchronizers of ``wptr_gray``, ``w_req``, ``w_ack``, ``rptr_gray`` and
+``r_flush`` take no reset from the receiving side. This is the one exception
+to the rule that every control flop has a synchronous reset. Their copies
+are unknown for two edges after power-up, and the states above wait for
+known values.
 
 The counterexamples, each kept as a trace in ``tests/cases``:
 
@@ -145,6 +173,31 @@ The counterexamples, each kept as a trace in ``tests/cases``:
   while R is still in FLUSH. The testbench must assert ``rst_trc_n`` while
   the queue is in ACK after a profiler reset.
 
+``model_evict_trace_reset_in_ack.txt``
+  W's own reset forces REQ from ACK. R is in FLUSH after ``rst_prof_n`` and
+  W in ACK when ``rst_trc_n`` arrives. W drops ``w_ack`` for a few edges and
+  raises it again, R sees the old ``w_ack`` with ``w_req`` still low and
+  enters WAIT, sees the short low and runs, and then meets the new
+  ``w_ack``. The testbench must assert ``rst_trc_n`` while the queue is in
+  ACK, with ``clk_trc`` faster than ``clk_prof``.
+
+``model_evict_stale_request_in_wait.txt``
+  R leaves FLUSH without looking at ``w_req`` and answers a ``w_req`` seen
+  in WAIT with a new flush. After one trace reset R sees ``w_ack`` before
+  the old ``w_req`` has fallen in its synchronizer, takes that ``w_req`` as
+  a new request, and starts a second round that W has not asked for. The
+  testbench must reset the trace side once with ``clk_prof`` much faster
+  than ``clk_trc``.
+
+``model_evict_wait_deadlock.txt``
+  WAIT ends only when ``w_ack`` and ``w_req`` are both seen low. A second
+  trace reset arrives just after W has left ACK, so R sees ``w_ack`` low
+  and ``w_req`` high in one sample, and both sides wait for each other.
+  The model reports it as a failure of the liveness property. The
+  testbench must pulse ``rst_trc_n`` twice, the second pulse starting a
+  few trace cycles after the first handshake ends, with the partition
+  gate closed between them.
+
 Variants
 ~~~~~~~~
 
@@ -159,6 +212,9 @@ variant change                                            result
 3       R leaves FLUSH without ``w_ack``                  ``w_ack`` seen in RUN
 4       partition gate enable without the ingress term    gate closed with records in the ingress
 5       synchronizers reset by the receiving side         ``w_ack`` seen in RUN
+6       W's own reset forces REQ from ACK                 ``w_ack`` seen in RUN
+7       R answers ``w_req`` in WAIT with a new flush      ``w_ack`` seen in RUN
+8       WAIT ends only with ``w_req`` and ``w_ack`` low   the path can no longer drain (liveness)
 ======= ================================================= ==========================================
 
 Bank pipeline (``model/bank_pipe.m``)
@@ -248,7 +304,7 @@ Both models run with 4 threads and the C compiled with ``-O2 -mcx16``.
 =========== =========== ============= ====== =========
 model       states      rules fired   time   result
 =========== =========== ============= ====== =========
-evict_path  450,323     20,169,161    71 s   no error
+evict_path  413,825     14,585,593    61 s   no error
 bank_pipe   2,146,535   64,378,071    79 s   no error
 =========== =========== ============= ====== =========
 
@@ -275,5 +331,4 @@ fall to the testbench:
   ``ev_rptr_gray``;
 * synchronizer latency, which the model leaves unbounded, so throughput is
   not measured;
-* the top's synchronizers of ``ev_wptr_gray`` and ``ev_flush`` with a
-  reset, which the model keeps without one.
+* a random state at power-up, which the model does not start from.

@@ -6,7 +6,7 @@ MODEL_LIMIT ?= 300
 MODEL_CFLAGS = -std=c11 -O2 -mcx16
 
 # variants that must fail, by model
-MODEL_EVICT_BROKEN = 1 2 3 4 5
+MODEL_EVICT_BROKEN = 1 2 3 4 5 6 7 8
 MODEL_BANK_BROKEN = 1 2 3
 
 .PHONY: model model-broken model-tool
@@ -48,6 +48,8 @@ model-broken: model-tool
 	  timeout $(MODEL_LIMIT) $(MODEL_DIR)/$$stem > $(MODEL_DIR)/$$stem.log 2>&1 || status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q 'error trace for' $(MODEL_DIR)/$$stem.log; then \
 	    echo "model $$name variant $$variant: caught, $$(grep -A2 'error trace for' $(MODEL_DIR)/$$stem.log | tail -1 | sed 's/^[[:space:]]*//')"; \
+	  elif [ $$status -eq 1 ] && grep -q 'liveness property .* violated' $(MODEL_DIR)/$$stem.log; then \
+	    echo "model $$name variant $$variant: caught, $$(grep -m1 'liveness property .* violated' $(MODEL_DIR)/$$stem.log | sed 's/^[[:space:]]*//')"; \
 	  else \
 	    echo "model $$name variant $$variant: NOT CAUGHT (exit $$status)" >&2; exit 1; \
 	  fi; \

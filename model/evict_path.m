@@ -10,7 +10,9 @@ const
   -- 0: rules as checked, 1: write side clears its pointer in REQ, 2: read
   -- side states as first written, 3: FLUSH ends without w_ack, 4: partition
   -- gate enable without the ingress term, 5: crossing synchronizers reset
-  -- by the receiving side
+  -- by the receiving side, 6: write side reset forces REQ from ACK, 7: read
+  -- side answers w_req in WAIT with a new flush, 8: WAIT ends only with
+  -- w_req and w_ack both low
   VARIANT: 0;
 
 type
@@ -263,7 +265,7 @@ do
         rptr_sync := 0;
         r_flush_sync := false;
       end;
-      if write_state = W_RUN then
+      if write_state = W_RUN | VARIANT = 6 then
         write_state := W_REQ;
       end;
       if write_state = W_REQ & VARIANT = 1 then clear_queue(); end;
@@ -318,8 +320,8 @@ ruleset
 do
   rule "clk_prof edge"
     (!release | prof_reset)
-    & (VARIANT != 5 | !prof_reset
-       | (!move_wptr & !move_req & !move_ack & !move_top_wptr & !move_top_flush))
+    & (!prof_reset | (!move_top_wptr & !move_top_flush))
+    & (VARIANT != 5 | !prof_reset | (!move_wptr & !move_req & !move_ack))
   ==>
   var part_on: boolean;
   var pair_on: boolean;
@@ -340,23 +342,23 @@ do
       clear_past_queue();
       -- A reset in WAIT starts a new flush only after w_ack falls, so the
       -- two rounds of the handshake never overlap.
-      if VARIANT = 2 | read_state = R_RUN | !w_ack_sync then
+      if VARIANT = 2 | VARIANT = 7 | read_state = R_RUN | !w_ack_sync then
         read_state := R_FLUSH;
       end;
       rptr := 0;
       credits := DEPTH;
+      -- The activity logic's copies of the write pointer and of ev_flush
+      -- are reset with the rest of the clk_prof domain.
+      top_wptr_sync := 0;
+      top_flush_sync := false;
       if VARIANT = 5 then
         wptr_sync := 0;
         w_req_sync := false;
         w_ack_sync := false;
-        top_wptr_sync := 0;
-        top_flush_sync := false;
       end;
       if move_wptr then wptr_sync := gray(wptr); end;
       if move_req then w_req_sync := write_state = W_REQ; end;
       if move_ack then w_ack_sync := write_state = W_ACK; end;
-      if move_top_wptr then top_wptr_sync := gray(wptr); end;
-      if move_top_flush then top_flush_sync := write_state != W_RUN; end;
       if release then prof_reset := false; end;
     else
 
@@ -406,11 +408,13 @@ do
         end;
       case R_FLUSH:
         rptr := 0;
-        if (seen_ack | VARIANT = 3) & seen_wptr = 0 & (!seen_req | VARIANT = 2) then
+        if (seen_ack | VARIANT = 3) & seen_wptr = 0 & (!seen_req | VARIANT = 2 | VARIANT = 7) then
           read_state := R_WAIT;
         end;
       case R_WAIT:
-        if !seen_ack & (!seen_req | VARIANT != 2) then
+        if VARIANT = 7 & seen_req then
+          read_state := R_FLUSH;
+        elsif !seen_ack & (!seen_req | (VARIANT != 2 & VARIANT != 8)) then
           read_state := R_RUN;
         end;
       end;

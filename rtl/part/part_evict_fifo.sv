@@ -31,13 +31,15 @@ module part_evict_fifo (
   logic              enter_acknowledge;
   logic              leave_acknowledge;
 
-  // read side levels
+  // Read side levels. These synchronizers take no reset: a copy of
+  // read_flush reset to zero in the acknowledge state would look like the end
+  // of the read side's flush and release the write side too early.
   hpp_sync2 #(
     .WIDTH       (5),
     .RESET_VALUE (5'd0)
   ) u_read_pointer_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (read_pointer_gray),
     .q     (read_pointer_sync)
   );
@@ -47,7 +49,7 @@ module part_evict_fifo (
     .RESET_VALUE (1'b0)
   ) u_read_flush_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (read_flush),
     .q     (read_flush_sync)
   );
@@ -57,14 +59,19 @@ module part_evict_fifo (
   assign enter_acknowledge = ~write_acknowledge & read_flush_sync;
   assign leave_acknowledge = write_acknowledge & ~read_flush_sync & (read_pointer_sync == 5'd0);
 
-  // Our own reset forces the request state from every state, the acknowledge
-  // state included. The read side answers a request seen in its wait state
-  // with a new flush, so the handshake still completes.
+  // Our own reset forces the request state, but the acknowledge state is kept
+  // until the reset is released, so that one round of the handshake is never
+  // restarted while the read side can still take our old acknowledge. An
+  // unknown state after power-up resolves to the request state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_request     <= 1'b1;
-      write_acknowledge <= 1'b0;
-      flush             <= 1'b1;
+      if (write_acknowledge) begin
+        write_request <= 1'b0;
+      end else begin
+        write_request     <= 1'b1;
+        write_acknowledge <= 1'b0;
+      end
+      flush <= 1'b1;
     end else if (enter_acknowledge) begin
       write_request     <= 1'b0;
       write_acknowledge <= 1'b1;
@@ -75,15 +82,15 @@ module part_evict_fifo (
     end
   end
 
-  // The pointer is cleared on entry to the acknowledge state, never in
-  // reset, because the read side can still be running and would see a
-  // multi-bit jump of the Gray code.
+  // The pointer is cleared in the acknowledge state, never in reset or in the
+  // request state, because the read side can still be running and would see
+  // a multi-bit jump of the Gray code.
   assign write_now = rst_n & write_run & write_valid;
   assign write_pointer_step = write_pointer + 5'd1;
   assign step_gray = write_pointer_step ^ {1'b0, write_pointer_step[4:1]};
 
   always_ff @(posedge clk) begin
-    if (rst_n && enter_acknowledge) begin
+    if (write_acknowledge || (rst_n && enter_acknowledge)) begin
       write_pointer      <= 5'd0;
       write_pointer_gray <= 5'd0;
     end else if (write_now) begin

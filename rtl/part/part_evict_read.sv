@@ -28,13 +28,13 @@ module part_evict_read (
   logic       send;
   logic       enter_wait;
 
-  // write side levels
+  // Write side levels, without reset for the same reason as on the write side
   hpp_sync2 #(
     .WIDTH       (5),
     .RESET_VALUE (5'd0)
   ) u_write_pointer_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (write_pointer_gray),
     .q     (write_pointer_sync)
   );
@@ -44,24 +44,30 @@ module part_evict_read (
     .RESET_VALUE (2'b00)
   ) u_write_state_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({write_request, write_acknowledge}),
     .q     ({write_request_sync, write_acknowledge_sync})
   );
 
   // handshake states: run, flush, wait
   assign read_run = ~read_flush & ~read_wait;
-  assign enter_wait = rst_n & read_flush & write_acknowledge_sync & (write_pointer_sync == 5'd0);
+  assign enter_wait = read_flush & write_acknowledge_sync & ~write_request_sync & (write_pointer_sync == 5'd0);
 
-  // A request seen in the wait state starts a new flush. Without it the read
-  // side could miss the write side's short run between two flushes and wait forever.
+  // Our reset in the wait state starts a new flush only once w_ack has been
+  // seen low, so that an old acknowledge is never taken as the answer to the
+  // new flush. The wait state ends on w_ack alone. A request that arrives
+  // meanwhile is taken from the run state, which keeps the read side from
+  // waiting forever when the write side runs briefly while our clock is gated.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      if (read_wait && write_acknowledge_sync) begin
+        read_flush <= 1'b0;
+      end else begin
+        read_flush <= 1'b1;
+        read_wait  <= 1'b0;
+      end
+    end else if (read_run & write_request_sync) begin
       read_flush <= 1'b1;
-      read_wait  <= 1'b0;
-    end else if (write_request_sync & ~read_flush) begin
-      read_flush <= 1'b1;
-      read_wait  <= 1'b0;
     end else if (enter_wait) begin
       read_flush <= 1'b0;
       read_wait  <= 1'b1;
@@ -70,13 +76,12 @@ module part_evict_read (
     end
   end
 
-  // The pointer is cleared on entry to the wait state, when the write side
-  // no longer counts slots with it.
-  assign send = rst_n & read_run & (read_pointer_gray != write_pointer_sync) & (credits != 3'd0);
+  // no read in the cycle that leaves the run state
+  assign send = rst_n & read_run & ~write_request_sync & (read_pointer_gray != write_pointer_sync) & (credits != 3'd0);
   assign read_pointer_step = read_pointer + 5'd1;
 
   always_ff @(posedge clk) begin
-    if (enter_wait) begin
+    if (!rst_n || read_flush || (read_run & write_request_sync)) begin
       read_pointer      <= 5'd0;
       read_pointer_gray <= 5'd0;
     end else if (send) begin
