@@ -74,7 +74,11 @@
       "+test=resets",
       "+test=review",
       "+test=axil",
-      "+test=export"
+      "+test=export",
+      "+test=start +verilator+rand+reset+2",
+      "+test=r2",
+      "+test=models",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

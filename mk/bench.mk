@@ -1,41 +1,64 @@
-# Top-level testbench under Verilator and the four-state simulator
+# Top-level testbench in both simulators
 
-BENCH_DIR   ?= build/bench
-BENCH_RUNS  ?= +test=workload +test=sweep +test=resets +test=review +test=axil +test=export
-BENCH_RTL   := $(wildcard rtl/common/*.sv) rtl/macro/fakeregfile_128x64.sv $(wildcard rtl/part/*.sv) $(wildcard rtl/top/*.sv)
-BENCH_TB    := tb/icg_model.sv tb/hpp_ref_pkg.sv tb/hpp_tb.sv
-BENCH_FILES := $(BENCH_RTL) $(BENCH_TB)
+include tools/sim.mk
+
+BENCH_DIR    ?= build/bench
+BENCH_JOBS   ?= 4
 BENCH_PERIOD ?= 0.833
+BENCH_RTL    := $(wildcard rtl/common/*.sv) rtl/macro/fakeregfile_128x64.sv $(wildcard rtl/part/*.sv) $(wildcard rtl/top/*.sv)
+BENCH_TB     := tb/icg_model.sv tb/hpp_ref_pkg.sv tb/hpp_tb.sv
+BENCH_FILES  := $(BENCH_RTL) $(BENCH_TB)
+BENCH_INC    := tb/hpp_tb_tests.svh tb/hpp_tb_ports.svh
 
-.PHONY: bench-verilator bench-poppy
+# the runs of designs/hpp_top.json, one per line
+BENCH_RUNS   ?= $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("designs/hpp_top.json"))["bench"]["plusargs"]))')
 
-$(BENCH_DIR)/verilator/Vtb: $(BENCH_FILES) tb/hpp_tb_tests.svh tb/hpp_tb_ports.svh
+.PHONY: bench bench-verilator bench-poppy bench-poppy-random
+
+bench: bench-verilator
+
+$(BENCH_DIR)/verilator/Vtb: $(BENCH_FILES) $(BENCH_INC)
+	rm -rf $(BENCH_DIR)/verilator
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -O2 -j 4 --timescale 1ns/1ps --top-module tb -Itb -Wno-fatal -Wno-lint -Wno-style \
-	  --Mdir $(BENCH_DIR)/verilator -o Vtb $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
-	  || (tail -40 $(BENCH_DIR)/verilator/build.log; exit 1)
+	start=$$(date +%s); \
+	$(SIM_VERILATOR) -j $(BENCH_JOBS) --top-module tb -Itb --Mdir $(BENCH_DIR)/verilator -o Vtb \
+	  -MAKEFLAGS "$(SIM_VERILATOR_MAKE)" $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || { tail -40 $(BENCH_DIR)/verilator/build.log; exit 1; }; \
+	echo "build $$(( $$(date +%s) - start )) s" | tee $(BENCH_DIR)/verilator/build_time.txt
 
-# Every run must end in BENCH PASS; a run that cannot start fails.
+# A run passes only when its last line is BENCH PASS and no BENCH FAIL or
+# BENCH ERROR was printed. A run that cannot start fails.
 bench-verilator: $(BENCH_DIR)/verilator/Vtb
-	@status=0; for run in $(BENCH_RUNS); do \
-	  name=$$(echo $$run | tr -d '+' | tr '=' '_'); \
-	  start=$$(date +%s.%N); \
-	  $(BENCH_DIR)/verilator/Vtb $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
-	  end=$$(date +%s.%N); \
-	  last=$$(tail -1 $(BENCH_DIR)/$$name.log); \
-	  printf '%-16s %6.1f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$last"; \
+	@status=0; total=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  name=$$(echo $$run | tr -d '+' | tr '=,' '_-'); \
+	  start=$$(date +%s%N); \
+	  $(BENCH_DIR)/verilator/Vtb $(SIM_VERILATOR_RUN) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); total=$$(( total + took )); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1); \
+	  printf '%-34s %6d ms  %s\n' $$name $$took "$$last"; \
 	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|BENCH ERROR' $(BENCH_DIR)/$$name.log; then status=1; fi; \
-	done; exit $$status
+	done; echo "total $$total ms"; exit $$status
 
 $(BENCH_DIR)/files.f: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' +incdir+tb $(BENCH_FILES) > $@
 
-bench-poppy: $(BENCH_DIR)/files.f
+bench-poppy: $(BENCH_DIR)/files.f $(BENCH_INC)
 	@status=0; for run in $(BENCH_RUNS); do \
-	  name=poppy_$$(echo $$run | tr -d '+' | tr '=' '_'); \
-	  poppy sim -f $(BENCH_DIR)/files.f --top tb --seed 1 --threads 4 $$run +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/$$name.log 2>&1 || status=1; \
-	  last=$$(tail -1 $(BENCH_DIR)/$$name.log); echo "$$name  $$last"; \
-	  if [ "$$last" != "BENCH PASS" ]; then status=1; fi; \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  name=poppy_$$(echo $$run | tr -d '+' | tr '=,' '_-'); \
+	  start=$$(date +%s%N); \
+	  $(SIM_POPPY) -f $(BENCH_DIR)/files.f --top tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 || status=1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  last=$$(tail -1 $(BENCH_DIR)/$$name.log); \
+	  printf '%-40s %6d ms  %s\n' $$name $$took "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|BENCH ERROR' $(BENCH_DIR)/$$name.log; then status=1; fi; \
 	done; exit $$status
+
+# random two-state start of the design
+bench-poppy-random: $(BENCH_DIR)/files.f $(BENCH_INC)
+	$(SIM_POPPY) $(SIM_POPPY_RANDOM) -f $(BENCH_DIR)/files.f --top tb +test=start +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/poppy_random_start.log 2>&1; \
+	last=$$(tail -1 $(BENCH_DIR)/poppy_random_start.log); echo "poppy_random_start  $$last"; \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(BENCH_DIR)/poppy_random_start.log

@@ -3,6 +3,16 @@
 // Top-level self-checking testbench of hpp_top. The reference model in
 // hpp_ref_pkg runs on the lanes as they are driven; counts are compared through
 // the export link, totals through the PERF_SNAP and DROPS registers.
+
+// Clocks and resets as the test steps see them
+interface tb_pins;
+  logic       clk_prof;
+  logic [7:0] clk_trc;
+  logic       rst_prof_n;
+  logic       rst_cfg_n;
+  logic [7:0] rst_trc_n;
+endinterface
+
 module tb;
   import hpp_ref_pkg::*;
 
@@ -232,150 +242,6 @@ module tb;
     key_t        key;
   } path_spec_t;
 
-  function automatic path_spec_t fresh_path(int bank, int length_min, int length_max, int set = -1);
-    path_spec_t path;
-    int         tries = 0;
-    forever begin
-      path.start = {$urandom(), $urandom()};
-      path.length = (length_max > length_min) ? length_min + int'($urandom_range(length_max - length_min)) : length_min;
-      path.outcomes = 16'($urandom());
-      if (path.length < 16)
-        path.outcomes[path.length-1] = 1'b1;
-      for (int i = path.length; i < 16; i++)
-        path.outcomes[i] = 1'b0;
-      path.key = path_key(path.start, path.outcomes, 5'(path.length), hash_seed);
-      tries++;
-      if (tries > 200000) begin
-        check_fail("no fresh path found");
-        return path;
-      end
-      if (used_key.exists(path.key))
-        continue;
-      if (bank >= 0 && key_bank(path.key) != bank)
-        continue;
-      if (set >= 0 && key_set(path.key) != set)
-        continue;
-      used_key[path.key] = 1'b1;
-      return path;
-    end
-  endfunction
-
-  function automatic void path_branches(path_spec_t path, ref branch_t stream [$]);
-    branch_t branch;
-    for (int i = 0; i < path.length; i++) begin
-      branch.valid = 1'b1;
-      branch.pc = (i == 0) ? path.start : path.start + 42'(7 * i + 3);
-      branch.taken = path.outcomes[i];
-      if (i == path.length - 1 && path.length < 16)
-        branch.backward = 1'b1;
-      else if (path.outcomes[i])
-        branch.backward = 1'b0;
-      else
-        branch.backward = 1'($urandom());
-      stream.push_back(branch);
-    end
-  endfunction
-
-  // Packs a branch stream into lane bundles. A hole is an invalid lane; with
-  // aligned set no path is split across two cycles.
-  function automatic void push_stream(int k, branch_t stream [$], int hole_percent = 0);
-    bundle_t lanes;
-    int      lane = 0;
-    lanes = '0;
-    while (stream.size() > 0) begin
-      if (hole_percent > 0 && int'($urandom_range(99)) < hole_percent) begin
-        lane++;
-      end else begin
-        lanes[lane] = stream.pop_front();
-        lane++;
-      end
-      if (lane == LANES) begin
-        lane_queue[k].push_back(lanes);
-        lanes = '0;
-        lane = 0;
-      end
-    end
-    if (lane != 0)
-      lane_queue[k].push_back(lanes);
-  endfunction
-
-  // One cycle of whole paths, each of length at most four
-  function automatic void push_cycle(int k, path_spec_t paths [$], bit uncertain);
-    branch_t stream [$];
-    foreach (paths[p]) begin
-      path_branches(paths[p], stream);
-      if (uncertain)
-        mark_maybe(paths[p], 1);
-    end
-    if (stream.size() > LANES)
-      check_fail("push_cycle given more than four branches");
-    push_stream(k, stream, 0);
-  endfunction
-
-  function automatic void mark_maybe(path_spec_t path, int executions);
-    key_t key_unseeded;
-    key_unseeded = path_key(path.start, path.outcomes, 5'(path.length), 32'h0);
-    maybe_key[key_unseeded] = 1'b1;
-    key_start[key_unseeded] = path.start;
-    key_length[key_unseeded] = path.length;
-    if (driven_count.exists(key_unseeded))
-      driven_count[key_unseeded] += executions;
-    else
-      driven_count[key_unseeded] = executions;
-    maybe_key[path.key] = 1'b1;
-    key_start[path.key] = path.start;
-    key_length[path.key] = path.length;
-    if (driven_count.exists(path.key))
-      driven_count[path.key] += executions;
-    else
-      driven_count[path.key] = executions;
-  endfunction
-
-  // A path repeated back to back, packed four lanes a cycle
-  function automatic void push_loop(int k, path_spec_t paths [$], int repeats, int hole_percent = 0);
-    branch_t stream [$];
-    for (int r = 0; r < repeats; r++)
-      foreach (paths[p])
-        path_branches(paths[p], stream);
-    push_stream(k, stream, hole_percent);
-  endfunction
-
-  // Misses: a fresh path of length four in each cycle, all of one bank
-  function automatic void push_misses(int k, int bank, int cycles, bit uncertain = 0);
-    path_spec_t path;
-    branch_t    stream [$];
-    for (int c = 0; c < cycles; c++) begin
-      path = fresh_path(bank, 4, 4);
-      path_branches(path, stream);
-      if (uncertain)
-        mark_maybe(path, 1);
-    end
-    push_stream(k, stream, 0);
-  endfunction
-
-  task automatic wait_lanes_done(int k);
-    while (lane_queue[k].size() != 0)
-      @(negedge clk_trc[k]);
-    repeat (4)
-      @(negedge clk_trc[k]);
-  endtask
-
-  task automatic wait_all_lanes_done();
-    for (int k = 0; k < PARTITIONS; k++)
-      if (!trc_stop[k])
-        wait_lanes_done(k);
-  endtask
-
-  task automatic prof_cycles(int cycles);
-    repeat (cycles)
-      @(negedge clk_prof);
-  endtask
-
-  task automatic trc_cycles(int k, int cycles);
-    repeat (cycles)
-      @(negedge clk_trc[k]);
-  endtask
-
   // AXI4-Lite driver. Inputs change at a clk_prof falling edge inside the first
   // clk_prof cycle of a clk_cfg cycle, so they are half a clk_prof period clear
   // of the next clk_cfg edge; ready is sampled a little later, in case it follows
@@ -414,7 +280,8 @@ module tb;
     axi_issued = 0;
     axi_done = 0;
     forever begin
-      wait (axi_requests.size() != 0);
+      while (axi_requests.size() == 0)
+        @(negedge clk_prof);
       request = axi_requests.pop_front();
       data = '0;
       if (request.write)
@@ -425,22 +292,6 @@ module tb;
       axi_done++;
     end
   end
-
-  task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
-    int ticket = axi_issued;
-    axi_issued++;
-    axi_requests.push_back('{write: 1'b1, address: address, data: data, strobe: strobe});
-    wait (axi_done > ticket);
-  endtask
-
-  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
-    int ticket = axi_issued;
-    axi_issued++;
-    axi_requests.push_back('{write: 1'b0, address: address, data: '0, strobe: 4'h0});
-    wait (axi_done > ticket);
-    data = axi_results[ticket];
-    axi_results.delete(ticket);
-  endtask
 
   task automatic serve_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
     int  points = 0;
@@ -532,13 +383,6 @@ module tb;
     axil_rready = 1'b1;
   endtask
 
-  task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    axi_read(address, data);
-    if ((data & mask) !== (expected & mask))
-      check_fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
-  endtask
-
   // Export receiver
   typedef struct packed {
     logic        valid;
@@ -619,247 +463,437 @@ module tb;
       table_model.tick();
   endfunction
 
-  task automatic export_now(output snapshot_t snapshot);
-    int earlier = snapshots.size();
-    int waited = 0;
-    manual_export = 1'b1;
-    axi_write(ADDR_EXPORT, 32'h1);
-    while (snapshots.size() == earlier) begin
-      @(negedge clk_prof);
-      waited++;
-      if (waited > 4000) begin
-        check_fail("export did not complete");
-        snapshot = '0;
-        return;
-      end
-    end
-    snapshot = snapshots[snapshots.size() - 1];
-  endtask
-
-  // Configuration helpers
-  task automatic write_enable(logic [7:0] mask);
-    logic [7:0] falling;
-    falling = enable_mask & ~mask;
-    for (int k = 0; k < PARTITIONS; k++)
-      if (falling[k] && !trc_stop[k])
-        wait_lanes_done(k);
-    axi_write(ADDR_PART_ENABLE, {24'd0, mask});
-    for (int k = 0; k < PARTITIONS; k++)
-      if (falling[k])
-        model_disable(k);
-    for (int k = 0; k < PARTITIONS; k++)
-      if (mask[k] && !enable_mask[k] && !trc_stop[k])
-        trc_cycles(k, 8);
-    enable_mask = mask;
-  endtask
-
-  function automatic void model_disable(int k);
-    record_t records [$];
-    cache[k].drain(records);
-    foreach (records[r])
-      apply_record(records[r]);
-    builder[k].clear();
-  endfunction
-
-  task automatic write_seed(logic [31:0] seed_value);
-    axi_write(ADDR_HASH_SEED, seed_value);
-    hash_seed = seed_value;
-    foreach (builder[k])
-      builder[k].seed = seed_value;
-  endtask
-
-  task automatic wait_drained(logic [7:0] mask);
-    logic [31:0] status;
-    int          polls = 0;
-    forever begin
-      axi_read(ADDR_STATUS, status);
-      if ((status[7:0] & mask) == mask)
-        break;
-      polls++;
-      if (polls > 300) begin
-        check_fail($sformatf("partitions 0x%02h never drained (STATUS 0x%08h)", mask, status));
-        break;
-      end
-    end
-  endtask
-
-  task automatic set_trace_periods(real period);
-    foreach (trc_period[k])
-      trc_period[k] = period;
-  endtask
-
-  // Drops a table clear that rst_prof_n performs into the model
-  function automatic void model_prof_reset();
-    table_model.clear();
-    last_count.delete();
-    exec_count.delete();
-    foreach (records_made[b])
-      records_made[b] = 0;
-    // the keys still held by the caches come back through their drains
-    foreach (cache[k])
-      for (int e = 0; e < CC_ENTRIES; e++)
-        if (cache[k].valid[e])
-          exec_count[cache[k].key[e]] = cache[k].count[e];
-  endfunction
-
-  // Final check: stop traffic, drain every partition on a slow trace clock so
-  // that each key's last update reaches the tracker alone, then export.
   real saved_period [PARTITIONS];
 
-  task automatic drain_slowly();
-    wait_all_lanes_done();
-    prof_cycles(80);
-    foreach (trc_period[k]) begin
-      saved_period[k] = trc_period[k];
-      trc_period[k] = 7.0;
-    end
-    trc_cycles(0, 2);
+  // Test steps. They live in a class so that the simulator compiles each one
+  // once instead of expanding it at every call site.
+  class bench_steps;
 
-    // one partition at a time, so that drains never meet in the candidate chain
-    for (int k = 0; k < PARTITIONS; k++)
-      if (enable_mask[k]) begin
-        write_enable(enable_mask & ~(8'h1 << k));
-        wait_drained(8'h1 << k);
-        prof_cycles(40);
-      end
-    wait_drained(8'hFF);
-    prof_cycles(200);
-    foreach (trc_period[k])
-      trc_period[k] = saved_period[k];
-  endtask
+    virtual tb_pins pins;
 
-  task automatic check_counts(string phase, snapshot_t snapshot, bit expect_all = 1);
-    int          certain_keys = 0;
-    bit          seen [key_t];
-    int          model_count;
-    foreach (key_start[key])
-      if (table_model.lookup(key) != 0 || maybe_key.exists(key))
-        certain_keys++;
-    for (int e = 0; e < 16; e++) begin
-      entry_t entry = snapshot[e];
-      if (!entry.valid)
-        continue;
-      if (seen.exists(entry.key))
-        check_fail($sformatf("%s: key 0x%08h exported twice", phase, entry.key));
-      seen[entry.key] = 1'b1;
-      if (!key_start.exists(entry.key)) begin
-        check_fail($sformatf("%s: exported key 0x%08h (count %0d) was never sent", phase, entry.key, entry.count));
-        continue;
-      end
-      if (entry.start !== key_start[entry.key])
-        check_fail($sformatf("%s: key 0x%08h start 0x%011h, sent 0x%011h", phase, entry.key, entry.start,
-                             key_start[entry.key]));
-      if (maybe_key.exists(entry.key)) begin
-        int bound = driven_count[entry.key] + (exec_count.exists(entry.key) ? exec_count[entry.key] : 0);
-        if (entry.count > bound)
-          check_fail($sformatf("%s: key 0x%08h count %0d exceeds its %0d executions", phase, entry.key,
-                               entry.count, bound));
-      end else if (certain_keys > 16) begin
-        // the tracker may keep a key whose way the bank has since replaced
-        if (!last_count.exists(entry.key) || entry.count > last_count[entry.key] || entry.count == 0)
-          check_fail($sformatf("%s: key 0x%08h count %0d, last bank count %0d", phase, entry.key, entry.count,
-                               last_count.exists(entry.key) ? last_count[entry.key] : 0));
-      end else begin
-        model_count = table_model.lookup(entry.key);
-        if (entry.count != model_count)
-          check_fail($sformatf("%s: key 0x%08h count %0d, model %0d", phase, entry.key, entry.count, model_count));
-      end
-    end
-    if (expect_all && certain_keys <= 16)
-      foreach (key_start[key])
-        if (!maybe_key.exists(key) && table_model.lookup(key) != 0 && !seen.exists(key)) begin
-          check_fail($sformatf("%s: key 0x%08h (model count %0d) missing from the export", phase, key,
-                               table_model.lookup(key)));
-          for (int e = 0; e < 16; e++)
-            if (snapshot[e].valid)
-              $display("  export entry %0d: key 0x%08h count %0d, model %0d%s", e, snapshot[e].key, snapshot[e].count,
-                       table_model.lookup(snapshot[e].key), maybe_key.exists(snapshot[e].key) ? " (bounded)" : "");
+    function automatic path_spec_t fresh_path(int bank, int length_min, int length_max, int set = -1);
+      path_spec_t path;
+      int         tries = 0;
+      forever begin
+        path.start = {$urandom(), $urandom()};
+        path.length = (length_max > length_min) ? length_min + int'($urandom_range(length_max - length_min)) : length_min;
+        path.outcomes = 16'($urandom());
+        if (path.length < 16)
+          path.outcomes[path.length-1] = 1'b1;
+        for (int i = path.length; i < 16; i++)
+          path.outcomes[i] = 1'b0;
+        path.key = path_key(path.start, path.outcomes, 5'(path.length), hash_seed);
+        tries++;
+        if (tries > 200000) begin
+          check_fail("no fresh path found");
+          return path;
         end
-  endtask
+        if (used_key.exists(path.key))
+          continue;
+        if (bank >= 0 && key_bank(path.key) != bank)
+          continue;
+        if (set >= 0 && key_set(path.key) != set)
+          continue;
+        used_key[path.key] = 1'b1;
+        return path;
+      end
+    endfunction
 
-  task automatic check_drops(string phase, logic [7:0] mask);
-    logic [31:0] value;
-    prof_cycles(60);
-    for (int k = 0; k < PARTITIONS; k++) begin
-      if (!mask[k])
-        continue;
-      axi_read(ADDR_DROPS + 12'(4 * k), value);
-      if (value[15:0] != cache[k].drops)
-        check_fail($sformatf("%s: DROPS_%0d reads %0d, model %0d", phase, k, value[15:0], cache[k].drops));
-    end
-  endtask
+    function automatic void path_branches(path_spec_t path, ref branch_t stream [$]);
+      branch_t branch;
+      for (int i = 0; i < path.length; i++) begin
+        branch.valid = 1'b1;
+        branch.pc = (i == 0) ? path.start : path.start + 42'(7 * i + 3);
+        branch.taken = path.outcomes[i];
+        if (i == path.length - 1 && path.length < 16)
+          branch.backward = 1'b1;
+        else if (path.outcomes[i])
+          branch.backward = 1'b0;
+        else
+          branch.backward = 1'($urandom());
+        stream.push_back(branch);
+      end
+    endfunction
 
-  task automatic final_check(string phase, logic [7:0] drop_mask = 8'hFF);
-    snapshot_t snapshot;
-    drain_slowly();
-    export_now(snapshot);
-    check_counts(phase, snapshot);
-    check_drops(phase, drop_mask);
-  endtask
+    // Packs a branch stream into lane bundles. A hole is an invalid lane; with
+    // aligned set no path is split across two cycles.
+    function automatic void push_stream(int k, branch_t stream [$], int hole_percent = 0);
+      bundle_t lanes;
+      int      lane = 0;
+      lanes = '0;
+      while (stream.size() > 0) begin
+        if (hole_percent > 0 && int'($urandom_range(99)) < hole_percent) begin
+          lane++;
+        end else begin
+          lanes[lane] = stream.pop_front();
+          lane++;
+        end
+        if (lane == LANES) begin
+          lane_queue[k].push_back(lanes);
+          lanes = '0;
+          lane = 0;
+        end
+      end
+      if (lane != 0)
+        lane_queue[k].push_back(lanes);
+    endfunction
 
-  // Resets at their minimum lengths
-  task automatic pulse_prof_reset(int cycles = 16);
-    @(negedge clk_prof);
-    rst_prof_n = 1'b0;
-    model_prof_reset();
-    prof_cycles(cycles);
-    rst_prof_n = 1'b1;
-  endtask
+    // One cycle of whole paths, each of length at most four
+    function automatic void push_cycle(int k, path_spec_t paths [$], bit uncertain);
+      branch_t stream [$];
+      foreach (paths[p]) begin
+        path_branches(paths[p], stream);
+        if (uncertain)
+          mark_maybe(paths[p], 1);
+      end
+      if (stream.size() > LANES)
+        check_fail("push_cycle given more than four branches");
+      push_stream(k, stream, 0);
+    endfunction
 
-  task automatic pulse_trace_reset(int k, int cycles = 16);
-    @(negedge clk_trc[k]);
-    rst_trc_n[k] = 1'b0;
-    model_on[k] = 1'b0;
-    cache[k].lose_entries();
-    cache[k].drops = 0;
-    builder[k].clear();
-    trc_cycles(k, cycles);
-    rst_trc_n[k] = 1'b1;
-  endtask
+    function automatic void mark_maybe(path_spec_t path, int executions);
+      key_t key_unseeded;
+      key_unseeded = path_key(path.start, path.outcomes, 5'(path.length), 32'h0);
+      maybe_key[key_unseeded] = 1'b1;
+      key_start[key_unseeded] = path.start;
+      key_length[key_unseeded] = path.length;
+      if (driven_count.exists(key_unseeded))
+        driven_count[key_unseeded] += executions;
+      else
+        driven_count[key_unseeded] = executions;
+      maybe_key[path.key] = 1'b1;
+      key_start[path.key] = path.start;
+      key_length[path.key] = path.length;
+      if (driven_count.exists(path.key))
+        driven_count[path.key] += executions;
+      else
+        driven_count[path.key] = executions;
+    endfunction
 
-  task automatic pulse_cfg_reset(int cycles = 8);
-    cfg_point();
-    rst_cfg_n = 1'b0;
-    for (int k = 0; k < PARTITIONS; k++)
-      if (enable_mask[k])
-        model_disable(k);
-    enable_mask = 8'h00;
-    hash_seed = '0;
-    foreach (builder[k])
-      builder[k].seed = '0;
-    repeat (cycles)
+    // A path repeated back to back, packed four lanes a cycle
+    function automatic void push_loop(int k, path_spec_t paths [$], int repeats, int hole_percent = 0);
+      branch_t stream [$];
+      for (int r = 0; r < repeats; r++)
+        foreach (paths[p])
+          path_branches(paths[p], stream);
+      push_stream(k, stream, hole_percent);
+    endfunction
+
+    // Misses: a fresh path of length four in each cycle, all of one bank
+    function automatic void push_misses(int k, int bank, int cycles, bit uncertain = 0);
+      path_spec_t path;
+      branch_t    stream [$];
+      for (int c = 0; c < cycles; c++) begin
+        path = fresh_path(bank, 4, 4);
+        path_branches(path, stream);
+        if (uncertain)
+          mark_maybe(path, 1);
+      end
+      push_stream(k, stream, 0);
+    endfunction
+
+    task automatic wait_lanes_done(int k);
+      while (lane_queue[k].size() != 0)
+        @(negedge pins.clk_trc[k]);
+      repeat (4)
+        @(negedge pins.clk_trc[k]);
+    endtask
+
+    task automatic wait_all_lanes_done();
+      for (int k = 0; k < PARTITIONS; k++)
+        if (!trc_stop[k])
+          wait_lanes_done(k);
+    endtask
+
+    task automatic prof_cycles(int cycles);
+      repeat (cycles)
+        @(negedge pins.clk_prof);
+    endtask
+
+    task automatic trc_cycles(int k, int cycles);
+      repeat (cycles)
+        @(negedge pins.clk_trc[k]);
+    endtask
+
+    task automatic axi_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+      int ticket = axi_issued;
+      axi_issued++;
+      axi_requests.push_back('{write: 1'b1, address: address, data: data, strobe: strobe});
+      while (axi_done <= ticket)
+        @(negedge pins.clk_prof);
+    endtask
+
+    task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+      int ticket = axi_issued;
+      axi_issued++;
+      axi_requests.push_back('{write: 1'b0, address: address, data: '0, strobe: 4'h0});
+      while (axi_done <= ticket)
+        @(negedge pins.clk_prof);
+      data = axi_results[ticket];
+      axi_results.delete(ticket);
+    endtask
+
+    task automatic expect_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+      logic [31:0] data;
+      axi_read(address, data);
+      if ((data & mask) !== (expected & mask))
+        check_fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+    endtask
+
+    task automatic export_now(output snapshot_t snapshot);
+      int earlier = snapshots.size();
+      int waited = 0;
+      manual_export = 1'b1;
+      axi_write(ADDR_EXPORT, 32'h1);
+      while (snapshots.size() == earlier) begin
+        @(negedge pins.clk_prof);
+        waited++;
+        if (waited > 4000) begin
+          check_fail("export did not complete");
+          snapshot = '0;
+          return;
+        end
+      end
+      snapshot = snapshots[snapshots.size() - 1];
+    endtask
+
+    // Configuration helpers
+    task automatic write_enable(logic [7:0] mask);
+      logic [7:0] falling;
+      falling = enable_mask & ~mask;
+      for (int k = 0; k < PARTITIONS; k++)
+        if (falling[k] && !trc_stop[k])
+          wait_lanes_done(k);
+      axi_write(ADDR_PART_ENABLE, {24'd0, mask});
+      for (int k = 0; k < PARTITIONS; k++)
+        if (falling[k])
+          model_disable(k);
+      for (int k = 0; k < PARTITIONS; k++)
+        if (mask[k] && !enable_mask[k] && !trc_stop[k])
+          trc_cycles(k, 8);
+      enable_mask = mask;
+    endtask
+
+    function automatic void model_disable(int k);
+      record_t records [$];
+      cache[k].drain(records);
+      foreach (records[r])
+        apply_record(records[r]);
+      builder[k].clear();
+    endfunction
+
+    task automatic write_seed(logic [31:0] seed_value);
+      axi_write(ADDR_HASH_SEED, seed_value);
+      hash_seed = seed_value;
+      foreach (builder[k])
+        builder[k].seed = seed_value;
+    endtask
+
+    task automatic wait_drained(logic [7:0] mask);
+      logic [31:0] status;
+      int          polls = 0;
+      forever begin
+        axi_read(ADDR_STATUS, status);
+        if ((status[7:0] & mask) == mask)
+          break;
+        polls++;
+        if (polls > 300) begin
+          check_fail($sformatf("partitions 0x%02h never drained (STATUS 0x%08h)", mask, status));
+          break;
+        end
+      end
+    endtask
+
+    task automatic set_trace_periods(real period);
+      foreach (trc_period[k])
+        trc_period[k] = period;
+    endtask
+
+    // Drops a table clear that rst_prof_n performs into the model
+    function automatic void model_prof_reset();
+      table_model.clear();
+      last_count.delete();
+      exec_count.delete();
+      foreach (records_made[b])
+        records_made[b] = 0;
+      // the keys still held by the caches come back through their drains
+      foreach (cache[k])
+        for (int e = 0; e < CC_ENTRIES; e++)
+          if (cache[k].valid[e])
+            exec_count[cache[k].key[e]] = cache[k].count[e];
+    endfunction
+
+    // Final check: stop traffic, drain every partition on a slow trace clock so
+    // that each key's last update reaches the tracker alone, then export.
+    task automatic drain_slowly();
+      wait_all_lanes_done();
+      prof_cycles(80);
+      foreach (trc_period[k]) begin
+        saved_period[k] = trc_period[k];
+        trc_period[k] = 7.0;
+      end
+      trc_cycles(0, 2);
+
+      // one partition at a time, so that drains never meet in the candidate chain
+      for (int k = 0; k < PARTITIONS; k++)
+        if (enable_mask[k]) begin
+          write_enable(enable_mask & ~(8'h1 << k));
+          wait_drained(8'h1 << k);
+          prof_cycles(40);
+        end
+      wait_drained(8'hFF);
+      prof_cycles(200);
+      foreach (trc_period[k])
+        trc_period[k] = saved_period[k];
+    endtask
+
+    task automatic check_counts(string phase, snapshot_t snapshot, bit expect_all = 1);
+      int          certain_keys = 0;
+      bit          seen [key_t];
+      int          model_count;
+      foreach (key_start[key])
+        if (table_model.lookup(key) != 0 || maybe_key.exists(key))
+          certain_keys++;
+      for (int e = 0; e < 16; e++) begin
+        entry_t entry = snapshot[e];
+        if (!entry.valid)
+          continue;
+        if (seen.exists(entry.key))
+          check_fail($sformatf("%s: key 0x%08h exported twice", phase, entry.key));
+        seen[entry.key] = 1'b1;
+        if (!key_start.exists(entry.key)) begin
+          check_fail($sformatf("%s: exported key 0x%08h (count %0d) was never sent", phase, entry.key, entry.count));
+          continue;
+        end
+        if (entry.start !== key_start[entry.key])
+          check_fail($sformatf("%s: key 0x%08h start 0x%011h, sent 0x%011h", phase, entry.key, entry.start,
+                               key_start[entry.key]));
+        if (maybe_key.exists(entry.key)) begin
+          int bound = driven_count[entry.key] + (exec_count.exists(entry.key) ? exec_count[entry.key] : 0);
+          if (entry.count > bound)
+            check_fail($sformatf("%s: key 0x%08h count %0d exceeds its %0d executions", phase, entry.key,
+                                 entry.count, bound));
+        end else if (certain_keys > 16) begin
+          // the tracker may keep a key whose way the bank has since replaced
+          if (!last_count.exists(entry.key) || entry.count > last_count[entry.key] || entry.count == 0)
+            check_fail($sformatf("%s: key 0x%08h count %0d, last bank count %0d", phase, entry.key, entry.count,
+                                 last_count.exists(entry.key) ? last_count[entry.key] : 0));
+        end else begin
+          model_count = table_model.lookup(entry.key);
+          // a key whose way the bank has replaced keeps its last count in the tracker
+          if (model_count == 0 && last_count.exists(entry.key))
+            model_count = last_count[entry.key];
+          if (entry.count != model_count)
+            check_fail($sformatf("%s: key 0x%08h count %0d, model %0d", phase, entry.key, entry.count, model_count));
+        end
+      end
+      if (expect_all && certain_keys <= 16)
+        foreach (key_start[key])
+          if (!maybe_key.exists(key) && table_model.lookup(key) != 0 && !seen.exists(key)) begin
+            check_fail($sformatf("%s: key 0x%08h (model count %0d) missing from the export", phase, key,
+                                 table_model.lookup(key)));
+            for (int e = 0; e < 16; e++)
+              if (snapshot[e].valid)
+                $display("  export entry %0d: key 0x%08h count %0d, model %0d%s", e, snapshot[e].key, snapshot[e].count,
+                         table_model.lookup(snapshot[e].key), maybe_key.exists(snapshot[e].key) ? " (bounded)" : "");
+          end
+    endtask
+
+    task automatic check_drops(string phase, logic [7:0] mask);
+      logic [31:0] value;
+      prof_cycles(60);
+      for (int k = 0; k < PARTITIONS; k++) begin
+        if (!mask[k])
+          continue;
+        axi_read(ADDR_DROPS + 12'(4 * k), value);
+        if (value[15:0] != cache[k].drops)
+          check_fail($sformatf("%s: DROPS_%0d reads %0d, model %0d", phase, k, value[15:0], cache[k].drops));
+      end
+    endtask
+
+    task automatic final_check(string phase, logic [7:0] drop_mask = 8'hFF);
+      snapshot_t snapshot;
+      drain_slowly();
+      export_now(snapshot);
+      check_counts(phase, snapshot);
+      check_drops(phase, drop_mask);
+    endtask
+
+    // Resets at their minimum lengths
+    task automatic pulse_prof_reset(int cycles = 16);
+      @(negedge pins.clk_prof);
+      pins.rst_prof_n = 1'b0;
+      model_prof_reset();
+      prof_cycles(cycles);
+      pins.rst_prof_n = 1'b1;
+    endtask
+
+    task automatic pulse_trace_reset(int k, int cycles = 16);
+      @(negedge pins.clk_trc[k]);
+      pins.rst_trc_n[k] = 1'b0;
+      model_on[k] = 1'b0;
+      cache[k].lose_entries();
+      cache[k].drops = 0;
+      builder[k].clear();
+      trc_cycles(k, cycles);
+      pins.rst_trc_n[k] = 1'b1;
+    endtask
+
+    task automatic pulse_cfg_reset(int cycles = 8);
       cfg_point();
-    rst_cfg_n = 1'b1;
-  endtask
+      pins.rst_cfg_n = 1'b0;
+      model_cfg_reset();
+      repeat (cycles)
+        cfg_point();
+      pins.rst_cfg_n = 1'b1;
+    endtask
 
-  // Bring-up from power-on
-  task automatic power_on();
-    rst_prof_n = 1'b0;
-    rst_cfg_n = 1'b0;
-    rst_trc_n = 8'h00;
-    prof_cycles(40);
-    rst_prof_n = 1'b1;
-    rst_cfg_n = 1'b1;
-    rst_trc_n = 8'hFF;
-    prof_cycles(40);
-    prof_ready = 1'b1;
-    expect_read(ADDR_ID, 32'h4850_5001);
-    axi_write(ADDR_CTRL, 32'h1);
-  endtask
+    // Bring-up from power-on
+    task automatic power_on();
+      pins.rst_prof_n = 1'b0;
+      pins.rst_cfg_n = 1'b0;
+      pins.rst_trc_n = 8'h00;
+      prof_cycles(40);
+      pins.rst_prof_n = 1'b1;
+      pins.rst_cfg_n = 1'b1;
+      pins.rst_trc_n = 8'hFF;
+      prof_cycles(40);
+      prof_ready = 1'b1;
+      expect_read(ADDR_ID, 32'h4850_5001);
+      axi_write(ADDR_CTRL, 32'h1);
+    endtask
 
-  task automatic perf_snap(output logic [31:0] cycles, output logic [31:0] updates [BANKS],
-                           output logic [31:0] idle [BANKS]);
-    axi_write(ADDR_PERF_SNAP, 32'h1);
-    prof_cycles(4);
-    axi_read(ADDR_CYCLES_SNAP, cycles);
-    for (int b = 0; b < BANKS; b++) begin
-      axi_read(ADDR_UPDATES_SNAP + 12'(4 * b), updates[b]);
-      axi_read(ADDR_IDLE_SNAP + 12'(4 * b), idle[b]);
-    end
-  endtask
+    task automatic perf_snap(output logic [31:0] cycles, output logic [31:0] updates [BANKS],
+                             output logic [31:0] idle [BANKS]);
+      axi_write(ADDR_PERF_SNAP, 32'h1);
+      prof_cycles(4);
+      axi_read(ADDR_CYCLES_SNAP, cycles);
+      for (int b = 0; b < BANKS; b++) begin
+        axi_read(ADDR_UPDATES_SNAP + 12'(4 * b), updates[b]);
+        axi_read(ADDR_IDLE_SNAP + 12'(4 * b), idle[b]);
+      end
+    endtask
 
-  // Tests
-  `include "hpp_tb_tests.svh"
+`include "hpp_tb_tests.svh"
+
+  endclass
+
+  tb_pins pins ();
+
+  assign pins.clk_prof = clk_prof;
+  assign pins.clk_trc = clk_trc;
+
+  // A write that a class makes, even through the interface, does not wake the
+  // design's logic in one of the two simulators. A module process therefore
+  // copies the levels one picosecond later.
+  always @(pins.rst_prof_n, pins.rst_cfg_n, pins.rst_trc_n) begin
+    #0.001;
+    rst_prof_n = pins.rst_prof_n;
+    rst_cfg_n = pins.rst_cfg_n;
+    rst_trc_n = pins.rst_trc_n;
+  end
+
+  bench_steps steps;
 
   // Watchdog
   initial begin
@@ -916,7 +950,9 @@ module tb;
     axi_random_ready = 1'b0;
     export_restart();
 
-    run_test(test_name);
+    steps = new();
+    steps.pins = pins;
+    steps.run_test(test_name);
 
     if (errors == 0) begin
       $display("BENCH PASS");

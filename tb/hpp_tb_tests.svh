@@ -94,7 +94,10 @@ task automatic test_workload();
     branches[k] = 0;
   for (int e = 0; e < 16; e++)
     if (snapshot[e].valid && key_length.exists(snapshot[e].key))
-      branches[key_bank(snapshot[e].key)] += snapshot[e].count * key_length[snapshot[e].key];
+      begin
+        int bank = key_bank(snapshot[e].key);
+        branches[bank] += snapshot[e].count * key_length[snapshot[e].key];
+      end
   foreach (branches[k])
     if (branches[k] < lowest)
       lowest = branches[k];
@@ -214,7 +217,7 @@ endtask
 task automatic wait_tick_then_stop();
   int earlier = ticks_seen;
   while (ticks_seen == earlier)
-    @(negedge clk_prof);
+    @(negedge pins.clk_prof);
   axi_write(ADDR_SWEEP_PERIOD, 32'h0);
   prof_cycles(100);
 endtask
@@ -261,6 +264,10 @@ task automatic reset_round(string kind, int k_a, int k_b);
     end
     "trace": begin
       pulse_trace_reset(k_a);
+    end
+    "joint": begin
+      pulse_joint_reset();
+      axi_write(ADDR_CTRL, 32'h1);
     end
     "all": begin
       fork
@@ -472,15 +479,15 @@ task automatic test_review();
   phase_rises = 0;
   fork
     begin
-      @(negedge clk_prof);
-      rst_prof_n = 1'b0;
+      @(negedge pins.clk_prof);
+      pins.rst_prof_n = 1'b0;
       model_prof_reset();
       repeat (16) begin
-        @(negedge clk_prof);
+        @(negedge pins.clk_prof);
         if (cfg_phase === 1'b1)
           phase_rises++;
       end
-      rst_prof_n = 1'b1;
+      pins.rst_prof_n = 1'b1;
     end
     begin
       prof_cycles(3);
@@ -592,6 +599,431 @@ task automatic test_export();
   final_check("export");
 endtask
 
+
+// rst_prof_n and rst_cfg_n asserted and released together at their minimum length
+task automatic pulse_joint_reset(int cycles = 16);
+  int phase_high = 0;
+  cfg_point();
+  pins.rst_prof_n = 1'b0;
+  pins.rst_cfg_n = 1'b0;
+  model_prof_reset();
+  model_cfg_reset();
+  repeat (cycles) begin
+    @(negedge pins.clk_prof);
+    if (cfg_phase === 1'b1)
+      phase_high++;
+  end
+  pins.rst_prof_n = 1'b1;
+  pins.rst_cfg_n = 1'b1;
+  if (phase_high > 4)
+    check_fail($sformatf("joint reset: cfg_phase high in %0d of %0d cycles", phase_high, cycles));
+  expect_read(ADDR_CTRL, 32'h0);
+  expect_read(ADDR_PART_ENABLE, 32'h0);
+  expect_read(ADDR_HASH_SEED, 32'h0);
+endtask
+
+function automatic void model_cfg_reset();
+  for (int k = 0; k < PARTITIONS; k++)
+    if (enable_mask[k])
+      model_disable(k);
+  enable_mask = 8'h00;
+  hash_seed = '0;
+  foreach (builder[k])
+    builder[k].seed = '0;
+endfunction
+
+// Exact totals of fresh keys on one partition: UPDATES against the model's records
+task automatic exact_traffic(string phase, int k, int keys, int repeats);
+  path_spec_t  paths [$];
+  logic [31:0] base [BANKS];
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  prof_cycles(60);
+  snap_base(base);
+  model_on[k] = 1'b1;
+  write_enable(8'h1 << k);
+  for (int i = 0; i < keys; i++)
+    paths.push_back(hot_path(-1, 1 + i % 4));
+  push_loop(k, paths, repeats, 10);
+  drain_slowly();
+  check_updates(phase, base);
+endtask
+
+// Power-on from whatever state the flops hold, every reset at its minimum length
+task automatic power_on_minimum();
+  pins.rst_prof_n = 1'b0;
+  pins.rst_cfg_n = 1'b0;
+  pins.rst_trc_n = 8'h00;
+  fork
+    begin
+      prof_cycles(16);
+      pins.rst_prof_n = 1'b1;
+      pins.rst_cfg_n = 1'b1;
+    end
+    begin
+      trc_cycles(0, 16);
+      pins.rst_trc_n = 8'hFF;
+    end
+  join
+  prof_cycles(12);
+  prof_ready = 1'b1;
+  expect_read(ADDR_ID, 32'h4850_5001);
+  expect_read(ADDR_CTRL, 32'h0);
+  expect_read(ADDR_PART_ENABLE, 32'h0);
+  axi_write(ADDR_CTRL, 32'h1);
+endtask
+
+// Random start state (the run's own arguments choose it), minimum resets alone and together
+task automatic test_start();
+  snapshot_t snapshot;
+  power_on_minimum();
+  export_now(snapshot);
+  for (int e = 0; e < 16; e++)
+    if (snapshot[e].valid)
+      check_fail($sformatf("start: tracker entry %0d valid after power-on", e));
+  write_seed(32'h2468_ACE1);
+  exact_traffic("start: after power-on", 2, 6, 80);
+  write_enable(8'h24);
+  push_loop(2, '{hot_path(-1, 1), hot_path(-1, 3)}, 100, 0);
+  push_loop(5, '{hot_path(-1, 2)}, 120, 0);
+  final_check("start: two partitions", 8'h24);
+
+  // each reset alone at its minimum length, then an access at once
+  pulse_trace_reset(5);
+  exact_traffic("start: after trace reset", 5, 5, 60);
+  pulse_cfg_reset();
+  axi_write(ADDR_CTRL, 32'h1);
+  write_seed(32'h2468_ACE1);
+  exact_traffic("start: after configuration reset", 2, 5, 60);
+  pulse_prof_reset();
+  exact_traffic("start: after profiler reset", 5, 5, 60);
+  pulse_joint_reset();
+  axi_write(ADDR_CTRL, 32'h1);
+  write_seed(32'h2468_ACE1);
+  exact_traffic("start: after joint reset", 2, 5, 60);
+  write_enable(8'h04);
+  push_loop(2, '{hot_path(-1, 2), hot_path(-1, 4)}, 90, 0);
+  final_check("start: end", 8'h04);
+endtask
+
+// R2: each queue side reset alone at all 16 pointer offsets, clk_trcK running and stopped
+task automatic r2_round(int k, bit prof_side, bit stopped, int offset);
+  path_spec_t  keys [$];
+  logic [31:0] start_updates [BANKS];
+  logic [31:0] end_updates [BANKS];
+  logic [31:0] cycles;
+  logic [31:0] idle [BANKS];
+  int          misses = 56;
+  int          bound;
+  int          records_start;
+
+  // move both pointers on by the offset with a drain of that many entries
+  write_enable(8'h1 << k);
+  for (int i = 0; i < offset; i++)
+    keys.push_back(fresh_path(-1, 1, 1));
+  push_loop(k, keys, 1, 0);
+  wait_lanes_done(k);
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+  prof_cycles(40);
+
+  // misses of bank k across the reset, counted only as a bound
+  perf_snap(cycles, start_updates, idle);
+  write_enable(8'h1 << k);
+  drop_exact[k] = 1'b0;
+  records_start = records_made[k];
+  push_misses(k, k, misses, 1'b1);
+  trc_cycles(k, 50 + offset % 4);
+  model_on[k] = 1'b0;
+  bound = records_made[k] - records_start;
+  if (stopped)
+    trc_stop[k] = 1'b1;
+  if (prof_side) begin
+    pulse_prof_reset();
+    prof_cycles(stopped ? 120 : 4);
+    trc_stop[k] = 1'b0;
+  end else if (stopped) begin
+    @(negedge pins.clk_prof);
+    pins.rst_trc_n[k] = 1'b0;
+    cache[k].lose_entries();
+    cache[k].drops = 0;
+    builder[k].clear();
+    prof_cycles(60);
+    trc_stop[k] = 1'b0;
+    trc_cycles(k, 16);
+    pins.rst_trc_n[k] = 1'b1;
+  end else begin
+    pulse_trace_reset(k);
+  end
+  lane_queue[k].delete();
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+  prof_cycles(80);
+  perf_snap(cycles, end_updates, idle);
+
+  // A profiler reset keeps the cache, whose entries arrive with the drain.
+  // Nothing may arrive twice, so every miss gives at most one update.
+  if (prof_side)
+    bound = misses;
+  if (!prof_side && end_updates[k] - start_updates[k] > bound)
+    check_fail($sformatf("R2 %s offset %0d%s: %0d updates from %0d records written", prof_side ? "profiler" : "trace",
+                         offset, stopped ? " stopped" : "", end_updates[k] - start_updates[k], bound));
+  if (prof_side && end_updates[k] > bound)
+    check_fail($sformatf("R2 profiler offset %0d%s: %0d updates since the reset, at most %0d", offset,
+                         stopped ? " stopped" : "", end_updates[k], bound));
+  cache[k].reset();
+  builder[k].clear();
+  drop_exact[k] = 1'b1;
+  exact_traffic($sformatf("R2 %s offset %0d%s", prof_side ? "profiler" : "trace", offset, stopped ? " stopped" : ""),
+                k, 3, 20);
+endtask
+
+task automatic test_r2();
+  power_on();
+  write_seed(32'h5EED_0002);
+  for (int side = 0; side < 2; side++)
+    for (int stopped = 0; stopped < 2; stopped++)
+      for (int offset = 0; offset < 16; offset++)
+        r2_round(3, side[0], stopped[0], offset);
+  write_enable(8'h08);
+  push_loop(3, '{hot_path(-1, 1), hot_path(-1, 2)}, 100, 0);
+  final_check("R2 end", 8'h00);
+endtask
+
+// Counterexample traces of the protocol models as directed tests
+task automatic test_models();
+  path_spec_t  same_set [$];
+  path_spec_t  other_set [$];
+  path_spec_t  interleaved [$];
+  snapshot_t   snapshot;
+
+  power_on();
+  write_seed(32'h0D0E_0F10);
+
+  // write pointer cleared in REQ: a trace reset while the read side streams,
+  // clk_prof faster than clk_trc
+  trc_period[1] = 1.3;
+  for (int round = 0; round < 4; round++) begin
+    write_enable(8'h02);
+    model_on[1] = 1'b0;
+    drop_exact[1] = 1'b0;
+    push_misses(1, 1, 90, 1'b1);
+    trc_cycles(1, 60 + 3 * round);
+    pulse_trace_reset(1);
+    lane_queue[1].delete();
+    write_enable(8'h00);
+    wait_drained(8'h02);
+    cache[1].reset();
+    drop_exact[1] = 1'b1;
+    exact_traffic($sformatf("model trace %0d: trace reset while streaming", round), 1, 3, 30);
+  end
+  trc_period[1] = 0.833;
+
+  // two handshake rounds: a second rst_prof_n a few cycles after the first
+  // ends, clk_trc slower than clk_prof
+  trc_period[2] = 1.9;
+  for (int gap = 1; gap <= 6; gap++) begin
+    write_enable(8'h04);
+    model_on[2] = 1'b0;
+    drop_exact[2] = 1'b0;
+    push_misses(2, 2, 70, 1'b1);
+    trc_cycles(2, 55);
+    pulse_prof_reset();
+    prof_cycles(gap);
+    pulse_prof_reset();
+    prof_cycles(20);
+    lane_queue[2].delete();
+    write_enable(8'h00);
+    wait_drained(8'h04);
+    cache[2].reset();
+    drop_exact[2] = 1'b1;
+    exact_traffic($sformatf("model trace: second profiler reset %0d cycles after the first", gap), 2, 3, 30);
+  end
+  trc_period[2] = 0.833;
+
+  // a trace reset while the write side waits in ACK after a profiler reset
+  trc_period[4] = 2.1;
+  for (int delay = 0; delay < 8; delay++) begin
+    write_enable(8'h10);
+    model_on[4] = 1'b0;
+    drop_exact[4] = 1'b0;
+    push_misses(4, 4, 60, 1'b1);
+    trc_cycles(4, 50);
+    pulse_prof_reset();
+    trc_cycles(4, delay);
+    pulse_trace_reset(4);
+    lane_queue[4].delete();
+    write_enable(8'h00);
+    wait_drained(8'h10);
+    cache[4].reset();
+    drop_exact[4] = 1'b1;
+    exact_traffic($sformatf("model trace: trace reset %0d cycles into the profiler flush", delay), 4, 3, 30);
+  end
+  trc_period[4] = 0.833;
+
+  // forwarding from the write that landed: two updates to one set two cycles
+  // apart, from a drain that alternates two sets of one bank
+  pulse_prof_reset();
+  prof_cycles(40);
+  for (int i = 0; i < 4; i++) begin
+    same_set.push_back(fresh_path(6, 1, 1, 19));
+    other_set.push_back(fresh_path(6, 1, 1, 20));
+    interleaved.push_back(same_set[i]);
+    interleaved.push_back(other_set[i]);
+  end
+  write_enable(8'h40);
+  push_loop(6, interleaved, 30 , 0);
+  final_check("model trace: one set every second cycle", 8'h40);
+  write_enable(8'h40);
+  push_loop(6, interleaved, 7, 0);
+  final_check("model trace: one set every second cycle, again", 8'h40);
+
+  // and an update followed by a walker settle of its set: after a tick every
+  // set is owed a halving, and sparse updates walk across the sets
+  axi_write(ADDR_CTRL, 32'h3);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  sweep_model = 1'b1;
+  wait_tick_then_stop();
+  axi_write(ADDR_CTRL, 32'h1);
+  sweep_model = 1'b0;
+  write_enable(8'h40);
+  for (int set = 0; set < 128; set += 9)
+    push_loop(6, '{fresh_path(6, 1, 1, set)}, 1 + set % 5, 0);
+  push_loop(6, interleaved, 3, 0);
+  final_check("model trace: update then walker settle", 8'h40);
+endtask
+
+// Collisions in the combining cache and the banks
+task automatic test_collisions();
+  path_spec_t  fillers [$];
+  path_spec_t  hot;
+  path_spec_t  fresh;
+  path_spec_t  set_keys [$];
+  logic [31:0] base [BANKS];
+  logic [31:0] cycles;
+  logic [31:0] updates [BANKS];
+  logic [31:0] idle [BANKS];
+  logic [31:0] data;
+  snapshot_t   snapshot;
+  int          hot_count;
+  int          total_exec;
+  int          drops_total;
+
+  power_on();
+  write_seed(32'h0C01_1DE5);
+
+  // a hit on the victim slot: with the cache full the victim is one of the two
+  // lowest counts, so both are hit in the cycle that allocates a new key
+  snap_base(base);
+  write_enable(8'h01);
+  for (int i = 0; i < CC_ENTRIES; i++)
+    fillers.push_back(fresh_path(-1, 1, 1));
+  for (int i = 0; i < CC_ENTRIES; i++)
+    push_loop(0, '{fillers[i]}, (i < 2) ? 1 + i : 4 + i % 7, 0);
+  trc_cycles(0, 4);
+  fresh = fresh_path(-1, 1, 1);
+  push_cycle(0, '{fillers[0], fillers[1], fresh}, 1'b0);
+  wait_lanes_done(0);
+  drain_slowly();
+  check_updates("victim hit", base);
+  check_drops("victim hit", 8'h01);
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // a spill and an allocation in one cycle, with the victim invalid and valid
+  hot = fresh_path(-1, 1, 1);
+  write_enable(8'h02);
+  push_loop(1, '{hot}, 254, 0);
+  push_cycle(1, '{hot, hot, fresh_path(-1, 1, 1)}, 1'b0);
+  wait_lanes_done(1);
+  final_check("spill and allocation, victim free", 8'h02);
+  pulse_prof_reset();
+  prof_cycles(40);
+  snap_base(base);
+  fillers = {};
+  hot = fresh_path(-1, 1, 1);
+  write_enable(8'h02);
+  push_loop(1, '{hot}, 250, 0);
+  for (int i = 1; i < CC_ENTRIES; i++)
+    push_loop(1, '{fresh_path(-1, 1, 1)}, 2, 0);
+  push_cycle(1, '{hot, hot, hot, hot}, 1'b0);
+  push_cycle(1, '{hot, hot, fresh_path(-1, 1, 1)}, 1'b0);
+  wait_lanes_done(1);
+  drain_slowly();
+  check_updates("spill and allocation, victim valid", base);
+  check_drops("spill and allocation, victim valid", 8'h02);
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // back-to-back updates to one set: a drain of eight keys of one set, more
+  // keys than ways
+  for (int i = 0; i < 8; i++)
+    set_keys.push_back(fresh_path(5, 1, 1, 33));
+  write_enable(8'h20);
+  foreach (set_keys[i])
+    push_loop(5, '{set_keys[i]}, 20 + 13 * i, 0);
+  final_check("back-to-back updates to one set", 8'h20);
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // a sweep tick during updates: every update still retires
+  snap_base(base);
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_misses(k, k, 2000, 1'b1);
+  trc_cycles(0, 400);
+  figure_bank_updates("bank_updates_per_kcycle_ticks", 1000);
+  wait_all_lanes_done();
+  axi_write(ADDR_SWEEP_PERIOD, 32'h0);
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  prof_cycles(100);
+  check_updates("tick during updates", base);
+  pulse_prof_reset();
+  prof_cycles(40);
+
+  // second review case 2, second part: a spill while the queue is full. Eight
+  // partitions flood bank 0, so partition 0's queue fills, while its hot key
+  // spills into bank 1 alone.
+  snap_base(base);
+  drops_total = 0;
+  for (int k = 0; k < PARTITIONS; k++) begin
+    drop_exact[k] = 1'b0;
+    axi_read(ADDR_DROPS + 12'(4 * k), data);
+    drops_total -= data[15:0];
+  end
+  exec_count.delete();
+  hot = fresh_path(1, 1, 1);
+  write_enable(8'hFF);
+  for (int k = 1; k < PARTITIONS; k++)
+    push_misses(k, 0, 500, 1'b0);
+  for (int c = 0; c < 500; c++) begin
+    fresh = fresh_path(0, 1, 1);
+    push_cycle(0, '{hot, hot, hot, fresh}, 1'b0);
+  end
+  drain_slowly();
+  perf_snap(cycles, updates, idle);
+  export_now(snapshot);
+  hot_count = 0;
+  for (int e = 0; e < 16; e++)
+    if (snapshot[e].valid && snapshot[e].key == hot.key)
+      hot_count = snapshot[e].count;
+  for (int k = 0; k < PARTITIONS; k++) begin
+    axi_read(ADDR_DROPS + 12'(4 * k), data);
+    drops_total += data[15:0];
+  end
+  total_exec = 0;
+  foreach (exec_count[key])
+    total_exec += exec_count[key];
+  if (updates[0] - base[0] + hot_count + drops_total != total_exec)
+    check_fail($sformatf("spill with a full queue: %0d misses and %0d of the hot key counted, %0d dropped, %0d executed",
+                         updates[0] - base[0], hot_count, drops_total, total_exec));
+  $display("spill with a full queue: hot key %0d of 1500, %0d drops", hot_count, drops_total);
+  for (int k = 0; k < PARTITIONS; k++)
+    drop_exact[k] = 1'b1;
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -600,6 +1032,10 @@ task automatic run_test(string name);
     "review":   test_review();
     "axil":     test_axil();
     "export":   test_export();
+    "start":    test_start();
+    "r2":       test_r2();
+    "models":   test_models();
+    "collisions": test_collisions();
     default:    check_fail({"unknown test ", name});
   endcase
 endtask

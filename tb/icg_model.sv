@@ -1,4 +1,6 @@
-// Bench model of the kit's clock-gating cell: a latch open while CLK is low
+// Bench models of the kit cells that the RTL instantiates
+
+// clock gate: a latch open while CLK is low
 module ICGx1_ASAP7_75t_R (
   input  logic CLK,
   input  logic ENA,
@@ -14,5 +16,14 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module BUFx4_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = A;
 
 endmodule

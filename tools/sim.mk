@@ -1,0 +1,13 @@
+# Simulator command lines for the testbench
+
+# Verilator, built as sign-off builds it. The C++ is compiled at -O1, which
+# builds the design in well under a minute and runs as fast as -O2 here.
+SIM_VERILATOR        := verilator --binary --timing --x-initial unique --x-assign unique \
+                        --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
+SIM_VERILATOR_MAKE   := OPT_FAST=-O1 OPT_GLOBAL=-O1
+SIM_VERILATOR_RUN    := +verilator+seed+1
+SIM_VERILATOR_RANDOM := +verilator+rand+reset+2 +verilator+seed+7
+
+# Poppy, four-state
+SIM_POPPY            := poppy sim --seed 1 --threads 1
+SIM_POPPY_RANDOM     := --two-state=random:7 --two-state-module hpp_top
