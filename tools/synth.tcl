@@ -38,6 +38,13 @@ if {[llength $gates] > 0} {
   set_dont_touch $gates
 }
 
+# divider output buffer
+# clk_cfg is defined on its output pin, so it keeps its cell and name.
+set divider_buffer [get_cells -hierarchical -quiet *u_clk_div*u_clk_out]
+if {[llength $divider_buffer] > 0} {
+  set_dont_touch $divider_buffer
+}
+
 synthesize -effort medium -stages $out_dir/stages
 
 report_results > $out_dir/reports/synth_results.txt

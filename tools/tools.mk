@@ -21,5 +21,31 @@ synthesize = mkdir -p $(2)/reports && \
 # one layout session: $(call layout,SCRIPT,LOG)
 layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 2>&1 || { grep -E 'ERROR|Error' $(2) | tail -5; exit 1; }
 
+EQUIV_THREADS ?= 4
+
+# equivalence of a laid-out level with its RTL:
+# $(call equivalence,TOP,EQUIV_DIR,STAGES,RTL,BLACKBOXES,BOX_LIBS,CLOCKS,RESET)
+# RESET is a job map of reset inputs and the values that hold them, or empty.
+# EQUIV_DIR must be a real folder, not reached through a symbolic link, and
+# already hold the netlist in net/TOP.v. The reference leaves out scan_out, as
+# the netlist does, and the job holds scan_en at 0. Only exit 0 is a proof.
+equivalence = rm -rf $(2)/ref $(2)/stages $(2)/result.txt && mkdir -p $(2)/ref && cp -r $(3) $(2)/stages && \
+  $(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(LIBS_SS) $(6),--lib $(lib)) \
+    $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out \
+    --findings $(2)/ref/findings.txt -o $(2)/ref/$(1).ref.v $(4) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }; \
+  sed -e 's|@TOP@|$(1)|g' \
+    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(6),'$(lib)'))|" \
+    -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(7))|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
+    $(ROOT)/tools/eqcheck/level.yaml.in > $(2)/$(1).yaml && \
+  $(if $(8),printf 'reset: {%s}\nreset_cycles: 16\n' '$(8)' >> $(2)/$(1).yaml &&) \
+  cd $(2) && start=$$(date +%s) && \
+  { $(EQUIV_TOOL) --config $(1).yaml > $(2)/eqcheck.log 2>&1; status=$$?; } && \
+  echo "$(1): eqcheck exit $$status in $$(( $$(date +%s) - start )) s" | tee $(2)/result.txt && \
+  tail -5 $(2)/eqcheck.log && exit $$status
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
 # stage stamps hash the tools' versions too
 TOOL_VERSIONS := $(shell $(SYNTH_TOOL) --version 2>&1 | head -1; $(LAYOUT_TOOL) --version 2>&1 | head -1)
