@@ -7,29 +7,20 @@ foreach core {0 1 2 3 4 5 6 7} {
 }
 
 # divider output
-# Synthesis names neither the bypass mux nor its net, so in a netlist we take the load of u_clk_div's toggle register
-# that is not in the toggle's own feedback. Before mapping, that search finds nothing and the RTL net serves.
-set divider_output {}
-set toggle [get_cells -quiet -hierarchical *u_clk_div*toggle*]
-if {[llength $toggle] == 1 && [info commands get_fanin] ne ""} {
-  set feedback [lmap cell [get_fanin -to [get_pins -quiet -of_objects $toggle -filter "direction == input"] -flat -only_cells] {get_full_name $cell}]
-  set toggle_net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $toggle -filter "direction == output"]]
-  foreach load [get_pins -quiet -of_objects $toggle_net -filter "direction == input"] {
-    set cell [get_cells -quiet -of_objects $load]
-    if {[get_full_name $cell] ni $feedback} {
-      lappend divider_output {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
-    }
-  }
-}
+# clk_cfg is created on the kit buffer that closes the divider, because a generated clock on the toggle
+# register's own output stops the clock tree builder. The buffer is kept by name through synthesis and layout.
+set divider_output [get_pins -quiet {u_clk_div.u_clk_out/Y}]
 if {[llength $divider_output] != 1} {
-  set divider_output [get_nets -quiet clk_cfg]
+  error "clk_cfg: no output pin Y on the divider buffer u_clk_div.u_clk_out"
 }
-if {[llength $divider_output] != 1} {
-  error "clk_cfg: expected one bypass mux output after the toggle register of u_clk_div, found [llength $divider_output]"
-}
-# clk_cfg is defined on the bypass mux after the divider's toggle register, because a generated clock on the
-# register's own output stops the tree builder.
 create_generated_clock -name clk_cfg -source [get_ports clk_prof] {*}$divider_mode $divider_output
+
+# Synthesis builds the bypass mux ahead of the buffer with a consensus term of clk_prof and the toggle, so the
+# timer infers a clock gating check between them. The selected input alone sets the mux output in each mode,
+# so that check is disabled on the mux.
+set bypass_net [get_nets -of_objects [get_pins {u_clk_div.u_clk_out/A}]]
+set bypass_mux [get_cells -of_objects [get_pins -of_objects $bypass_net -filter "direction == output"]]
+set_disable_inferred_clock_gating $bypass_mux
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -13,3 +13,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] hpp_top.common.sdc]
+
+# scan ports
+# With scan_en low every scan flop takes its D input, so no scan input reaches a register in functional mode.
+# Shift mode times these paths, and their hold checks stay.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+# No tester samples a scan output in functional mode, where the chain ends are functional flops. Shift mode
+# times these paths, and their hold checks stay.
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -30,18 +30,24 @@ clock                 period (func)  source
 ``clk_prof``          833            top port ``clk_prof``; partition port ``clk_prof``
 ``clk_trc0..7``       833            top ports ``clk_trc0`` to ``clk_trc7``
 ``clk_trc``           833            partition port ``clk_trc``
-``clk_cfg``           1666           bypass mux output in ``u_clk_div`` (top only)
+``clk_cfg``           1666           buffer ``u_clk_out`` in ``u_clk_div`` (top only)
 ===================== ============== ====================================================
 
 In scan shift every clock port runs at 5000 ps, and ``clk_cfg`` is a combinational copy of ``clk_prof``
 through the divider's bypass.
 
-``clk_cfg`` is created on the output of the divider's bypass mux, the first gate after the toggle register.
-A generated clock on the register's own output stops the clock tree builder. Synthesis names neither the
-mux nor its net, so the constraint finds the mux as the load of ``u_clk_div``'s toggle register that is not
-part of the toggle's own feedback. Before mapping it falls back to the RTL net ``clk_cfg``. The constraint
-stops with an error if it finds anything but exactly one pin, because a missing ``clk_cfg`` would leave the
-whole configuration domain untimed.
+``clk_cfg`` is created on the output pin ``Y`` of ``u_clk_out``, the kit buffer (``BUFx4_ASAP7_75t_R``) that
+closes the divider after its bypass mux. A generated clock on the toggle register's own output stops the
+clock tree builder, and synthesis gives the mux no fixed name, so the buffer is instantiated in the RTL and
+kept by name (``u_clk_div.u_clk_out`` in the netlist) through synthesis, buffer removal and repair. The
+constraint stops with an error if that pin is missing, because a missing ``clk_cfg`` would leave the whole
+configuration domain untimed.
+
+Synthesis builds the bypass mux as one ``OA222`` cell with a consensus term of ``clk_prof`` and the toggle,
+so the timer infers a clock gating check between them. In func the output follows the toggle whatever
+``clk_prof`` does, and in shift it follows ``clk_prof`` whatever the toggle does, so the check guards no
+glitch. We disable it with ``set_disable_inferred_clock_gating`` on the cell that drives the buffer. Left in,
+it reads as a hold miss of about 2.4 ns in shift.
 
 The thirteen trunk gates are ``ICGx1`` cells, whose Liberty carries setup and hold checks on ``ENA``. Their
 enables are therefore timed as ordinary clock-gating checks against the ungated trunk at every corner, and
@@ -84,6 +90,11 @@ the export link's 375 ps. A scan port takes the clock of its chain: ``scan_in[2K
 on ``clk_trcK``, ``scan_in[2K+1]`` and ``scan_in[25..31]`` on ``clk_prof`` and ``scan_in[24]`` on ``clk_cfg``
 (the same for ``scan_out``). In shift the tester's side takes 40% and the route across the die to the first
 and last flop of a chain keeps 3000 ps. The functional scan budget is the same 40% of the period.
+
+In func the scan ports carry no data. With ``scan_en`` low every scan flop takes its ``D`` input, and no
+tester samples ``scan_out``, whose chain ends are functional flops anywhere on the die (a partition's last
+flop can be 400 um from the west edge). So func mode has ``set_false_path -setup`` from every ``scan_in``
+and to every ``scan_out``, and keeps their hold checks. Shift times the same paths at its own period.
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF at the top and 2 fF at the partition,
 which is a few microns of wire and one flop inside the top. The partition's timing views must be
@@ -175,4 +186,5 @@ Exceptions
 ----------
 
 Every exception in the files has its reason in a comment right above it. Besides the crossings, these are
-the case analysis lines of each mode and the generated clock ``clk_cfg`` on an inner pin.
+the case analysis lines of each mode, the generated clock ``clk_cfg`` on an inner pin, the disabled gating
+check on the divider's bypass mux and the functional setup exceptions of the scan ports.

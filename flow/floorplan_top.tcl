@@ -47,7 +47,7 @@ set needed_area [expr {$cell_area * $layout_growth / $target_utilization}]
 # halo and a routing channel above and below them.
 set channel 10.8
 set strip 10.8
-set halo 2.16
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set macro_gap 1.08
 set spine_channel 4.32
 set stack_height [expr {2 * $macro_height + $macro_gap}]
@@ -164,7 +164,9 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# Synthesis buffers are dropped, since placement rebuilds them by place.
+# Synthesis buffers are dropped, since placement rebuilds them by place. The
+# divider's output buffer stays, because clk_cfg is defined on its pin.
+set_dont_touch [get_cells {u_clk_div.u_clk_out}]
 remove_buffers
 
 source [file dirname [info script]]/pdn_top.tcl

@@ -26,7 +26,7 @@ define_pdn_grid -name partitions -macro -cells hpp_part -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # register files, whose supply pins run on M4
-define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -halo {2.16 2.16 2.16 2.16}
+define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

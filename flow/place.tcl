@@ -15,11 +15,14 @@ source [file dirname [info script]]/scan_stitch.tcl
 global_placement -density $density -timing_driven -routability_driven -incremental
 
 # repair
-# The divider's toggle output is the source of the divided clock. Repair leaves
-# it alone, and the clock tree drives it later.
+# The divider's toggle output and its output buffer carry the divided clock.
+# Repair leaves both alone, and the clock tree drives the buffer's net later.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *clk_div*toggle* [$inst getName]]} {
     [[$inst findITerm QN] getNet] setDoNotTouch 1
+  }
+  if {[string match *clk_div*u_clk_out [$inst getName]]} {
+    $inst setDoNotTouch 1
   }
 }
 estimate_parasitics -placement

@@ -9,8 +9,6 @@ FLOORPLAN_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
 PART_DEF     ?= $(BUILD)/hpp_part/placed.def
 TOP_DEF      ?= $(BUILD)/hpp_top/placed.def
 PART_LEF     ?= $(BUILD)/hpp_part/views/hpp_part.lef
-PART_SETTINGS ?= $(BUILD)/hpp_part/settings.mk
-TOP_SETTINGS  ?= $(BUILD)/hpp_top/settings.mk
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
 .PHONY: check-floorplan check-floorplan-part check-floorplan-top check-floorplan-cases

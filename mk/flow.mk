@@ -57,10 +57,15 @@ endef
 timed = start=$$(date +%s); $(3); status=$$?; \
   echo "$(1) $$(( $$(date +%s) - start )) s" >> $(2)/reports/stage_times.txt; exit $$status
 
+# layout settings of each level: $(call setting,LEVEL,NAME)
+PART_SETTINGS := $(FLOW)/hpp_part.mk
+TOP_SETTINGS  := $(FLOW)/hpp_top.mk
+setting = $(strip $(shell sed -n 's/^$(2)[[:space:]]*=[[:space:]]*//p' $(1)))
+
 # partition
-part_env = LEVEL=hpp_part LEVEL_DIR=$(PART_DIR) TOP_ROUTING_LAYER=M6 \
+part_env = LEVEL=hpp_part LEVEL_DIR=$(PART_DIR) TOP_ROUTING_LAYER=$(call setting,$(PART_SETTINGS),MAX_ROUTING_LAYER) \
   NETLIST=$(PART_DIR)/synth.v SDC_FUNC=$(SDC_DIR)/hpp_part.func.sdc SDC_SHIFT=$(SDC_DIR)/hpp_part.shift.sdc \
-  PLACE_DENSITY=0.70
+  PLACE_DENSITY=$(call setting,$(PART_SETTINGS),PLACE_DENSITY)
 
 $(PART_DIR)/synth.stamp: FORCE
 	$(call stamp,$(PART_RTL) $(PART_SDC) $(ROOT)/tools/synth.tcl)
@@ -70,13 +75,13 @@ $(PART_DIR)/synth.v: $(PART_DIR)/synth.stamp
 	$(call timed,synth,$(PART_DIR),$(call synthesize,hpp_part,$(PART_DIR),$(PART_RTL),$(SDC_DIR)/hpp_part.func.sdc,,))
 
 $(PART_DIR)/floorplan.stamp: FORCE | $(PART_DIR)/synth.v
-	$(call stamp,$(PART_DIR)/synth.v $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/floorplan_part.tcl $(FLOW)/pdn_part.tcl $(FLOW)/scan_swap.tcl)
+	$(call stamp,$(PART_DIR)/synth.v $(PART_SDC) $(PART_SETTINGS) $(FLOW)/common.tcl $(FLOW)/floorplan_part.tcl $(FLOW)/pdn_part.tcl $(FLOW)/scan_swap.tcl)
 
 $(PART_DIR)/floorplan.odb: $(PART_DIR)/floorplan.stamp
 	$(call timed,floorplan,$(PART_DIR),$(part_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/floorplan_part.tcl,$(PART_DIR)/floorplan.log))
 
 $(PART_DIR)/place.stamp: FORCE | $(PART_DIR)/floorplan.odb
-	$(call stamp,$(PART_DIR)/floorplan.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report.tcl $(FLOW)/picture.tcl)
+	$(call stamp,$(PART_DIR)/floorplan.odb $(PART_SDC) $(PART_SETTINGS) $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report.tcl $(FLOW)/picture.tcl)
 
 $(PART_DIR)/placed.odb: $(PART_DIR)/place.stamp
 	$(call timed,place,$(PART_DIR),$(part_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/place.tcl,$(PART_DIR)/place.log))
@@ -103,9 +108,11 @@ place-part: $(PART_DIR)/placed.odb
 views-part: $(PART_VIEWS)/hpp_part.lef
 
 # top
-top_env = LEVEL=hpp_top LEVEL_DIR=$(TOP_DIR) TOP_ROUTING_LAYER=M7 \
+top_env = LEVEL=hpp_top LEVEL_DIR=$(TOP_DIR) TOP_ROUTING_LAYER=$(call setting,$(TOP_SETTINGS),MAX_ROUTING_LAYER) \
   NETLIST=$(TOP_DIR)/synth.v SDC_FUNC=$(SDC_DIR)/hpp_top.func.sdc SDC_SHIFT=$(SDC_DIR)/hpp_top.shift.sdc \
-  PART_LEF=$(PART_VIEWS)/hpp_part.lef PART_VIEWS=$(PART_VIEWS) PLACE_DENSITY=0.70
+  PART_LEF=$(PART_VIEWS)/hpp_part.lef PART_VIEWS=$(PART_VIEWS) \
+  PLACE_DENSITY=$(call setting,$(TOP_SETTINGS),PLACE_DENSITY) \
+  MACRO_PLACE_HALO='$(call setting,$(TOP_SETTINGS),MACRO_PLACE_HALO)'
 
 $(TOP_DIR)/synth.stamp: FORCE | $(PART_VIEWS)/hpp_part.lef
 	$(call stamp,$(TOP_RTL) $(TOP_SDC) $(ROOT)/tools/synth.tcl $(PART_VIEWS)/hpp_part_ss.lib)
@@ -115,13 +122,13 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 	$(call timed,synth,$(TOP_DIR),$(call synthesize,hpp_top,$(TOP_DIR),$(TOP_RTL),$(SDC_DIR)/hpp_top.func.sdc,hpp_part,$(MACRO_LIB) $(PART_VIEWS)/hpp_part_ss.lib))
 
 $(TOP_DIR)/floorplan.stamp: FORCE | $(TOP_DIR)/synth.v
-	$(call stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(PART_VIEWS)/hpp_part.lef $(FLOW)/common.tcl $(FLOW)/floorplan_top.tcl $(FLOW)/pdn_top.tcl $(FLOW)/scan_swap.tcl)
+	$(call stamp,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_SETTINGS) $(PART_VIEWS)/hpp_part.lef $(FLOW)/common.tcl $(FLOW)/floorplan_top.tcl $(FLOW)/pdn_top.tcl $(FLOW)/scan_swap.tcl)
 
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(call timed,floorplan,$(TOP_DIR),$(top_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/floorplan_top.tcl,$(TOP_DIR)/floorplan.log))
 
 $(TOP_DIR)/place.stamp: FORCE | $(TOP_DIR)/floorplan.odb
-	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report.tcl $(FLOW)/picture.tcl)
+	$(call stamp,$(TOP_DIR)/floorplan.odb $(TOP_SDC) $(TOP_SETTINGS) $(FLOW)/common.tcl $(FLOW)/place.tcl $(FLOW)/scan_stitch.tcl $(FLOW)/report.tcl $(FLOW)/picture.tcl)
 
 $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(call timed,place,$(TOP_DIR),$(top_env) FLOW_CORNERS=ss $(call layout,$(FLOW)/place.tcl,$(TOP_DIR)/place.log))
@@ -132,6 +139,33 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb
 place-top: $(TOP_DIR)/placed.odb
+
+# equivalence of each level's last netlist with its RTL
+# The check needs a real folder, so the build path is resolved first.
+EQUIV_ROOT := $(shell readlink -f $(BUILD))/eqcheck
+EQUIV_PART_DB ?= $(PART_DIR)/placed.odb
+EQUIV_TOP_DB  ?= $(TOP_DIR)/placed.odb
+
+.PHONY: eqcheck eqcheck-part eqcheck-top
+
+eqcheck: eqcheck-part eqcheck-top
+
+eqcheck-part: $(EQUIV_PART_DB)
+	@mkdir -p $(EQUIV_ROOT)/hpp_part/net
+	$(part_env) FLOW_CORNERS=ss EQUIV_DB=$(EQUIV_PART_DB) EQUIV_NETLIST=$(EQUIV_ROOT)/hpp_part/net/hpp_part.v \
+	  $(call layout,$(FLOW)/equiv_netlist.tcl,$(EQUIV_ROOT)/hpp_part/netlist.log)
+	$(call equivalence,hpp_part,$(EQUIV_ROOT)/hpp_part,$(PART_DIR)/stages,$(PART_RTL),,,clk_trc clk_prof)
+
+# The top's registers pair with the RTL's only from a reset. rst_cfg_n stays
+# high, since both resets low together stop clk_cfg.
+TOP_EQUIV_RESET := rst_cfg_n: 1, rst_prof_n: 0, rst_trc0_n: 0, rst_trc1_n: 0, rst_trc2_n: 0, rst_trc3_n: 0, \
+  rst_trc4_n: 0, rst_trc5_n: 0, rst_trc6_n: 0, rst_trc7_n: 0
+
+eqcheck-top: $(EQUIV_TOP_DB)
+	@mkdir -p $(EQUIV_ROOT)/hpp_top/net
+	$(top_env) FLOW_CORNERS=ss EQUIV_DB=$(EQUIV_TOP_DB) EQUIV_NETLIST=$(EQUIV_ROOT)/hpp_top/net/hpp_top.v \
+	  $(call layout,$(FLOW)/equiv_netlist.tcl,$(EQUIV_ROOT)/hpp_top/netlist.log)
+	$(call equivalence,hpp_top,$(EQUIV_ROOT)/hpp_top,$(TOP_DIR)/stages,$(TOP_RTL),hpp_part,$(MACRO_LIB) $(PART_VIEWS)/hpp_part_ss.lib,clk_prof $(foreach core,0 1 2 3 4 5 6 7,clk_trc$(core)),$(TOP_EQUIV_RESET))
 
 # layout picture, drawn by OpenROAD from the DEF
 picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(3)' \

@@ -34,7 +34,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF")
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|DECAP|TAPCELL)")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB\d)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 
 
 def parse_lef(paths):
@@ -332,6 +332,31 @@ def check_layers(design, settings, targets, report):
         report.note("layers", f"signal pins and wires on {top} and below")
 
 
+def chain_links(design, macros, net, owners):
+    """Scan inputs and scan outputs that a net reaches, through buffers and inverters."""
+    links = []
+    frontier = [net]
+    seen = set()
+    while frontier:
+        net = frontier.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in design["nets"].get(net, []):
+            if instance == "PIN":
+                if pin.startswith("scan_out"):
+                    links.append(("port", pin))
+                continue
+            master = design["components"][instance]["master"]
+            if SCAN_FLOP.match(master) and pin == "SI":
+                links.append(("flop", instance))
+            elif master == PARTITION_MASTER and pin.startswith("scan_in"):
+                links.append(("partition", instance, pin))
+            elif PASS_THROUGH.match(master) and macros[master]["pins"].get(pin) == "INPUT":
+                frontier.append(owners.get((instance, "Y")))
+    return links
+
+
 def follow(design, macros, start_net, owners):
     """Walks a chain from a net to its end and returns (flop count, end)."""
     seen = set()
@@ -339,24 +364,17 @@ def follow(design, macros, start_net, owners):
     net = start_net
     while net is not None and net not in seen:
         seen.add(net)
-        step = None
-        for instance, pin in design["nets"].get(net, []):
-            if instance == "PIN":
-                if pin.startswith("scan_out"):
-                    return count, pin
-                continue
-            master = design["components"][instance]["master"]
-            if SCAN_FLOP.match(master) and pin == "SI":
-                count += 1
-                step = owners.get((instance, "QN")) or owners.get((instance, "Q"))
-                break
-            if master == PARTITION_MASTER and pin.startswith("scan_in"):
-                step = owners.get((instance, pin.replace("scan_in", "scan_out")))
-                break
-            if PASS_THROUGH.match(master) and macros[master]["pins"].get(pin) == "INPUT":
-                step = owners.get((instance, "Y"))
-                break
-        net = step
+        links = chain_links(design, macros, net, owners)
+        if len(links) != 1:
+            return count, None
+        link = links[0]
+        if link[0] == "port":
+            return count, link[1]
+        if link[0] == "flop":
+            count += 1
+            net = owners.get((link[1], "QN")) or owners.get((link[1], "Q"))
+        else:
+            net = owners.get((link[1], link[2].replace("scan_in", "scan_out")))
     return count, None
 
 

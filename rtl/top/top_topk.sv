@@ -33,9 +33,6 @@ module top_topk (
 
   // argmin over the current state
   logic [15:0][11:0] ranked_count;
-  logic [3:0][3:0]   group_lowest;
-  logic [3:0][11:0]  group_count;
-  logic [3:0]        group_wins;
   logic [15:0]       lowest_next;
   logic [11:0]       minimum_next;
 
@@ -96,8 +93,8 @@ module top_topk (
   end
 
   // Lowest entry of the current state, free entries counting as zero, lowest
-  // number on ties. Pairwise compares inside groups of four, then between the
-  // four group winners, keep the depth at two comparators.
+  // number on ties. Every pair is compared at once, so the path is one
+  // comparator, a 16-input AND and the count select.
   always_comb begin
     for (int e = 0; e < 16; e++) begin
       ranked_count[e] = entry_valid[e] ? entry_count[e] : 12'd0;
@@ -105,47 +102,21 @@ module top_topk (
   end
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      for (int i = 0; i < 4; i++) begin
-        group_lowest[g][i] = 1'b1;
-        for (int j = 0; j < 4; j++) begin
-          if (j < i)
-            group_lowest[g][i] = group_lowest[g][i] && ranked_count[4*g+i] < ranked_count[4*g+j];
-          else if (j > i)
-            group_lowest[g][i] = group_lowest[g][i] && ranked_count[4*g+i] <= ranked_count[4*g+j];
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_count[g] = '0;
-      for (int i = 0; i < 4; i++) begin
-        group_count[g] = group_count[g] | ({12{group_lowest[g][i]}} & ranked_count[4*g+i]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_wins[g] = 1'b1;
-      for (int h = 0; h < 4; h++) begin
-        if (h < g)
-          group_wins[g] = group_wins[g] && group_count[g] < group_count[h];
-        else if (h > g)
-          group_wins[g] = group_wins[g] && group_count[g] <= group_count[h];
+    for (int i = 0; i < 16; i++) begin
+      lowest_next[i] = 1'b1;
+      for (int j = 0; j < 16; j++) begin
+        if (j < i)
+          lowest_next[i] = lowest_next[i] && ranked_count[i] < ranked_count[j];
+        else if (j > i)
+          lowest_next[i] = lowest_next[i] && ranked_count[i] <= ranked_count[j];
       end
     end
   end
 
   always_comb begin
     minimum_next = '0;
-    for (int g = 0; g < 4; g++) begin
-      for (int i = 0; i < 4; i++) begin
-        lowest_next[4*g+i] = group_wins[g] && group_lowest[g][i];
-      end
-      minimum_next = minimum_next | ({12{group_wins[g]}} & group_count[g]);
+    for (int e = 0; e < 16; e++) begin
+      minimum_next = minimum_next | ({12{lowest_next[e]}} & ranked_count[e]);
     end
   end
 
