@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something. Setup WNS and TNS are at SS with
+5% OCV and 25 ps setup uncertainty, hold is at the corner named. Placement runs
+use ideal clocks, so their hold figures mean little. The commit names the
+sources of the run (a dash where the run was made from files not yet
+committed, whose changes went into the next commit).
+
+===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================
+run   level   stage        mode  WNS (ps)  TNS (ps)  hold (ps)   overflow  DRC   cells   util      record
+===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================
+S48   part    place        func  -45.5     -73,374   -13.7 (SS)  n/a       n/a   50,417  61.3%     records/part_sizing.rst
+S30   part    place        func  +18.8     0         -12.8 (SS)  n/a       n/a   33,587  59.7%     records/part_sizing.rst
+S32   part    place        func  +13.9     0         n/a         n/a       n/a   35,455  59.4%     records/part_sizing.rst
+P2    part    place        func  +1.0      0         -6.3 (SS)   n/a       n/a   36,744  59.7%     records/placement_closure.rst
+P2    part    place        shift +1267.2   0         -6.3 (SS)   n/a       n/a   36,744  59.7%     records/placement_closure.rst
+T2    top     place        func  -88.3     -757.9    -5.5 (SS)   n/a       n/a   93,471  26.7%     records/placement_closure.rst
+T4    top     place        func  -288.1    -97,478   n/a         n/a       n/a   103,630 28.4%     records/placement_closure.rst
+T5    top     place        func  +24.4     0         -5.5 (SS)   n/a       n/a   97,585  27.2%     records/placement_closure.rst
+T5    top     place        shift +1617.4   0         -5.5 (SS)   n/a       n/a   97,585  27.2%     records/placement_closure.rst
+===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================
