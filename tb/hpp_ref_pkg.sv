@@ -1,7 +1,8 @@
 // Reference model of the profiler, written from the specification
 package hpp_ref_pkg;
 
-  localparam int CC_ENTRIES  = 48;
+  // hpp_part's default, which the hardened partition keeps
+  localparam int CC_ENTRIES  = 32;
   localparam int LANES       = 4;
   localparam int PARTITIONS  = 8;
   localparam int BANKS       = 8;

@@ -285,8 +285,8 @@ task automatic reset_round(string kind, int k_a, int k_b);
     wait_drained(8'hFF);
     write_seed(hash_seed == 0 ? 32'h1234_5678 : hash_seed);
   end
-  write_enable(8'h00);
-  wait_drained(8'hFF);
+  // The drain is the held keys' only update, so it must reach the tracker alone.
+  drain_slowly();
   prof_cycles(100);
   model_on[k_a] = 1'b1;
   model_on[k_b] = 1'b1;
