@@ -7,12 +7,20 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it and reported only faults that they could show. Every fault
 below has been fixed in *Quiraing-HPP specification*, and no requirement was
 eased. A later review of the plan found five more cases (S1 to S5, which the
-testbench calls second review cases 1 to 5), and writing the specification and
-the RTL turned up the rest (A1 onward).
+testbench calls second review cases 1 to 5). Writing the specification, the
+protocol models and the RTL turned up the rest (A1 onward).
 
-Bench runs are named by their arguments (``bench run test=review, case R4``),
-``make model`` runs the two Murphi models, and sign-off items are named by
-check and item (``signoff timing: slack gating/func/ss``).
+Bench runs are named by their test and the check inside it (``bench run
+test=review, case R4``). The runs are workload, sweep, resets, review, axil,
+export, start, r2, models and collisions, and ``start`` begins from a random
+state. ``make model`` runs the two Murphi models, and a variant number names
+the broken model that must fail (see *Protocol models*). Sign-off items are
+named by check and item (``signoff timing: slack gating/func/ss``).
+
+The status is *fixed* when the design carries the fix and the named runs
+cover it, *stated* when the behaviour is kept and specified, and *open* when a
+covering run is missing, has not run yet or fails. An open bench item is
+listed under its key in the sign-off pending list.
 
 
 First review
@@ -20,49 +28,57 @@ First review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 7 27 19 9
 
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
+     - Status
    * - R1
      - From power-up every flop is X and ``rst_prof_n`` is low for 16 cycles.
-       The activity logic resets to "nothing pending", every trunk gate
-       closes after the first edge, and the gated flops never clock their
-       synchronous reset. ``exp_valid`` leaves reset as X and a random ingress
-       valid writes a garbage record into a bank.
+       The activity logic resets to "nothing pending", every trunk gate closes
+       after the first edge, and the gated flops never clock their synchronous
+       reset. ``exp_valid`` leaves reset as X and a random ingress valid
+       writes a garbage record into a bank.
      - high
      - Every trunk gate is held open while its region's reset is asserted and
        for 4 ``clk_prof`` cycles after release. The 16-cycle minimum of
        ``rst_prof_n`` counts these edges.
-     - four-state reset simulation (no X on ``exp_valid``, ``ev_valid``, bank
-       and ingress valid bits), and ``bench run test=review, case R1`` (reset
-       while a partition's gate is closed)
+     - ``bench run test=start`` in the four-state simulator (minimum resets
+       from an unknown state), and ``bench run test=review, case R1`` (reset
+       while every partition gate is closed)
+     - fixed
    * - R2
      - Partition 3 holds write pointer 9 and read pointer 5. ``rst_trc3_n``
        alone clears the write pointer, the read side sees 27 entries and adds
        23 records a second time. ``rst_prof_n`` alone adds slots 0 to 4 twice.
        With ``clk_trc3`` stopped a synchronous reset never acts.
      - high
-     - The queue flush handshake. Each side clears only its own state,
+     - The queue flush handshake. Each side clears only its own pointer,
        synchronously, and neither runs again until both pointers are zero (see
-       S3, which replaced the plan's asynchronous pointer clear).
-     - ``make model`` (message model, reset at every step), and ``bench run
-       test=resets`` (each side alone in mid-traffic, exact totals for the keys
-       sent after the reset)
+       S3, which replaced the plan's asynchronous pointer clear, and A6 and A8
+       to A10).
+     - ``make model``, ``bench run test=r2`` (each side alone at all 16
+       pointer offsets, ``clk_trc3`` running and stopped) and ``bench run
+       test=resets`` (each reset alone in mid-traffic, exact totals for keys
+       sent after it)
+     - fixed
    * - R3
      - Partitions 0 to 3 send to bank 0 and core 3 goes idle. Its gate closes
        while its ingress holds two records and ``ev_*`` a third. Bank 0's
        arbiter keeps granting a head that cannot pop, and adds it on every
        turn.
      - high
-     - A partition's enable covers a pending queue, ``ev_valid``, a non-empty
-       ingress, a pending credit and the flush. A bank pair's enable covers
-       heads that target it, its pipeline, its chain stage and its walker.
-     - ``bench run test=review, case R3`` (exact totals), and an assertion in
-       every run that no ingress entry is granted twice
+     - A partition's enable covers a pending queue, ``ev_flush``,
+       ``ev_valid``, a non-empty ingress and a pending credit. A bank pair's
+       enable covers heads that target it, its pipeline, its walker, the sweep
+       tick and chain stages c and c+1.
+     - ``bench run test=review, case R3`` (updates plus drops equal
+       executions, and no other bank takes an update), and ``make model``
+       variant 4
+     - fixed
    * - R4
      - A loop with one backward taken branch merges four hits per cycle. The
        entry reaches 255 at cycle 64, later hits are lost, and after 1000
@@ -71,7 +87,9 @@ First review
      - An entry whose count would pass 255 spills a record of 255 and keeps
        the remainder. The spill takes the queue write ahead of an allocation.
      - ``bench run test=workload`` (``branches_per_kcycle`` with one key
-       merging four hits per cycle, no drop)
+       merging four hits per cycle, no drop), and ``bench run
+       test=collisions`` (a spill and an allocation in one cycle)
+     - fixed
    * - R5
      - A halving sweep through the SRAMs takes 128 slots per bank, so a busy
        1000-cycle window retires 872 to 999 updates. Run only in idle cycles,
@@ -80,28 +98,31 @@ First review
      - Lazy halving with a 4-bit owed count per set, a walker in idle cycles
        and halving in the tracker at each tick.
      - ``make model`` (bank model), and ``bench run test=sweep`` (sustained
-       misses with a tick every 64 cycles, 1000 updates per 1000 cycles, and
-       lazily halved counts equal to the reference model's)
+       misses with a tick every 64 cycles, and lazily halved counts equal to
+       the reference model's)
+     - fixed
    * - R6
      - With ready registered on both sides, a two-entry ingress either loses a
        record or refills only every three or four edges, so a partition sends
        0.5 to 0.67 records per cycle and its queue fills in about 32 cycles of
        misses.
      - high
-     - Credit flow control (``ev_credit``) with a six-entry ingress, which
-       covers the whole credit loop.
-     - ``make model`` (message model with these registers), ``bench run
-       test=workload`` (``bank_updates_per_kcycle``, one record per cycle from
-       each partition) and ``bench run test=review, case R6`` (two partitions
-       on one bank, exact totals)
+     - Credit flow control (``ev_credit``) with six credits and an ingress
+       that holds six records, which covers the whole credit loop.
+     - ``make model`` (eviction model with these registers), ``bench run
+       test=workload`` (``bank_updates_per_kcycle``) and ``bench run
+       test=review, case R6`` (two partitions on one bank, exact totals)
+     - fixed
    * - R7
-     - One cycle drops three keys and a Gray drop count goes from 3 to 6
-       (0010 to 0101). A sampler in another clock can read 0 or 7.
+     - One cycle drops three keys and a Gray drop count goes from 3 to 6 (0010
+       to 0101). A sampler in another clock can read 0 or 7.
      - medium
      - Binary count on ``clk_trc``, passed as a held snapshot under a request
        and acknowledge handshake.
      - ``bench run test=review, case R7`` (bursts of three drops per cycle at
-       random clock phase, ``DROPS_K`` compared with the model)
+       a random trace clock period, every ``DROPS_6`` read a value the counter
+       held)
+     - fixed
    * - R8
      - With taps at about 250 ps and leaves at about 530 ps, an enable flop at
        the tap is clocked 280 ps early (157 ps at FF), against 60 ps within a
@@ -109,16 +130,19 @@ First review
      - high
      - No flop at the tap. Enable logic on late leaves drives each ICG enable
        directly and is timed as a clock-gating check with about 450 ps at SS.
-     - ``signoff timing: slack gating/func/ss`` and ``gating/func/ff``, and the
-       per-region latency and skew report against *clk_prof trunk plan*
+     - ``signoff timing: slack gating/func/ss`` and ``gating/func/ff``, and
+       the per-region latency and skew report against *clk_prof trunk plan*
+     - open (not run on a built tree)
    * - R9
      - At least 5,120 flops, about 370 um2 for scan and 8 to 24% layout growth
        put a 92 um partition at 71 to 87% utilization.
      - medium
-     - The outline is sized from the cell area after scan times the growth
-       over 0.66, about 105 um square for now, and the die grows with it.
-     - the CI floorplan check on the placed partition, and
-       ``signoff layout: placement`` (``utilisation_pct``) on the routed one
+     - The outline is sized from the cell area after scan times the measured
+       growth over 0.66, now 92.88 um square, and the die follows it.
+     - the CI floorplan check on the placed partition, and ``signoff layout:
+       placement`` (``utilisation_pct``) on the routed one
+     - open (P2 placed at 59.7% against 61 to 71%. The re-sized outline places
+       at 64.1%, and its run is not yet recorded.)
    * - R10
      - A divider on a 530 ps leaf, plus its clock-to-output, the bypass mux
        and two buffer levels, puts ``clk_cfg`` at about 690 ps against 450 ps.
@@ -126,9 +150,9 @@ First review
      - The divider is clocked at the root ahead of the taps and drives only
        its toggle and the ``clk_cfg`` tree. ``cfg_phase`` comes from a leaf
        flop.
-     - ``signoff timing: clocks`` (``clock_latency_ns``) at SS, and
-       ``signoff timing: slack hold/func/ff`` on the ``clk_cfg`` to
-       ``clk_prof`` paths
+     - ``signoff timing: clocks`` (``clock_latency_ns``) at SS, and ``signoff
+       timing: slack hold/func/ff`` on the ``clk_cfg`` to ``clk_prof`` paths
+     - open (not run on a built tree)
 
 
 Second review
@@ -136,35 +160,43 @@ Second review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 7 27 19 9
 
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
+     - Status
    * - S1
      - Bank pair 3 holds a count of 2,000 and its gate is closed. A sweep tick
        arrives, but the owed counts sit behind the closed gate and miss it, so
        after five ticks the count is still 2,000 instead of 62. Likewise, with
-       only pair 3 busy, its candidate leaves stage 3 at an edge that the gated
-       stage 2 never sees, and the path never reaches the tracker.
+       only pair 3 busy, its candidate leaves stage 3 at an edge that the
+       gated stage 2 never sees, and the path never reaches the tracker.
      - high
-     - The sweep tick and chain stage c+1's valid are in bank pair c's enable,
-       and the tick is in the tracker's enable.
-     - ``bench run test=sweep`` (bank pair 3 alone holds 2,000, its gate
-       closes, five ticks follow, and a touch shows the decayed count)
+     - The sweep tick and the valid bits of chain stages c and c+1 are in bank
+       pair c's enable, and the tick and stage 0's valid are in the tracker's
+       enable. Both halves of the case now behave as the specification states.
+     - ``bench run test=sweep``, steps "pair 3 alone", "after five ticks" and
+       "touch after decay". Only partition 3 and pair 3 carry traffic there,
+       so the export also shows that the candidate crossed the three gated
+       stages.
+     - fixed
    * - S2
      - Entries A and B both hold 255 and both paths close in one cycle. Only
-       one can spill, and the plan did not say what happens to the other. If
-       B wraps to 0, 256 executions vanish without a drop. A single spill
-       with a full queue has the same gap.
+       one can spill, and the plan did not say what happens to the other. If B
+       wraps to 0, 256 executions vanish without a drop. A single spill with a
+       full queue has the same gap.
      - medium
-     - The lowest-numbered spilling entry takes the write. Any other spill,
-       or one without a queue slot, keeps 255, and the excess is dropped and
-       counted.
-     - ``bench run test=review, second review case 2`` (two entries at 255
-       close in one cycle, exact counts and drops)
+     - The lowest-numbered spilling entry takes the write. Any other spill, or
+       one without a queue slot, keeps 255, and the excess is dropped and
+       counted. Which key sits in the lower entry is not visible, so either
+       key may spill.
+     - ``bench run test=review``, case 2 (one key ends at 257 and the other at
+       255, 2 drops), and ``bench run test=collisions``, spill with a full
+       queue (eight partitions flood one bank)
+     - fixed
    * - S3
      - Partition 0 is sending when ``rst_trc0_n`` falls just before a
        ``clk_prof`` edge. The asynchronous clear of the read pointer changes
@@ -173,12 +205,14 @@ Second review
        never returns. In the other direction the write side can mix two keys
        in a cache entry.
      - high
-     - Queue state is cleared only by each side's own synchronous reset, and
+     - Queue state is cleared only by each side's own synchronous logic, and
        the sides agree through the flush handshake. ``ev_flush`` keeps the
-       partition's trunk gate open while the write side is flushing.
-     - ``make model`` (message model), ``bench run test=review, second review
-       case 3`` (eight trace resets of a sending partition, full rate
-       afterwards), ``bench run test=resets`` and ``signoff logic: crossings``
+       partition's trunk gate open while the write side is not running.
+       Credits and the ingress are reset only by ``rst_prof_n``.
+     - ``make model``, ``bench run test=review``, case 3 (eight trace resets
+       of a sending partition, full rate afterwards), ``bench run test=r2``,
+       ``bench run test=models`` and ``signoff logic: crossings``
+     - fixed, but a reset in each cycle of a crossing is not yet tested
    * - S4
      - ``rst_prof_n`` falls alone while AXI4-Lite is idle. The divider stops,
        but the slave is not in reset and its ready outputs stay high, so a
@@ -186,10 +220,11 @@ Second review
        asynchronous assertion can also cut a ``clk_cfg`` pulse short.
      - high
      - The divider and ``cfg_phase`` are reset only while ``rst_prof_n`` and
-       ``rst_cfg_n`` are both asserted, so ``clk_cfg`` keeps running through
-       a profiler reset.
-     - ``bench run test=review, second review case 4`` (``rst_prof_n`` alone
-       with a write arriving, ``cfg_phase`` still running)
+       ``rst_cfg_n`` are both asserted, so ``clk_cfg`` keeps running through a
+       profiler reset.
+     - ``bench run test=review``, case 4 (``rst_prof_n`` alone with a write
+       arriving, ``cfg_phase`` still running, the write read back)
+     - fixed
    * - S5
      - The SRAMs power up with random contents and nothing clears them. A set
        starting at 3,100, 2,400, 1,900 and 900 behaves as a single way until
@@ -199,40 +234,51 @@ Second review
      - ``rst_prof_n`` sets every owed count to 12, so the first operation on a
        set, or the walker, shifts all four counts to 0. The specification
        states that this reset empties the table.
-     - ``bench run test=review, second review case 5`` (one set takes four new
-       paths after ``rst_prof_n``), and ``signoff function: gatesim``, which
-       fills the memories at random
+     - ``bench run test=review``, case 5 (one set takes four new paths after
+       ``rst_prof_n``), and ``bench run test=start`` (memories unknown or
+       random at power-up)
+     - fixed
 
 
-Found in writing the specification and the RTL
-==============================================
+Found in writing the specification, the models and the RTL
+==========================================================
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 37 8 30 20
+   :widths: 5 33 7 27 19 9
 
    * - Id
      - Failing case
      - Severity
-     - Fix
+     - Fix as built
      - Covered by
+     - Status
    * - A1
-     - The write side leaves ACK, runs briefly and is reset again before the
-       read side has seen ``w_ack`` fall. The read side, in WAIT, now sees
-       ``w_req`` and waits for both levels to be low, while the write side
-       waits for ``r_flush``. Neither moves again.
+     - The read side leaves WAIT only when it sees ``w_ack`` and ``w_req``
+       both low. A second trace reset arrives just after the write side has
+       left ACK, so the read side sees ``w_ack`` low and ``w_req`` high in one
+       sample, and both sides wait for each other.
      - high
-     - The read side goes from WAIT to FLUSH when it sees ``w_req``.
-     - ``make model`` (message model), and ``bench run test=resets``
+     - WAIT ends on ``w_ack`` seen low alone, and a pending ``w_req`` is taken
+       from RUN on the next edge. (The first fix, a move from WAIT to FLUSH on
+       ``w_req``, failed as A8.)
+     - ``make model`` (liveness, variant 8). The bench has no directed case of
+       two trace resets with the partition gate closed between them.
+     - open (bench case)
    * - A2
-     - A write side whose own reset keeps it in ACK, but otherwise forces
-       REQ, has a reset value that depends on its state. From power-up the
-       state is X, stays X through the reset, and the queue never starts in
+     - The read side is in FLUSH after ``rst_prof_n`` and the write side in
+       ACK when ``rst_trc_n`` arrives. If that reset forces REQ from ACK,
+       ``w_ack`` drops for a few edges and rises again. The read side takes
+       the old ``w_ack``, enters WAIT, sees the short low, runs, and then
+       meets the new ``w_ack``.
+     - high
+     - The write side's own reset keeps ACK until it is released. It is
+       written so that an unknown state after power-up resolves to REQ in
        four-state simulation.
-     - low
-     - The write side's own reset forces REQ from every state. The handshake
-       still completes because of A1.
-     - four-state reset simulation
+     - ``make model`` (variant 6), ``bench run test=models`` (a trace reset 0
+       to 7 trace cycles into a profiler flush), and ``bench run test=start``
+       in the four-state simulator
+     - fixed
    * - A3
      - ``rst_prof_n`` and ``rst_cfg_n`` fall in the same cycle and rise
        together. The divider stops ``clk_cfg`` within two ``clk_prof`` edges,
@@ -243,43 +289,94 @@ Found in writing the specification and the RTL
      - The divider's reset passes through a second synchronizer stage, and
        that delayed reset is added to the ``clk_prof`` and ``clk_cfg`` resets.
        Both domains then leave a joint reset about 4 ``clk_prof`` cycles after
-       the later release, the configuration registers first. The master keeps
-       its valid outputs low during ``rst_cfg_n``, as AXI requires.
-     - ``bench run test=resets`` (both resets together), and the four-state
-       reset simulation
+       the later release, the configuration registers first.
+     - ``bench run test=start`` (joint reset at its minimum length) and
+       ``bench run test=resets`` (all resets together)
+     - fixed
    * - A4
      - A victim taken from the previous cycle's state can be the slot that was
        allocated in that cycle, so a new key is evicted at once.
      - low
-     - The victim for the next cycle leaves out the current victim slot. A slot
-       allocated two cycles earlier can still be chosen, which is stated
-       behaviour.
-     - every bench run, whose checks come from the reference model with the
-       same victim rule
+     - The victim for the next cycle leaves out the current victim slot. A
+       slot allocated two cycles earlier can still be chosen, and the victim
+       after a reset is not specified. Both are stated behaviour.
+     - ``bench run test=collisions`` (a hit on the victim slot). ``bench run
+       test=export`` fails in the four-state simulator because the reference
+       model still assumes one victim phase after a trace reset.
+     - stated, bench open
    * - A5
      - The candidate chain keeps only the larger of two candidates at each
-       stage, so a hot path can miss the tracker while a hotter one passes
-       the same stage.
+       stage, so a hot path can miss the tracker while a hotter one passes the
+       same stage.
      - low
-     - None. The tracker is approximate by design, the specification states
-       the tie order, and the reference model follows it.
-     - ``bench run test=export`` (exported beats compared with the model)
+     - None. The tracker is approximate by design. The specification states
+       the tie order and that an exact tracker count needs the key's last
+       update to pass the chain alone.
+     - ``bench run test=export`` and ``bench run test=sweep`` (exact exports
+       after a slow drain, bounds during traffic)
+     - stated
    * - A6
-     - The flush handshake clears a side's pointer as soon as that side is
-       reset. The other side, still running, sees the Gray pointer jump by
-       several bits at once and reads stale slots or miscounts free ones,
-       which is the failure of R2 again.
+     - The write side clears its pointer as soon as it is reset. A trace reset
+       arrives with one record in the queue, and the read side, still running,
+       sees the write pointer at zero before it sees ``w_req``. It reads a
+       slot that the flush has emptied, and its pointer is then ahead of the
+       write pointer, which is R2 again.
      - high
-     - Each side holds its pointer while it stops and clears it only on entry
-       to ACK (write side) or WAIT (read side), when the other side is known
-       to have stopped.
-     - ``make model`` (message model), and ``bench run test=resets``
+     - The write side holds its pointer in REQ and clears it on entering ACK.
+       The read side clears its own on its reset or on entering FLUSH. After a
+       trace reset the write side has already stopped by then, and after a
+       profiler reset any record that it overwrites is one that the reset may
+       lose.
+     - ``make model`` (variant 1), ``bench run test=models`` (trace resets
+       while the read side streams, ``clk_trc`` at 1.3 ns) and ``bench run
+       test=r2``
+     - fixed
    * - A7
      - The tracker's 16-way minimum in front of the replacement does not fit
        833 ps at SS.
      - medium
      - The replacement slot and the broadcast minimum are registered and one
-       cycle old. The replacement slot can be an entry written in the cycle
-       before, which is stated behaviour.
+       cycle old, and the search is one level of all-pairs compares. The
+       replacement slot can be an entry written in the cycle before, which is
+       stated behaviour.
      - ``bench run test=export`` (exported beats compared with the model), and
-       ``signoff timing: slack setup/func/ss``
+       placement run T5 (+24.4 ps at SS, where T2 had missed by 51.9 ps on
+       this search)
+     - fixed
+   * - A8
+     - The read side leaves FLUSH without looking at ``w_req`` and answers a
+       ``w_req`` seen in WAIT with a new flush. After one trace reset, with
+       ``clk_prof`` much faster than ``clk_trc``, it sees ``w_ack`` before the
+       old ``w_req`` has fallen in its synchronizer, takes that ``w_req`` as a
+       new request and starts a second round that the write side never asked
+       for. The eviction model found this in the RTL's first handshake.
+     - high
+     - FLUSH ends only with ``w_req`` seen low, WAIT ignores ``w_req``, and a
+       pending request is taken from RUN.
+     - ``make model`` (variant 7), and ``bench run test=models`` (trace resets
+       while the read side streams, ``clk_trc`` at 1.3 ns against 0.833 ns)
+     - fixed
+   * - A9
+     - ``rst_prof_n`` completes a flush up to WAIT, and a second
+       ``rst_prof_n`` sends the read side back to FLUSH before the write side
+       has seen ``r_flush`` fall. The write side leaves ACK on the short low,
+       the read side takes the old ``w_ack`` as the answer to its new flush,
+       and the write side then enters ACK a second time and clears the queue
+       while the read side runs.
+     - high
+     - The read side's reset leaves WAIT alone while ``w_ack`` is seen high,
+       and starts the new flush once it is seen low.
+     - ``make model`` (variant 2), and ``bench run test=models`` (a second
+       ``rst_prof_n`` 1 to 6 cycles after the first, ``clk_trc`` at 1.9 ns)
+     - fixed
+   * - A10
+     - The crossing synchronizers are reset by their own side. The write side
+       is in ACK when ``rst_trc_n`` arrives, its copy of ``r_flush`` is reset
+       to zero, and after release it reads that as the end of the read side's
+       flush and returns to RUN while the read side is still in FLUSH.
+     - high
+     - The five synchronizers of the pointers and handshake levels take no
+       reset, as an exception to the synchronous-reset rule.
+     - ``make model`` (variant 5), and ``bench run test=models`` (a trace
+       reset 0 to 7 trace cycles into a profiler flush)
+     - fixed

@@ -255,8 +255,8 @@ follows these rules:
 +------------+--------------------+--------+------------+--------------------------------------------------------+
 | 0x080 + 4b | ``IDLE_SNAP_b``    | RO     | 0          | [31:0] cycles in which no ingress head targeted bank b |
 +------------+--------------------+--------+------------+--------------------------------------------------------+
-  
-Bits not listed read 0 and igno  re writes. K and b run from 0 to 7.
+
+Bits not listed read 0 and ignore writes. K and b run from 0 to 7.
 
 ``HASH_SEED`` may be changed only while every partition is disabled and
 drained. ``STATUS[K]`` is partition K's ``st_drained`` through a
@@ -379,6 +379,9 @@ Reset behaviour at the ports
 +----------------------------------+----------------+----------------------------------------------------+
 | ``rtK_drop``                     | ``rst_trcK_n`` | 0 during the reset.                                |
 +----------------------------------+----------------+----------------------------------------------------+
+| ``DROPS_K``                      | ``rst_trcK_n`` | Keeps its value until the next snapshot of the     |
+|                                  |                | partition's counter, which restarts at 0.          |
++----------------------------------+----------------+----------------------------------------------------+
 | ``axil_*ready``, ``axil_*valid`` | ``rst_cfg_n``  | 0 during the reset, and until the synchronizer     |
 |                                  |                | releases two ``clk_cfg`` edges after the port      |
 |                                  |                | rises. A request offered in the first cycle after  |
@@ -417,26 +420,53 @@ first.
 Latencies
 =========
 
-+-----------------------------------+-------------------------------------------------------------------+
-| From                              | To                                                                |
-+===================================+===================================================================+
-| lanes sampled at top edge n       | ``rtK_drop`` high from ``clk_trcK`` edge n+7 to n+8 if that group |
-|                                   | of lanes caused a drop                                            |
-+-----------------------------------+-------------------------------------------------------------------+
-| lanes sampled at partition edge n | ``rt_drop`` high from ``clk_trc`` edge n+5 to n+6                 |
-+-----------------------------------+-------------------------------------------------------------------+
-| AXI write handshake at edge m     | register written at edge m, ``axil_bvalid`` high from edge m      |
-+-----------------------------------+-------------------------------------------------------------------+
-| AXI read handshake at edge m      | data is the value before edge m, ``axil_rvalid`` high from edge m |
-+-----------------------------------+-------------------------------------------------------------------+
-| ``PERF_SNAP`` write handshake     | snapshot registers copied within 2 ``clk_prof`` cycles            |
-+-----------------------------------+-------------------------------------------------------------------+
-| ``SWEEP_PERIOD`` = P, not 0       | one tick every P x 64 ``clk_prof`` cycles                         |
-+-----------------------------------+-------------------------------------------------------------------+
+Edges are counted on the clock named in each row. ``clk_cfg`` edges are also
+``clk_prof`` edges, since the two clocks are synchronous.
 
-The time from a record's eviction to its count in a bank, and from an export
-request to the first beat, is not fixed. The testbench waits for drained
-status and for ``exp_valid`` instead.
++-----------------------------------------+---------------------------------------------------------------------+
+| From                                    | To                                                                  |
++=========================================+=====================================================================+
+| lanes sampled at top edge n             | ``rtK_drop`` high from ``clk_trcK`` edge n+7 to n+8 if that group   |
+|                                         | of lanes caused a drop                                              |
++-----------------------------------------+---------------------------------------------------------------------+
+| lanes sampled at partition edge n       | ``rt_drop`` high from ``clk_trc`` edge n+5 to n+6                   |
++-----------------------------------------+---------------------------------------------------------------------+
+| ``axil_awvalid`` and ``axil_wvalid``    | ``axil_awready`` and ``axil_wready`` high from edge e+1 to e+2,     |
+| first both high at ``clk_cfg`` edge e,  | so the write handshake falls on edge e+2                            |
+| no write response waiting               |                                                                     |
++-----------------------------------------+---------------------------------------------------------------------+
+| ``axil_arvalid`` first high at edge e,  | ``axil_arready`` high from edge e+1 to e+2, so the read handshake   |
+| no read data waiting                    | falls on edge e+2                                                   |
++-----------------------------------------+---------------------------------------------------------------------+
+| AXI write handshake at edge m           | register written at edge m, ``axil_bvalid`` high from edge m        |
++-----------------------------------------+---------------------------------------------------------------------+
+| AXI read handshake at edge m            | data is the value before edge m, ``axil_rvalid`` high from edge m   |
++-----------------------------------------+---------------------------------------------------------------------+
+| ``PERF_SNAP`` write handshake at edge m | snapshot registers copied at the next ``clk_prof`` edge             |
++-----------------------------------------+---------------------------------------------------------------------+
+| ``EXPORT`` write handshake at edge m,   | snapshot copied at ``clk_prof`` edge m+1, ``exp_valid`` high with   |
+| no snapshot being sent                  | beat 0 from ``clk_prof`` edge m+2                                   |
++-----------------------------------------+---------------------------------------------------------------------+
+| beat transfer at ``clk_prof`` edge x,   | next beat on ``exp_data`` from edge x, so with ``exp_ready`` held   |
+| not the last                            | high the 32 beats transfer on 32 consecutive edges                  |
++-----------------------------------------+---------------------------------------------------------------------+
+| last beat transfer at edge x            | ``exp_valid`` and ``exp_last`` low from edge x, and a request in    |
+|                                         | the cycle after x starts a new snapshot                             |
++-----------------------------------------+---------------------------------------------------------------------+
+| ``SWEEP_PERIOD`` = P, not 0             | one tick every P x 64 ``clk_prof`` cycles                           |
++-----------------------------------------+---------------------------------------------------------------------+
+| bank b granted a record at ``clk_prof`` | the set's owed count read and cleared in the cycle after g, the     |
+| edge g (b in column c = b/2)            | write-back landing at edge g+3, the candidate offered in the cycle  |
+|                                         | after g+2, held in chain stage c from edge g+3 and in stage 0 from  |
+|                                         | edge g+3+c, and the tracker entry written at edge g+4+c             |
++-----------------------------------------+---------------------------------------------------------------------+
+
+The last row is not visible at the ports. It fixes the order of an update
+against a sweep tick (a tick in the cycle after g acts after the update) and
+how far apart two candidates must be to pass the chain without meeting. The
+time from a record's eviction to its grant is not fixed, because it depends on
+the queue, the credits and the arbitration, so the testbench waits for
+drained status instead.
 
 
 Requests that meet
@@ -464,7 +494,15 @@ A spill and an allocation in one cycle
 Two spills in one cycle
     The lower-numbered entry spills, writing a record of 255 and keeping the
     remainder. The other entry stays at 255 and its excess (new - 255) is
-    dropped and counted.
+    dropped and counted. Which key sits in the lower entry depends on the
+    victim slot at its allocation, which is not visible at the ports, so
+    either key can be the one that spills.
+
+A new key and the victim slot
+    The first missing key of a cycle takes the victim slot. The victim's
+    value after a reset is not specified and it moves on in every trace
+    cycle, so which entry a key takes is not visible and must not be
+    checked.
 
 Back-to-back updates to one set
     Each bank retires one update per cycle with no stall, by forwarding past
@@ -484,6 +522,13 @@ Two partitions on one bank
     otherwise free, and the final counts do not depend on it. Which path is
     offered to the tracker first can differ, since candidates depend on the
     counts at the moment of each update.
+
+Two candidates at one chain stage
+    The larger count passes. On a tie the candidate from the stage to the
+    east passes, then that of bank 2c, then that of bank 2c+1. The others
+    are dropped and are offered again only at their key's next update. The
+    tracker's count for a key is therefore exact only if the key's last
+    update passed the chain alone, and otherwise it can be older or missing.
 
 Export while the tracker updates
     The snapshot copies all 16 entries at one edge. Tracker updates after that
@@ -505,9 +550,17 @@ A read and a write to one register in one cycle
     same register returns the old value.
 
 A reset of one side of the queue during a transfer
-    The queue is empty once both sides run again. A record that left on
-    ``ev_record`` before the read side began its flush is counted once. Every
-    other record in the queue is lost and is not counted as a drop. Credits
-    are unaffected by a reset of ``rst_trcK_n``, because a record already sent
-    still returns its credit. A reset of ``rst_prof_n`` resets the credits and
-    empties the ingress buffers at the same edge.
+    Once both sides run again the queue is empty. A reset may lose these
+    records: those still in the queue when the write side clears its
+    pointer, an unread record that the write side overwrites after the read
+    side has cleared its own, and those past the queue (on ``ev_record``, in
+    the ingress buffer or in the bank's input register) at a ``clk_prof``
+    edge at which ``rst_prof_n`` is asserted. Lost records are not counted as
+    drops. Every other record is added to its bank exactly once, and the
+    records of one partition are added in the order in which they were
+    written. After a reset of ``rst_trcK_n`` alone, a record that left on
+    ``ev_record`` before the read side began its flush is therefore
+    counted. Credits and the ingress buffers are reset
+    only by ``rst_prof_n``. A reset of ``rst_trcK_n`` leaves them alone,
+    because a record already sent still reaches its bank and returns its
+    credit.

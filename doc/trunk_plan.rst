@@ -7,10 +7,9 @@ east along the spine as a trunk on M6 with double width and double spacing.
 It has one tap for the west region and one per column, and all five taps are
 balanced to one trunk latency of about 250 ps. Thirteen trunk gates sit at the
 taps, so an idle core or a disabled profiler stops the clock close to the
-root. This is the first draft, made before the tree is built. All latencies
-below are targets, and all positions is an estimate from the first
-floorplan (a die of about 540 x 310 um with the spine from y = 117 um to
-y = 192 um).
+root. This plan was made before the tree was built. All latencies below are
+targets, and all positions are estimates from the first floorplan (a die of
+about 540 x 310 um with the spine from y = 117 um to y = 192 um).
 
 
 Trunk and taps
@@ -131,8 +130,10 @@ Targets and measured figures by region
 
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
-measured columns are filled in from the built tree at both corners, and the
-enables are closed against the latencies measured there.
+measured columns are filled in from the built tree at both corners, each
+figure with the run that measured it, and the enables are closed against the
+latencies measured there. No recorded run has measured the top's tree yet,
+so these columns are still empty.
 
 .. list-table::
    :header-rows: 2
