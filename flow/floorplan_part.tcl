@@ -26,16 +26,23 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Layout adds 8 to 24% of cell area on ASAP7 (repair, tree, hold buffers), so
-# the square is sized for the upper end at 66% utilization.
-set layout_growth 1.24
-set target_utilization 0.66
+# The growth and the target come from the settings file, which holds their
+# derivation. The rows are sized for them and the core margin is added outside.
+set settings [open [file dirname [info script]]/$level.mk]
+foreach line [split [read $settings] \n] {
+  if {[regexp {^(LAYOUT_GROWTH|TARGET_UTILIZATION)\s*=\s*(\S+)} $line -> name value]} {
+    set setting($name) $value
+  }
+}
+close $settings
+set layout_growth $setting(LAYOUT_GROWTH)
+set target_utilization $setting(TARGET_UTILIZATION)
 set scan_area [expr {$cell_area + $scan_growth}]
-set side_raw [expr {sqrt($scan_area * $layout_growth / $target_utilization)}]
+set core_raw [expr {sqrt($scan_area * $layout_growth / $target_utilization)}]
 # The side is a whole number of 1.08 um steps, four rows and twenty sites.
 set step 1.08
-set side [expr {$step * ceil($side_raw / $step)}]
 set core_margin 1.08
+set side [expr {$step * ceil(($core_raw + 2 * $core_margin) / $step)}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $side $side] \
   -core_area [list $core_margin $core_margin [expr {$side - $core_margin}] [expr {$side - $core_margin}]]

@@ -96,12 +96,18 @@ foreach inst [$block getInsts] {
 }
 
 # bank macros
-# Column c holds banks 2c and 2c+1 back to back at its middle. The macro pins
-# are all on the west edge, so bank 2c stays R0 with its logic to the west and
-# bank 2c+1 is mirrored (MY) with its logic to the east. The low word macro of
-# each bank sits below the high word macro.
+# Every macro pin is on the macro's west edge. The eight arbiters gather the
+# heads of all eight ingress buffers, so the placer puts them at the middle
+# of the columns, and every bank's logic is drawn towards them. Each stack
+# therefore faces the middle of the columns: R0 faces west, mirrored (MY)
+# faces east. In a column, the bank farther from the middle has its stack at
+# the column's outer edge, with its halo ending there, and the nearer bank
+# has its stack at the column's centre. Each bank's logic lies on the inner
+# side of its own stack. The low word macro of each bank sits below the high
+# word macro.
 set spine_bottom [expr {$strip + $part_height}]
 set stack_bottom [expr {$spine_bottom + ($spine_height - $stack_height) / 2}]
+set columns_middle [expr {$west_width + $columns_width / 2}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
     continue
@@ -109,15 +115,18 @@ foreach inst [$block getInsts] {
   if {![regexp {g_bank\\?\[([0-9]+)\\?\].*u_sram_(low|high)} [$inst getName] -> bank half]} {
     error "floorplan: macro [$inst getName] belongs to no bank"
   }
-  set column [expr {$bank / 2}]
-  set middle [expr {$west_width + $column * ($part_width + $channel) + $part_width / 2}]
-  if {$bank % 2 == 0} {
-    set x [snap [expr {$middle - $macro_width}] 0.054]
-    set orient R0
-  } else {
-    set x [snap $middle 0.054]
+  set column_x [expr {$west_width + ($bank / 2) * ($part_width + $channel)}]
+  set centre_x [expr {$column_x + ($part_width - $macro_width) / 2}]
+  if {$column_x + $part_width / 2 < $columns_middle} {
     set orient MY
+    set outer_x [expr {$column_x + $halo}]
+    set outer_bank [expr {$bank % 2 == 0}]
+  } else {
+    set orient R0
+    set outer_x [expr {$column_x + $part_width - $halo - $macro_width}]
+    set outer_bank [expr {$bank % 2 == 1}]
   }
+  set x [snap [expr {$outer_bank ? $outer_x : $centre_x}] 0.054]
   set y $stack_bottom
   if {$half eq "high"} {
     set y [expr {$y + $macro_height + $macro_gap}]

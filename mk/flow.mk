@@ -145,26 +145,39 @@ place-top: $(TOP_DIR)/placed.odb
 EQUIV_ROOT := $(shell readlink -f $(BUILD))/eqcheck
 EQUIV_PART_DB ?= $(PART_DIR)/placed.odb
 EQUIV_TOP_DB  ?= $(TOP_DIR)/placed.odb
+EQUIV_PART_NETLIST := $(EQUIV_ROOT)/hpp_part/net/hpp_part.v
+EQUIV_TOP_NETLIST  := $(EQUIV_ROOT)/hpp_top/net/hpp_top.v
 
 .PHONY: eqcheck eqcheck-part eqcheck-top
 
 eqcheck: eqcheck-part eqcheck-top
 
-eqcheck-part: $(EQUIV_PART_DB)
-	@mkdir -p $(EQUIV_ROOT)/hpp_part/net
-	$(part_env) FLOW_CORNERS=ss EQUIV_DB=$(EQUIV_PART_DB) EQUIV_NETLIST=$(EQUIV_ROOT)/hpp_part/net/hpp_part.v \
+# netlists for the check
+# Each is written again only when its database is newer, so a netlist with a
+# fault put in by hand is checked as it stands.
+$(EQUIV_PART_NETLIST): $(EQUIV_PART_DB) $(FLOW)/equiv_netlist.tcl
+	@mkdir -p $(@D)
+	$(part_env) FLOW_CORNERS=ss EQUIV_DB=$< EQUIV_NETLIST=$@.new \
 	  $(call layout,$(FLOW)/equiv_netlist.tcl,$(EQUIV_ROOT)/hpp_part/netlist.log)
+	mv -f $@.new $@
+
+$(EQUIV_TOP_NETLIST): $(EQUIV_TOP_DB) $(FLOW)/equiv_netlist.tcl
+	@mkdir -p $(@D)
+	$(top_env) FLOW_CORNERS=ss EQUIV_DB=$< EQUIV_NETLIST=$@.new \
+	  $(call layout,$(FLOW)/equiv_netlist.tcl,$(EQUIV_ROOT)/hpp_top/netlist.log)
+	mv -f $@.new $@
+
+eqcheck-part: $(EQUIV_PART_NETLIST)
 	$(call equivalence,hpp_part,$(EQUIV_ROOT)/hpp_part,$(PART_DIR)/stages,$(PART_RTL),,,clk_trc clk_prof)
 
-# The top's registers pair with the RTL's only from a reset. rst_cfg_n stays
-# high, since both resets low together stop clk_cfg.
-TOP_EQUIV_RESET := rst_cfg_n: 1, rst_prof_n: 0, rst_trc0_n: 0, rst_trc1_n: 0, rst_trc2_n: 0, rst_trc3_n: 0, \
-  rst_trc4_n: 0, rst_trc5_n: 0, rst_trc6_n: 0, rst_trc7_n: 0
+# The top's registers pair with the RTL's only from a reset. Both resets low
+# stop the divider, so clk_cfg would have no edge and its registers would stay
+# unset. test_mode is therefore held high through the reset, which takes
+# clk_cfg from clk_prof and resets the clk_cfg domain with the others.
+TOP_EQUIV_RESET := test_mode: 1, rst_cfg_n: 0, rst_prof_n: 0, rst_trc0_n: 0, rst_trc1_n: 0, rst_trc2_n: 0, \
+  rst_trc3_n: 0, rst_trc4_n: 0, rst_trc5_n: 0, rst_trc6_n: 0, rst_trc7_n: 0
 
-eqcheck-top: $(EQUIV_TOP_DB)
-	@mkdir -p $(EQUIV_ROOT)/hpp_top/net
-	$(top_env) FLOW_CORNERS=ss EQUIV_DB=$(EQUIV_TOP_DB) EQUIV_NETLIST=$(EQUIV_ROOT)/hpp_top/net/hpp_top.v \
-	  $(call layout,$(FLOW)/equiv_netlist.tcl,$(EQUIV_ROOT)/hpp_top/netlist.log)
+eqcheck-top: $(EQUIV_TOP_NETLIST)
 	$(call equivalence,hpp_top,$(EQUIV_ROOT)/hpp_top,$(TOP_DIR)/stages,$(TOP_RTL),hpp_part,$(MACRO_LIB) $(PART_VIEWS)/hpp_part_ss.lib,clk_prof $(foreach core,0 1 2 3 4 5 6 7,clk_trc$(core)),$(TOP_EQUIV_RESET))
 
 # layout picture, drawn by OpenROAD from the DEF

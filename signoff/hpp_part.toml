@@ -3,7 +3,8 @@ design = "designs/hpp_part.json"
 
 [files]
 synth = "build/hpp_part/synth.v"
-def = "build/hpp_part/placed.def"
+def = "build/hpp_part/final.def"
+gds = "build/hpp_part/final.gds"
 
 [[mode]]
 name = "func"

@@ -22,7 +22,7 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name = "hpp_part"
 lef = "build/hpp_part/views/hpp_part.lef"
 gds = "build/hpp_part/final.gds"
-lib = { slow = "build/hpp_part/views/hpp_part_slow.lib", typical = "build/hpp_part/views/hpp_part_typical.lib", fast = "build/hpp_part/views/hpp_part_fast.lib" }
+lib = { slow = "build/hpp_part/views/hpp_part_ss.lib", typical = "build/hpp_part/views/hpp_part_tt.lib", fast = "build/hpp_part/views/hpp_part_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
