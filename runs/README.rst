@@ -19,4 +19,9 @@ T2    top     place        func  -88.3     -757.9    -5.5 (SS)   n/a       n/a  
 T4    top     place        func  -288.1    -97,478   n/a         n/a       n/a   103,630 28.4%     records/placement_closure.rst
 T5    top     place        func  +24.4     0         -5.5 (SS)   n/a       n/a   97,585  27.2%     records/placement_closure.rst
 T5    top     place        shift +1617.4   0         -5.5 (SS)   n/a       n/a   97,585  27.2%     records/placement_closure.rst
+F2    top     place        func  +14.3     0         -5.5 (SS)   n/a       n/a   98,098  28.2%     records/floorplan_columns.rst
+F3    top     place        func  +37.9     0         -5.5 (SS)   n/a       n/a   99,007  28.4%     records/floorplan_columns.rst
+F3    top     place        shift +1567.8   0         -5.5 (SS)   n/a       n/a   99,007  28.4%     records/floorplan_columns.rst
+P3    part    place        func  +4.3      0         -5.5 (SS)   n/a       n/a   36,923  64.1%     records/floorplan_columns.rst
+P3    part    place        shift +1281.4   0         -5.5 (SS)   n/a       n/a   36,923  64.1%     records/floorplan_columns.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================
