@@ -8,18 +8,73 @@ count table of eight SRAM banks in the top (`hpp_top`), and a 16-entry top-k
 tracker exports the hottest paths. The block is built for ASAP7 at 1.2 GHz
 (833 ps) from one hardened partition placed eight times and the top.
 
-![hpp_top placed](runs/hpp_top_placed.png)
+![hpp_top placed (run F3): four partitions on each long edge, the spine with four bank columns of four register files](runs/hpp_top_placed.png)
 
 The specification is in doc/ (start with *Quiraing-HPP specification* and
 *Quiraing-HPP interface*). The design is not signed off: see Status.
 
 ## Targets and results
 
-FIGURES_TABLE
+Figures come from the runs named, on commit 04f701c unless a run says
+otherwise (runs/README.rst has every run, runs/records/ the reasons).
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, both levels | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | partition +4.3 ps placed (P3), -0.8 ps routed at 1 endpoint; top +37.9 ps placed (F3) | P3, F3, `signoff --only slack` on the routed partition |
+| shift mode | 5 ns | partition +1281 ps, top +1568 ps placed | P3, F3 |
+| hold at FF | 8 ps uncertainty | partition +11.3 ps routed; top -311 ps at `scan_out[25]` after routing | routed partition, top route R1 |
+| bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` |
+| branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` |
+| cells per partition | about 35,000 placed | 36,923 placed (`CC_ENTRIES` 32) | P3 |
+| top's own cells | 60,000 (sign-off bar 1.5 times) | 86,203 synthesized, 99,007 placed | F3 |
+| partition utilization | 66% | 64.1% placed, 65.2% routed | P3 |
+| channels | at most 12 um | 10.80 um | F3 |
+| routing layers | partition M6, top M7 | M6, M7 | flow settings |
+| SLVT share | at most 25% | 0% (RVT and LVT only) | synthesis libraries |
+| `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | top 440 to 624 ps, 185 ps over the block (open) | top route R1, earlier floorplan |
+| `clk_trcK` insertion and skew | 380 ps, 60 ps | partition 160 to 202 ps at SS | routed partition |
+| `clk_cfg` insertion and skew | 450 ps, 60 ps | not yet measured at one corner | |
+| `clk_prof` flops behind trunk gates | at least 85% | not yet measured | |
+| static IR drop | 3% per rail (1% partition, 2% top) | not yet run | |
+| top-level equivalence | proof | partition proved (exit 0, 24 s); top undecided | `make eqcheck` |
+
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+- Specification, interface, design review (findings R1 to R10, the five
+  cases of the second review, and the findings made while building) and the
+  first trunk plan, in doc/.
+- Murphi models of the eviction path and the bank pipeline; they pass, and
+  each counterexample they found is a bench case (doc/models.rst).
+- RTL of every unit at full size; the testbench passes all ten runs in
+  Verilator with both figures at target.
+- Both levels synthesized, floorplanned, scan-swapped, stitched and placed at
+  833 ps within 5% of the period in both modes, and the partition routed to
+  GDS with no router DRC.
+- CI (`.ci/run`): the sign-off groups lock, design and bench at both levels,
+  the flow through placement at both levels and through GDS at the partition,
+  `signoff run --early` on both placed DEFs, the floorplan and scan target
+  check, equivalence of the partition's placed netlist, and the routed
+  partition's slack, electrical and routing checks.
+
+Open (each with its figure in signoff/pending where sign-off or a project
+check measures it):
+
+- Mutants: 18 of 30 and 13 of 20 caught at the top, against 26 and 14; not in
+  CI yet.
+- The routed partition misses setup by 0.8 ps at one endpoint; no ECO stage.
+- The top routes with 33 M8 spacing violations at the power straps and a hold
+  miss at one scan output; its clock tree misses the block skew limit.
+- The top's equivalence proof is undecided; CI proves the partition only.
+- No whole `signoff run` of either level yet, no IR drop, no flat timing, no
+  scan shift simulation, no four-state reset simulation script, no RTL freeze.
+- The bench's export run fails in the four-state simulator (the reference
+  model assumes one victim phase after reset) and the reset sweep over each
+  cycle of a crossing is not written.
+
+The design is not signed off.
 
 ## Building
 
