@@ -78,7 +78,9 @@
       "+test=start +verilator+rand+reset+2",
       "+test=r2",
       "+test=models",
-      "+test=collisions"
+      "+test=collisions",
+      "+test=entries",
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

@@ -450,6 +450,19 @@ module tb;
     end
   end
 
+  // AXI4-Lite outputs from registers move only at clk_cfg edges, which
+  // cfg_phase marks in the clk_prof cycle that each one starts
+  logic [35:0] axi_outputs_last;
+
+  always @(posedge clk_prof) begin
+    logic [35:0] axi_outputs;
+    #0.1;
+    axi_outputs = {axil_bvalid, axil_bresp, axil_rvalid, axil_rdata};
+    if (prof_ready && rst_prof_n && rst_cfg_n && cfg_phase === 1'b0 && axi_outputs !== axi_outputs_last)
+      check_fail("AXI4-Lite outputs changed at a clk_prof edge that was no clk_cfg edge");
+    axi_outputs_last = axi_outputs;
+  end
+
   // The sweep model follows the exports that ticks start
   bit manual_export;
 

@@ -1024,6 +1024,253 @@ task automatic test_collisions();
     drop_exact[k] = 1'b1;
 endtask
 
+// Exact counts and starts of chosen keys in a snapshot
+task automatic check_exact(string phase, snapshot_t snapshot, path_spec_t keys [$]);
+  int earlier = errors;
+  foreach (keys[i]) begin
+    int found = -1;
+    for (int e = 0; e < 16; e++)
+      if (snapshot[e].valid && snapshot[e].key == keys[i].key)
+        found = e;
+    if (found < 0)
+      check_fail($sformatf("%s: key 0x%08h (model count %0d) missing from the export", phase, keys[i].key,
+                           table_model.lookup(keys[i].key)));
+    else if (snapshot[found].count != table_model.lookup(keys[i].key))
+      check_fail($sformatf("%s: key 0x%08h count %0d, model %0d", phase, keys[i].key, snapshot[found].count,
+                           table_model.lookup(keys[i].key)));
+    else if (snapshot[found].start !== keys[i].start)
+      check_fail($sformatf("%s: key 0x%08h start 0x%011h, sent 0x%011h", phase, keys[i].key,
+                           snapshot[found].start, keys[i].start));
+  end
+  if (errors != earlier)
+    for (int e = 0; e < 16; e++)
+      if (snapshot[e].valid)
+        $display("  export entry %0d: key 0x%08h count %0d, model %0d", e, snapshot[e].key, snapshot[e].count,
+                 table_model.lookup(snapshot[e].key));
+endtask
+
+// Every entry of one partition allocates, evicts a count of 3 and drains. The
+// tracked keys fill one half of the cache at count 3, the other keys the other
+// half at 6, and newcomers at 4 then evict exactly the tracked keys. The
+// tracked keys come back hot, so that they lead the export.
+task automatic entries_round(int k, bit upper);
+  path_spec_t  tracked [$];
+  path_spec_t  others [$];
+  path_spec_t  fill [$];
+  path_spec_t  path;
+  logic [31:0] base [BANKS];
+  snapshot_t   snapshot;
+  int          hot_cycles;
+
+  pulse_prof_reset();
+  prof_cycles(40);
+  snap_base(base);
+  write_enable(8'h1 << k);
+  for (int i = 0; i < 16; i++) begin
+    tracked.push_back(fresh_path(-1, 1, 1));
+    others.push_back(fresh_path(-1, 1, 1));
+  end
+
+  // fill
+  fill = upper ? {others, tracked} : {tracked, others};
+  foreach (fill[i]) begin
+    path = fill[i];
+    push_cycle(k, '{path, path, path}, 1'b0);
+    if ((upper && i < 16) || (!upper && i >= 16))
+      push_cycle(k, '{path, path, path}, 1'b0);
+    lane_queue[k].push_back('0);
+  end
+
+  // newcomers evict the tracked keys
+  for (int i = 0; i < 16; i++) begin
+    path = fresh_path(-1, 1, 1);
+    push_cycle(k, '{path, path, path, path}, 1'b0);
+    lane_queue[k].push_back('0);
+  end
+
+  // Tracked keys return. In the upper half they pass 255 once, so every entry
+  // also spills and keeps a remainder of 21.
+  hot_cycles = upper ? 69 : 5;
+  foreach (tracked[i]) begin
+    path = tracked[i];
+    for (int c = 0; c < hot_cycles; c++)
+      push_cycle(k, '{path, path, path, path}, 1'b0);
+    lane_queue[k].push_back('0);
+  end
+  wait_lanes_done(k);
+  drain_slowly();
+
+  // Drains of many keys can leave the tracker behind, so every key is touched
+  // once more and drained alone. The tracked keys go last, into the upper half.
+  write_enable(8'h1 << k);
+  fill = {others, tracked};
+  foreach (fill[i]) begin
+    path = fill[i];
+    push_cycle(k, '{path}, 1'b0);
+    lane_queue[k].push_back('0);
+  end
+  wait_lanes_done(k);
+  drain_slowly();
+  export_now(snapshot);
+  check_exact($sformatf("entries of partition %0d, %s half", k, upper ? "upper" : "lower"), snapshot, tracked);
+  check_updates($sformatf("entries of partition %0d", k), base);
+  check_drops($sformatf("entries of partition %0d", k), 8'h1 << k);
+endtask
+
+task automatic test_entries();
+  power_on();
+  write_seed(32'h3E17_4A05);
+  for (int k = 0; k < PARTITIONS; k++) begin
+    entries_round(k, 1'b0);
+    entries_round(k, 1'b1);
+  end
+endtask
+
+// Lazy halving in every bank: a touch after idle time, saturation of the owed
+// count over 14 ticks, and the table cleared by rst_prof_n
+task automatic contention_decay();
+  path_spec_t decay [$];
+  snapshot_t  snapshot;
+  int         ticks_before;
+
+  pulse_prof_reset();
+  prof_cycles(40);
+  for (int b = 0; b < BANKS; b++)
+    decay.push_back(hot_path(b, 1));
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    push_loop(b, '{decay[b]}, 2000 + 4 * b);
+  drain_slowly();
+
+  // the walker passes every set many times before the touch
+  prof_cycles(600);
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    push_loop(b, '{decay[b]}, 3);
+  drain_slowly();
+  export_now(snapshot);
+  check_exact("decay: touch after idle", snapshot, decay);
+
+  // 14 ticks with no touch, so every owed count saturates
+  axi_write(ADDR_CTRL, 32'h3);
+  sweep_model = 1'b1;
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  ticks_before = ticks_seen;
+  while (ticks_seen < ticks_before + 14)
+    prof_cycles(16);
+  wait_tick_then_stop();
+  axi_write(ADDR_CTRL, 32'h1);
+  sweep_model = 1'b0;
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    push_loop(b, '{decay[b]}, 5 + b);
+  drain_slowly();
+  export_now(snapshot);
+  check_exact("decay: touch after 14 ticks", snapshot, decay);
+
+  // rst_prof_n empties the table
+  pulse_prof_reset();
+  prof_cycles(40);
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    push_loop(b, '{decay[b]}, 7 + b);
+  drain_slowly();
+  export_now(snapshot);
+  check_exact("decay: touch after the profiler reset", snapshot, decay);
+endtask
+
+// All partitions drain into bank 3 together, so every ingress buffer fills and
+// wraps. Between rounds, lanes offered to disabled partitions count nothing.
+task automatic contention_ingress();
+  path_spec_t  keys [$];
+  path_spec_t  ignored [$];
+  logic [31:0] base [BANKS];
+  snapshot_t   snapshot;
+
+  pulse_prof_reset();
+  prof_cycles(40);
+  snap_base(base);
+  for (int i = 0; i < 2 * PARTITIONS; i++)
+    keys.push_back(hot_path(3, 1));
+  for (int round = 0; round < 14; round++) begin
+    write_enable(8'hFF);
+    for (int k = 0; k < PARTITIONS; k++) begin
+      push_loop(k, '{keys[2 * k]}, 1 + int'($urandom_range(7)));
+      push_loop(k, '{keys[2 * k + 1]}, 1 + int'($urandom_range(7)));
+    end
+    wait_all_lanes_done();
+    write_enable(8'h00);
+    wait_drained(8'hFF);
+    if (round % 4 == 1) begin
+      for (int k = 0; k < PARTITIONS; k++) begin
+        model_on[k] = 1'b0;
+        ignored = {hot_path(-1, 1), hot_path(-1, 2)};
+        push_loop(k, ignored, 20);
+      end
+      wait_all_lanes_done();
+      prof_cycles(60);
+      for (int k = 0; k < PARTITIONS; k++)
+        model_on[k] = 1'b1;
+    end
+  end
+
+  // one last update per key, each passing the chain alone
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_loop(k, '{keys[2 * k], keys[2 * k + 1]}, 1);
+  drain_slowly();
+  export_now(snapshot);
+  check_exact("ingress rounds", snapshot, keys);
+  check_updates("ingress rounds", base);
+endtask
+
+// A hot candidate from either bank of column c meets a stream of cold ones
+// from the east and from its neighbour bank, and must reach the tracker.
+task automatic contention_chain();
+  path_spec_t hot;
+  snapshot_t  snapshot;
+  logic [7:0] flood;
+  int         hot_bank;
+
+  for (int column = 0; column < 3; column++)
+    for (int side = 0; side < 2; side++) begin
+      hot_bank = 2 * column + side;
+      pulse_prof_reset();
+      prof_cycles(40);
+      flood = '0;
+      for (int k = 0; k < PARTITIONS; k++)
+        if (k / 2 > column || (k / 2 == column && k != hot_bank))
+          flood[k] = 1'b1;
+      write_enable(flood | (8'h1 << hot_bank));
+      for (int k = 0; k < PARTITIONS; k++)
+        if (flood[k])
+          push_misses(k, k, 1200, 1'b1);
+      hot = hot_path(hot_bank, 1);
+      push_loop(hot_bank, '{hot}, 150 + 10 * hot_bank);
+      wait_lanes_done(hot_bank);
+      trc_cycles(hot_bank, 40);
+      write_enable(flood);
+      wait_drained(8'h1 << hot_bank);
+      prof_cycles(40);
+      export_now(snapshot);
+      check_exact($sformatf("chain stage %0d, bank %0d against the stream", column, hot_bank), snapshot, '{hot});
+      for (int k = 0; k < PARTITIONS; k++)
+        if (flood[k])
+          lane_queue[k].delete();
+      wait_all_lanes_done();
+      write_enable(8'h00);
+      wait_drained(8'hFF);
+    end
+endtask
+
+task automatic test_contention();
+  power_on();
+  write_seed(32'h6B1D_2C93);
+  contention_decay();
+  contention_ingress();
+  contention_chain();
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1036,6 +1283,8 @@ task automatic run_test(string name);
     "r2":       test_r2();
     "models":   test_models();
     "collisions": test_collisions();
+    "entries":  test_entries();
+    "contention": test_contention();
     default:    check_fail({"unknown test ", name});
   endcase
 endtask
