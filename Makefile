@@ -17,8 +17,8 @@ signoff-routed-part: gds-part
 	signoff run signoff/hpp_part.toml --only slack,electrical,routing --out $(BUILD)/signoff/part_routed
 
 signoff-design:
-	signoff run signoff/hpp_part.toml --only lock,design,bench --out $(BUILD)/signoff/part_design
-	signoff run signoff/hpp_top.toml --only lock,design,bench --out $(BUILD)/signoff/top_design
+	signoff run signoff/hpp_part.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/part_design
+	signoff run signoff/hpp_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/top_design
 
 signoff-early: place-part place-top
 	signoff run signoff/hpp_part.toml --early $(BUILD)/hpp_part/placed.def --out $(BUILD)/signoff/part_early

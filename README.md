@@ -53,7 +53,7 @@ Closed:
 - Both levels synthesized, floorplanned, scan-swapped, stitched and placed at
   833 ps within 5% of the period in both modes, and the partition routed to
   GDS with no router DRC.
-- CI (`.ci/run`): the sign-off groups lock, design and bench at both levels,
+- CI (`.ci/run`): the sign-off groups lock, design, bench and mutants at both levels,
   the flow through placement at both levels and through GDS at the partition,
   `signoff run --early` on both placed DEFs, the floorplan and scan target
   check, equivalence of the partition's placed netlist, and the routed
@@ -62,8 +62,10 @@ Closed:
 Open (each with its figure in signoff/pending where sign-off or a project
 check measures it):
 
-- Mutants: 18 of 30 and 13 of 20 caught at the top, against 26 and 14; not in
-  CI yet.
+- Mutants: the partition meets both bars (27 of 30, 17 of 20); the top's
+  survivors of its first draw fell from 12 to 7 against the new runs (23 of 30
+  against 26), and the owed-halving counts of single sets need a test that
+  decays a key in every set.
 - The routed partition misses setup by 0.8 ps at one endpoint; no ECO stage.
 - The top routes with 33 M8 spacing violations at the power straps and a hold
   miss at one scan output; its clock tree misses the block skew limit.
@@ -81,7 +83,7 @@ The design is not signed off.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off groups lock, design and bench at both levels, synthesis and placement of both levels, the partition's clock tree, routing and GDS, `signoff run --early` on both placed DEFs, the floorplan and scan target check, and equivalence of the placed netlists |
+| `make ci` | sign-off groups lock, design, bench and mutants at both levels, synthesis and placement of both levels, the partition's clock tree, routing and GDS, `signoff run --early` on both placed DEFs, the floorplan and scan target check, equivalence of the partition's placed netlist, and the routed partition's slack, electrical and routing checks |
 | `make place-part views-part place-top` | the flow through placement |
 | `make cts-part route-part gds-part views-final-part` | the partition to GDS and its final views |
 | `make cts-top route-top gds-top` | the top's trunk, trees and routing |
