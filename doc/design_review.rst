@@ -141,8 +141,8 @@ First review
        growth over 0.66, now 92.88 um square, and the die follows it.
      - the CI floorplan check on the placed partition, and ``signoff layout:
        placement`` (``utilisation_pct``) on the routed one
-     - open (P2 placed at 59.7% against 61 to 71%. The re-sized outline places
-       at 64.1%, and its run is not yet recorded.)
+     - fixed (P2 placed at 59.7% against 61 to 71%. The re-sized outline
+       placed at 64.1% in run P3 and routed at 65.2% in run R-P3.)
    * - R10
      - A divider on a 530 ps leaf, plus its clock-to-output, the bypass mux
        and two buffer levels, puts ``clk_cfg`` at about 690 ps against 450 ps.
