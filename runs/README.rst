@@ -26,4 +26,5 @@ P3    part    place        func  +4.3      0         -5.5 (SS)   n/a       n/a  
 P3    part    place        shift +1281.4   0         -5.5 (SS)   n/a       n/a   36,923  64.1%     records/floorplan_columns.rst
 R-P3  part    route        func  -0.8      -0.8      +11.3 (FF)  7 tracks  0     37,793  65.2%     records/routing_first.rst
 R1    top     route        func  +2.5      0         -311 (FF)   3,910     33    n/a     n/a       records/routing_first.rst
+R2    top     route        func  -47.0     -2,432    -337 (FF)   3,332     0     n/a     n/a       records/routing_first.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================

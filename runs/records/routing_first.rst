@@ -38,9 +38,33 @@ ps at one output, ``scan_out[25]``, whose chain ends on an ungated register
 about 235 ps earlier than the mean ``clk_prof`` arrival that the port budget
 counts from, with -3,601 ps in all.
 
-The M8 and M9 strap spacing is now 1.2 um, and the top is being routed again
-with it. The chain end and the tree's skew over the block (185 ps against 120
-ps on the earlier floorplan) are still open.
+Top with the strap spacing fixed (R2)
+-------------------------------------
+
+We spaced the M8 and M9 straps 1.2 um apart and ran the top again from its
+floorplan (14 minutes 42 seconds from floorplan to GDS). The detailed router
+now ends with no violations, and global routing left 3,332 tracks of
+overflow after repair, within the physical tracks. Setup moved the other way::
+
+  g_bank[7].u_arb.priority_mask[7]$_SDFFE_PP1P_/D   1342.15  1389.10  -46.95 (VIOLATED)
+  g_bank[7].u_bank.b0_tag[15]$_DFF_P_/D             1344.47  1385.14  -40.66 (VIOLATED)
+
+This is the grant loop of the easternmost bank: the heads of all eight
+ingress buffers travel to bank 7's arbiter in column 3, and its grant pops the
+head in the same cycle, so the path crosses up to three columns twice. It is
+one of the three paths the specification names as setting the clock. Hold at
+FF is still -337 ps at ``scan_out[25]``.
+
+==== ========== ============= =========== ==========
+run  setup WNS  setup TNS     hold (FF)   router DRC
+==== ========== ============= =========== ==========
+R1   +2.5 ps    0             -311 ps     33
+R2   -47.0 ps   -2,432 ps     -337 ps     0
+==== ========== ============= =========== ==========
+
+Still open: the grant loop at the top after routing (a register stage on the
+head broadcast, or arbiters placed by column), the scan chain end, and the
+tree's skew over the block (185 ps against 120 ps on the earlier floorplan).
 
 Not run: a whole sign-off of either level, IR drop, and the top's sign-off
 timing.

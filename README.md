@@ -15,14 +15,14 @@ The specification is in doc/ (start with *Quiraing-HPP specification* and
 
 ## Targets and results
 
-Figures come from the runs named, on commit 04f701c unless a run says
-otherwise (runs/README.rst has every run, runs/records/ the reasons).
+Figures come from the runs named (runs made at commits 04f701c to the
+README's own commit; the CI run of that commit repeats the partition's) (runs/README.rst has every run, runs/records/ the reasons).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, both levels | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | partition +4.3 ps placed (P3), -0.8 ps routed at 1 endpoint; top +37.9 ps placed (F3) | P3, F3, `signoff --only slack` on the routed partition |
+| clock, both levels | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | partition +4.3 ps placed, -0.8 ps routed at 1 endpoint; top +37.9 ps placed, -47.0 ps routed (grant loop of bank 7) | P3, R-P3 (`signoff --only slack`), F3, R2 (the router's own timing) |
 | shift mode | 5 ns | partition +1281 ps, top +1568 ps placed | P3, F3 |
-| hold at FF | 8 ps uncertainty | partition +11.3 ps routed; top -311 ps at `scan_out[25]` after routing | routed partition, top route R1 |
+| hold at FF | 8 ps uncertainty | partition +11.3 ps routed; top -337 ps at `scan_out[25]` after routing | R-P3, R2 |
 | bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` |
 | branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` |
 | cells per partition | about 35,000 placed | 36,923 placed (`CC_ENTRIES` 32) | P3 |
@@ -36,6 +36,7 @@ otherwise (runs/README.rst has every run, runs/records/ the reasons).
 | `clk_cfg` insertion and skew | 450 ps, 60 ps | not yet measured at one corner | |
 | `clk_prof` flops behind trunk gates | at least 85% | not yet measured | |
 | static IR drop | 3% per rail (1% partition, 2% top) | not yet run | |
+| router DRC | none | partition 0, top 0 | R-P3, R2 |
 | top-level equivalence | proof | partition proved (exit 0, 24 s); top undecided | `make eqcheck` |
 
 
@@ -67,8 +68,9 @@ check measures it):
   against 26), and the owed-halving counts of single sets need a test that
   decays a key in every set.
 - The routed partition misses setup by 0.8 ps at one endpoint; no ECO stage.
-- The top routes with 33 M8 spacing violations at the power straps and a hold
-  miss at one scan output; its clock tree misses the block skew limit.
+- The top routes with no router DRC but misses setup by 47 ps on the grant
+  loop of the easternmost bank and hold by 337 ps at one scan output, and its
+  clock tree misses the block skew limit. Routing the top is not yet in CI.
 - The top's equivalence proof is undecided; CI proves the partition only.
 - No whole `signoff run` of either level yet, no IR drop, no flat timing, no
   scan shift simulation, no four-state reset simulation script, no RTL freeze.
