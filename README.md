@@ -15,8 +15,9 @@ The specification is in doc/ (start with *Quiraing-HPP specification* and
 
 ## Targets and results
 
-Figures come from the runs named (runs made at commits 04f701c to the
-README's own commit; the CI run of that commit repeats the partition's) (runs/README.rst has every run, runs/records/ the reasons).
+Figures come from the runs named, made between commits 04f701c and c031cbd
+(the RTL and constraints did not change between them, and the top's power straps changed before run R2). runs/README.rst lists every
+run and runs/records/ gives the reasons.
 
 | target | limit | measured | run |
 |---|---|---|---|
