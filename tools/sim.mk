@@ -9,5 +9,5 @@ SIM_VERILATOR_RUN    := +verilator+seed+1
 SIM_VERILATOR_RANDOM := +verilator+rand+reset+2 +verilator+seed+7
 
 # Poppy, four-state
-SIM_POPPY            := poppy sim --seed 1 --threads 1
-SIM_POPPY_RANDOM     := --two-state=random:7 --two-state-module hpp_top
+SIM_FOUR_STATE            := poppy sim --seed 1 --threads 1
+SIM_FOUR_STATE_RANDOM     := --two-state=random:7 --two-state-module hpp_top
