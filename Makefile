@@ -30,6 +30,6 @@ ci:
 	$(MAKE) place-part views-part place-top
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck-part
+	$(MAKE) equiv-part
 	$(MAKE) gds-part views-final-part
 	$(MAKE) signoff-routed-part

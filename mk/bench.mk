@@ -13,7 +13,7 @@ BENCH_INC    := tb/hpp_tb_tests.svh tb/hpp_tb_ports.svh
 # the runs of designs/hpp_top.json, one per line
 BENCH_RUNS   ?= $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("designs/hpp_top.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-verilator bench-poppy bench-poppy-random
+.PHONY: bench bench-verilator bench-4state bench-4state-random
 
 bench: bench-verilator
 
@@ -44,12 +44,12 @@ $(BENCH_DIR)/files.f: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' +incdir+tb $(BENCH_FILES) > $@
 
-bench-poppy: $(BENCH_DIR)/files.f $(BENCH_INC)
+bench-4state: $(BENCH_DIR)/files.f $(BENCH_INC)
 	@status=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  name=poppy_$$(echo $$run | tr -d '+' | tr '=,' '_-'); \
+	  name=sim4_$$(echo $$run | tr -d '+' | tr '=,' '_-'); \
 	  start=$$(date +%s%N); \
-	  $(SIM_POPPY) -f $(BENCH_DIR)/files.f --top tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 || status=1; \
+	  $(SIM_FOUR_STATE) -f $(BENCH_DIR)/files.f --top tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1 || status=1; \
 	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(tail -1 $(BENCH_DIR)/$$name.log); \
 	  printf '%-40s %6d ms  %s\n' $$name $$took "$$last"; \
@@ -57,8 +57,8 @@ bench-poppy: $(BENCH_DIR)/files.f $(BENCH_INC)
 	done; exit $$status
 
 # random two-state start of the design
-bench-poppy-random: $(BENCH_DIR)/files.f $(BENCH_INC)
-	$(SIM_POPPY) $(SIM_POPPY_RANDOM) -f $(BENCH_DIR)/files.f --top tb +test=start +period_ns=$(BENCH_PERIOD) \
-	  > $(BENCH_DIR)/poppy_random_start.log 2>&1; \
-	last=$$(tail -1 $(BENCH_DIR)/poppy_random_start.log); echo "poppy_random_start  $$last"; \
-	[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(BENCH_DIR)/poppy_random_start.log
+bench-4state-random: $(BENCH_DIR)/files.f $(BENCH_INC)
+	$(SIM_FOUR_STATE) $(SIM_FOUR_STATE_RANDOM) -f $(BENCH_DIR)/files.f --top tb +test=start +period_ns=$(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/sim4_random_start.log 2>&1; \
+	last=$$(tail -1 $(BENCH_DIR)/sim4_random_start.log); echo "sim4_random_start  $$last"; \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(BENCH_DIR)/sim4_random_start.log

@@ -142,15 +142,15 @@ place-top: $(TOP_DIR)/placed.odb
 
 # equivalence of each level's last netlist with its RTL
 # The check needs a real folder, so the build path is resolved first.
-EQUIV_ROOT := $(shell readlink -f $(BUILD))/eqcheck
+EQUIV_ROOT := $(shell readlink -f $(BUILD))/equiv
 EQUIV_PART_DB ?= $(PART_DIR)/placed.odb
 EQUIV_TOP_DB  ?= $(TOP_DIR)/placed.odb
 EQUIV_PART_NETLIST := $(EQUIV_ROOT)/hpp_part/net/hpp_part.v
 EQUIV_TOP_NETLIST  := $(EQUIV_ROOT)/hpp_top/net/hpp_top.v
 
-.PHONY: eqcheck eqcheck-part eqcheck-top
+.PHONY: equiv equiv-part equiv-top
 
-eqcheck: eqcheck-part eqcheck-top
+equiv: equiv-part equiv-top
 
 # netlists for the check
 # Each is written again only when its database is newer, so a netlist with a
@@ -167,7 +167,7 @@ $(EQUIV_TOP_NETLIST): $(EQUIV_TOP_DB) $(FLOW)/equiv_netlist.tcl
 	  $(call layout,$(FLOW)/equiv_netlist.tcl,$(EQUIV_ROOT)/hpp_top/netlist.log)
 	mv -f $@.new $@
 
-eqcheck-part: $(EQUIV_PART_NETLIST)
+equiv-part: $(EQUIV_PART_NETLIST)
 	$(call equivalence,hpp_part,$(EQUIV_ROOT)/hpp_part,$(PART_DIR)/stages,$(PART_RTL),,,clk_trc clk_prof)
 
 # The top's registers pair with the RTL's only from a reset. Both resets low
@@ -177,7 +177,7 @@ eqcheck-part: $(EQUIV_PART_NETLIST)
 TOP_EQUIV_RESET := test_mode: 1, rst_cfg_n: 0, rst_prof_n: 0, rst_trc0_n: 0, rst_trc1_n: 0, rst_trc2_n: 0, \
   rst_trc3_n: 0, rst_trc4_n: 0, rst_trc5_n: 0, rst_trc6_n: 0, rst_trc7_n: 0
 
-eqcheck-top: $(EQUIV_TOP_NETLIST)
+equiv-top: $(EQUIV_TOP_NETLIST)
 	$(call equivalence,hpp_top,$(EQUIV_ROOT)/hpp_top,$(TOP_DIR)/stages,$(TOP_RTL),hpp_part,$(MACRO_LIB) $(PART_VIEWS)/hpp_part_ss.lib,clk_prof $(foreach core,0 1 2 3 4 5 6 7,clk_trc$(core)),$(TOP_EQUIV_RESET))
 
 # layout picture, drawn by OpenROAD from the DEF

@@ -38,7 +38,7 @@ run and runs/records/ gives the reasons.
 | `clk_prof` flops behind trunk gates | at least 85% | not yet measured | |
 | static IR drop | 3% per rail (1% partition, 2% top) | not yet run | |
 | router DRC | none | partition 0, top 0 | R-P3, R2 |
-| top-level equivalence | proof | partition proved (exit 0, 24 s); top undecided | `make eqcheck` |
+| top-level equivalence | proof | partition proved (exit 0, 24 s); top undecided | `make equiv` |
 
 
 ## Status
@@ -91,9 +91,9 @@ The design is not signed off.
 | `make cts-part route-part gds-part views-final-part` | the partition to GDS and its final views |
 | `make cts-top route-top gds-top` | the top's trunk, trees and routing |
 | `make handoff` | lists the hand-off views of each level, and fails on a missing one |
-| `make bench-verilator`, `make bench-poppy` | the testbench in either simulator |
+| `make bench-verilator`, `make bench-4state` | the testbench in either simulator |
 | `make model` | the two Murphi models (outside CI; needs the `rumur` package) |
-| `make eqcheck` | equivalence of each level's last netlist with the RTL |
+| `make equiv` | equivalence of each level's last netlist with the RTL |
 | `make check-floorplan` | the floorplan and scan target check, and its own bad cases |
 
 `build/` is a link to a folder outside the checkout (for example
