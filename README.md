@@ -15,7 +15,7 @@ The specification is in doc/ (start with *Quiraing-HPP specification* and
 
 ## Targets and results
 
-Figures come from the runs named, made between commits 04f701c and c031cbd
+Figures come from the runs named, made between commits 04f701c and d84894e
 (the RTL and constraints did not change between them, and the top's power straps changed before run R2). runs/README.rst lists every
 run and runs/records/ gives the reasons.
 
@@ -50,7 +50,7 @@ Closed:
   first trunk plan, in doc/.
 - Murphi models of the eviction path and the bank pipeline; they pass, and
   each counterexample they found is a bench case (doc/models.rst).
-- RTL of every unit at full size; the testbench passes all ten runs in
+- RTL of every unit at full size; the testbench passes all twelve runs in
   Verilator with both figures at target.
 - Both levels synthesized, floorplanned, scan-swapped, stitched and placed at
   833 ps within 5% of the period in both modes, and the partition routed to
