@@ -1,0 +1,20 @@
+// Cells that the models built from the kit's Liberty leave out
+
+// clock gate: latch open while CLK is low
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
