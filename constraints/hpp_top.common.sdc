@@ -13,7 +13,18 @@ set divider_output [get_pins -quiet {u_clk_div.u_clk_out/Y}]
 if {[llength $divider_output] != 1} {
   error "clk_cfg: no output pin Y on the divider buffer u_clk_div.u_clk_out"
 }
-create_generated_clock -name clk_cfg -source [get_ports clk_prof] {*}$divider_mode $divider_output
+# The divided clock takes its source at the toggle's clock pin. Sourced at the port, the timer also follows
+# clk_prof through the bypass mux's consensus term as an early path that never carries the divided edge, and
+# every clk_cfg path lost about 100 ps to it at FF. Shift mode's combinational copy comes from the port.
+if {[lindex $divider_mode 0] eq "-divide_by"} {
+  set divider_source [get_pins -quiet -of_objects [get_cells -quiet {u_clk_div.toggle*}] -filter "name == CLK"]
+  if {[llength $divider_source] != 1} {
+    error "clk_cfg: no single clock pin on the divider's toggle register u_clk_div.toggle"
+  }
+} else {
+  set divider_source [get_ports clk_prof]
+}
+create_generated_clock -name clk_cfg -source $divider_source {*}$divider_mode $divider_output
 
 # Synthesis builds the bypass mux ahead of the buffer with a consensus term of clk_prof and the toggle, so the
 # timer infers a clock gating check between them. The selected input alone sets the mux output in each mode,
