@@ -15,15 +15,39 @@ source [file dirname [info script]]/scan_stitch.tcl
 global_placement -density $density -timing_driven -routability_driven -incremental
 
 # repair
-# The divider's toggle output and its output buffer carry the divided clock.
-# Repair leaves both alone, and the clock tree drives the buffer's net later.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match *clk_div*toggle* [$inst getName]]} {
-    [[$inst findITerm QN] getNet] setDoNotTouch 1
+# Every net from the divider's toggle through its inverter and the bypass mux
+# to the output buffer carries the divided clock. Repair leaves them alone:
+# its buffers there added 230 ps to clk_cfg, and one between the mux and the
+# output buffer hid the mux from the constraints. The clock tree drives the
+# output buffer's net later.
+set block [ord::get_db_block]
+set toggle [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] *clk_div*toggle*]
+set clk_out [$block findInst u_clk_div.u_clk_out]
+if {$toggle ne "" && $clk_out ne "NULL"} {
+  $clk_out setDoNotTouch 1
+  set nets [list [list [[[$block findInst $toggle] findITerm QN] getNet] 0]]
+  set kept {}
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net depth
+    if {[$net getName] in $kept || $depth > 3} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend kept [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $clk_out || [string match *clk_div*toggle* [$inst getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
   }
-  if {[string match *clk_div*u_clk_out [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
+  puts "divider: [llength $kept] nets kept from repair"
 }
 estimate_parasitics -placement
 repair_design

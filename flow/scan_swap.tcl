@@ -10,10 +10,21 @@ if {$scan_enable eq "NULL"} {
   error "scan swap: no scan_en net in [$block getName]"
 }
 
+# The clock divider's toggle stays a plain flop. It is clocked at the root,
+# some 500 ps ahead of every other clk_prof register, so in a chain its scan
+# input misses setup and the next scan input or the chain's output misses
+# hold, and its output net carries clk_cfg, where no hold buffer may go. In
+# shift and capture test_mode selects the bypass, so the toggle never clocks
+# anything under test.
 set swapped 0
+set kept {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.)$} $name -> drive vt]} {
+    continue
+  }
+  if {[string match *clk_div*toggle* [$inst getName]]} {
+    lappend kept [$inst getName]
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -38,8 +49,8 @@ foreach inst [$block getInsts] {
 }
 
 set left [llength [lsearch -all -regexp [lmap inst [$block getInsts] {[$inst getMaster] getName}] {^DFF}]]
-if {$left > 0} {
-  error "scan swap: $left plain flops left"
+if {$left != [llength $kept]} {
+  error "scan swap: [expr {$left - [llength $kept]}] plain flops left"
 }
 global_connect
-puts "scan swap: $swapped flops now SDFH"
+puts "scan swap: $swapped flops now SDFH, [llength $kept] kept plain ([join $kept {, }])"
