@@ -1,6 +1,6 @@
 # Fill, then the final database, DEF, netlist and parasitics of each corner
 
-set input_db $::env(LEVEL_DIR)/routed.odb
+set input_db $::env(LEVEL_DIR)/eco.odb
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

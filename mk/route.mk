@@ -12,6 +12,14 @@ CTS_MAX_SKEW ?= 40
 # Share of each routing layer's tracks that global routing keeps free for the detailed router.
 ROUTE_ADJUSTMENT ?= 0.25
 
+# Hold slack that repair keeps in hand, in ps. The partition keeps the 4 to 6 ps
+# that flat timing loses inside a block; the top's own paths are timed flat as they are.
+PART_HOLD_MARGIN ?= 10
+TOP_HOLD_MARGIN  ?= 5
+
+# Setup slack that the ECO on the routed database aims for, in ps, against the flow's own extraction.
+ECO_SETUP_MARGIN ?= 12
+
 # GDS merge of the cell and macro layouts: $(call merge_gds,LEVEL_DIR,TOP,LEFS,GDS)
 merge_gds = klayout -zz -r $(FLOW)/gds_merge.py \
   -rd design=$(1)/final.def -rd out=$(1)/final.gds -rd top=$(2) \
@@ -19,22 +27,29 @@ merge_gds = klayout -zz -r $(FLOW)/gds_merge.py \
   > $(1)/gds.log 2>&1 || { tail -5 $(1)/gds.log; exit 1; }
 
 # partition
-part_route_env = $(part_env) CTS_MAX_SKEW=$(CTS_MAX_SKEW) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+part_route_env = $(part_env) CTS_MAX_SKEW=$(CTS_MAX_SKEW) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  HOLD_MARGIN=$(PART_HOLD_MARGIN)
 
 $(PART_DIR)/cts.stamp: FORCE | $(PART_DIR)/placed.odb
-	$(call stamp,$(PART_DIR)/placed.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/cts.tcl,$(CTS_MAX_SKEW))
+	$(call stamp,$(PART_DIR)/placed.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/cts.tcl,$(CTS_MAX_SKEW) $(PART_HOLD_MARGIN))
 
 $(PART_DIR)/cts.odb: $(PART_DIR)/cts.stamp
 	$(call timed,cts,$(PART_DIR),$(part_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/cts.tcl,$(PART_DIR)/cts.log))
 
 $(PART_DIR)/route.stamp: FORCE | $(PART_DIR)/cts.odb
-	$(call stamp,$(PART_DIR)/cts.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/route.tcl,$(ROUTE_ADJUSTMENT))
+	$(call stamp,$(PART_DIR)/cts.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/route.tcl,$(ROUTE_ADJUSTMENT) $(PART_HOLD_MARGIN))
 
 $(PART_DIR)/routed.odb: $(PART_DIR)/route.stamp
 	$(call timed,route,$(PART_DIR),$(part_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/route.tcl,$(PART_DIR)/route.log))
 
-$(PART_DIR)/finish.stamp: FORCE | $(PART_DIR)/routed.odb
-	$(call stamp,$(PART_DIR)/routed.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/finish.tcl)
+$(PART_DIR)/eco.stamp: FORCE | $(PART_DIR)/routed.odb
+	$(call stamp,$(PART_DIR)/routed.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/eco.tcl,$(ECO_SETUP_MARGIN))
+
+$(PART_DIR)/eco.odb: $(PART_DIR)/eco.stamp
+	$(call timed,eco,$(PART_DIR),$(part_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/eco.tcl,$(PART_DIR)/eco.log))
+
+$(PART_DIR)/finish.stamp: FORCE | $(PART_DIR)/eco.odb
+	$(call stamp,$(PART_DIR)/eco.odb $(PART_SDC) $(FLOW)/common.tcl $(FLOW)/finish.tcl)
 
 $(PART_DIR)/final.def: $(PART_DIR)/finish.stamp
 	$(call timed,finish,$(PART_DIR),$(part_route_env) FLOW_CORNERS='$(FINAL_CORNERS)' $(call layout,$(FLOW)/finish.tcl,$(PART_DIR)/finish.log))
@@ -60,22 +75,29 @@ views-final-part: $(PART_FINAL_VIEWS)/hpp_part.lef
 # top
 # The top is built against the routed partition's views.
 top_route_env = $(top_env) PART_LEF=$(PART_FINAL_VIEWS)/hpp_part.lef PART_VIEWS=$(PART_FINAL_VIEWS) \
-  CTS_MAX_SKEW=$(CTS_MAX_SKEW) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)
+  CTS_MAX_SKEW=$(CTS_MAX_SKEW) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 $(TOP_DIR)/cts.stamp: FORCE | $(TOP_DIR)/placed.odb $(PART_FINAL_VIEWS)/hpp_part.lef
-	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_SDC) $(PART_FINAL_VIEWS)/hpp_part_ss.lib $(FLOW)/common.tcl $(FLOW)/cts.tcl,$(CTS_MAX_SKEW))
+	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_SDC) $(PART_FINAL_VIEWS)/hpp_part_ss.lib $(FLOW)/common.tcl $(FLOW)/cts.tcl $(FLOW)/cts_trunk.tcl $(FLOW)/cts_balance.tcl $(FLOW)/scan_stitch.tcl,$(CTS_MAX_SKEW) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call timed,cts,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/cts.tcl,$(TOP_DIR)/cts.log))
 
 $(TOP_DIR)/route.stamp: FORCE | $(TOP_DIR)/cts.odb
-	$(call stamp,$(TOP_DIR)/cts.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/route.tcl,$(ROUTE_ADJUSTMENT))
+	$(call stamp,$(TOP_DIR)/cts.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/route.tcl,$(ROUTE_ADJUSTMENT) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call timed,route,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/route.tcl,$(TOP_DIR)/route.log))
 
-$(TOP_DIR)/finish.stamp: FORCE | $(TOP_DIR)/routed.odb
-	$(call stamp,$(TOP_DIR)/routed.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/finish.tcl)
+$(TOP_DIR)/eco.stamp: FORCE | $(TOP_DIR)/routed.odb
+	$(call stamp,$(TOP_DIR)/routed.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/eco.tcl,$(ECO_SETUP_MARGIN))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
+	$(call timed,eco,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/eco.tcl,$(TOP_DIR)/eco.log))
+
+$(TOP_DIR)/finish.stamp: FORCE | $(TOP_DIR)/eco.odb
+	$(call stamp,$(TOP_DIR)/eco.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/finish.tcl)
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
 	$(call timed,finish,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='$(FINAL_CORNERS)' $(call layout,$(FLOW)/finish.tcl,$(TOP_DIR)/finish.log))

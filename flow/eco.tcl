@@ -1,0 +1,92 @@
+# Timing ECO on the routed database, against extracted parasitics
+
+set input_db $::env(LEVEL_DIR)/routed.odb
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set block [ord::get_db_block]
+
+# extracted timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $out_dir/eco_parasitics
+foreach corner $corners {
+  write_spef $out_dir/eco_parasitics/$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/eco_parasitics/$corner.spef
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# cells before repair
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# repair
+# The setup margin covers the cells that repair adds, whose wires it can only
+# estimate. Hold keeps the 5 ps that flat timing may lose inside a block.
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# wires of every net whose cells changed or moved
+# Detailed routing then routes only those nets again, from the new guides.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
+
+detailed_route -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+set antenna_count [check_antennas -report_file $out_dir/reports/eco_antenna.rpt]
+if {$antenna_count > 0} {
+  error "$antenna_count antenna violations after the ECO route"
+}
+
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def
+
+# stage figures
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+  write_spef $out_dir/eco_parasitics/${corner}_after.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/eco_parasitics/${corner}_after.spef
+}
+report_checks -path_delay max -corner ss -format end -group_path_count 5
+report_checks -path_delay min -corner ff -format end -group_path_count 5
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+puts "instances [llength [get_cells *]]"
