@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
 check_placement -verbose

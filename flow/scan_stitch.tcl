@@ -135,6 +135,29 @@ proc serpentine {flops band} {
   return [lmap item $ordered {lindex $item 0}]
 }
 
+# Once the clock tree is built, a chain visits one leaf's flops after another,
+# so that most scan paths start and end on one leaf buffer and need no hold
+# padding. The leaves follow each other by the place of their flops' centre.
+proc leaf_order {flops band} {
+  set leaves {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $flop
+  }
+  set centres {}
+  dict for {leaf members} $leaves {
+    set count [llength $members]
+    set x [expr {round([tcl::mathop::+ 0 {*}[lmap flop $members {lindex $flop 1}]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ 0 {*}[lmap flop $members {lindex $flop 2}]] / double($count))}]
+    lappend centres [list $leaf $x $y]
+  }
+  set order {}
+  foreach leaf [serpentine $centres [expr {3 * $band}]] {
+    lappend order {*}[serpentine [dict get $leaves $leaf] $band]
+  }
+  return $order
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -144,6 +167,16 @@ proc port_net {block name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "${name}_net"]
     $bterm connect $net
+  }
+  # an input buffer at the port starts the chain
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
   return $net
 }
@@ -164,6 +197,10 @@ proc drive_port {block name net} {
         }
       }
       odb::dbNet_destroy $old
+    } elseif {[$old getName] eq $name} {
+      # A tie net that still feeds constant registers keeps the port's name,
+      # which a DEF reader would join to the port again.
+      $old rename "[regsub -all {[^A-Za-z0-9]+} $name _]tie"
     }
   }
   $bterm connect $net
@@ -183,13 +220,10 @@ set report [open $out_dir/reports/scan_chains.txt w]
 puts $report [format "%-6s %-10s %7s  %s" chain clock flops "first .. last"]
 
 dict for {chain chain_flops} [lsort -stride 2 -integer -index 0 $members] {
-  set order [serpentine $chain_flops $band]
-
-  # The divider's toggle closes its chain, so that its output feeds no scan
-  # input and stays a clean source for the divided clock.
-  set toggle [lsearch -glob [lmap inst $order {$inst getName}] *clk_div*toggle*]
-  if {$toggle >= 0} {
-    set order [concat [lreplace $order $toggle $toggle] [list [lindex $order $toggle]]]
+  if {[info exists ::scan_by_leaf] && $::scan_by_leaf} {
+    set order [leaf_order $chain_flops $band]
+  } else {
+    set order [serpentine $chain_flops $band]
   }
 
   # A chain never ends on a synchronizer's first stage, whose output is not
@@ -211,6 +245,7 @@ dict for {chain chain_flops} [lsort -stride 2 -integer -index 0 $members] {
     [$inst findITerm SI] connect $net
     set net [output_net $block $inst]
   }
+
   drive_port $block "scan_out\[$chain\]" $net
 
   set clock [lindex [lsearch -inline -index 0 [lmap flop $flops {list [lindex $flop 0] [lindex $flop 1]}] [lindex $order 0]] 1]
