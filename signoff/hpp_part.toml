@@ -54,3 +54,39 @@ output_pct = [0.0, 70.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 2.0
+
+# clock-domain crossings, as the specification's clocking section gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["cfg_enable", "st_drops_ack"]
+reason = "level signals from clk_cfg registers at the top, each into a two-flop synchronizer on clk_trc; st_drops_ack is the acknowledge of the four-phase drop-count handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_evict_fifo.write_pointer_gray", "u_evict_read.read_pointer_gray"]
+reason = "Gray-coded pointers of the eviction queue, one bit changing per step, each into a two-flop synchronizer on the other side's clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_evict_fifo.write_request", "u_evict_fifo.write_acknowledge", "u_evict_read.read_flush"]
+reason = "levels of the model-checked four-phase flush handshake between the queue's write side (clk_trc) and read side (clk_prof)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_trc_n"]
+reason = "the trace reset is asserted asynchronously and released through the partition's own reset synchronizer on clk_trc"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_evict_fifo.slots"]
+reason = "queue words, written on clk_trc and read on clk_prof only at slots that the synchronized write pointer shows as written and not yet read"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_hash_seed"]
+reason = "hash seed from a clk_cfg register that software may change only while the partition is disabled, as the register map states"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's test_mode port matches the top's interface; the partition has no clock mux or reset bypass for it to select"
