@@ -208,9 +208,10 @@ module tb;
       check_fail($sformatf("rt%0d_drop unknown", k));
     if (rt_drop[k] === 1'b1)
       drop_pulses[k]++;
+    // The strobe also tells the model which victim phase the cache is in.
     if (drop_expect[k].size() >= 8) begin
       expected = drop_expect[k].pop_front();
-      if (drop_exact[k] && expected != 2 && rt_drop[k] !== expected[0])
+      if (expected != 2 && !cache[k].observe_drop(rt_drop[k] === 1'b1, drop_exact[k]))
         check_fail($sformatf("rt%0d_drop is %b, model %0d", k, rt_drop[k], expected));
     end
 

@@ -211,6 +211,7 @@ task automatic test_sweep();
   check_counts("lazy halving", snapshot, 0);
   $display("sweep: hot key decayed to %0d over %0d ticks", table_model.lookup(key_h.key), ticks_seen);
   sweep_model = 1'b0;
+  sweep_every_set();
 endtask
 
 // Stops the sweep just after a tick, so that no tick is left in flight
@@ -316,6 +317,7 @@ task automatic test_resets();
   reset_round("all", 3, 4);
   // first-cycle lanes after the trace reset of a partition that keeps running
   check_counts("end", '0, 0);
+  crossing_sweeps();
 endtask
 
 // Review findings and the second review's cases
@@ -1022,6 +1024,9 @@ task automatic test_collisions();
   $display("spill with a full queue: hot key %0d of 1500, %0d drops", hot_count, drops_total);
   for (int k = 0; k < PARTITIONS; k++)
     drop_exact[k] = 1'b1;
+  lone_updates();
+  for (int b = 0; b < BANKS; b += 2)
+    ways_from_macros(b);
 endtask
 
 // Exact counts and starts of chosen keys in a snapshot
@@ -1124,6 +1129,7 @@ task automatic test_entries();
     entries_round(k, 1'b0);
     entries_round(k, 1'b1);
   end
+  drain_full_entries();
 endtask
 
 // Lazy halving in every bank: a touch after idle time, saturation of the owed
@@ -1269,6 +1275,381 @@ task automatic test_contention();
   contention_decay();
   contention_ingress();
   contention_chain();
+endtask
+
+// Reset sweeps across the clock crossings
+
+// One bank's UPDATES count, with the cycle count of the same snapshot
+task automatic bank_updates(int b, output logic [31:0] cycles, output logic [31:0] updates);
+  axi_write(ADDR_PERF_SNAP, 32'h1);
+  prof_cycles(4);
+  axi_read(ADDR_CYCLES_SNAP, cycles);
+  axi_read(ADDR_UPDATES_SNAP + 12'(4 * b), updates);
+endtask
+
+task automatic wait_lanes_driven(int k);
+  while (lane_queue[k].size() != 0)
+    @(negedge pins.clk_trc[k]);
+endtask
+
+// Asserts one reset at its minimum length, starting at the next edge
+task automatic sweep_reset(string kind, int k);
+  case (kind)
+    "trace": begin
+      pins.rst_trc_n[k] = 1'b0;
+      model_on[k] = 1'b0;
+      cache[k].lose_entries();
+      cache[k].drops = 0;
+      builder[k].clear();
+      trc_cycles(k, 16);
+      pins.rst_trc_n[k] = 1'b1;
+    end
+    "prof": begin
+      pins.rst_prof_n = 1'b0;
+      model_prof_reset();
+      prof_cycles(16);
+      pins.rst_prof_n = 1'b1;
+    end
+    "cfg": begin
+      pins.rst_cfg_n = 1'b0;
+      model_cfg_reset();
+      repeat (8)
+        cfg_point();
+      pins.rst_cfg_n = 1'b1;
+    end
+    default: check_fail({"unknown reset ", kind});
+  endcase
+endtask
+
+// A miss stream from partition k into bank k must retire one record a
+// cycle with exact totals, so no credit was lost or duplicated.
+task automatic credit_check(string phase, int k);
+  logic [31:0] cycles_a;
+  logic [31:0] cycles_b;
+  logic [31:0] updates_a;
+  logic [31:0] updates_b;
+  logic [31:0] base [BANKS];
+  int          rate;
+  snap_base(base);
+  model_on[k] = 1'b1;
+  drop_exact[k] = 1'b1;
+  write_enable(8'h1 << k);
+  push_misses(k, k, 700);
+  trc_cycles(k, 150);
+  bank_updates(k, cycles_a, updates_a);
+  prof_cycles(300);
+  bank_updates(k, cycles_b, updates_b);
+  rate = int'(1000.0 * real'(updates_b - updates_a) / real'(cycles_b - cycles_a) + 0.5);
+  if (rate < 990)
+    check_fail($sformatf("%s: partition %0d then delivers %0d records per 1000 cycles", phase, k, rate));
+  wait_lanes_done(k);
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+  prof_cycles(40);
+  check_updates(phase, base);
+  check_drops(phase, 8'h1 << k);
+endtask
+
+// The cache of partition k is full of single counts, so one fresh key
+// evicts exactly one record. The reset starts a given number of cycles
+// after that key is offered at the retire port.
+task automatic crossing_round(string kind, int k, int offset);
+  logic [31:0] cycles;
+  logic [31:0] updates_first;
+  logic [31:0] updates_then;
+  logic [31:0] drops_before;
+  logic [31:0] drops_after;
+  string       phase;
+
+  phase = $sformatf("%s reset %0d cycles into an eviction of partition %0d", kind, offset, k);
+  write_enable(8'h1 << k);
+  for (int i = 0; i < CC_ENTRIES; i++)
+    push_cycle(k, '{fresh_path(k, 1, 1)}, 1'b0);
+  wait_lanes_done(k);
+  prof_cycles(20);
+  bank_updates(k, cycles, updates_first);
+  axi_read(ADDR_DROPS + 12'(4 * k), drops_before);
+
+  drop_exact[k] = 1'b0;
+  push_cycle(k, '{fresh_path(k, 1, 1)}, 1'b0);
+  wait_lanes_driven(k);
+  if (kind == "trace")
+    trc_cycles(k, offset);
+  else
+    prof_cycles(offset);
+  sweep_reset(kind, k);
+
+  // the queue flush must finish and the cache must drain
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+  prof_cycles(40);
+  bank_updates(k, cycles, updates_then);
+  axi_read(ADDR_DROPS + 12'(4 * k), drops_after);
+
+  // A trace reset loses the cache and may lose the record in flight. A
+  // profiler reset restarts UPDATES and keeps the cache, which then drains
+  // either the new key or, when the flush turned the allocation into a drop,
+  // the old victim.
+  if (kind == "trace") begin
+    if (updates_then - updates_first > 1)
+      check_fail($sformatf("%s: %0d updates from one record", phase, updates_then - updates_first));
+    if (drops_after != 0)
+      check_fail($sformatf("%s: DROPS_%0d reads %0d after the trace reset", phase, k, drops_after));
+  end else begin
+    if (updates_then != CC_ENTRIES)
+      check_fail($sformatf("%s: %0d updates after the reset, %0d entries drained", phase, updates_then, CC_ENTRIES));
+    if (drops_after - drops_before > 1)
+      check_fail($sformatf("%s: DROPS_%0d rose by %0d", phase, k, drops_after - drops_before));
+  end
+  cache[k].reset();
+  cache[k].drops = int'(drops_after[15:0]);
+  builder[k].clear();
+  credit_check(phase, k);
+endtask
+
+// The drop-count handshake runs all the time, about 18 trace cycles a
+// round, so a sweep over 40 trace cycles from one drop covers every step
+// of at least one round.
+task automatic handshake_round(string kind, int k, int offset);
+  string phase;
+  int    drops;
+
+  phase = $sformatf("%s reset %0d cycles after a drop of partition %0d", kind, offset, k);
+  write_enable(8'h1 << k);
+  drop_exact[k] = 1'b0;
+  push_cycle(k, '{fresh_path(k, 1, 1), fresh_path(k, 1, 1)}, 1'b0);
+  wait_lanes_driven(k);
+  case (kind)
+    "trace": trc_cycles(k, offset);
+    "prof": prof_cycles(offset);
+    default: repeat (offset) cfg_point();
+  endcase
+  sweep_reset(kind, k);
+
+  // back to work: configuration after rst_cfg_n, queue flush after the others
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+  if (kind == "cfg") begin
+    axi_write(ADDR_CTRL, 32'h1);
+    write_seed(32'h1234_5678);
+  end
+  model_on[k] = 1'b1;
+  drops = cache[k].drops;
+  cache[k].reset();
+  cache[k].drops = drops;
+  write_enable(8'h1 << k);
+  trc_cycles(k, 10);
+  drop_exact[k] = 1'b1;
+
+  // six more drops, then DROPS must show the counter
+  for (int c = 0; c < 2; c++)
+    push_cycle(k, '{fresh_path(k, 1, 1), fresh_path(k, 1, 1), fresh_path(k, 1, 1), fresh_path(k, 1, 1)}, 1'b0);
+  wait_lanes_done(k);
+  check_drops(phase, 8'h1 << k);
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+endtask
+
+task automatic crossing_sweeps();
+  pulse_prof_reset();
+  prof_cycles(40);
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  for (int offset = 0; offset < 28; offset++) begin
+    crossing_round("trace", 6, offset);
+    crossing_round("prof", 1, offset);
+  end
+  for (int offset = 0; offset < 40; offset++) begin
+    handshake_round("trace", 2, offset);
+    handshake_round("prof", 5, offset);
+  end
+  for (int offset = 0; offset < 20; offset++)
+    handshake_round("cfg", 7, offset);
+endtask
+
+// Lazy halving in every set of every bank. Counts of 257 before a profiler
+// reset leave a stale word in every set, which only an owed count of 12
+// hides. Nine more after the reset and one tick leave 4 in every set.
+task automatic sweep_every_set();
+  path_spec_t set_key [BANKS][SETS];
+  path_spec_t batch [$];
+  snapshot_t  snapshot;
+  path_spec_t saturated;
+
+  pulse_prof_reset();
+  prof_cycles(200);
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    for (int s = 0; s < SETS; s++) begin
+      set_key[b][s] = fresh_path(b, 1, 1, s);
+      push_loop(b, '{set_key[b][s]}, 257);
+    end
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  pulse_prof_reset();
+  prof_cycles(200);
+
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    for (int s = 0; s < SETS; s++)
+      push_loop(b, '{set_key[b][s]}, 9);
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  prof_cycles(100);
+  axi_write(ADDR_CTRL, 32'h3);
+  sweep_model = 1'b1;
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  wait_tick_then_stop();
+  axi_write(ADDR_CTRL, 32'h1);
+  sweep_model = 1'b0;
+
+  // Sixteen sets of one bank at a time. Each batch is touched once more
+  // than the one before, so it displaces that batch from the tracker, and
+  // drains on a slow trace clock to keep its candidates apart.
+  for (int round = 0; round < BANKS * SETS / 16; round++) begin
+    int b = round / (SETS / 16);
+    int first = 16 * (round % (SETS / 16));
+    batch = {};
+    write_enable(8'h1 << b);
+    for (int s = first; s < first + 16; s++) begin
+      batch.push_back(set_key[b][s]);
+      push_loop(b, '{set_key[b][s]}, round + 1);
+    end
+    wait_lanes_done(b);
+    trc_period[b] = 7.0;
+    trc_cycles(b, 2);
+    write_enable(8'h00);
+    wait_drained(8'h1 << b);
+    trc_period[b] = 0.833;
+    prof_cycles(20);
+    export_now(snapshot);
+    check_exact($sformatf("bank %0d, sets %0d to %0d after one tick", b, first, first + 15), snapshot, batch);
+  end
+
+  // a count that passes 4095 stops there
+  saturated = set_key[0][0];
+  write_enable(8'h01);
+  push_loop(0, '{saturated}, 4100);
+  drain_slowly();
+  export_now(snapshot);
+  check_exact("count at 4095", snapshot, '{saturated});
+endtask
+
+// Every entry of every partition drains a count of 255. The drain goes in
+// entry order, so sixteen full entries take the tracker whether they come
+// first or last, against entries of count 1.
+task automatic drain_full_entries();
+  path_spec_t keys [PARTITIONS][$];
+  path_spec_t full [PARTITIONS][$];
+  snapshot_t  snapshot;
+
+  for (int half = 0; half < CC_ENTRIES / 16; half++) begin
+    pulse_prof_reset();
+    prof_cycles(40);
+    write_enable(8'hFF);
+    for (int k = 0; k < PARTITIONS; k++) begin
+      keys[k] = {};
+      full[k] = {};
+      for (int i = 0; i < CC_ENTRIES; i++) begin
+        keys[k].push_back(fresh_path(k, 1, 1, i));
+        push_cycle(k, '{keys[k][i]}, 1'b0);
+      end
+    end
+    wait_all_lanes_done();
+
+    // the model tells which key each entry holds
+    for (int k = 0; k < PARTITIONS; k++)
+      for (int e = 16 * half; e < 16 * half + 16; e++)
+        foreach (keys[k][i])
+          if (cache[k].valid[e] && keys[k][i].key == cache[k].key[e]) begin
+            full[k].push_back(keys[k][i]);
+            push_loop(k, '{keys[k][i]}, 254);
+          end
+    wait_all_lanes_done();
+
+    // The tracker's replacement slot is one cycle old, so the drain runs
+    // on a slow trace clock to keep its candidates apart.
+    for (int k = 0; k < PARTITIONS; k++) begin
+      pulse_prof_reset();
+      prof_cycles(40);
+      trc_period[k] = 7.0;
+      trc_cycles(k, 2);
+      write_enable(enable_mask & ~(8'h1 << k));
+      wait_drained(8'h1 << k);
+      trc_period[k] = 0.833;
+      prof_cycles(40);
+      export_now(snapshot);
+      check_exact($sformatf("partition %0d, entries %0d to %0d drained at 255", k, 16 * half, 16 * half + 15),
+                  snapshot, full[k]);
+    end
+  end
+endtask
+
+// Two sets of each of two banks hold four keys each. The touches then
+// alternate between the two sets at one record a cycle, so that each read
+// comes from the macros while the update ahead of it is still in flight.
+task automatic ways_from_macros(int first_bank);
+  path_spec_t ways [$];
+  snapshot_t  snapshot;
+  logic [7:0] mask;
+
+  pulse_prof_reset();
+  prof_cycles(200);
+  mask = 8'h03 << first_bank;
+  for (int b = first_bank; b < first_bank + 2; b++)
+    for (int i = 0; i < 8; i++)
+      ways.push_back(fresh_path(b, 1, 1, 90 + 2 * b + i / 4));
+  write_enable(mask);
+  for (int b = first_bank; b < first_bank + 2; b++)
+    for (int i = 0; i < 8; i++)
+      push_loop(b, '{ways[8 * (b - first_bank) + i]}, 10 + 3 * i);
+  drain_slowly();
+
+  // Every touch matches a tracked key, so the tracker takes the drain at
+  // full speed. One partition drains at a time to keep the chain clear.
+  write_enable(mask);
+  for (int b = first_bank; b < first_bank + 2; b++)
+    for (int w = 0; w < 4; w++)
+      for (int set = 0; set < 2; set++)
+        push_cycle(b, '{ways[8 * (b - first_bank) + 4 * set + w]}, 1'b0);
+  wait_all_lanes_done();
+  for (int b = first_bank; b < first_bank + 2; b++) begin
+    write_enable(enable_mask & ~(8'h1 << b));
+    wait_drained(8'h1 << b);
+    prof_cycles(40);
+  end
+  export_now(snapshot);
+  check_exact($sformatf("four ways in two sets of banks %0d and %0d", first_bank, first_bank + 1), snapshot, ways);
+endtask
+
+// One record into an otherwise idle bank pair must retire, be counted and
+// reach the tracker while nothing else keeps the pair's clock running.
+task automatic lone_updates();
+  path_spec_t  lone [$];
+  logic [31:0] cycles;
+  logic [31:0] updates_first;
+  logic [31:0] updates_then;
+  snapshot_t   snapshot;
+
+  pulse_prof_reset();
+  prof_cycles(300);
+  for (int b = 0; b < BANKS; b++) begin
+    lone.push_back(fresh_path(b, 1, 1));
+    bank_updates(b, cycles, updates_first);
+    write_enable(8'h1 << b);
+    push_loop(b, '{lone[b]}, 3 + b);
+    wait_lanes_done(b);
+    write_enable(8'h00);
+    wait_drained(8'h1 << b);
+    prof_cycles(100);
+    bank_updates(b, cycles, updates_then);
+    if (updates_then - updates_first != 1)
+      check_fail($sformatf("lone update: bank %0d counted %0d updates", b, updates_then - updates_first));
+    export_now(snapshot);
+    check_exact($sformatf("lone update of bank %0d", b), snapshot, lone);
+  end
 endtask
 
 task automatic run_test(string name);

@@ -101,7 +101,20 @@ module top_activity (
     end
   end
 
-  assign enable_topk = reset_hold || sweep_tick || chain_valid[0] || export_busy || export_pending;
+  // The tracker's replacement slot and minimum are registered from the state
+  // of the cycle before, so its gate stays open for one cycle after every
+  // write or halving. Closed at once, they would stay stale until the next
+  // candidate, and a full tracker would lose every second one.
+  logic tracker_changed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tracker_changed <= 1'b0;
+    else
+      tracker_changed <= chain_valid[0] || sweep_tick;
+  end
+
+  assign enable_topk = reset_hold || sweep_tick || chain_valid[0] || tracker_changed || export_busy || export_pending;
 
   // free-running counters
   always_ff @(posedge clk) begin
