@@ -48,7 +48,10 @@ set needed_area [expr {$cell_area * $layout_growth / $target_utilization}]
 set channel 10.8
 set strip 10.8
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set macro_gap 1.08
+# The two macros of a stack leave a channel between them. A stack fills most
+# of the spine's height, and with the macros abutting only M6 crossed it east
+# to west, where the crossbar's heads overflowed global routing (run T11).
+set macro_gap 8.64
 set spine_channel 4.32
 set stack_height [expr {2 * $macro_height + $macro_gap}]
 set spine_height [snap [expr {$stack_height + 2 * ($halo + $spine_channel)}] 1.08]
