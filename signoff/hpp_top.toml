@@ -3,7 +3,8 @@ design = "designs/hpp_top.json"
 
 [files]
 synth = "build/hpp_top/synth.v"
-def = "build/hpp_top/placed.def"
+def = "build/hpp_top/final.def"
+gds = "build/hpp_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -20,9 +21,9 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 # The trace partition is hardened once and placed eight times.
 [[macro]]
 name = "hpp_part"
-lef = "build/hpp_part/views/hpp_part.lef"
+lef = "build/hpp_part/views_final/hpp_part.lef"
 gds = "build/hpp_part/final.gds"
-lib = { slow = "build/hpp_part/views/hpp_part_ss.lib", typical = "build/hpp_part/views/hpp_part_tt.lib", fast = "build/hpp_part/views/hpp_part_ff.lib" }
+lib = { slow = "build/hpp_part/views_final/hpp_part_ss.lib", typical = "build/hpp_part/views_final/hpp_part_tt.lib", fast = "build/hpp_part/views_final/hpp_part_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
