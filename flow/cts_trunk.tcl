@@ -1,5 +1,7 @@
 # clk_prof trunk of the top, its taps and the trunk gates
 
+source [file dirname [info script]]/clock_branches.tcl
+
 # The trunk runs east along the middle of the spine, with a repeater and a tap
 # buffer at each of the five taps. The divider stays on the root net, ahead of
 # the taps.
@@ -45,17 +47,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc clock_buffer {name master x y input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block ${name}_clock]
-  $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  return $output_net
-}
 
 # root at the clk_prof port
 # A strong buffer at the port takes the trunk and the divider, and the
@@ -134,11 +125,18 @@ proc tap_driver {net} {
   }
 }
 set_propagated_clock [get_clocks clk_prof]
+# The aim stays the latest tap as first measured. Aiming at each round's
+# latest let a pad's overshoot raise the aim again, and in run T13 every tap,
+# the farthest too, ended some 130 ps later than it needed to.
 set pads [dict create 0 0 1 0 2 0 3 0 4 0]
+set latest ""
 for {set round 0} {$round < 24} {incr round} {
   estimate_parasitics -placement
   set arrivals [lmap net $tap_nets {late_arrival [tap_driver $net] [lindex $corners 0]}]
-  set latest [tcl::mathfunc::max {*}$arrivals]
+  if {$latest eq ""} {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts "tap arrivals at [lindex $corners 0] before padding: $arrivals"
+  }
   set padded 0
   foreach tap {0 1 2 3 4} {
     if {$latest - [lindex $arrivals $tap] > 10} {

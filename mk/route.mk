@@ -79,13 +79,13 @@ top_route_env = $(top_env) PART_LEF=$(PART_FINAL_VIEWS)/hpp_part.lef PART_VIEWS=
   HOLD_MARGIN=$(TOP_HOLD_MARGIN)
 
 $(TOP_DIR)/cts.stamp: FORCE | $(TOP_DIR)/placed.odb $(PART_FINAL_VIEWS)/hpp_part.lef
-	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_SDC) $(PART_FINAL_VIEWS)/hpp_part_ss.lib $(FLOW)/common.tcl $(FLOW)/cts.tcl $(FLOW)/cts_trunk.tcl $(FLOW)/cts_balance.tcl $(FLOW)/scan_stitch.tcl,$(CTS_MAX_SKEW) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP_DIR)/placed.odb $(TOP_SDC) $(PART_FINAL_VIEWS)/hpp_part_ss.lib $(FLOW)/common.tcl $(FLOW)/cts.tcl $(FLOW)/cts_trunk.tcl $(FLOW)/cts_balance.tcl $(FLOW)/clock_branches.tcl $(FLOW)/scan_stitch.tcl,$(CTS_MAX_SKEW) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(call timed,cts,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/cts.tcl,$(TOP_DIR)/cts.log))
 
 $(TOP_DIR)/route.stamp: FORCE | $(TOP_DIR)/cts.odb
-	$(call stamp,$(TOP_DIR)/cts.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/route.tcl,$(ROUTE_ADJUSTMENT) $(TOP_HOLD_MARGIN))
+	$(call stamp,$(TOP_DIR)/cts.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/route.tcl $(FLOW)/clock_branches.tcl,$(ROUTE_ADJUSTMENT) $(TOP_HOLD_MARGIN))
 
 $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call timed,route,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/route.tcl,$(TOP_DIR)/route.log))
