@@ -4,8 +4,8 @@
 
 # Both levels' final netlists and parasitics. Point these at a saved copy to
 # time it, for example FLAT_TOP_DIR=build/snap-r2/hpp_top.
-FLAT_TOP_DIR  ?= $(TOP_DIR)
-FLAT_PART_DIR ?= $(PART_DIR)
+FLAT_TOP_DIR  ?= $(BUILD)/hpp_top
+FLAT_PART_DIR ?= $(BUILD)/hpp_part
 FLAT_DIR      ?= $(BUILD)/flat
 FLAT_CORNERS  ?= ss ff
 FLAT_MODES    ?= func shift
