@@ -71,3 +71,14 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# AXI4-Lite signals that the register map leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_arprot", "axil_awprot"]
+reason = "registers are 32-bit words, so the byte address bits are ignored, and the slave grants every access whatever its protection type, as the register map states"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every access is answered OKAY, also at an unmapped address, as the register map states"
