@@ -377,7 +377,10 @@ Reset behaviour at the ports
 |                                  |                | ``clk_prof`` cycles after release. Ignored lanes   |
 |                                  |                | are not drops.                                     |
 +----------------------------------+----------------+----------------------------------------------------+
-| ``rtK_drop``                     | ``rst_trcK_n`` | 0 during the reset.                                |
+| ``rtK_drop``                     | ``rst_trcK_n`` | 0 from the second ``clk_trcK`` edge of the reset   |
+|                                  |                | on. Before that edge, from a random power-up       |
+|                                  |                | state, it may pulse once, and the pulse is no      |
+|                                  |                | drop.                                              |
 +----------------------------------+----------------+----------------------------------------------------+
 | ``DROPS_K``                      | ``rst_trcK_n`` | Keeps its value until the next snapshot of the     |
 |                                  |                | partition's counter, which restarts at 0.          |

@@ -36,9 +36,12 @@ module tb;
   bit         trc_stop [PARTITIONS];
   logic       clk_prof;
   logic [7:0] clk_trc;
-  logic       rst_prof_n;
-  logic       rst_cfg_n;
-  logic [7:0] rst_trc_n;
+
+  // The ports start in reset. Power-on lowers the pins at time zero, and the
+  // process that copies them to the ports can start too late to see that change.
+  logic       rst_prof_n = 1'b0;
+  logic       rst_cfg_n = 1'b0;
+  logic [7:0] rst_trc_n = 8'h00;
 
   // retire lanes
   logic [3:0]   rt_valid [PARTITIONS];
@@ -206,7 +209,9 @@ module tb;
     // drop strobe, seven edges behind the lanes
     if (rst_trc_n[k] && prof_ready && $isunknown(rt_drop[k]))
       check_fail($sformatf("rt%0d_drop unknown", k));
-    if (rt_drop[k] === 1'b1)
+    // A reset from a random start clears the strobe only at its second edge,
+    // so pulses count while the port is released.
+    if (rst_trc_n[k] && rt_drop[k] === 1'b1)
       drop_pulses[k]++;
     // The strobe also tells the model which victim phase the cache is in.
     if (drop_expect[k].size() >= 8) begin
