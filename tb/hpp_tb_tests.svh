@@ -1535,6 +1535,122 @@ task automatic sweep_every_set();
   drain_slowly();
   export_now(snapshot);
   check_exact("count at 4095", snapshot, '{saturated});
+
+  owed_saturation(set_key);
+endtask
+
+// Misses of one bank, as push_misses gives them, in sets group_first to group_first + 15 only
+function automatic void push_group_misses(int k, int bank, int cycles, int group_first);
+  path_spec_t path;
+  branch_t    stream [$];
+  for (int c = 0; c < cycles; c++) begin
+    do
+      path = fresh_path(bank, 4, 4);
+    while (key_set(path.key) < group_first || key_set(path.key) >= group_first + 16);
+    path_branches(path, stream);
+    mark_maybe(path, 1);
+  end
+  push_stream(k, stream, 0);
+endfunction
+
+// Partition b keeps bank b busy with misses into sixteen sets while the sweep
+// gives twelve ticks. The other sets then owe twelve halvings at once, because
+// a bank whose input is never empty leaves the walker no cycle to settle them.
+task automatic busy_ticks(string phase, int group_first);
+  logic [31:0] cycles_a;
+  logic [31:0] cycles_b;
+  logic [31:0] updates_a [BANKS];
+  logic [31:0] updates_b [BANKS];
+  logic [31:0] idle_a [BANKS];
+  logic [31:0] idle_b [BANKS];
+  int          ticks_before;
+
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_group_misses(k, k, 2000, group_first);
+  trc_cycles(0, 300);
+  perf_snap(cycles_a, updates_a, idle_a);
+
+  axi_write(ADDR_CTRL, 32'h3);
+  sweep_model = 1'b1;
+  ticks_before = ticks_seen;
+  axi_write(ADDR_SWEEP_PERIOD, 32'h1);
+  while (ticks_seen < ticks_before + 11)
+    prof_cycles(4);
+  wait_tick_then_stop();
+  axi_write(ADDR_CTRL, 32'h1);
+  sweep_model = 1'b0;
+  if (ticks_seen != ticks_before + 12)
+    check_fail($sformatf("%s: %0d ticks seen, twelve intended", phase, ticks_seen - ticks_before));
+
+  perf_snap(cycles_b, updates_b, idle_b);
+  for (int b = 0; b < BANKS; b++)
+    if (idle_b[b] != idle_a[b])
+      check_fail($sformatf("%s: bank %0d input went empty %0d times during the ticks", phase, b,
+                           idle_b[b] - idle_a[b]));
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+endtask
+
+// One more execution count for a batch of keys of bank b, drained slowly so
+// that each key reaches the tracker alone, then their exact counts
+task automatic touch_batch(string phase, int b, path_spec_t batch [$], int repeats);
+  snapshot_t snapshot;
+  write_enable(8'h1 << b);
+  foreach (batch[i])
+    push_loop(b, '{batch[i]}, repeats);
+  wait_lanes_done(b);
+  trc_period[b] = 7.0;
+  trc_cycles(b, 2);
+  write_enable(8'h00);
+  wait_drained(8'h1 << b);
+  trc_period[b] = 0.833;
+  prof_cycles(20);
+  export_now(snapshot);
+  check_exact(phase, snapshot, batch);
+endtask
+
+// Owed counts up to their limit of 12 in every set of every bank. Every set
+// holds at least 257 before twelve ticks that no access interrupts, so it
+// settles to 0, where an owed count that stopped at 8 would leave 1 or more.
+// Sets 112 to 127 carry the first traffic and get their turn second.
+task automatic owed_saturation(path_spec_t set_key [BANKS][SETS]);
+  path_spec_t batch [$];
+
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    for (int s = 0; s < SETS; s++)
+      push_loop(b, '{set_key[b][s]}, 257);
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+
+  busy_ticks("owed sets 0 to 111", 112);
+  for (int b = 0; b < BANKS; b++)
+    for (int first = 0; first < 112; first += 16) begin
+      batch = {};
+      for (int s = first; s < first + 16; s++)
+        batch.push_back(set_key[b][s]);
+      touch_batch($sformatf("bank %0d, sets %0d to %0d after twelve ticks", b, first, first + 15), b, batch,
+                  2 + 7 * b + first / 16);
+    end
+
+  write_enable(8'hFF);
+  for (int b = 0; b < BANKS; b++)
+    for (int s = 112; s < SETS; s++)
+      push_loop(b, '{set_key[b][s]}, 257);
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+
+  busy_ticks("owed sets 112 to 127", 0);
+  for (int b = 0; b < BANKS; b++) begin
+    batch = {};
+    for (int s = 112; s < SETS; s++)
+      batch.push_back(set_key[b][s]);
+    touch_batch($sformatf("bank %0d, sets 112 to 127 after twelve ticks", b), b, batch, 2 + b);
+  end
 endtask
 
 // Every entry of every partition drains a count of 255. The drain goes in
