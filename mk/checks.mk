@@ -19,9 +19,11 @@ check-floorplan-part:
 	$(CHECK_FLOORPLAN) --level hpp_part --def $(PART_DEF) --lef $(FLOORPLAN_LEFS) \
 	  --settings $(PART_SETTINGS) --pending signoff/pending
 
+# The clock divider's toggle stays a plain flop: test_mode bypasses it in
+# shift and capture, and its output carries clk_cfg.
 check-floorplan-top:
 	$(CHECK_FLOORPLAN) --level hpp_top --def $(TOP_DEF) --lef $(FLOORPLAN_LEFS) $(PART_LEF) \
-	  --settings $(TOP_SETTINGS) --pending signoff/pending
+	  --settings $(TOP_SETTINGS) --pending signoff/pending --non-scan 'u_clk_div.toggle*'
 
 # The good case must pass and every bad case must fail, so a check that stops finding its fault is seen.
 check-floorplan-cases:

@@ -322,7 +322,7 @@ def check_layers(design, settings, targets, report):
         value = settings.get("MAX_ROUTING_LAYER")
         if value != top:
             problems.append(f"the flow's MAX_ROUTING_LAYER is {value}, not {top}")
-    pin_layers = {p["layer"] for p in design["pins"].values() if p["layer"]}
+    pin_layers = {p["layer"] for p in design["pins"].values() if p["layer"] and p["use"] not in ("POWER", "GROUND")}
     above = sorted((pin_layers | design["wire_layers"]) - set(allowed))
     if above:
         problems.append(f"signal pins or wires on {', '.join(above)}")
