@@ -1,6 +1,6 @@
 # Clock tree, routing, GDS and the hand-off views for both levels
 
-.PHONY: cts-part route-part gds-part views-final-part cts-top route-top gds-top views-final-top handoff
+.PHONY: cts-part route-part gds-part views-final-part cts-top route-top gds-top views-final-top picture-top handoff
 
 KIT_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 KIT_LYT    := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -119,6 +119,12 @@ cts-top: $(TOP_DIR)/cts.odb
 route-top: $(TOP_DIR)/routed.odb
 gds-top: $(TOP_DIR)/final.gds
 views-final-top: $(TOP_FINAL_VIEWS)/hpp_top.lef
+
+# picture of the routed top
+$(TOP_DIR)/reports/final.png: $(TOP_DIR)/final.def $(FLOW)/picture.tcl
+	$(call picture,$(TOP_DIR),final,$(PART_FINAL_VIEWS)/hpp_part.lef)
+
+picture-top: $(TOP_DIR)/reports/final.png
 
 # hand-off views
 # Every view that chip integration takes, by level; make fails on any that is missing.
