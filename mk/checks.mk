@@ -37,3 +37,25 @@ check-floorplan-cases:
 	    echo "check-floorplan-cases: $$case failed as it must"; \
 	  fi; \
 	done
+
+# router violations left in the layouts
+# The detailed router's last report of each routing pass must exist and hold
+# no violation; the ECO routes again, so its report counts as well.
+ROUTE_DRC_REPORTS := $(BUILD)/hpp_part/reports/route_drc.rpt $(BUILD)/hpp_part/reports/eco_drc.rpt \
+  $(BUILD)/hpp_top/reports/route_drc.rpt $(BUILD)/hpp_top/reports/eco_drc.rpt
+route_drc = status=0; for report in $(1); do \
+    if [ ! -f $$report ]; then echo "route DRC: $$report is missing"; status=1; continue; fi; \
+    count=$$(grep -c '^violation type' $$report); \
+    echo "route DRC: $$count violations in $$report"; \
+    [ $$count -eq 0 ] || status=1; \
+  done; exit $$status
+
+.PHONY: check-route-drc check-route-drc-cases
+
+check-route-drc: check-route-drc-cases
+	@$(call route_drc,$(ROUTE_DRC_REPORTS))
+
+check-route-drc-cases:
+	@if ( $(call route_drc,tests/cases/route_drc_bad/route_drc.rpt) ); then \
+	  echo "check-route-drc-cases: the bad case passed"; exit 1; \
+	else echo "check-route-drc-cases: the bad case failed, as it must"; fi

@@ -80,6 +80,35 @@ Setup after routing is the flow's own extraction after the ECO stage. In run
 T12 the worst paths run from the tracker's minimum (``u_topk.minimum``) to
 chain stage 3 in the east. The tracker's clock arrives at 722 ps, but chain
 stage 3's clock arrives at only 596 ps, although the placement estimates
-gave both branches about 721 ps. Placement estimates misjudged the routed
-latency of the bank pair branches by up to 125 ps. The branches are
-therefore balanced again on the global routes.
+gave both branches about 721 ps. We first took this for an error of the placement estimates and balanced the
+branches once more on the global routes (run T13). That showed the branches
+within 40 ps of each other, and the clock report of the routed top agreed
+(pair gate 3 at 641 to 675 ps). The gap is on-chip variation: the late
+launch at the tracker and the early capture at chain stage 3 share only the
+first 40 ps of the trunk, and 5% each way of about 700 ps is some 130 ps.
+The fix is a shorter tree.
+
+The tap balance aimed at each round's latest tap, so a pad's overshoot raised
+the aim, and every tap ended about 130 ps later than it needed to (taps at
+422 to 434 ps in run T13, the farthest one padded too). With the aim fixed at
+the latest tap as first measured (run T14), the taps sit at 315 to 331 ps,
+the leaves at 554 to 600 ps at SS, and setup after the ECO rose from -59.1 ps
+to @@T14W@@ ps.
+
+Run T15 tried to close the hold misses of scan shift at FF (-18.9 ps at 151
+endpoints in flat timing, paths from ``clk_cfg`` registers to ``clk_prof``
+registers while ``clk_cfg`` comes from the bypass) with a second hold repair
+under the shift constraints in the ECO. It added 4,482 buffers that
+functional setup could not see, and setup fell to -319 ps. It was undone,
+and run T16 rebuilt T14's layout from the ECO on.
+
+======= ================= =============== ============== ============
+run     taps at SS        leaves at SS    setup (flow)   hold (flow)
+======= ================= =============== ============== ============
+T13     422 to 434 ps     n/a             -59.1 ps       +7.4 ps
+T14     315 to 331 ps     554 to 600 ps   -19.8 ps       +7.3 ps
+T15     as T14            as T14          -319.3 ps      +7.8 ps
+======= ================= =============== ============== ============
+
+Not done: a shorter tree under the gates, a centre-fed trunk, or a repair of
+shift-mode hold that also sees functional setup.
