@@ -3,7 +3,14 @@ Runs
 
 One row for each run that decided something. Setup WNS and TNS are at SS with
 5% OCV and 25 ps setup uncertainty, hold is at the corner named. Placement runs
-use ideal clocks, so their hold figures mean little. The commit names the
+use ideal clocks, so their hold figures mean little. Routed runs give the
+flow's own extraction after the ECO stage, except P4 and R-P3, whose figures
+are sign-off's slack group; the partition's figures from its extraction read
+about 7 ps worse than sign-off's. Flat timing and the clock report of the
+final layouts are in records/top_clock_routing.rst and in *clk_prof trunk
+plan*. runs/signoff.csv holds the figures of the whole sign-off runs, as the
+sign-off command records them, and runs/signoff/ short excerpts of their
+reports. The commit names the
 sources of the run (a dash where the run was made from files not yet
 committed, whose changes went into the next commit).
 
@@ -27,4 +34,12 @@ P3    part    place        shift +1281.4   0         -5.5 (SS)   n/a       n/a  
 R-P3  part    route        func  -0.8      -0.8      +11.3 (FF)  7 tracks  0     37,793  65.2%     records/routing_first.rst
 R1    top     route        func  +2.5      0         -311 (FF)   3,910     33    n/a     n/a       records/routing_first.rst
 R2    top     route        func  -47.0     -2,432    -337 (FF)   3,332     0     n/a     n/a       records/routing_first.rst
+P4    part    route+ECO    func  +1.7      0         +12.1 (FF)  n/a       0     37,817  66%       records/partition_eco.rst
+T7    top     route        func  -119.3    n/a       n/a         n/a       627   n/a     n/a       records/top_clock_routing.rst
+T8    top     route        func  n/a       n/a       n/a         n/a       352   n/a     n/a       records/top_clock_routing.rst
+T9    top     route        func  n/a       n/a       n/a         6,449     266   n/a     n/a       records/top_clock_routing.rst
+T11   top     route        func  n/a       n/a       n/a         6,525     258   n/a     n/a       records/top_clock_routing.rst
+T12   top     route+ECO    func  -46.5     -3,503    +7.4 (FF)   n/a       0     n/a     n/a       records/top_clock_routing.rst
+T13   top     route+ECO    func  -59.1     -6,686    +7.4 (FF)   n/a       0     n/a     n/a       records/top_clock_routing.rst
+T14   top     route+ECO    func  -19.8     -748.7    +7.3 (FF)   n/a       0     106,703 70%       records/top_clock_routing.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================

@@ -93,7 +93,7 @@ the aim, and every tap ended about 130 ps later than it needed to (taps at
 422 to 434 ps in run T13, the farthest one padded too). With the aim fixed at
 the latest tap as first measured (run T14), the taps sit at 315 to 331 ps,
 the leaves at 554 to 600 ps at SS, and setup after the ECO rose from -59.1 ps
-to @@T14W@@ ps.
+to -19.8 ps.
 
 Run T15 tried to close the hold misses of scan shift at FF (-18.9 ps at 151
 endpoints in flat timing, paths from ``clk_cfg`` registers to ``clk_prof``
