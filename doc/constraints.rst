@@ -43,6 +43,11 @@ kept by name (``u_clk_div.u_clk_out`` in the netlist) through synthesis, buffer 
 constraint stops with an error if that pin is missing, because a missing ``clk_cfg`` would leave the whole
 configuration domain untimed.
 
+In func the generated clock takes its source at the toggle register's clock pin, not at the ``clk_prof``
+port. From the port the timer also follows ``clk_prof`` through the mux's consensus term, an early path that
+never carries the divided edge, and every ``clk_cfg`` hold check lost about 100 ps to it at FF. In shift the
+source is the port, since the copy is combinational there.
+
 Synthesis builds the bypass mux as one ``OA222`` cell with a consensus term of ``clk_prof`` and the toggle,
 so the timer infers a clock gating check between them. In func the output follows the toggle whatever
 ``clk_prof`` does, and in shift it follows ``clk_prof`` whatever the toggle does, so the check guards no

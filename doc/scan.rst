@@ -78,7 +78,9 @@ bit after its 112th edge, not inverted, and a chain 24 of 333 flops shows it
 inverted after its 333rd edge. Bits before that are the unknown start state of
 the flops and are not compared. ``scan_out`` is read 2 ns after the falling
 edge, so a lockup latch at the end of a chain (open while its clock is low)
-adds no stage.
+would add no stage. The chains have none: the clock divider's toggle, the only
+register clocked at the root, stays a plain flop outside every chain, because
+``test_mode`` bypasses it in shift and capture.
 
 Every clock port has its own clock, and in each period the ports rise one
 after another, 100 ps apart. The level is simulated twice, once with the ports
