@@ -13,18 +13,7 @@ set divider_output [get_pins -quiet {u_clk_div.u_clk_out/Y}]
 if {[llength $divider_output] != 1} {
   error "clk_cfg: no output pin Y on the divider buffer u_clk_div.u_clk_out"
 }
-# The divided clock takes its source at the toggle's clock pin. Sourced at the port, the timer also follows
-# clk_prof through the bypass mux's consensus term as an early path that never carries the divided edge, and
-# every clk_cfg path lost about 100 ps to it at FF. Shift mode's combinational copy comes from the port.
-if {[lindex $divider_mode 0] eq "-divide_by"} {
-  set divider_source [get_pins -quiet -of_objects [get_cells -quiet {u_clk_div.toggle*}] -filter "name == CLK"]
-  if {[llength $divider_source] != 1} {
-    error "clk_cfg: no single clock pin on the divider's toggle register u_clk_div.toggle"
-  }
-} else {
-  set divider_source [get_ports clk_prof]
-}
-create_generated_clock -name clk_cfg -source $divider_source {*}$divider_mode $divider_output
+create_generated_clock -name clk_cfg -source [get_ports clk_prof] {*}$divider_mode $divider_output
 
 # Synthesis builds the bypass mux ahead of the buffer with a consensus term of clk_prof and the toggle, so the
 # timer infers a clock gating check between them. The selected input alone sets the mux output in each mode,
@@ -32,6 +21,30 @@ create_generated_clock -name clk_cfg -source $divider_source {*}$divider_mode $d
 set bypass_net [get_nets -of_objects [get_pins {u_clk_div.u_clk_out/A}]]
 set bypass_mux [get_cells -of_objects [get_pins -of_objects $bypass_net -filter "direction == output"]]
 set_disable_inferred_clock_gating $bypass_mux
+
+# In func the mux output follows the toggle alone, so its inputs that the toggle does not drive are cut from
+# it. Otherwise the timer also follows clk_prof through the consensus term, an early clk_cfg path that never
+# carries the divided edge, and every clk_cfg hold check loses about 100 ps to it at FF.
+if {[lindex $divider_mode 0] eq "-divide_by"} {
+  set toggle_output [get_nets -of_objects [get_pins -of_objects [get_cells {u_clk_div.toggle*}] -filter "direction == output"]]
+  set toggle_nets [list [get_full_name $toggle_output]]
+  foreach load [get_pins -of_objects $toggle_output -filter "direction == input"] {
+    foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+      lappend toggle_nets [get_full_name [get_nets -of_objects $output]]
+    }
+  }
+  set mux_inputs [get_pins -of_objects $bypass_mux -filter "direction == input"]
+  set direct_inputs {}
+  foreach pin $mux_inputs {
+    if {[get_full_name [get_nets -of_objects $pin]] ni $toggle_nets} {
+      lappend direct_inputs $pin
+    }
+  }
+  if {[llength $direct_inputs] == 0 || [llength $direct_inputs] == [llength $mux_inputs]} {
+    error "clk_cfg: the bypass mux has [llength $direct_inputs] of [llength $mux_inputs] inputs that the toggle does not drive"
+  }
+  set_disable_timing $direct_inputs
+}
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

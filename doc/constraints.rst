@@ -43,10 +43,12 @@ kept by name (``u_clk_div.u_clk_out`` in the netlist) through synthesis, buffer 
 constraint stops with an error if that pin is missing, because a missing ``clk_cfg`` would leave the whole
 configuration domain untimed.
 
-In func the generated clock takes its source at the toggle register's clock pin, not at the ``clk_prof``
-port. From the port the timer also follows ``clk_prof`` through the mux's consensus term, an early path that
-never carries the divided edge, and every ``clk_cfg`` hold check lost about 100 ps to it at FF. In shift the
-source is the port, since the copy is combinational there.
+In func the mux's inputs that the toggle does not drive are cut from its output with
+``set_disable_timing``. Otherwise the timer also follows ``clk_prof`` through the mux's consensus term, an
+early ``clk_cfg`` path that never carries the divided edge, and every ``clk_cfg`` hold check lost about 100 ps
+to it at FF. The generated clock keeps its source at the ``clk_prof`` port: with the source at the toggle's
+clock pin the sign-off timer took over an hour a session on the top. In shift the mux is left whole, since
+the copy of ``clk_prof`` passes through it there.
 
 Synthesis builds the bypass mux as one ``OA222`` cell with a consensus term of ``clk_prof`` and the toggle,
 so the timer infers a clock gating check between them. In func the output follows the toggle whatever
