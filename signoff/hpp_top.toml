@@ -82,3 +82,40 @@ reason = "registers are 32-bit words, so the byte address bits are ignored, and 
 what = "constant_output"
 names = ["axil_bresp", "axil_rresp"]
 reason = "every access is answered OKAY, also at an unmapped address, as the register map states"
+
+# clock-domain crossings, as the specification's clocking and reset sections give them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_part*.ev_flush", "u_part*.ev_wptr_gray", "u_part*.st_drained", "u_part*.st_drops_req"]
+reason = "partition outputs on clk_trcK: the flush level and the Gray-coded write pointer of the eviction queue, and the drained and drop-count request levels, each into a two-flop synchronizer on clk_prof or clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_part*.st_drops"]
+reason = "the partition holds its drop count stable while st_drops_req is high, and the configuration side copies it only after the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_trc*_n"]
+to = ["u_part*.rst_trc_n"]
+reason = "the raw trace reset passes to partition K, whose own reset synchronizer on clk_trcK releases it; the partition's sign-off judges that synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_prof_n", "rst_cfg_n", "rst_trc*_n"]
+reason = "each reset is asserted asynchronously and released through the reset synchronizer of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_axil.part_enable", "u_axil.st_drops_ack"]
+reason = "clk_cfg levels into partition K, which takes each into a two-flop synchronizer on clk_trcK; the partition's sign-off judges those synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_axil.hash_seed"]
+reason = "hash seed that software may change only while every partition is disabled, as the register map states"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+reason = "scan inputs shift only with scan_en high, on the clock of their chain; in functional mode every scan flop takes its data input"
