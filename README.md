@@ -39,7 +39,7 @@ since. runs/README.rst lists every run and runs/records/ gives the reasons.
 | `clk_trcK` insertion and skew | 380 ps, 60 ps | 203 to 226 ps, at most 19 ps at SS | T14, `make clock-report` |
 | `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T14, `make clock-report` |
 | SLVT share | at most 25% | 0% at both levels | T14, `make clock-report` |
-| static IR drop | 3% per rail over both levels (1% partition, 2% top) | partition 0.17% (VDD), 0.16% (VSS); the top's figure waits for its whole run | P4 whole sign-off run, `make ir-sum` |
+| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.90% (VDD), 2.60% (VSS); partition 0.17%, 0.16%; top 1.73%, 2.45% (VSS over the top's 2%, listed) | whole sign-off runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
 | router DRC | none | partition 0, top 0 | P4, T14 |
 | coverage | 90% of lines and branches | top bench: 100% of lines, 99.3% of branches; partition 100%, 98.1% | sign-off coverage check |
 | mutants | 85% of 30, 70% of 20 in control | partition passes; top 26 of 30, 20 of 20 | sign-off mutant check |
@@ -90,14 +90,19 @@ Open (each with its figure in signoff/pending):
   scan-shift hold -18.9 ps at FF on 151 paths from `clk_cfg` to `clk_prof`
   registers. A shorter tree under the gates or a centre-fed trunk is the
   next step (runs/records/top_clock_routing.rst).
-- Whole sign-off run of the top: started on the final layout at commit
-  2316c09 and not finished when work stopped, because its timing sessions
-  and audits take well over an hour. The checks it had finished passed
-  (lock, size, design, structure, bench, coverage, equiv, gatesim, rtl,
-  placement, grid, lvs, macros, mutants) except crossings, whose entries were
-  then written (`signoff run --only crossings` passes, 9 of 9). Timing,
-  power, IR drop, DRC and the level check of the top, and so the IR sum over
-  both levels, are still to be run.
+- Whole sign-off run of the top (runs/signoff/hpp_top.txt): started on the
+  final layout at commit 2316c09, and not finished when work stopped, since
+  its timing audits take well over an hour. Passed: lock, size, design,
+  structure, bench, coverage, equiv, gatesim, rtl, placement, grid, lvs,
+  macros, mutants, drc, power, parasitics. Failed, each listed in
+  signoff/pending: crossings (entries written since; `--only crossings`
+  passes 9 of 9), setup -3.4 ps at SS on 13 endpoints after bank 4's
+  register file read, the partitions' `clk_trc` minimum period from their
+  timing view (-5.4 ps), scan-shift hold -16.4 ps at FF, VSS drop 2.45%
+  against the top's 2% (the sum over both levels, 2.60%, is within 3%), and
+  the slew of `test_mode`, which the port buffering leaves out because it is
+  under case analysis. Not yet reported by that run: clocks, sdc,
+  constrained, exceptions, levels and the record of its figures.
 - The top's equivalence proof is undecided (exit 2 in every job tried); the
   sign-off command's own equivalence and RTL checks of the top pass, and CI
   proves the partition only.
