@@ -25,7 +25,7 @@ since. runs/README.rst lists every run and runs/records/ gives the reasons.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +1.7 ps, hold +12.1 ps (sign-off, every mode and corner) | P4, whole sign-off run |
-| clock, top | as above | flat across both levels: setup -19.8 ps at SS (tracker minimum to chain stage 3, listed), hold +2.8 ps at FF | T14, `make flat-timing` |
+| clock, top | as above | flat across both levels: setup -19.8 ps at SS (tracker minimum to chain stage 3), hold +2.8 ps at FF; sign-off with the partition views: setup -3.4 ps at 13 endpoints (all listed) | T14, `make flat-timing`, top whole run |
 | shift mode | 5 ns | flat: setup +1498 ps; hold -18.9 ps at FF on 151 paths from `clk_cfg` to `clk_prof` registers (listed) | T14, `make flat-timing` |
 | bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` |
 | branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` |
