@@ -45,6 +45,15 @@ if {[info exists input_db]} {
   link_design $level
 }
 
+# price of speed in repair
+# At the default price, every repair of both levels stopped with area to
+# spare (RSZ-9933: the partition had room for half its cells again, the top
+# for nearly twice its own), and the partition kept -5.4 ps on clk_trc after
+# its ECO (run P4). Both levels have that room: the partition's cells filled
+# 66% of its core after routing, and the top's outline is set by its macros and
+# partitions, not by its cells.
+set_opt_config -area_per_period 20
+
 # wire models
 source $platform/setRC.tcl
 # The kit gives M8 and M9 no resistance, which stops the drop analysis.

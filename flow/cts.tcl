@@ -15,6 +15,28 @@ estimate_parasitics -placement
 # Sign-off wants a buffer between each switching input and its logic.
 # Placement buffers only the inputs that it repairs, so the rest get one here.
 buffer_ports -inputs
+# buffer_ports leaves out the inputs that the constraints hold by case
+# analysis, and no repair buffers a port's own net: test_mode, which runs to
+# all eight partitions and the divider, reached 0.85 ns of slew at SS in run
+# T14. Each such input gets its buffer by hand; the repairs below then see to
+# the buffer's net.
+set block [ord::get_db_block]
+foreach name {test_mode scan_en} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] == 1 && [string match BUF* [lindex $loads 0]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $name]] \
+    -location $location -buffer_name ${name}_input -net_name ${name}_buffered
+  puts "port buffer: $name, which had [llength $loads] loads"
+}
 detailed_placement
 
 # clk_prof trunk of the top

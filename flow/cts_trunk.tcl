@@ -81,6 +81,46 @@ foreach iterm $root_sinks {
   }
 }
 
+# bypass leg of the divider
+# In functional mode clk_cfg leaves the root through the toggle's clock-to-Q
+# and its inverter, which the bypass skips. Scan shift therefore clocked every
+# clk_cfg register about 50 ps (FF) to 120 ps (SS) ahead of its functional
+# place, and clk_cfg to clk_prof paths missed hold at FF in shift mode (run
+# T14). Four HB1xp67 delay cells on the bypass inputs of the mux take the
+# shift latency of clk_cfg to within 5 ps (FF) and 15 ps (SS) of the
+# functional one, as measured on the layout of run T14. Functional timing
+# does not pass through them: the constraints cut the mux's direct inputs
+# in that mode.
+set divider_out [$block findInst u_clk_div.u_clk_out]
+set bypass_mux [[[$divider_out findITerm A] getNet] getFirstOutput]
+if {$bypass_mux eq "NULL"} {
+  error "cts trunk: the divider's output buffer has no driver"
+}
+set bypass_mux [$bypass_mux getInst]
+set bypass_pins {}
+foreach iterm [$bypass_mux getITerms] {
+  if {[$iterm getNet] eq $root_net} {
+    lappend bypass_pins $iterm
+  }
+}
+if {[llength $bypass_pins] == 0} {
+  error "cts trunk: the bypass mux [$bypass_mux getName] has no input on the root net"
+}
+set delay_master [$db findMaster HB1xp67_ASAP7_75t_R]
+set bypass_net $root_net
+foreach stage {0 1 2 3} {
+  set bypass_net [clock_buffer bypass_delay_$stage $delay_master {*}[$bypass_mux getLocation] $bypass_net]
+  set_dont_touch bypass_delay_$stage
+}
+foreach iterm $bypass_pins {
+  $iterm disconnect
+  $iterm connect $bypass_net
+}
+foreach stage {0 1 2 3} {
+  set_dont_touch bypass_delay_${stage}_clock
+}
+puts "cts trunk: [llength $bypass_pins] bypass inputs of [$bypass_mux getName] behind four delay cells"
+
 # repeaters and tap buffers
 # Links split each stretch of trunk into pieces of at most 60 um. Longer
 # pieces are mostly wire, whose delay does not scale with the corner, so
