@@ -33,6 +33,17 @@ foreach inst [$block getInsts] {
 # The setup margin covers the cells that repair adds, whose wires it can only
 # estimate. Hold keeps the 5 ps that flat timing may lose inside a block.
 global_route -start_incremental
+
+# slew and load limits on the routed wires
+# Placement estimates missed long static nets: the top's test_mode net, 111 fF
+# of wire from one port buffer to all eight partitions, came out of routing
+# with 1.1 ns of slew (run T17). Such nets are buffered here, on extraction.
+set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical_misses slew and load misses before repair"
+if {$electrical_misses > 0} {
+  repair_design
+}
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin 5
 detailed_placement

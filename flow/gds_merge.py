@@ -104,5 +104,8 @@ for index in list(layout.each_top_cell()):
     if index != top_cell.cell_index():
         layout.prune_cell(index, -1)
 
-layout.write(out)
+# no time stamps, so that a rebuild from the same database gives the same file
+write_options = pya.SaveLayoutOptions()
+write_options.gds2_write_timestamps = False
+layout.write(out, write_options)
 print("gds_merge: wrote %s with %d cells" % (out, layout.cells()))
