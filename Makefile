@@ -64,6 +64,7 @@ ci:
 	$(MAKE) equiv-part EQUIV_PART_DB=$(BUILD)/hpp_part/final.odb
 	$(MAKE) signoff-routed-part-quick
 	$(MAKE) gds-top views-final-top
+	$(MAKE) equiv-top EQUIV_TOP_DB=$(BUILD)/hpp_top/final.odb
 	$(MAKE) check-route-drc
 	$(MAKE) flat-timing
 	$(MAKE) scan-flush scan-flush-broken
