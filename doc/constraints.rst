@@ -50,6 +50,13 @@ to it at FF. The generated clock keeps its source at the ``clk_prof`` port: with
 clock pin the sign-off timer took over an hour a session on the top. In shift the mux is left whole, since
 the copy of ``clk_prof`` passes through it there.
 
+The bypass leg skips the toggle's clock-to-output and its inverter, about 50 ps at FF and 115 ps at SS. With
+a bare bypass every ``clk_cfg`` register was clocked that much early in shift, and the paths from
+``clk_cfg`` to ``clk_prof`` registers missed hold at FF by 16 ps. The clock tree step therefore puts four
+``HB1xp67`` delay cells between the root and the mux's two bypass inputs, which brings the shift latency
+of ``clk_cfg`` to within 5 ps (FF) and 15 ps (SS) of its functional latency. No constraint names them, and
+functional timing never passes through them because those inputs are cut in func.
+
 Synthesis builds the bypass mux as one ``OA222`` cell with a consensus term of ``clk_prof`` and the toggle,
 so the timer infers a clock gating check between them. In func the output follows the toggle whatever
 ``clk_prof`` does, and in shift it follows ``clk_prof`` whatever the toggle does, so the check guards no

@@ -131,19 +131,21 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T14, timed flat across both levels with each level's extracted parasitics,
+T18, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
 Leaf figures are the mid-point of the early and late arrival at each
 register's clock pin, the partitions' registers included.
 
-Every target is met at both corners. The leaves sit about 50 ps later than
+Every target is met at both corners. The leaves sit 35 to 95 ps later than
 the first target of 530 ps, because the trunk was cut into pieces of at most
-60 um to make it scale with the corner (taps at 315 to 331 ps at SS, against
-250 ps), and every branch is padded to the latest one. ``clk_cfg`` measured
-407 to 416 ps at SS and 221 to 229 ps at FF, and each ``clk_trcK`` 203 to
-226 ps at SS, within their targets. Of the 18,244 ``clk_prof`` registers,
-17,281 (94.7%) sit behind trunk gates, and no cell is SLVT.
+60 um to make it scale with the corner (taps at 315 to 331 ps at SS in run
+T14, against 250 ps), and every branch is padded to the latest one. The gates
+of run T18 sit about 25 ps later than those of T14, a shift that was not
+traced further. ``clk_cfg`` measured 392 to 398 ps at SS and 215
+to 220 ps at FF, and each ``clk_trcK`` 209 to 237 ps at SS, within their
+targets. Of the 18,244 ``clk_prof`` registers, 17,281 (94.7%) sit behind
+trunk gates, and no cell is SLVT.
 
 .. list-table::
    :header-rows: 2
@@ -177,154 +179,154 @@ the first target of 530 ps, because the trunk was cut into pieces of at most
      - 530
      - 60
      - -
-     - 575 to 600
-     - 25
+     - 594 to 624
+     - 30
      - -
-     - 348 to 368
-     - 20
+     - 364 to 374
+     - 10
    * - tracker and export
      - west region
      - 250
      - 530
      - 60
-     - 392
-     - 563 to 582
-     - 18
-     - 237
-     - 340 to 354
-     - 13
+     - 418
+     - 592 to 609
+     - 17
+     - 253
+     - 355 to 369
+     - 14
    * - partition 0
      - column 0
      - 250
      - 530
      - 60
-     - 368
-     - 554 to 575
-     - 21
-     - 223
-     - 337 to 353
-     - 16
+     - 394
+     - 578 to 588
+     - 9
+     - 239
+     - 349 to 356
+     - 7
    * - partition 4
      - column 0
      - 250
      - 530
      - 60
-     - 372
-     - 565 to 589
-     - 25
-     - 225
-     - 342 to 356
-     - 14
+     - 377
+     - 569 to 594
+     - 26
+     - 228
+     - 343 to 364
+     - 21
    * - bank pair 0
      - column 0
      - 250
      - 530
      - 60
-     - 369
-     - 564 to 590
-     - 26
-     - 223
-     - 338 to 360
-     - 22
+     - 352
+     - 573 to 597
+     - 24
+     - 214
+     - 350 to 368
+     - 18
    * - partition 1
      - column 1
      - 250
      - 530
      - 60
-     - 409
-     - 582 to 590
-     - 8
-     - 248
-     - 350 to 357
-     - 7
+     - 427
+     - 593 to 602
+     - 9
+     - 260
+     - 357 to 366
+     - 9
    * - partition 5
      - column 1
      - 250
      - 530
      - 60
-     - 408
-     - 574 to 598
+     - 410
+     - 588 to 612
      - 24
-     - 248
-     - 346 to 362
-     - 16
+     - 249
+     - 354 to 371
+     - 17
    * - bank pair 1
      - column 1
      - 250
      - 530
      - 60
-     - 359
-     - 562 to 579
-     - 16
-     - 219
-     - 339 to 351
-     - 12
+     - 385
+     - 594 to 619
+     - 25
+     - 235
+     - 358 to 379
+     - 21
    * - partition 2
      - column 2
      - 250
      - 530
      - 60
-     - 440
-     - 578 to 597
-     - 19
-     - 270
-     - 350 to 363
-     - 13
+     - 442
+     - 587 to 613
+     - 26
+     - 271
+     - 356 to 372
+     - 16
    * - partition 6
      - column 2
      - 250
      - 530
      - 60
-     - 421
-     - 573 to 598
-     - 24
-     - 258
-     - 347 to 363
+     - 442
+     - 598 to 614
      - 16
+     - 271
+     - 360 to 371
+     - 11
    * - bank pair 2
      - column 2
      - 250
      - 530
      - 60
-     - 386
-     - 578 to 600
-     - 21
-     - 238
-     - 352 to 366
-     - 14
+     - 367
+     - 564 to 598
+     - 33
+     - 227
+     - 342 to 369
+     - 26
    * - partition 3
      - column 3
      - 250
      - 530
      - 60
-     - 400
-     - 566 to 592
-     - 26
-     - 250
-     - 348 to 367
-     - 18
+     - 403
+     - 573 to 600
+     - 28
+     - 252
+     - 354 to 373
+     - 19
    * - partition 7
      - column 3
      - 250
      - 530
      - 60
-     - 409
-     - 568 to 592
-     - 24
-     - 255
-     - 347 to 366
-     - 19
+     - 385
+     - 566 to 584
+     - 18
+     - 241
+     - 347 to 359
+     - 12
    * - bank pair 3
      - column 3
      - 250
      - 530
      - 60
-     - 339
-     - 565 to 595
-     - 30
-     - 213
-     - 348 to 368
-     - 20
+     - 337
+     - 575 to 598
+     - 23
+     - 212
+     - 358 to 377
+     - 19
    * - whole block
      - all regions
      - 250

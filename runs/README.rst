@@ -4,8 +4,8 @@ Runs
 One row for each run that decided something. Setup WNS and TNS are at SS with
 5% OCV and 25 ps setup uncertainty, hold is at the corner named. Placement runs
 use ideal clocks, so their hold figures mean little. Routed runs give the
-flow's own extraction after the ECO stage, except P4 and R-P3, whose figures
-are sign-off's slack group; the partition's figures from its extraction read
+flow's own extraction after the ECO stage, except P4, P5 and R-P3, whose
+figures are sign-off's slack group; the partition's figures from its extraction read
 about 7 ps worse than sign-off's. Flat timing and the clock report of the
 final layouts are in records/top_clock_routing.rst and in *clk_prof trunk
 plan*. runs/signoff.csv holds the figures of the whole sign-off runs, as the
@@ -42,4 +42,7 @@ T11   top     route        func  n/a       n/a       n/a         6,525     258  
 T12   top     route+ECO    func  -46.5     -3,503    +7.4 (FF)   n/a       0     n/a     n/a       records/top_clock_routing.rst
 T13   top     route+ECO    func  -59.1     -6,686    +7.4 (FF)   n/a       0     n/a     n/a       records/top_clock_routing.rst
 T14   top     route+ECO    func  -19.8     -748.7    +7.3 (FF)   n/a       0     106,703 70%       records/top_clock_routing.rst
+P5    part    route+ECO    func  +10.5     0         +12.0 (FF)  n/a       0     43,249  71%       records/repair_price.rst
+T17   top     route+ECO    func  +8.0      0         +7.3 (FF)   n/a       0     120,635 70%       records/repair_price.rst
+T18   top     route+ECO    func  +6.8      0         +7.3 (FF)   n/a       0     122,777 70%       records/repair_price.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================
