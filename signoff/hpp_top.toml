@@ -1,5 +1,8 @@
 include = "signoff/hpp_top.limits.toml"
 design = "designs/hpp_top.json"
+# The timing audits of the top take over an hour a session (a run of the T14
+# layout timed out at the default 60 minutes with most ports done).
+patience = 3
 
 [files]
 synth = "build/hpp_top/synth.v"
