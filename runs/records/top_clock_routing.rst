@@ -111,4 +111,7 @@ T15     as T14            as T14          -319.3 ps      +7.8 ps
 ======= ================= =============== ============== ============
 
 Not done: a shorter tree under the gates, a centre-fed trunk, or a repair of
-shift-mode hold that also sees functional setup.
+shift-mode hold that also sees functional setup. Neither turned out to be
+needed: with repair priced for speed the same tree closed functional setup,
+and delay cells on the divider's bypass leg closed shift hold (runs T17 and
+T18, records/repair_price.rst).
