@@ -80,7 +80,9 @@
       "+test=models",
       "+test=collisions",
       "+test=entries",
-      "+test=contention"
+      "+test=contention",
+      "+test=drain",
+      "+test=victims"
     ]
   },
   "spec": "doc/specification.rst",

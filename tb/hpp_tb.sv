@@ -972,6 +972,9 @@ module tb;
     steps = new();
     steps.pins = pins;
     steps.run_test(test_name);
+`ifdef HPP_PROBES_TOP
+    probe_idle_gates();
+`endif
 
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -980,5 +983,13 @@ module tb;
     end
     $finish;
   end
+
+`ifdef HPP_PROBES_PART
+`include "hpp_tb_probes_part.svh"
+`endif
+
+`ifdef HPP_PROBES_TOP
+`include "hpp_tb_probes_top.svh"
+`endif
 
 endmodule

@@ -1768,6 +1768,73 @@ task automatic lone_updates();
   end
 endtask
 
+// Every partition fills its cache with keys of bank 0, and all eight drain at
+// once. Bank 0 takes one record a cycle, so the queues fill and every drain
+// waits for slots from about its seventeenth entry on.
+task automatic test_drain();
+  logic [31:0] base [BANKS];
+
+  power_on();
+  write_seed(32'h5D21_0C3B);
+  snap_base(base);
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    for (int i = 0; i < CC_ENTRIES; i++)
+      push_cycle(k, '{fresh_path(0, 1, 1)}, 1'b0);
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  prof_cycles(200);
+  check_updates("drain into full queues", base);
+  check_drops("drain into full queues", 8'hFF);
+endtask
+
+// A full cache of partition 0 in which the victim rule must pick entry 4 or 5.
+// Consecutive misses into an empty cache fill the entries in key order (the
+// first two in either order). Entry 2 then holds 64, entry 4 holds 10,
+// entries 5 to 7 hold 20 and the others 30 or 40, so the victim alternates
+// between entries 4 and 5 and a hot newcomer must evict one of them.
+task automatic test_victims();
+  path_spec_t  keys [$];
+  path_spec_t  newcomer;
+  int          target [CC_ENTRIES];
+  logic [31:0] base [BANKS];
+  snapshot_t   snapshot;
+
+  power_on();
+  write_seed(32'h71C3_9E05);
+  snap_base(base);
+  write_enable(8'h01);
+  for (int e = 0; e < CC_ENTRIES; e++) begin
+    keys.push_back(fresh_path(-1, 1, 1));
+    target[e] = (e == 2) ? 64 : (e == 4) ? 10 : (e < 4) ? 30 : (e < 8) ? 20 : 40;
+  end
+
+  // fill, then counts
+  foreach (keys[e])
+    push_cycle(0, '{keys[e]}, 1'b0);
+  foreach (keys[e])
+    for (int left = target[e] - 1; left > 0; left -= 4) begin
+      path_spec_t group [$];
+      for (int i = 0; i < ((left < 4) ? left : 4); i++)
+        group.push_back(keys[e]);
+      push_cycle(0, group, 1'b0);
+    end
+  repeat (8)
+    lane_queue[0].push_back('0);
+
+  // newcomer, 240 executions
+  newcomer = fresh_path(-1, 1, 1);
+  repeat (60)
+    push_cycle(0, '{newcomer, newcomer, newcomer, newcomer}, 1'b0);
+  wait_lanes_done(0);
+  drain_slowly();
+  export_now(snapshot);
+  check_exact("victims", snapshot, '{newcomer});
+  check_updates("victims", base);
+  check_drops("victims", 8'h01);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1782,6 +1849,8 @@ task automatic run_test(string name);
     "collisions": test_collisions();
     "entries":  test_entries();
     "contention": test_contention();
+    "drain":    test_drain();
+    "victims":  test_victims();
     default:    check_fail({"unknown test ", name});
   endcase
 endtask
