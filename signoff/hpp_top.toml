@@ -122,3 +122,12 @@ reason = "hash seed that software may change only while every partition is disab
 scheme = "other"
 from = ["scan_in"]
 reason = "scan inputs shift only with scan_en high, on the clock of their chain; in functional mode every scan flop takes its data input"
+
+# The same testbench with pulse checks of every trunk gate: each pulses in reset
+# and for four cycles after it, and none pulses once the design has gone idle.
+[[extra_bench]]
+top = "tb"
+files = ["rtl/macro/fakeregfile_128x64.sv", "tb/icg_model.sv", "tb/hpp_ref_pkg.sv", "tb/hpp_tb.sv"]
+inc = ["tb"]
+defines = ["HPP_PROBES_TOP"]
+plusargs = ["+test=axil"]
