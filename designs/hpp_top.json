@@ -154,9 +154,7 @@
       "+test=models",
       "+test=collisions",
       "+test=entries",
-      "+test=contention",
-      "+test=drain",
-      "+test=victims"
+      "+test=contention"
     ]
   },
   "spec": "doc/specification.rst",

@@ -92,10 +92,12 @@ names = ["test_mode"]
 reason = "the partition's test_mode port matches the top's interface; the partition has no clock mux or reset bypass for it to select"
 
 # The same testbench with checks of the flush handshake at the partitions' ports
-# (rtl/top nets only, so that it also runs on a flattened partition).
+# (rtl/top nets only, so that it also runs on a flattened partition), and two
+# directed runs beyond the design's twelve: drains into full queues, and a full
+# cache whose lowest count a hot newcomer must evict.
 [[extra_bench]]
 top = "tb"
 files = ["rtl/top/hpp_top.sv", "rtl/top/top_activity.sv", "rtl/top/top_axil.sv", "rtl/top/top_bank.sv", "rtl/top/top_bank_owed.sv", "rtl/top/top_chain_stage.sv", "rtl/top/top_export.sv", "rtl/top/top_ingress.sv", "rtl/top/top_retire_port.sv", "rtl/top/top_sweep.sv", "rtl/top/top_topk.sv", "rtl/top/top_xbar_arb.sv", "rtl/macro/fakeregfile_128x64.sv", "tb/icg_model.sv", "tb/hpp_ref_pkg.sv", "tb/hpp_tb.sv"]
 inc = ["tb"]
 defines = ["HPP_PROBES_PART"]
-plusargs = ["+test=workload"]
+plusargs = ["+test=workload", "+test=drain", "+test=victims"]
