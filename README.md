@@ -98,9 +98,10 @@ Closed:
   final netlists, the partition's routed slack, electrical, routing, macro
   and grid checks, the router reports of both levels, flat timing of both
   levels (fails on negative slack that signoff/pending does not list), the
-  scan shift and the four-state reset checks.
+  scan shift and the four-state reset checks. `.ci/run` passed on a clean
+  clone of e6b9bd1, with an empty HOME, in about an hour.
 
-Open (each with its figure in signoff/pending):
+Open (the four-state export run has its row in signoff/pending):
 
 - The top has no whole sign-off run with a verdict. The run at 03bb3f0
   was killed by the machine's out-of-memory handler (its sign-off process
