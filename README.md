@@ -99,7 +99,7 @@ Closed:
   and grid checks, the router reports of both levels, flat timing of both
   levels (fails on negative slack that signoff/pending does not list), the
   scan shift and the four-state reset checks. `.ci/run` passed on a clean
-  clone of e6b9bd1, with an empty HOME, in about an hour.
+  clone of e6b9bd1, with an empty HOME, in 50 minutes.
 
 Open (the four-state export run has its row in signoff/pending):
 
