@@ -87,8 +87,10 @@ Closed:
   equiv, crossings, grid, gatesim, rtl, placement, lvs, mutants, power,
   macros, drc, parasitics, electrical, slack, corners and ir (22 checks)
   before it was stopped (see Open), and `--only` runs at e6b9bd1 passed
-  routing, goals, bench, gatesim and the design groups with the new tests
-  (runs/signoff/hpp_top.txt).
+  routing, goals, bench, gatesim, the design groups with the new tests, and
+  clocks, sdc, constrained, exceptions and levels (the last after 160
+  minutes of port audits). Every check of the top has therefore passed on
+  this layout (runs/signoff/hpp_top.txt).
 - Coverage and mutants meet their bars at both levels. Every mutant that
   survived the bench got a test, except two at the top that no test can
   reach (runs/records/mutant_tests.rst).
@@ -107,8 +109,9 @@ Open (the four-state export run has its row in signoff/pending):
   was killed by the machine's out-of-memory handler (its sign-off process
   had grown to 23.7 GB, with other runs beside it) while the clocks, sdc,
   constrained and exceptions checks were still auditing the ports one at a
-  time, after more than two hours. A run of those four checks and levels
-  alone was started at e6b9bd1 and had not reported when this was written.
+  time, after more than two hours. Those checks passed in a run of their
+  own (see Closed), but one whole run with its verdict is still to be made,
+  with no other run beside it.
 - The bench's export run fails in the four-state simulator only: the victim
   phase after a trace reset, which the specification leaves open, differs
   between the simulators in a case that the ports cannot tell apart.
@@ -129,7 +132,8 @@ Weaknesses found and not mended (RTL frozen):
   value.
 
 The partition is signed off (SIGNOFF PASS at e6b9bd1). The top is not
-signed off until one whole run of it ends in SIGNOFF PASS.
+signed off until one whole run of it ends in SIGNOFF PASS, although each of
+its checks has passed on the layout of T18.
 
 ## Building
 
