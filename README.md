@@ -26,7 +26,7 @@ reasons.
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.5 ps, hold +12.0 ps (sign-off, every mode and corner) | P5, whole sign-off run |
-| clock, top | as above | flat across both levels: setup +2.8 ps at SS, hold +4.0 ps at FF; flow extraction with the partition views: setup +6.8 ps, hold +7.3 ps; sign-off's slack check passes every mode and corner | T18, `make flat-timing`, ECO log, top run at 03bb3f0 |
+| clock, top | as above | flat across both levels: setup +2.8 ps at SS, hold +4.0 ps at FF; flow extraction with the partition views: setup +6.8 ps, hold +7.3 ps; sign-off's slack check passes every mode and corner | T18, `make flat-timing`, ECO log, whole top sign-off run at 423fde9 |
 | shift mode | 5 ns | flat: setup +1528.6 ps, hold +4.0 ps at FF | T18, `make flat-timing` |
 | bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` |
 | branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` |
@@ -43,7 +43,7 @@ reasons.
 | static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.42% (VDD), 1.86% (VSS); partition 0.14%, 0.15%; top 1.28%, 1.71% | whole sign-off runs of P5 and T18, `make ir-sum` (runs/signoff/ir_sum.txt) |
 | router DRC | none | partition 0, top 0 | P5, T18 |
 | coverage | 90% of lines and branches | top bench: 100% of lines, 99.3% of branches; partition 100%, 98.1% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20 | sign-off mutant check, `make signoff-design` at e6b9bd1 |
+| mutants | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20 (own bench alone 86.7%, 100%) | sign-off mutant check, whole runs at e6b9bd1 (partition) and 423fde9 (top) |
 | equivalence | proof | both levels' final netlists proved against their RTL (partition exit 0 in 24 s, top exit 0 in 13 s) | `make equiv` |
 
 ## Status
@@ -66,7 +66,7 @@ Closed:
   router violations.
 - Timing closed at both levels: sign-off's slack check passes every mode
   and corner at the partition (P5) and at the top with the partition views
-  (T18, in the top's run at 03bb3f0), and flat timing across both levels
+  (T18, in the top's whole run at 423fde9), and flat timing across both levels
   passes at SS and FF in both modes (T18).
 - Clock trees per the trunk plan: every insertion, skew, gated-share and SLVT
   target is met at SS and FF (`make clock-report`, T18).
@@ -82,15 +82,11 @@ Closed:
   (`make equiv`; tools/README.rst gives the jobs and the bad inputs tried).
 - Whole sign-off run of the partition at commit e6b9bd1: SIGNOFF PASS, 27
   checks, with no mutant survivor (runs/signoff/hpp_part.txt).
-- Sign-off of the top on the layout of T18, in parts: the whole run at
-  commit 03bb3f0 passed lock, size, design, structure, bench, coverage,
-  equiv, crossings, grid, gatesim, rtl, placement, lvs, mutants, power,
-  macros, drc, parasitics, electrical, slack, corners and ir (22 checks)
-  before it was stopped (see Open), and `--only` runs at e6b9bd1 passed
-  routing, goals, bench, gatesim, the design groups with the new tests, and
-  clocks, sdc, constrained, exceptions and levels (the last after 160
-  minutes of port audits). Every check of the top has therefore passed on
-  this layout (runs/signoff/hpp_top.txt).
+- Whole sign-off run of the top at commit 423fde9, on the layout of T18
+  with the partition's views and GDS of P5: SIGNOFF PASS, 29 checks, in
+  20,825 s (5.8 hours) (runs/signoff/hpp_top.txt). The sign-off process itself grows to
+  about 25 GB, so on a machine of 48 GB it runs the port audits of the two
+  modes one after the other, each close to two hours.
 - Coverage and mutants meet their bars at both levels. Every mutant that
   survived the bench got a test, except two at the top that no test can
   reach (runs/records/mutant_tests.rst).
@@ -105,13 +101,6 @@ Closed:
 
 Open (the four-state export run has its row in signoff/pending):
 
-- The top has no whole sign-off run with a verdict. The run at 03bb3f0
-  was killed by the machine's out-of-memory handler (its sign-off process
-  had grown to 23.7 GB, with other runs beside it) while the clocks, sdc,
-  constrained and exceptions checks were still auditing the ports one at a
-  time, after more than two hours. Those checks passed in a run of their
-  own (see Closed), but one whole run with its verdict is still to be made,
-  with no other run beside it.
 - The bench's export run fails in the four-state simulator only: the victim
   phase after a trace reset, which the specification leaves open, differs
   between the simulators in a case that the ports cannot tell apart.
@@ -131,9 +120,9 @@ Weaknesses found and not mended (RTL frozen):
   there after reset, but the equivalence job has to let that read take any
   value.
 
-The partition is signed off (SIGNOFF PASS at e6b9bd1). The top is not
-signed off until one whole run of it ends in SIGNOFF PASS, although each of
-its checks has passed on the layout of T18.
+Both levels are signed off: the partition by its whole run at e6b9bd1 and
+the top by its whole run at 423fde9, each ending in SIGNOFF PASS. The
+bench's four-state export row in signoff/pending stays open.
 
 ## Building
 
