@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_branches_per_kcycle"
 min = 4000
+
+# Outline at RTL freeze: 66% utilization of the routed cell area (5,811 um2) with a 1.08 um core margin
+[[goal]]
+figure = "die_area_um2"
+max = 9220

@@ -57,3 +57,9 @@ output_ns = [0.0, 0.375]
 [[goal]]
 figure = "bench_bank_updates_per_kcycle"
 min = 1000
+
+# Outline at RTL freeze: the partition outline at 66% utilization, two rows of four, 10.8 um channels and
+# edge strips, the 88.56 um spine of two stacked register files and the 32.4 um west region
+[[goal]]
+figure = "die_area_um2"
+max = 136000
