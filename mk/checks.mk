@@ -7,6 +7,7 @@ FLOORPLAN_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(KIT_LEF_DIR)/fakeregfile_128x64.lef
 PART_DEF     ?= $(BUILD)/hpp_part/placed.def
+PART_ROUTED_DEF ?= $(BUILD)/hpp_part/final.def
 TOP_DEF      ?= $(BUILD)/hpp_top/placed.def
 PART_LEF     ?= $(BUILD)/hpp_part/views/hpp_part.lef
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
@@ -16,7 +17,7 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 check-floorplan: check-floorplan-cases check-floorplan-part check-floorplan-top
 
 check-floorplan-part:
-	$(CHECK_FLOORPLAN) --level hpp_part --def $(PART_DEF) --lef $(FLOORPLAN_LEFS) \
+	$(CHECK_FLOORPLAN) --level hpp_part --def $(PART_DEF) --routed-def $(PART_ROUTED_DEF) --lef $(FLOORPLAN_LEFS) \
 	  --settings $(PART_SETTINGS) --pending signoff/pending
 
 # The clock divider's toggle stays a plain flop: test_mode bypasses it in
@@ -26,11 +27,14 @@ check-floorplan-top:
 	  --settings $(TOP_SETTINGS) --pending signoff/pending --non-scan 'u_clk_div.toggle*'
 
 # The good case must pass and every bad case must fail, so a check that stops finding its fault is seen.
+# A case without a routed layout of its own is judged on its placed one.
 check-floorplan-cases:
 	$(CHECK_FLOORPLAN) --level hpp_part --def tests/cases/floorplan_good_part/placed.def \
+	  --routed-def tests/cases/floorplan_good_part/routed.def \
 	  --lef $(FLOORPLAN_LEFS) --settings tests/cases/floorplan_good_part/settings.mk
 	@for case in tests/cases/floorplan_bad_*; do \
-	  if $(CHECK_FLOORPLAN) --level hpp_part --def $$case/placed.def --lef $(FLOORPLAN_LEFS) \
+	  routed=$$case/routed.def; [ -f $$routed ] || routed=$$case/placed.def; \
+	  if $(CHECK_FLOORPLAN) --level hpp_part --def $$case/placed.def --routed-def $$routed --lef $(FLOORPLAN_LEFS) \
 	      --settings $$case/settings.mk; then \
 	    echo "check-floorplan-cases: $$case passed but must fail"; exit 1; \
 	  else \

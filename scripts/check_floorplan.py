@@ -10,7 +10,7 @@ import sys
 TARGETS = {
     "hpp_part": {
         "utilization": 0.66,
-        "utilization_tolerance": 0.05,
+        "utilization_tolerance": 0.01,
         "top_layer": "M6",
         "pin_sides": [
             ("rt_*", "N"), ("clk_trc", "N"),
@@ -167,15 +167,12 @@ class Report:
         print(f"ok    floorplan/{self.level}/{check}: {message}")
 
 
-def check_utilization(design, macros, targets, report):
-    if targets["utilization"] is None:
-        report.note("utilization", "no target at this level")
-        return
+def utilization_of(design, macros):
+    """Cell area over free row area, or a reason why it can't be measured."""
     core = 0.0
     for site, _, _, count_x, count_y, _, _ in design["rows"]:
         if site not in macros:
-            report.miss("utilization", f"row site {site} is in no LEF")
-            return
+            return None, f"row site {site} is in no LEF"
         width, height = macros[site]["size"]
         core += count_x * count_y * width * height
     blocked = 0.0
@@ -183,8 +180,7 @@ def check_utilization(design, macros, targets, report):
     for name, component in design["components"].items():
         master = macros.get(component["master"])
         if master is None:
-            report.miss("utilization", f"{name}: master {component['master']} is in no LEF")
-            return
+            return None, f"{name}: master {component['master']} is in no LEF"
         width, height = master["size"]
         if master["class"] == "BLOCK":
             blocked += width * height
@@ -192,12 +188,32 @@ def check_utilization(design, macros, targets, report):
             cells += width * height
     free = core - blocked
     if free <= 0:
-        report.miss("utilization", "the DEF has no free row area")
+        return None, "the DEF has no free row area"
+    return (cells / free, cells, free), None
+
+
+# The target holds for the routed cells, since the clock tree, repair and the
+# ECO add to what placement leaves. The placed figure is shown beside it.
+def check_utilization(design, routed, macros, targets, report):
+    if targets["utilization"] is None:
+        report.note("utilization", "no target at this level")
         return
-    utilization = cells / free
+    placed, problem = utilization_of(design, macros)
+    if placed is None:
+        report.miss("utilization", f"placed layout: {problem}")
+        return
+    if routed is None:
+        report.miss("utilization", f"no routed layout given (placed {100 * placed[0]:.1f}%)")
+        return
+    measured, problem = utilization_of(routed, macros)
+    if measured is None:
+        report.miss("utilization", f"routed layout: {problem}")
+        return
+    utilization, cells, free = measured
     low = targets["utilization"] - targets["utilization_tolerance"]
     high = targets["utilization"] + targets["utilization_tolerance"]
-    text = f"{100 * utilization:.1f}% of {free:.0f} um2 (target {100 * low:.0f} to {100 * high:.0f}%)"
+    text = (f"routed {100 * utilization:.1f}% ({cells:.1f} of {free:.1f} um2), placed {100 * placed[0]:.1f}% "
+            f"(target {100 * low:.0f} to {100 * high:.0f}%)")
     if low <= utilization <= high:
         report.note("utilization", text)
     else:
@@ -418,7 +434,8 @@ def read_pending(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(TARGETS))
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="the placed layout")
+    parser.add_argument("--routed-def", help="the routed layout, on which utilization is judged")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", help="the flow's make settings for this level")
     parser.add_argument("--halo", type=float, help="macro keep-out in um (default: the flow's MACRO_PLACE_HALO)")
@@ -447,7 +464,8 @@ def main():
 
     if settings is None:
         report.miss("settings", "no flow settings given, so the routing layer setting is unchecked")
-    check_utilization(design, macros, targets, report)
+    routed = parse_def(args.routed_def) if args.routed_def else None
+    check_utilization(design, routed, macros, targets, report)
     check_pin_sides(design, targets, report)
     if args.level == "hpp_top":
         check_partitions(design, macros, report)

@@ -1,0 +1,2 @@
+export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER = M2
