@@ -54,6 +54,13 @@ if {[info exists input_db]} {
 # partitions, not by its cells.
 set_opt_config -area_per_period 20
 
+# The partition's outline is sized from its routed cells, so its repairs give
+# back the slack beyond their aim as area (run P6: 5,680 against 5,811 um2 in
+# run P5). The top's outline is set by its macros and partitions.
+if {$level eq "hpp_part"} {
+  set_opt_config -spend_slack 1
+}
+
 # wire models
 source $platform/setRC.tcl
 # The kit gives M8 and M9 no resistance, which stops the drop analysis.
