@@ -31,6 +31,7 @@ module top_ingress (
   logic        take_buffer;
   logic        take_input;
   logic        push_buffer;
+  logic [79:0] buffer_head;
   logic [79:0] head_next;
   logic [2:0]  read_pointer_next;
   logic [2:0]  write_pointer_next;
@@ -53,7 +54,11 @@ module top_ingress (
   assign take_buffer  = head_free && !buffer_empty;
   assign take_input   = head_free && buffer_empty && in_valid;
   assign push_buffer  = in_valid && !take_input;
-  assign head_next    = take_buffer ? buffer[read_pointer] : in_record;
+  assign head_next    = take_buffer ? buffer_head : in_record;
+
+  // Pointers 5 to 7 are never reached but must still read something defined.
+  // They read the last entry, since bit 2 alone then picks entry 4.
+  assign buffer_head = read_pointer[2] ? buffer[BUFFER_DEPTH - 1] : buffer[read_pointer[1:0]];
 
   assign read_pointer_next  = (read_pointer == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : read_pointer + 3'd1;
   assign write_pointer_next = (write_pointer == 3'(BUFFER_DEPTH - 1)) ? 3'd0 : write_pointer + 3'd1;
@@ -95,6 +100,11 @@ module top_ingress (
     if (push_buffer)
       buffer[write_pointer] <= in_record;
   end
+
+  // pointer range
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   read_pointer < 3'(BUFFER_DEPTH) && write_pointer < 3'(BUFFER_DEPTH))
+    else $error("ingress pointer past the buffer: read %0d, write %0d", read_pointer, write_pointer);
 
   // credit return
   always_ff @(posedge clk) begin
