@@ -159,7 +159,6 @@ module tb;
   bit                  used_key [key_t];
   logic [41:0]         key_start [key_t];
   int                  key_length [key_t];
-  int                  records_made [BANKS];
   int                  drop_pulses [PARTITIONS];
   int                  drop_history [PARTITIONS][$];
   int                  drop_expect [PARTITIONS][$];
@@ -173,9 +172,8 @@ module tb;
   // Lanes go out on the falling edge and the model takes them at once, so its
   // records reach the table model ahead of the design's.
   function automatic int model_step(int k, bundle_t lanes);
-    path_t   closed [LANES];
-    record_t records [$];
-    int      dropped;
+    path_t closed [LANES];
+    int    dropped;
     builder[k].step(lanes, closed);
     for (int i = 0; i < LANES; i++)
       if (closed[i].valid) begin
@@ -186,19 +184,56 @@ module tb;
         key_start[closed[i].key] = closed[i].start;
         key_length[closed[i].key] = int'(closed[i].length);
       end
-    dropped = cache[k].update(closed, 1'b1, records);
-    foreach (records[r])
-      apply_record(records[r]);
-    if (dropped != 0)
-      drop_history[k].push_back(cache[k].drops);
+    dropped = cache[k].update(closed, 1'b1);
+    foreach (cache[k].reached[r])
+      drop_history[k].push_back(cache[k].reached[r]);
     return dropped;
   endfunction
 
-  int last_count [key_t];
+  // Records that the worlds of a cache still differ on go to their own
+  // outcomes before the table model is read.
+  function automatic void settle_all();
+    foreach (cache[k])
+      cache[k].settle();
+    if (table_model.overflow) begin
+      check_fail($sformatf("reference model: %0d table outcomes, more than %0d", table_model.outcomes.size(),
+                           count_table::OUTCOMES_MAX));
+      table_model.overflow = 0;
+    end
+  endfunction
 
-  function automatic void apply_record(record_t record);
-    last_count[record.key] = table_model.update(record);
-    records_made[key_bank(record.key)]++;
+  // A world that no outcome allows any more is dropped, which can drop
+  // outcomes that other partitions' worlds lead to.
+  function automatic void follow_outcomes();
+    while (table_model.pruned) begin
+      table_model.pruned = 0;
+      foreach (cache[k])
+        cache[k].keep(table_model.owned(k));
+    end
+  endfunction
+
+  // An observation keeps the outcomes that it fits, given the errors that
+  // each outcome finds in it. If it fits none, returns the outcome with the
+  // fewest errors to report, else -1.
+  function automatic int fit_outcomes(int found [$]);
+    bit fits [$];
+    int closest = 0;
+    foreach (found[o]) begin
+      fits.push_back(found[o] == 0);
+      if (found[o] < found[closest])
+        closest = o;
+    end
+    if (found[closest] != 0)
+      return closest;
+    table_model.select(fits);
+    follow_outcomes();
+    return -1;
+  endfunction
+
+  function automatic int failure(bit report, string message);
+    if (report)
+      check_fail(message);
+    return 1;
   endfunction
 
   task automatic lane_cycle(int k);
@@ -218,6 +253,7 @@ module tb;
       expected = drop_expect[k].pop_front();
       if (expected != 2 && !cache[k].observe_drop(rt_drop[k] === 1'b1, drop_exact[k]))
         check_fail($sformatf("rt%0d_drop is %b, model %0d", k, rt_drop[k], expected));
+      follow_outcomes();
     end
 
     if (lane_queue[k].size() > 0)
@@ -478,8 +514,10 @@ module tb;
       return;
     end
     ticks_seen++;
-    if (sweep_model)
+    if (sweep_model) begin
+      settle_all();
       table_model.tick();
+    end
   endfunction
 
   real saved_period [PARTITIONS];
@@ -694,10 +732,7 @@ module tb;
     endtask
 
     function automatic void model_disable(int k);
-      record_t records [$];
-      cache[k].drain(records);
-      foreach (records[r])
-        apply_record(records[r]);
+      cache[k].drain();
       builder[k].clear();
     endfunction
 
@@ -730,16 +765,13 @@ module tb;
 
     // Drops a table clear that rst_prof_n performs into the model
     function automatic void model_prof_reset();
+      settle_all();
       table_model.clear();
-      last_count.delete();
+      table_model.forget();
       exec_count.delete();
-      foreach (records_made[b])
-        records_made[b] = 0;
       // the keys still held by the caches come back through their drains
       foreach (cache[k])
-        for (int e = 0; e < CC_ENTRIES; e++)
-          if (cache[k].valid[e])
-            exec_count[cache[k].key[e]] = cache[k].count[e];
+        cache[k].entry_counts(exec_count);
     endfunction
 
     // Final check: stop traffic, drain every partition on a slow trace clock so
@@ -766,56 +798,74 @@ module tb;
         trc_period[k] = saved_period[k];
     endtask
 
-    task automatic check_counts(string phase, snapshot_t snapshot, bit expect_all = 1);
+    // Errors of a snapshot against outcome o of the table model, printed only for a report
+    function automatic int count_errors(string phase, snapshot_t snapshot, bit expect_all, int o, bit report);
       int          certain_keys = 0;
       bit          seen [key_t];
       int          model_count;
+      int          found = 0;
       foreach (key_start[key])
-        if (table_model.lookup(key) != 0 || maybe_key.exists(key))
+        if (table_model.lookup(key, o) != 0 || maybe_key.exists(key))
           certain_keys++;
       for (int e = 0; e < 16; e++) begin
         entry_t entry = snapshot[e];
         if (!entry.valid)
           continue;
         if (seen.exists(entry.key))
-          check_fail($sformatf("%s: key 0x%08h exported twice", phase, entry.key));
+          found += failure(report, $sformatf("%s: key 0x%08h exported twice", phase, entry.key));
         seen[entry.key] = 1'b1;
         if (!key_start.exists(entry.key)) begin
-          check_fail($sformatf("%s: exported key 0x%08h (count %0d) was never sent", phase, entry.key, entry.count));
+          found += failure(report, $sformatf("%s: exported key 0x%08h (count %0d) was never sent", phase, entry.key,
+                                             entry.count));
           continue;
         end
         if (entry.start !== key_start[entry.key])
-          check_fail($sformatf("%s: key 0x%08h start 0x%011h, sent 0x%011h", phase, entry.key, entry.start,
-                               key_start[entry.key]));
+          found += failure(report, $sformatf("%s: key 0x%08h start 0x%011h, sent 0x%011h", phase, entry.key,
+                                             entry.start, key_start[entry.key]));
         if (maybe_key.exists(entry.key)) begin
           int bound = driven_count[entry.key] + (exec_count.exists(entry.key) ? exec_count[entry.key] : 0);
           if (entry.count > bound)
-            check_fail($sformatf("%s: key 0x%08h count %0d exceeds its %0d executions", phase, entry.key,
-                                 entry.count, bound));
+            found += failure(report, $sformatf("%s: key 0x%08h count %0d exceeds its %0d executions", phase,
+                                               entry.key, entry.count, bound));
         end else if (certain_keys > 16) begin
           // the tracker may keep a key whose way the bank has since replaced
-          if (!last_count.exists(entry.key) || entry.count > last_count[entry.key] || entry.count == 0)
-            check_fail($sformatf("%s: key 0x%08h count %0d, last bank count %0d", phase, entry.key, entry.count,
-                                 last_count.exists(entry.key) ? last_count[entry.key] : 0));
+          if (entry.count > table_model.last_count(entry.key, o) || entry.count == 0)
+            found += failure(report, $sformatf("%s: key 0x%08h count %0d, last bank count %0d", phase, entry.key,
+                                               entry.count, table_model.last_count(entry.key, o)));
         end else begin
-          model_count = table_model.lookup(entry.key);
+          model_count = table_model.lookup(entry.key, o);
           // a key whose way the bank has replaced keeps its last count in the tracker
-          if (model_count == 0 && last_count.exists(entry.key))
-            model_count = last_count[entry.key];
+          if (model_count == 0)
+            model_count = table_model.last_count(entry.key, o);
           if (entry.count != model_count)
-            check_fail($sformatf("%s: key 0x%08h count %0d, model %0d", phase, entry.key, entry.count, model_count));
+            found += failure(report, $sformatf("%s: key 0x%08h count %0d, model %0d", phase, entry.key, entry.count,
+                                               model_count));
         end
       end
       if (expect_all && certain_keys <= 16)
         foreach (key_start[key])
-          if (!maybe_key.exists(key) && table_model.lookup(key) != 0 && !seen.exists(key)) begin
-            check_fail($sformatf("%s: key 0x%08h (model count %0d) missing from the export", phase, key,
-                                 table_model.lookup(key)));
-            for (int e = 0; e < 16; e++)
-              if (snapshot[e].valid)
-                $display("  export entry %0d: key 0x%08h count %0d, model %0d%s", e, snapshot[e].key, snapshot[e].count,
-                         table_model.lookup(snapshot[e].key), maybe_key.exists(snapshot[e].key) ? " (bounded)" : "");
+          if (!maybe_key.exists(key) && table_model.lookup(key, o) != 0 && !seen.exists(key)) begin
+            found += failure(report, $sformatf("%s: key 0x%08h (model count %0d) missing from the export", phase, key,
+                                               table_model.lookup(key, o)));
+            if (report)
+              for (int e = 0; e < 16; e++)
+                if (snapshot[e].valid)
+                  $display("  export entry %0d: key 0x%08h count %0d, model %0d%s", e, snapshot[e].key,
+                           snapshot[e].count, table_model.lookup(snapshot[e].key, o),
+                           maybe_key.exists(snapshot[e].key) ? " (bounded)" : "");
           end
+      return found;
+    endfunction
+
+    task automatic check_counts(string phase, snapshot_t snapshot, bit expect_all = 1);
+      int found [$];
+      int closest;
+      settle_all();
+      foreach (table_model.outcomes[o])
+        found.push_back(count_errors(phase, snapshot, expect_all, o, 1'b0));
+      closest = fit_outcomes(found);
+      if (closest >= 0)
+        void'(count_errors(phase, snapshot, expect_all, closest, 1'b1));
     endtask
 
     task automatic check_drops(string phase, logic [7:0] mask);
@@ -825,8 +875,9 @@ module tb;
         if (!mask[k])
           continue;
         axi_read(ADDR_DROPS + 12'(4 * k), value);
-        if (value[15:0] != cache[k].drops)
-          check_fail($sformatf("%s: DROPS_%0d reads %0d, model %0d", phase, k, value[15:0], cache[k].drops));
+        if (!cache[k].observe_total(int'(value[15:0])))
+          check_fail($sformatf("%s: DROPS_%0d reads %0d, model %s", phase, k, value[15:0], cache[k].drop_totals()));
+        follow_outcomes();
       end
     endtask
 
@@ -947,8 +998,10 @@ module tb;
       drop_pulses[k] = 0;
     end
     table_model = new();
-    foreach (records_made[b])
-      records_made[b] = 0;
+    foreach (cache[k]) begin
+      cache[k].bank_table = table_model;
+      cache[k].part = k;
+    end
     axil_awvalid = 1'b0;
     axil_awaddr = '0;
     axil_wvalid = 1'b0;

@@ -40,23 +40,37 @@ task automatic figure_bank_updates(string name, int window);
 endtask
 
 // UPDATES totals against the records that the model made
+function automatic int updates_errors(string phase, logic [31:0] updates [BANKS], logic [31:0] base [BANKS], int o,
+                                      bit report);
+  int found = 0;
+  for (int b = 0; b < BANKS; b++)
+    if (updates[b] - base[b] != table_model.made(b, o))
+      found += failure(report, $sformatf("%s: bank %0d retired %0d updates, model made %0d records", phase, b,
+                                         updates[b] - base[b], table_model.made(b, o)));
+  return found;
+endfunction
+
 task automatic check_updates(string phase, logic [31:0] base [BANKS]);
   logic [31:0] cycles;
   logic [31:0] updates [BANKS];
   logic [31:0] idle [BANKS];
+  int          found [$];
+  int          closest;
   perf_snap(cycles, updates, idle);
-  for (int b = 0; b < BANKS; b++)
-    if (updates[b] - base[b] != records_made[b])
-      check_fail($sformatf("%s: bank %0d retired %0d updates, model made %0d records", phase, b,
-                           updates[b] - base[b], records_made[b]));
+  settle_all();
+  foreach (table_model.outcomes[o])
+    found.push_back(updates_errors(phase, updates, base, o, 1'b0));
+  closest = fit_outcomes(found);
+  if (closest >= 0)
+    void'(updates_errors(phase, updates, base, closest, 1'b1));
 endtask
 
 task automatic snap_base(output logic [31:0] base [BANKS]);
   logic [31:0] cycles;
   logic [31:0] idle [BANKS];
   perf_snap(cycles, base, idle);
-  foreach (records_made[b])
-    records_made[b] = 0;
+  settle_all();
+  table_model.restart_made();
 endtask
 
 // Hot loops of four valid lanes every cycle for 1000 cycles, then the miss streams
@@ -157,6 +171,7 @@ task automatic test_sweep();
     if (snapshot[e].valid)
       check_fail($sformatf("sweep: tracker entry %0d still valid (count %0d) after 14 ticks", e,
                            snapshot[e].count));
+  settle_all();
   table_model.clear();
 
   // bank pair 3 alone holds 2000, its gate closes, then five ticks
@@ -733,11 +748,13 @@ task automatic r2_round(int k, bit prof_side, bit stopped, int offset);
   perf_snap(cycles, start_updates, idle);
   write_enable(8'h1 << k);
   drop_exact[k] = 1'b0;
-  records_start = records_made[k];
+  settle_all();
+  records_start = table_model.made_least(k);
   push_misses(k, k, misses, 1'b1);
   trc_cycles(k, 50 + offset % 4);
   model_on[k] = 1'b0;
-  bound = records_made[k] - records_start;
+  settle_all();
+  bound = table_model.made_most(k) - records_start;
   if (stopped)
     trc_stop[k] = 1'b1;
   if (prof_side) begin
@@ -1030,28 +1047,40 @@ task automatic test_collisions();
 endtask
 
 // Exact counts and starts of chosen keys in a snapshot
-task automatic check_exact(string phase, snapshot_t snapshot, path_spec_t keys [$]);
-  int earlier = errors;
+function automatic int exact_errors(string phase, snapshot_t snapshot, path_spec_t keys [$], int o, bit report);
+  int found = 0;
   foreach (keys[i]) begin
-    int found = -1;
+    int place = -1;
     for (int e = 0; e < 16; e++)
       if (snapshot[e].valid && snapshot[e].key == keys[i].key)
-        found = e;
-    if (found < 0)
-      check_fail($sformatf("%s: key 0x%08h (model count %0d) missing from the export", phase, keys[i].key,
-                           table_model.lookup(keys[i].key)));
-    else if (snapshot[found].count != table_model.lookup(keys[i].key))
-      check_fail($sformatf("%s: key 0x%08h count %0d, model %0d", phase, keys[i].key, snapshot[found].count,
-                           table_model.lookup(keys[i].key)));
-    else if (snapshot[found].start !== keys[i].start)
-      check_fail($sformatf("%s: key 0x%08h start 0x%011h, sent 0x%011h", phase, keys[i].key,
-                           snapshot[found].start, keys[i].start));
+        place = e;
+    if (place < 0)
+      found += failure(report, $sformatf("%s: key 0x%08h (model count %0d) missing from the export", phase,
+                                         keys[i].key, table_model.lookup(keys[i].key, o)));
+    else if (snapshot[place].count != table_model.lookup(keys[i].key, o))
+      found += failure(report, $sformatf("%s: key 0x%08h count %0d, model %0d", phase, keys[i].key,
+                                         snapshot[place].count, table_model.lookup(keys[i].key, o)));
+    else if (snapshot[place].start !== keys[i].start)
+      found += failure(report, $sformatf("%s: key 0x%08h start 0x%011h, sent 0x%011h", phase, keys[i].key,
+                                         snapshot[place].start, keys[i].start));
   end
-  if (errors != earlier)
+  if (report && found != 0)
     for (int e = 0; e < 16; e++)
       if (snapshot[e].valid)
         $display("  export entry %0d: key 0x%08h count %0d, model %0d", e, snapshot[e].key, snapshot[e].count,
-                 table_model.lookup(snapshot[e].key));
+                 table_model.lookup(snapshot[e].key, o));
+  return found;
+endfunction
+
+task automatic check_exact(string phase, snapshot_t snapshot, path_spec_t keys [$]);
+  int found [$];
+  int closest;
+  settle_all();
+  foreach (table_model.outcomes[o])
+    found.push_back(exact_errors(phase, snapshot, keys, o, 1'b0));
+  closest = fit_outcomes(found);
+  if (closest >= 0)
+    void'(exact_errors(phase, snapshot, keys, closest, 1'b1));
 endtask
 
 // Every entry of one partition allocates, evicts a count of 3 and drains. The
