@@ -101,3 +101,9 @@ files = ["rtl/top/hpp_top.sv", "rtl/top/top_activity.sv", "rtl/top/top_axil.sv",
 inc = ["tb"]
 defines = ["HPP_PROBES_PART"]
 plusargs = ["+test=workload", "+test=drain", "+test=victims"]
+
+# A spill that loses the queue write keeps 255. A count that wraps instead
+# loses 256 executions, which the bench must see.
+[[fault]]
+patch = "tests/faults/spill_loser_wraps.patch"
+fails = "bench"
