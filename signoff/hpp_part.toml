@@ -105,5 +105,5 @@ plusargs = ["+test=workload", "+test=drain", "+test=victims"]
 # A spill that loses the queue write keeps 255. A count that wraps instead
 # loses 256 executions, which the bench must see.
 [[fault]]
-patch = "tests/faults/spill_loser_wraps.patch"
+patch = "tests/cases/faults/spill_loser_wraps.patch"
 fails = "bench"
