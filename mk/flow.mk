@@ -177,13 +177,8 @@ equiv-part: $(EQUIV_PART_NETLIST)
 TOP_EQUIV_RESET := test_mode: 1, rst_cfg_n: 0, rst_prof_n: 0, rst_trc0_n: 0, rst_trc1_n: 0, rst_trc2_n: 0, \
   rst_trc3_n: 0, rst_trc4_n: 0, rst_trc5_n: 0, rst_trc6_n: 0, rst_trc7_n: 0
 
-# The ingress buffer behind the head register has five entries and a 3-bit
-# read pointer, so the reference reads x at pointers 5 to 7. The pointer never
-# gets there after reset, but the check cannot see that. With the x left open
-# it found no relation for the head registers and gave no answer, so the top
-# lets that x take any value.
 equiv-top: $(EQUIV_TOP_NETLIST)
-	$(call equivalence,hpp_top,$(EQUIV_ROOT)/hpp_top,$(TOP_DIR)/stages,$(TOP_RTL),hpp_part,$(MACRO_LIB) $(PART_VIEWS)/hpp_part_ss.lib,clk_prof $(foreach core,0 1 2 3 4 5 6 7,clk_trc$(core)),$(TOP_EQUIV_RESET),any_x)
+	$(call equivalence,hpp_top,$(EQUIV_ROOT)/hpp_top,$(TOP_DIR)/stages,$(TOP_RTL),hpp_part,$(MACRO_LIB) $(PART_VIEWS)/hpp_part_ss.lib,clk_prof $(foreach core,0 1 2 3 4 5 6 7,clk_trc$(core)),$(TOP_EQUIV_RESET))
 
 # layout picture, drawn by OpenROAD from the DEF
 picture = QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(3)' \
