@@ -380,3 +380,15 @@ Found in writing the specification, the models and the RTL
      - ``make model`` (variant 5), and ``bench run test=models`` (a trace
        reset 0 to 7 trace cycles into a profiler flush)
      - fixed
+   * - A11
+     - Each ingress buffer reads ``buffer[read_pointer]`` with a 3-bit pointer
+       into five entries, so the read is undefined for pointer values 5 to 7.
+       These values are never reached after reset, but the top's equivalence
+       proof had to let that read take any value.
+     - low
+     - Pointer values 5 to 7 read entry 4, selected by pointer bit 2 alone.
+       An assertion in ``top_ingress`` checks that both pointers stay below
+       five after reset.
+     - every bench run in both simulators (the assertion), and the top's
+       equivalence proof, which no longer allows any value for an x
+     - fixed
