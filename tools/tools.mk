@@ -24,10 +24,8 @@ layout = $(LAYOUT_TOOL) -exit -no_splash -threads $(LAYOUT_THREADS) $(1) > $(2) 
 EQUIV_THREADS ?= 4
 
 # equivalence of a laid-out level with its RTL:
-# $(call equivalence,TOP,EQUIV_DIR,STAGES,RTL,BLACKBOXES,BOX_LIBS,CLOCKS,RESET,ANY_X)
+# $(call equivalence,TOP,EQUIV_DIR,STAGES,RTL,BLACKBOXES,BOX_LIBS,CLOCKS,RESET)
 # RESET is a job map of reset inputs and the values that hold them, or empty.
-# ANY_X, if not empty, lets an x of the reference take any value in the netlist
-# (golden_x: dont_care). A level needs it where ref/findings.txt lists an x.
 # EQUIV_DIR must be a real folder, not reached through a symbolic link, and
 # already hold the netlist in net/TOP.v. The reference leaves out scan_out, as
 # the netlist does, and the job holds scan_en at 0. Only exit 0 is a proof.
@@ -38,7 +36,6 @@ equivalence = rm -rf $(2)/ref $(2)/stages $(2)/result.txt && mkdir -p $(2)/ref &
   sed -e 's|@TOP@|$(1)|g' \
     -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(6),'$(lib)'))|" \
     -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(7))|" -e 's|@THREADS@|$(EQUIV_THREADS)|' \
-    -e 's|@GOLDEN_X@|$(if $(9),dont_care,free)|' \
     $(ROOT)/tools/eqcheck/level.yaml.in > $(2)/$(1).yaml && \
   $(if $(8),printf 'reset: {%s}\nreset_cycles: 16\n' '$(8)' >> $(2)/$(1).yaml &&) \
   cd $(2) && start=$$(date +%s) && \
