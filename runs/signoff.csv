@@ -4,19 +4,19 @@ hpp_part,bench_bank_updates_per_kcycle_sweep1,1001
 hpp_part,bench_bank_updates_per_kcycle_ticks,1001
 hpp_part,bench_branches_per_kcycle,4000
 hpp_part,bench_partition0_records_per_kcycle_after_trace_resets,1001
-hpp_part,cell_area_um2,5811.38
-hpp_part,core_area_um2,8230.12
-hpp_part,die_area_um2,8626.69
+hpp_part,cell_area_um2,5679.71
+hpp_part,core_area_um2,8626.69
+hpp_part,die_area_um2,9032.6
 hpp_part,excepted_endpoints,516
 hpp_part,exceptions,14
-hpp_part,hold_slack_ns,0.011977
+hpp_part,hold_slack_ns,0.01148
 hpp_part,max_delays_ns,7.583
 hpp_part,period_ns,0.833
-hpp_part,power_mw,7.98102
-hpp_part,setup_slack_ns,0.010533
+hpp_part,power_mw,7.7546
+hpp_part,setup_slack_ns,0.010207
 hpp_part,synth_cells,32053
 hpp_part,timed_endpoints,22112
-hpp_part,wire_length_um,279457
+hpp_part,wire_length_um,264766
 hpp_top,bench_bank_updates_per_kcycle,1001
 hpp_top,bench_bank_updates_per_kcycle_sweep1,1001
 hpp_top,bench_bank_updates_per_kcycle_ticks,1001
