@@ -103,7 +103,15 @@ proc balance_branches {corner other_corners estimate prefix} {
 
   # The aim is the latest branch as first built. A first pad on every early
   # branch measures what one pad adds there, and the rest follow by that step.
-  estimate_parasitics $estimate
+  # On extracted wires the new pads have no parasitics to measure, so all of a
+  # branch's pads go in at once, at the 25 ps that one pad with its short wire
+  # adds at SS (run T19, route pads). These arrivals are the routed ones, so a
+  # branch gets only the pads that keep it at or below the latest: one more
+  # would raise the insertion delay and buy no skew that the targets ask for.
+  set extracted [expr {$estimate eq "-extracted"}]
+  if {!$extracted} {
+    estimate_parasitics $estimate
+  }
   set before {}
   dict for {name branch} $branches {
     dict set before $name [mean_arrival [dict get $sinks $name] $corner [lindex $branch 2]]
@@ -117,16 +125,23 @@ proc balance_branches {corner other_corners estimate prefix} {
     dict for {name branch} $branches {
       set aim [expr {$name eq "clk_cfg" ? min($latest, 420.0) : $latest}]
       set gap [expr {$aim - [dict get $arrivals $name]}]
-      set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 20.0}]
-      if {$gap < $step / 2} {
+      set step [expr {$extracted ? 25.0 : [dict exists $steps $name] ? [dict get $steps $name] : 20.0}]
+      if {$gap < ($extracted ? $step : $step / 2)} {
         continue
       }
-      set count [expr {$round == 0 ? 1 : max(1, int(round($gap / $step)))}]
+      set count [expr {$extracted ? int($gap / $step) : $round == 0 ? 1 : max(1, int(round($gap / $step)))}]
       pad_input [lindex $branch 0] $count $prefix
       dict set padded_by $name $count
       set padded 1
     }
     if {!$padded} {
+      break
+    }
+    if {$extracted} {
+      dict for {name count} $padded_by {
+        dict set arrivals $name [expr {[dict get $arrivals $name] + 25.0 * $count}]
+      }
+      incr round
       break
     }
     estimate_parasitics $estimate
@@ -140,11 +155,11 @@ proc balance_branches {corner other_corners estimate prefix} {
     }
     set padded_by {}
   }
-  puts "branch balance ($estimate) at $corner after $round rounds, $::branch_pads pads:"
+  puts "branch balance ($estimate) at $corner after $round rounds, $::branch_pads pads[expr {$extracted ? ", arrivals after padding as foreseen" : ""}]:"
   dict for {name time} $arrivals {
     puts [format "  %-28s %5d registers  %7.1f ps -> %7.1f ps" $name [llength [dict get $sinks $name]] [dict get $before $name] $time]
   }
-  foreach other $other_corners {
+  foreach other [expr {$extracted ? {} : $other_corners}] {
     puts "at $other:"
     dict for {name branch} $branches {
       puts [format "  %-28s %7.1f ps" $name [mean_arrival [dict get $sinks $name] $other [lindex $branch 2]]]

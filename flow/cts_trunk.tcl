@@ -97,6 +97,44 @@ if {$bypass_mux eq "NULL"} {
   error "cts trunk: the divider's output buffer has no driver"
 }
 set bypass_mux [$bypass_mux getInst]
+
+# Synthesis renames the inverter and mux between the toggle and the output
+# buffer, so the move above misses them. Left where placement put them, they
+# added 30 ps to clk_cfg in run T19 (3.8 fF on the mux output against 1.1 fF).
+set toggle_name [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] *clk_div*toggle*]
+set divider_nets [list [[[$block findInst $toggle_name] findITerm QN] getNet]]
+for {set depth 0} {$depth < 3} {incr depth} {
+  set next_nets {}
+  foreach net $divider_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $divider_out || [$inst getName] eq $toggle_name} {
+        continue
+      }
+      $inst setLocation $root_x $root_y
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next_nets [$output getNet]
+        }
+      }
+    }
+  }
+  set divider_nets $next_nets
+}
+
+# The bypass mux and the output buffer carry clk_cfg in both modes, and repair
+# leaves them as synthesis chose them, in RVT. The LVT cells of the same size
+# take about 20 ps off clk_cfg at SS and keep the shift leg matched.
+foreach inst [list $bypass_mux $divider_out] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_R$} $master _L faster] && [$db findMaster $faster] ne "NULL"} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $faster]
+    $inst setDoNotTouch $kept
+    puts "cts trunk: [$inst getName] from $master to $faster"
+  }
+}
 set bypass_pins {}
 foreach iterm [$bypass_mux getITerms] {
   if {[$iterm getNet] eq $root_net} {

@@ -29,6 +29,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# clock branches on the extracted wires
+# Global-route estimates read the top's branches 80 to 125 ps later than their
+# routed latency, and not by the same amount each, so balancing on them padded
+# most branches by up to 80 ps and left the region means 57 ps apart against
+# 27 ps without those pads (run T19). The branches are balanced here instead.
+if {$level eq "hpp_top"} {
+  source [file dirname [info script]]/clock_branches.tcl
+  set ::branch_pads 0
+  balance_branches [lindex $corners 0] {} -extracted eco_pad
+}
+
 # repair
 # The setup margin covers the cells that repair adds, whose wires it can only
 # estimate. Hold keeps the 5 ps that flat timing may lose inside a block.

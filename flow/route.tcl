@@ -17,15 +17,6 @@ global_route -verbose -congestion_report_file $out_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# clock branches again, on the global routes
-# Placement estimates read the top's branches up to 125 ps apart from their
-# routed latency (pair gate 3 in run T12), so they are balanced once more here.
-if {$level eq "hpp_top"} {
-  source [file dirname [info script]]/clock_branches.tcl
-  set ::branch_pads 0
-  balance_branches [lindex $corners 0] [lrange $corners 1 end] -global_routing route_pad
-}
-
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
