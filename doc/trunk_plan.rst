@@ -131,21 +131,20 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T18, timed flat across both levels with each level's extracted parasitics,
+T21, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
 Leaf figures are the mid-point of the early and late arrival at each
 register's clock pin, the partitions' registers included.
 
-Every target is met at both corners. The leaves sit 35 to 95 ps later than
+Every target is met at both corners. The leaves sit 15 to 65 ps later than
 the first target of 530 ps, because the trunk was cut into pieces of at most
 60 um to make it scale with the corner (taps at 315 to 331 ps at SS in run
-T14, against 250 ps), and every branch is padded to the latest one. The gates
-of run T18 sit about 25 ps later than those of T14, a shift that was not
-traced further. ``clk_cfg`` measured 392 to 398 ps at SS and 215
-to 220 ps at FF, and each ``clk_trcK`` 209 to 237 ps at SS, within their
-targets. Of the 18,244 ``clk_prof`` registers, 17,281 (94.7%) sit behind
-trunk gates, and no cell is SLVT.
+T14, against 250 ps), and the branches are padded towards the latest one.
+``clk_cfg`` measured 382 to 393 ps at SS and 215 to 223 ps at FF, and each
+``clk_trcK`` 226 to 256 ps at SS, within their targets. Of the 18,244
+``clk_prof`` registers, 17,281 (94.7%) sit behind trunk gates, and no cell
+is SLVT.
 
 .. list-table::
    :header-rows: 2
@@ -179,166 +178,243 @@ trunk gates, and no cell is SLVT.
      - 530
      - 60
      - -
-     - 594 to 624
-     - 30
+     - 571 to 592
+     - 21
      - -
-     - 364 to 374
-     - 10
+     - 349 to 362
+     - 13
    * - tracker and export
      - west region
      - 250
      - 530
      - 60
-     - 418
-     - 592 to 609
-     - 17
-     - 253
-     - 355 to 369
-     - 14
+     - 390
+     - 569 to 587
+     - 18
+     - 235
+     - 341 to 360
+     - 19
    * - partition 0
      - column 0
      - 250
      - 530
      - 60
-     - 394
-     - 578 to 588
-     - 9
-     - 239
-     - 349 to 356
-     - 7
+     - 342
+     - 554 to 581
+     - 27
+     - 208
+     - 336 to 354
+     - 18
    * - partition 4
      - column 0
      - 250
      - 530
      - 60
-     - 377
-     - 569 to 594
-     - 26
-     - 228
-     - 343 to 364
-     - 21
+     - 366
+     - 562 to 575
+     - 13
+     - 222
+     - 338 to 348
+     - 10
    * - bank pair 0
      - column 0
      - 250
      - 530
      - 60
-     - 352
-     - 573 to 597
-     - 24
-     - 214
-     - 350 to 368
-     - 18
+     - 346
+     - 544 to 579
+     - 35
+     - 210
+     - 327 to 353
+     - 27
    * - partition 1
      - column 1
      - 250
      - 530
      - 60
-     - 427
-     - 593 to 602
-     - 9
-     - 260
-     - 357 to 366
-     - 9
+     - 398
+     - 573 to 578
+     - 5
+     - 242
+     - 344 to 351
+     - 6
    * - partition 5
      - column 1
      - 250
      - 530
      - 60
-     - 410
-     - 588 to 612
-     - 24
-     - 249
-     - 354 to 371
-     - 17
+     - 394
+     - 564 to 585
+     - 21
+     - 240
+     - 340 to 356
+     - 15
    * - bank pair 1
      - column 1
      - 250
      - 530
      - 60
-     - 385
-     - 594 to 619
-     - 25
-     - 235
-     - 358 to 379
-     - 21
+     - 375
+     - 567 to 593
+     - 26
+     - 229
+     - 341 to 363
+     - 22
    * - partition 2
      - column 2
      - 250
      - 530
      - 60
-     - 442
-     - 587 to 613
-     - 26
-     - 271
-     - 356 to 372
-     - 16
+     - 408
+     - 576 to 587
+     - 11
+     - 252
+     - 349 to 358
+     - 9
    * - partition 6
      - column 2
      - 250
      - 530
      - 60
-     - 442
-     - 598 to 614
+     - 414
+     - 571 to 586
      - 16
-     - 271
-     - 360 to 371
-     - 11
+     - 254
+     - 345 to 357
+     - 12
    * - bank pair 2
      - column 2
      - 250
      - 530
      - 60
-     - 367
-     - 564 to 598
-     - 33
-     - 227
-     - 342 to 369
-     - 26
+     - 391
+     - 565 to 593
+     - 27
+     - 241
+     - 338 to 360
+     - 22
    * - partition 3
      - column 3
      - 250
      - 530
      - 60
-     - 403
-     - 573 to 600
-     - 28
-     - 252
-     - 354 to 373
-     - 19
+     - 354
+     - 562 to 573
+     - 11
+     - 223
+     - 347 to 357
+     - 10
    * - partition 7
      - column 3
      - 250
      - 530
      - 60
-     - 385
-     - 566 to 584
-     - 18
-     - 241
-     - 347 to 359
-     - 12
+     - 378
+     - 561 to 576
+     - 15
+     - 237
+     - 343 to 356
+     - 13
    * - bank pair 3
      - column 3
      - 250
      - 530
      - 60
-     - 337
-     - 575 to 598
-     - 23
+     - 336
+     - 556 to 593
+     - 37
      - 212
-     - 358 to 377
-     - 19
+     - 344 to 369
+     - 25
    * - whole block
      - all regions
      - 250
      - 530
      - 120
      - -
-     - 554 to 600
-     - 46
+     - 544 to 593
+     - 50
      - -
-     - 337 to 368
-     - 31
+     - 327 to 369
+     - 42
 
 The ungated region's leaves sit in the west region and in every column, so
 its skew is measured over all of them. The whole-block skew is taken over
 every ``clk_prof`` leaf, the partitions' included.
+
+
+Gate latency
+============
+
+From the port to each tap the trunk is the same chain of BUFx16f cells in
+every run since T14, and each tap arrives within about 3 ps of T14's. What moves a
+gate is the number of cells between its tap and its clock pin: the levels of
+the tap's own tree and the branch pads in front of the gate. Each of these
+costs 18 to 26 ps at SS, and the branch balance adds pads in such steps until
+a branch is within half a step of the latest one. One pad more or less at a
+gate therefore follows from a few ps of aim.
+
+So the gates of run T18 did not move by 25 ps as a whole. Compared with T14,
+five gates came 18 to 26 ps later, each through one more pad or tree level,
+five stayed within 5 ps and three came 16 to 24 ps earlier, each through one
+fewer. The mean moved by 5 ps at SS and 3.5 ps at FF. The aim rose from 610 to
+622 ps at the tree and from 645 to 664 ps on the global routes, because the
+top's placement changed with the partition's views after the repair price
+went up. No trunk cell was resized or moved, and the denser M8 and M9 straps
+changed the trunk's wire delay by 3 ps or less.
+
+The global-route balance then turned out to be the weak step. Its estimates
+read the branches 80 to 125 ps later than their routed latency, and not by
+the same amount each. In run T19 it took bank pair 3's branch for the latest
+at 713 ps, padded every other branch by 25 to 80 ps, and left the leaves at
+up to 666 ps against the 650 ps target, with the region means 57 ps apart.
+Less the pads that it added, they were about 27 ps apart. The branches are now balanced
+after routing, on the extracted wires in the ECO stage, and a branch gets
+only the whole pads that keep it at or below the latest one. In run T21 the
+extracted branch means came within 24 ps of each other, so no pad was added.
+
+``clk_cfg`` also came about 70 ps earlier between T19 and T21. Synthesis renames the
+inverter and the bypass mux between the toggle and the output buffer, so the
+move of the divider's cells to the root missed them, and the mux drove
+3.8 fF of wire to the output buffer. Both are now placed at the root, and the
+mux and the output buffer, which carry ``clk_cfg`` in both modes, are LVT
+cells of the same size.
+
+Each gate's enable is checked as a clock-gating setup and hold check at the
+ICG's enable pin. The table gives the gate arrival and that slack in the
+functional mode of run T21, from flat sessions of one corner each with both
+levels' extracted parasitics.
+
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
++====================+=================+=================+=================+=============+===============+==============+===============+==============+
+| bank pair 0        | 346             | 210             | 2               | 0           | 42.9          | 490.4        | 370.4         | 271.5        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| bank pair 1        | 375             | 229             | 1               | 2           | 68.8          | 424.6        | 390.2         | 242.9        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| bank pair 2        | 391             | 241             | 1               | 3           | 38.0          | 409.0        | 402.6         | 212.8        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| bank pair 3        | 336             | 212             | 1               | 1           | 60.9          | 470.6        | 388.6         | 253.9        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 0        | 342             | 208             | 2               | 0           | 68.8          | 391.7        | 387.3         | 216.8        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 1        | 398             | 242             | 2               | 2           | 100.5         | 407.1        | 423.7         | 217.3        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 2        | 408             | 252             | 2               | 3           | 101.0         | 396.5        | 422.7         | 207.6        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 3        | 354             | 223             | 2               | 1           | 59.5          | 376.3        | 380.6         | 202.5        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 4        | 366             | 222             | 3               | 0           | 67.2          | 373.7        | 386.1         | 204.3        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 5        | 394             | 240             | 2               | 2           | 89.0          | 396.8        | 410.9         | 210.9        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 6        | 414             | 254             | 2               | 3           | 121.7         | 399.3        | 424.8         | 210.3        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| partition 7        | 378             | 237             | 3               | 1           | 65.3          | 354.9        | 387.6         | 187.5        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+| tracker and export | 390             | 235             | 1               | 3           | 82.7          | 355.9        | 403.6         | 184.1        |
++--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
+
+The pair gates' worst setup paths start at the owed-count registers of their
+banks, and most partition gates' at the activity hold counter. Every check
+passes with 38 ps or more at SS.
