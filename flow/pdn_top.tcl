@@ -29,7 +29,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions, reached from M7 on their M6 supply pins
-define_pdn_grid -name partitions -macro -cells hpp_part -halo {0 0 0 0}
+# The top's M6 straps stop 0.1 um short of each partition, past the 0.072 um
+# that wide M6 needs. Cut at the edge, the ends of two VSS straps in the
+# channels sat 0.024 um from the 95.04 um partitions' corners (runs T19 to T21).
+define_pdn_grid -name partitions -macro -cells hpp_part -halo {0.1 0.1 0.1 0.1}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # register files, whose supply pins run on M4
