@@ -16,13 +16,13 @@ CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 
 check-floorplan: check-floorplan-cases check-floorplan-part check-floorplan-top
 
-check-floorplan-part:
+check-floorplan-part: $(PART_DEF) $(PART_ROUTED_DEF)
 	$(CHECK_FLOORPLAN) --level hpp_part --def $(PART_DEF) --routed-def $(PART_ROUTED_DEF) --lef $(FLOORPLAN_LEFS) \
 	  --settings $(PART_SETTINGS) --pending signoff/pending
 
 # The clock divider's toggle stays a plain flop: test_mode bypasses it in
 # shift and capture, and its output carries clk_cfg.
-check-floorplan-top:
+check-floorplan-top: $(TOP_DEF) $(PART_LEF)
 	$(CHECK_FLOORPLAN) --level hpp_top --def $(TOP_DEF) --lef $(FLOORPLAN_LEFS) $(PART_LEF) \
 	  --settings $(TOP_SETTINGS) --pending signoff/pending --non-scan 'u_clk_div.toggle*'
 
@@ -56,7 +56,7 @@ route_drc = status=0; for report in $(1); do \
 
 .PHONY: check-route-drc check-route-drc-cases
 
-check-route-drc: check-route-drc-cases
+check-route-drc: check-route-drc-cases $(ROUTE_DRC_REPORTS)
 	@$(call route_drc,$(ROUTE_DRC_REPORTS))
 
 check-route-drc-cases:

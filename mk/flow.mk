@@ -89,6 +89,9 @@ $(PART_DIR)/placed.odb: $(PART_DIR)/place.stamp
 	$(part_env) FLOW_CORNERS=ss REPORT_MODE=shift $(call layout,$(FLOW)/report.tcl,$(PART_DIR)/report_shift.log)
 	$(call picture,$(PART_DIR),placed,)
 
+# written by the place stage beside its database
+$(PART_DIR)/placed.def $(PART_DIR)/reports/scan_chains.txt: $(PART_DIR)/placed.odb ;
+
 $(PART_VIEWS)/sdc/hpp_part.func.sdc: $(PART_SDC)
 	@mkdir -p $(@D)
 	for file in hpp_part.common.sdc hpp_part.func.sdc; do grep -v set_driving_cell $(SDC_DIR)/$$file > $(@D)/$$file; done
@@ -135,6 +138,8 @@ $(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
 	$(top_env) FLOW_CORNERS=ss REPORT_MODE=func $(call layout,$(FLOW)/report.tcl,$(TOP_DIR)/report_func.log)
 	$(top_env) FLOW_CORNERS=ss REPORT_MODE=shift $(call layout,$(FLOW)/report.tcl,$(TOP_DIR)/report_shift.log)
 	$(call picture,$(TOP_DIR),placed,$(PART_VIEWS)/hpp_part.lef)
+
+$(TOP_DIR)/placed.def: $(TOP_DIR)/placed.odb ;
 
 synth-top: $(TOP_DIR)/synth.v
 floorplan-top: $(TOP_DIR)/floorplan.odb

@@ -54,6 +54,11 @@ $(PART_DIR)/finish.stamp: FORCE | $(PART_DIR)/eco.odb
 $(PART_DIR)/final.def: $(PART_DIR)/finish.stamp
 	$(call timed,finish,$(PART_DIR),$(part_route_env) FLOW_CORNERS='$(FINAL_CORNERS)' $(call layout,$(FLOW)/finish.tcl,$(PART_DIR)/finish.log))
 
+# written by the routing, ECO and finish stages beside their databases
+$(PART_DIR)/reports/route_drc.rpt: $(PART_DIR)/routed.odb ;
+$(PART_DIR)/reports/eco_drc.rpt: $(PART_DIR)/eco.odb ;
+$(PART_DIR)/final.odb $(PART_DIR)/final.v $(foreach corner,$(FINAL_CORNERS),$(PART_DIR)/parasitics/$(corner).spef): $(PART_DIR)/final.def ;
+
 $(PART_DIR)/final.gds: $(PART_DIR)/final.def $(FLOW)/gds_merge.py
 	$(call timed,gds,$(PART_DIR),$(call merge_gds,$(PART_DIR),hpp_part,$(TECH_LEF) $(CELL_LEFS),$(KIT_GDS)))
 
@@ -101,6 +106,12 @@ $(TOP_DIR)/finish.stamp: FORCE | $(TOP_DIR)/eco.odb
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.stamp
 	$(call timed,finish,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='$(FINAL_CORNERS)' $(call layout,$(FLOW)/finish.tcl,$(TOP_DIR)/finish.log))
+
+# The clock tree stage stitches the top's chains again, leaf by leaf.
+$(TOP_DIR)/reports/scan_chains.txt: $(TOP_DIR)/cts.odb ;
+$(TOP_DIR)/reports/route_drc.rpt: $(TOP_DIR)/routed.odb ;
+$(TOP_DIR)/reports/eco_drc.rpt: $(TOP_DIR)/eco.odb ;
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(foreach corner,$(FINAL_CORNERS),$(TOP_DIR)/parasitics/$(corner).spef): $(TOP_DIR)/final.def ;
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PART_DIR)/final.gds $(FLOW)/gds_merge.py
 	$(call timed,gds,$(TOP_DIR),$(call merge_gds,$(TOP_DIR),hpp_top,$(TECH_LEF) $(CELL_LEFS) $(PART_FINAL_VIEWS)/hpp_part.lef,$(KIT_GDS) $(PART_DIR)/final.gds))

@@ -40,13 +40,14 @@ scan_flush = rm -rf $(2) && mkdir -p $(2) && start=$$(date +%s) && \
 # The top's netlist holds the partitions as black boxes, so their own netlist
 # and chain lengths come in too.
 scan_top_options = --submodule $(SCAN_PART_NETLIST) --part-chains $(SCAN_PART_CHAINS)
+scan_inputs = $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS)
 
 scan-flush: scan-flush-part scan-flush-top
 
-scan-flush-part: $(SCAN_CELLS)
+scan-flush-part: $(SCAN_CELLS) $(SCAN_PART_NETLIST) $(SCAN_PART_CHAINS)
 	@$(call scan_flush,hpp_part,$(SCAN_DIR)/hpp_part,$(SCAN_PART_NETLIST),$(SCAN_PART_CHAINS),)
 
-scan-flush-top: $(SCAN_CELLS)
+scan-flush-top: $(SCAN_CELLS) $(scan_inputs)
 	@$(call scan_flush,hpp_top,$(SCAN_DIR)/hpp_top,$(SCAN_TOP_NETLIST),$(SCAN_TOP_CHAINS),$(scan_top_options))
 
 # broken chains
@@ -56,7 +57,7 @@ scan-flush-top: $(SCAN_CELLS)
 # moved clock adds the chain it is taken from.
 SCAN_BROKEN_CASES ?= hpp_part:1:cut hpp_part:0:skip hpp_part:1:clock:0 hpp_top:24:cut
 
-scan-flush-broken: $(SCAN_CELLS)
+scan-flush-broken: $(SCAN_CELLS) $(scan_inputs)
 	@status=0; for case in $(SCAN_BROKEN_CASES); do \
 	  IFS=: read level chain mode clock_chain <<< "$$case"; \
 	  dir=$(SCAN_DIR)/cases/scan_$${mode}_$${level}_chain$$chain; \
