@@ -5,7 +5,8 @@ BUILD := $(ROOT)/build
 
 export TMPDIR := /tmp
 
-.PHONY: all bench ci signoff signoff-design signoff-early signoff-routed-part signoff-routed-part-quick signoff-routed-top own-checks
+.PHONY: all bench ci ci-jobs signoff signoff-design signoff-design-part signoff-design-top signoff-early \
+  signoff-early-part signoff-early-top signoff-routed-part signoff-routed-part-quick signoff-routed-top own-checks
 
 all: gds-part views-final-part gds-top views-final-top
 
@@ -16,24 +17,42 @@ include $(wildcard mk/*.mk)
 # The routed groups judge every endpoint, constraint, macro, supply and net of
 # the finished layout; a failure that signoff/pending lists leaves them open.
 ROUTED_GROUPS := slack,electrical,routing,constrained,exceptions,sdc,macros,grid,placement
+DESIGN_GROUPS := lock,design,bench,coverage,mutants
+
+# cores of each run, empty for all of the machine's
+DESIGN_PART_CORES ?=
+DESIGN_TOP_CORES  ?=
+EARLY_CORES       ?=
+ROUTED_CORES      ?=
+signoff_cores = $(if $(strip $(1)),-j $(strip $(1)))
 
 signoff-routed-part: gds-part
-	signoff run signoff/hpp_part.toml --only $(ROUTED_GROUPS) --out $(BUILD)/signoff/part_routed
+	signoff run signoff/hpp_part.toml --only $(ROUTED_GROUPS) $(call signoff_cores,$(ROUTED_CORES)) --out $(BUILD)/signoff/part_routed
 
 # the quicker part of the routed groups, for CI
 signoff-routed-part-quick: gds-part
-	signoff run signoff/hpp_part.toml --only slack,electrical,routing,macros,grid --out $(BUILD)/signoff/part_routed
+	signoff run signoff/hpp_part.toml --only slack,electrical,routing,macros,grid $(call signoff_cores,$(ROUTED_CORES)) --out $(BUILD)/signoff/part_routed
 
 signoff-routed-top: gds-top
-	signoff run signoff/hpp_top.toml --only $(ROUTED_GROUPS) --out $(BUILD)/signoff/top_routed
+	signoff run signoff/hpp_top.toml --only $(ROUTED_GROUPS) $(call signoff_cores,$(ROUTED_CORES)) --out $(BUILD)/signoff/top_routed
 
-signoff-design:
-	signoff run signoff/hpp_part.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/part_design
-	signoff run signoff/hpp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/top_design
+signoff-design: signoff-design-part signoff-design-top
 
-signoff-early: place-part place-top
-	signoff run signoff/hpp_part.toml --early $(BUILD)/hpp_part/placed.def --out $(BUILD)/signoff/part_early
-	signoff run signoff/hpp_top.toml --early $(BUILD)/hpp_top/placed.def --out $(BUILD)/signoff/top_early
+signoff-design-part:
+	signoff run signoff/hpp_part.toml --only $(DESIGN_GROUPS) $(call signoff_cores,$(DESIGN_PART_CORES)) --out $(BUILD)/signoff/part_design
+
+signoff-design-top:
+	signoff run signoff/hpp_top.toml --only $(DESIGN_GROUPS) $(call signoff_cores,$(DESIGN_TOP_CORES)) --out $(BUILD)/signoff/top_design
+
+signoff-early: signoff-early-part signoff-early-top
+
+signoff-early-part: place-part
+	signoff run signoff/hpp_part.toml --early $(BUILD)/hpp_part/placed.def $(call signoff_cores,$(EARLY_CORES)) --out $(BUILD)/signoff/part_early
+
+# The top's run reads the routed partition's views where they exist, so it
+# waits for them and always judges the same inputs.
+signoff-early-top: place-top views-final-part
+	signoff run signoff/hpp_top.toml --early $(BUILD)/hpp_top/placed.def $(call signoff_cores,$(EARLY_CORES)) --out $(BUILD)/signoff/top_early
 
 # the project's own checks of the finished layouts, each with its bad case
 own-checks:
@@ -52,20 +71,22 @@ signoff: gds-part views-final-part gds-top views-final-top
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-# what CI runs: each step in order, so a failing one stops the run
+# what CI runs
+# One make runs every job, so that each file is built once, and starts a job
+# as soon as the files it reads are there. The design groups need no layout
+# and run beside the flow, and the partition's checks beside the top's layout.
+# Every tool keeps its own thread count, and a failing job fails the run.
 # The top's routed layout is judged by flat timing, the router's reports and
 # the early groups: sign-off's own timing of the routed top takes over an hour.
+CI_SLOTS := 6
+CI_SETTINGS := EQUIV_PART_DB=$(PART_DIR)/final.odb EQUIV_TOP_DB=$(TOP_DIR)/final.odb \
+  DESIGN_TOP_CORES=4 DESIGN_PART_CORES=3 EARLY_CORES=2 ROUTED_CORES=3
+
 ci:
-	$(MAKE) signoff-design
-	$(MAKE) place-part views-part gds-part views-final-part
-	$(MAKE) place-top
-	$(MAKE) signoff-early
-	$(MAKE) check-floorplan
-	$(MAKE) equiv-part EQUIV_PART_DB=$(BUILD)/hpp_part/final.odb
-	$(MAKE) signoff-routed-part-quick
-	$(MAKE) gds-top views-final-top
-	$(MAKE) equiv-top EQUIV_TOP_DB=$(BUILD)/hpp_top/final.odb
-	$(MAKE) check-route-drc
-	$(MAKE) flat-timing
-	$(MAKE) scan-flush scan-flush-broken
-	$(MAKE) four-state-reset four-state-reset-broken
+	$(MAKE) --no-print-directory -j $(CI_SLOTS) --output-sync=target ci-jobs $(CI_SETTINGS)
+
+# longest first, so that they start first
+ci-jobs: signoff-design-top gds-top views-final-top signoff-design-part \
+  four-state-reset four-state-reset-broken check-floorplan signoff-early \
+  gds-part views-final-part equiv-part signoff-routed-part-quick \
+  equiv-top check-route-drc flat-timing scan-flush scan-flush-broken
