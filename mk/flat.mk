@@ -22,18 +22,22 @@ flat_inputs = $(FLAT_TOP_DIR)/final.v $(FLAT_PART_DIR)/final.v \
 flat_env = FLAT_TOP_DIR=$(abspath $(FLAT_TOP_DIR)) FLAT_PART_DIR=$(abspath $(FLAT_PART_DIR)) \
   FLAT_DIR=$(abspath $(FLAT_DIR)) FLAT_SDC_DIR=$(abspath $(SDC_DIR)) FLAT_PENDING=$(abspath $(FLAT_PENDING))
 
-# Every session runs, even after one has failed, so that all reports are written.
+# Every session runs, even after one has failed, so that all reports are
+# written. The corners run side by side, and the modes of a corner in turn.
 flat-timing: $(flat_inputs)
 	@mkdir -p $(FLAT_DIR)/reports
-	@status=0; \
+	@status=0; jobs=; \
 	for corner in $(FLAT_CORNERS); do \
-	  for mode in $(FLAT_MODES); do \
-	    echo "flat timing: $$corner $$mode"; \
-	    rm -f $(FLAT_DIR)/$${corner}_$${mode}.txt; \
-	    ( $(call timed,flat_$${corner}_$${mode},$(FLAT_DIR),( $(flat_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
-	      $(call layout,$(FLOW)/flat_timing.tcl,$(FLAT_DIR)/$${corner}_$${mode}.log) )) ) || status=1; \
-	  done; \
+	  ( corner_status=0; \
+	    for mode in $(FLAT_MODES); do \
+	      echo "flat timing: $$corner $$mode"; \
+	      rm -f $(FLAT_DIR)/$${corner}_$${mode}.txt; \
+	      ( $(call timed,flat_$${corner}_$${mode},$(FLAT_DIR),( $(flat_env) FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	        $(call layout,$(FLOW)/flat_timing.tcl,$(FLAT_DIR)/$${corner}_$${mode}.log) )) ) || corner_status=1; \
+	    done; \
+	    exit $$corner_status ) & jobs="$$jobs $$!"; \
 	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
 	$(MAKE) --no-print-directory flat-summary || status=1; \
 	exit $$status
 
