@@ -80,13 +80,14 @@ signoff: gds-part views-final-part gds-top views-final-top
 # the early groups: sign-off's own timing of the routed top takes over an hour.
 CI_SLOTS := 6
 CI_SETTINGS := EQUIV_PART_DB=$(PART_DIR)/final.odb EQUIV_TOP_DB=$(TOP_DIR)/final.odb \
-  DESIGN_TOP_CORES=4 DESIGN_PART_CORES=3 EARLY_CORES=2 ROUTED_CORES=3
+  DESIGN_TOP_CORES=5 DESIGN_PART_CORES=2 EARLY_CORES=2 ROUTED_CORES=2
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_SLOTS) --output-sync=target ci-jobs $(CI_SETTINGS)
 
-# longest first, so that they start first
+# Of the jobs that are ready, make starts the first listed, so the longest
+# come first.
 ci-jobs: signoff-design-top gds-top views-final-top signoff-design-part \
-  four-state-reset four-state-reset-broken check-floorplan signoff-early \
-  gds-part views-final-part equiv-part signoff-routed-part-quick \
-  equiv-top check-route-drc flat-timing scan-flush scan-flush-broken
+  four-state-reset four-state-reset-broken signoff-early check-floorplan \
+  gds-part views-final-part signoff-routed-part-quick equiv-part \
+  flat-timing scan-flush scan-flush-broken equiv-top check-route-drc
