@@ -131,18 +131,18 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T21, timed flat across both levels with each level's extracted parasitics,
+T22, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
 Leaf figures are the mid-point of the early and late arrival at each
 register's clock pin, the partitions' registers included.
 
-Every target is met at both corners. The leaves sit 15 to 65 ps later than
+Every target is met at both corners. The leaves sit 12 to 51 ps later than
 the first target of 530 ps, because the trunk was cut into pieces of at most
 60 um to make it scale with the corner (taps at 315 to 331 ps at SS in run
 T14, against 250 ps), and the branches are padded towards the latest one.
-``clk_cfg`` measured 382 to 393 ps at SS and 215 to 223 ps at FF, and each
-``clk_trcK`` 226 to 256 ps at SS, within their targets. Of the 18,244
+``clk_cfg`` measured 381 to 388 ps at SS and 214 to 219 ps at FF, and each
+``clk_trcK`` 226 to 253 ps at SS, within their targets. Of the 18,244
 ``clk_prof`` registers, 17,281 (94.7%) sit behind trunk gates, and no cell
 is SLVT.
 
@@ -178,165 +178,165 @@ is SLVT.
      - 530
      - 60
      - -
-     - 571 to 592
-     - 21
+     - 542 to 578
+     - 36
      - -
-     - 349 to 362
-     - 13
+     - 331 to 355
+     - 24
    * - tracker and export
      - west region
      - 250
      - 530
      - 60
-     - 390
-     - 569 to 587
-     - 18
-     - 235
-     - 341 to 360
-     - 19
+     - 366
+     - 548 to 562
+     - 14
+     - 221
+     - 329 to 341
+     - 12
    * - partition 0
      - column 0
      - 250
      - 530
      - 60
-     - 342
-     - 554 to 581
-     - 27
-     - 208
-     - 336 to 354
-     - 18
+     - 348
+     - 545 to 571
+     - 26
+     - 211
+     - 330 to 347
+     - 17
    * - partition 4
      - column 0
      - 250
      - 530
      - 60
-     - 366
-     - 562 to 575
-     - 13
-     - 222
-     - 338 to 348
-     - 10
+     - 348
+     - 546 to 570
+     - 24
+     - 211
+     - 330 to 347
+     - 17
    * - bank pair 0
      - column 0
      - 250
      - 530
      - 60
-     - 346
-     - 544 to 579
-     - 35
-     - 210
-     - 327 to 353
-     - 27
+     - 348
+     - 552 to 576
+     - 25
+     - 211
+     - 330 to 350
+     - 20
    * - partition 1
      - column 1
      - 250
      - 530
      - 60
-     - 398
-     - 573 to 578
-     - 5
+     - 396
+     - 562 to 581
+     - 19
      - 242
-     - 344 to 351
-     - 6
+     - 339 to 354
+     - 15
    * - partition 5
      - column 1
      - 250
      - 530
      - 60
-     - 394
-     - 564 to 585
-     - 21
-     - 240
-     - 340 to 356
-     - 15
+     - 386
+     - 563 to 578
+     - 16
+     - 237
+     - 341 to 354
+     - 13
    * - bank pair 1
      - column 1
      - 250
      - 530
      - 60
-     - 375
-     - 567 to 593
-     - 26
-     - 229
-     - 341 to 363
-     - 22
+     - 373
+     - 564 to 580
+     - 16
+     - 228
+     - 340 to 353
+     - 13
    * - partition 2
      - column 2
      - 250
      - 530
      - 60
-     - 408
-     - 576 to 587
+     - 390
+     - 553 to 566
+     - 14
+     - 240
+     - 334 to 345
      - 11
-     - 252
-     - 349 to 358
-     - 9
    * - partition 6
      - column 2
      - 250
      - 530
      - 60
-     - 414
-     - 571 to 586
-     - 16
-     - 254
-     - 345 to 357
-     - 12
+     - 390
+     - 550 to 565
+     - 15
+     - 240
+     - 332 to 343
+     - 11
    * - bank pair 2
      - column 2
      - 250
      - 530
      - 60
      - 391
-     - 565 to 593
-     - 27
-     - 241
-     - 338 to 360
-     - 22
+     - 548 to 574
+     - 26
+     - 240
+     - 332 to 348
+     - 16
    * - partition 3
      - column 3
      - 250
      - 530
      - 60
-     - 354
-     - 562 to 573
-     - 11
-     - 223
-     - 347 to 357
-     - 10
+     - 379
+     - 552 to 575
+     - 24
+     - 238
+     - 340 to 360
+     - 20
    * - partition 7
      - column 3
      - 250
      - 530
      - 60
-     - 378
-     - 561 to 576
-     - 15
-     - 237
-     - 343 to 356
-     - 13
+     - 360
+     - 546 to 567
+     - 21
+     - 227
+     - 340 to 356
+     - 16
    * - bank pair 3
      - column 3
      - 250
      - 530
      - 60
-     - 336
-     - 556 to 593
-     - 37
-     - 212
-     - 344 to 369
-     - 25
+     - 338
+     - 548 to 581
+     - 33
+     - 213
+     - 339 to 367
+     - 28
    * - whole block
      - all regions
      - 250
      - 530
      - 120
      - -
-     - 544 to 593
-     - 50
+     - 542 to 581
+     - 39
      - -
-     - 327 to 369
-     - 42
+     - 329 to 367
+     - 38
 
 The ungated region's leaves sit in the west region and in every column, so
 its skew is measured over all of them. The whole-block skew is taken over
@@ -370,10 +370,11 @@ at 713 ps, padded every other branch by 25 to 80 ps, and left the leaves at
 up to 666 ps against the 650 ps target, with the region means 57 ps apart.
 Less the pads that it added, they were about 27 ps apart. The branches are now balanced
 after routing, on the extracted wires in the ECO stage, and a branch gets
-only the whole pads that keep it at or below the latest one. In run T21 the
-extracted branch means came within 24 ps of each other, so no pad was added.
+only the whole pads that keep it at or below the latest one. In run T22 the
+extracted branch means came within 35 ps of each other, and two branches
+got one pad each.
 
-``clk_cfg`` also came about 70 ps earlier between T19 and T21. Synthesis renames the
+``clk_cfg`` also came about 70 ps earlier between T19 and T22. Synthesis renames the
 inverter and the bypass mux between the toggle and the output buffer, so the
 move of the divider's cells to the root missed them, and the mux drove
 3.8 fF of wire to the output buffer. Both are now placed at the root, and the
@@ -382,39 +383,40 @@ cells of the same size.
 
 Each gate's enable is checked as a clock-gating setup and hold check at the
 ICG's enable pin. The table gives the gate arrival and that slack in the
-functional mode of run T21, from flat sessions of one corner each with both
+functional mode of run T22, from flat sessions of one corner each with both
 levels' extracted parasitics.
 
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
 +====================+=================+=================+=================+=============+===============+==============+===============+==============+
-| bank pair 0        | 346             | 210             | 2               | 0           | 42.9          | 490.4        | 370.4         | 271.5        |
+| bank pair 0        | 349             | 211             | 1               | 1           | 58.2          | 458.0        | 383.3         | 250.0        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 1        | 375             | 229             | 1               | 2           | 68.8          | 424.6        | 390.2         | 242.9        |
+| bank pair 1        | 373             | 229             | 2               | 0           | 56.0          | 396.4        | 397.3         | 224.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 2        | 391             | 241             | 1               | 3           | 38.0          | 409.0        | 402.6         | 212.8        |
+| bank pair 2        | 391             | 240             | 1               | 3           | 56.0          | 403.7        | 398.9         | 207.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 3        | 336             | 212             | 1               | 1           | 60.9          | 470.6        | 388.6         | 253.9        |
+| bank pair 3        | 338             | 213             | 1               | 1           | 60.8          | 461.6        | 391.8         | 247.7        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 0        | 342             | 208             | 2               | 0           | 68.8          | 391.7        | 387.3         | 216.8        |
+| partition 0        | 348             | 211             | 1               | 0           | 112.8         | 368.4        | 406.8         | 201.9        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 1        | 398             | 242             | 2               | 2           | 100.5         | 407.1        | 423.7         | 217.3        |
+| partition 1        | 396             | 242             | 3               | 1           | 147.1         | 370.2        | 442.4         | 197.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 2        | 408             | 252             | 2               | 3           | 101.0         | 396.5        | 422.7         | 207.6        |
+| partition 2        | 390             | 240             | 1               | 3           | 136.1         | 397.8        | 431.1         | 206.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 3        | 354             | 223             | 2               | 1           | 59.5          | 376.3        | 380.6         | 202.5        |
+| partition 3        | 379             | 238             | 3               | 1           | 90.2          | 325.1        | 413.9         | 173.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 4        | 366             | 222             | 3               | 0           | 67.2          | 373.7        | 386.1         | 204.3        |
+| partition 4        | 348             | 211             | 1               | 1           | 96.6          | 365.0        | 398.9         | 197.0        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 5        | 394             | 240             | 2               | 2           | 89.0          | 396.8        | 410.9         | 210.9        |
+| partition 5        | 386             | 237             | 3               | 1           | 140.4         | 381.2        | 431.8         | 205.0        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 6        | 414             | 254             | 2               | 3           | 121.7         | 399.3        | 424.8         | 210.3        |
+| partition 6        | 390             | 240             | 1               | 3           | 104.2         | 409.7        | 415.0         | 217.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 7        | 378             | 237             | 3               | 1           | 65.3          | 354.9        | 387.6         | 187.5        |
+| partition 7        | 360             | 227             | 2               | 1           | 89.1          | 363.2        | 403.7         | 195.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| tracker and export | 390             | 235             | 1               | 3           | 82.7          | 355.9        | 403.6         | 184.1        |
+| tracker and export | 365             | 221             | 1               | 2           | 88.1          | 347.6        | 403.6         | 178.5        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 
-The pair gates' worst setup paths start at the owed-count registers of their
-banks, and most partition gates' at the activity hold counter. Every check
-passes with 38 ps or more at SS.
+The worst setup paths start at the owed-count registers of a bank or at an
+ingress head request for the pair gates, and at the activity hold counter
+for most other gates. Every check passes, setup with 56 ps or more at SS and
+hold with 173 ps or more at FF.

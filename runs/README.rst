@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Setup WNS and TNS are at SS with
 5% OCV and 25 ps setup uncertainty, hold is at the corner named. Placement runs
 use ideal clocks, so their hold figures mean little. Routed runs give the
-flow's own extraction after the ECO stage, except P4, P5 and R-P3, whose
+flow's own extraction after the ECO stage, except P4, P5, P6 and R-P3, whose
 figures are sign-off's slack group; the partition's figures from its extraction read
 about 7 ps worse than sign-off's. Flat timing and the clock report of the
 final layouts are in records/top_clock_routing.rst and in *clk_prof trunk
@@ -45,10 +45,18 @@ T14   top     route+ECO    func  -19.8     -748.7    +7.3 (FF)   n/a       0    
 P5    part    route+ECO    func  +10.5     0         +12.0 (FF)  n/a       0     43,249  71%       records/repair_price.rst
 T17   top     route+ECO    func  +8.0      0         +7.3 (FF)   n/a       0     120,635 70%       records/repair_price.rst
 T18   top     route+ECO    func  +6.8      0         +7.3 (FF)   n/a       0     122,777 70%       records/repair_price.rst
+P6    part    route+ECO    func  +10.2     0         +11.5 (FF)  n/a       0     42,707  65.8%     records/partition_utilization.rst
+T19   top     route+ECO    func  -3.4      -9.0      +7.5 (FF)   n/a       n/a   122,525 71%       records/top_branch_balance.rst
+T20   top     route+ECO    func  +12.2     0         +7.6 (FF)   n/a       2     136,800 71%       records/top_branch_balance.rst
+T21   top     route+ECO    func  +11.7     0         +7.7 (FF)   n/a       2     136,325 71%       records/top_branch_balance.rst
+T22   top     route+ECO    func  +11.9     0         +7.7 (FF)   n/a       0     135,623 71%       records/top_branch_balance.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================
 
 The layouts of P5 and T18 were rebuilt from commit 03bb3f0 with 8 layout
 threads and gave the same figures (partition ECO setup +2.78 ps and hold
 +12.06 ps, top +6.77 ps and +7.34 ps, 43,249 and 122,777 instances).
+P6 and T22 are the layouts of the flow as committed at 09288d5. T19a, a
+top on P6 with the RTL before the ingress change, appears only in
+records/top_branch_balance.rst.
 records/mutant_tests.rst covers the tests that the mutant check's survivors
 called for.
