@@ -62,7 +62,7 @@ hold, sign-off ``slack`` group          +12.0 ps       +11.5 ps
 ======================================= ============== ==============
 
 The flow figures come from the ECO logs and the utilization from
-``make check-floorplan-part``. The sign-off figures of P5 come from its whole
-run at commit e6b9bd1, those of P6 from ``signoff run --only
-slack,electrical`` on the layout of commit 5a8c98a. Both layouts build in
+``make check-floorplan-part``. The sign-off figures come from the whole
+runs of each layout: P5 at commit e6b9bd1, P6 at commit 790075e, which
+ended in SIGNOFF PASS with the die area goal met (runs/signoff/hpp_part.txt). Both layouts build in
 about 3 minutes on 8 threads, and each built twice gave the same figures.
