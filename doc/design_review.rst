@@ -300,10 +300,11 @@ Found in writing the specification, the models and the RTL
      - The victim for the next cycle leaves out the current victim slot. A
        slot allocated two cycles earlier can still be chosen, and the victim
        after a reset is not specified. Both are stated behaviour.
-     - ``bench run test=collisions`` (a hit on the victim slot). ``bench run
-       test=export`` fails in the four-state simulator because the reference
-       model still assumes one victim phase after a trace reset.
-     - stated, bench open
+     - ``bench run test=collisions`` (a hit on the victim slot), and ``bench
+       run test=export`` in both simulators, whose reference model follows both
+       victim phases after a trace reset until the count readout or the drop
+       counter tells them apart
+     - stated
    * - A5
      - The candidate chain keeps only the larger of two candidates at each
        stage, so a hot path can miss the tracker while a hotter one passes the
