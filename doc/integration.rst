@@ -171,7 +171,7 @@ rail, and the chip's own drop up to those straps comes on top of the 3%.
 +===========+========+==========================+==========================+============================================+
 | partition | 1%     | 0.157% (1.10 mV)         | 0.144% (1.01 mV)         | whole sign-off run at 790075e on P6        |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| top       | 2%     | @FROM-TOP-SIGNOFF@       | @FROM-TOP-SIGNOFF@       | top's sign-off run on T22                  |
+| top       | 2%     | @FROM-TOP-SIGNOFF@       | @FROM-TOP-SIGNOFF@       | top's sign-off run at bff293d on T22       |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 | sum       | 3%     | @FROM-TOP-SIGNOFF@       | @FROM-TOP-SIGNOFF@       | ``make ir-sum`` on the two runs            |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
@@ -191,8 +191,8 @@ Consumption
 | one register file         | 2.5 mW (estimate)  | assumed by the top's sign-off (``macro_mw``), 40 mW |
 |                           |                    | for the sixteen                                     |
 +---------------------------+--------------------+-----------------------------------------------------+
-| whole block               | @FROM-TOP-SIGNOFF@ | top's sign-off run on T22, which counts each        |
-|                           |                    | partition with its own run's figure                 |
+| whole block               | @FROM-TOP-SIGNOFF@ | top's sign-off run at bff293d on T22, which counts  |
+|                           |                    | each partition with its own run's figure            |
 +---------------------------+--------------------+-----------------------------------------------------+
 
 The register file has only a typical view, so the 2.5 mW that sign-off adds
@@ -447,8 +447,8 @@ Timing
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | flat across both levels, functional    | +6.6 ps            | +1.6 ps            | ``make flat-timing`` on T22            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views,        | @FROM-TOP-SIGNOFF@ | @FROM-TOP-SIGNOFF@ | top's sign-off run on T22              |
-| sign-off                               |                    |                    |                                        |
+| top with the partition's views,        | +18.8 ps           | +7.5 ps            | top's sign-off run at bff293d on T22   |
+| sign-off, functional                   |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 
 The corners are SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with 5% OCV on every
@@ -542,8 +542,8 @@ The DRC deck runs on a random sample of windows, and leaves aside markers in
 rules that the kit's stock blocks break too.
 
 =================================== ============================= ============================
-check                               partition, whole run at       top, sign-off run on T22
-                                    790075e on P6
+check                               partition, whole run at       top, sign-off run at
+                                    790075e on P6                 bff293d on T22
 =================================== ============================= ============================
 DRC windows checked                 36 of 100                     @FROM-TOP-SIGNOFF@
 DRC markers not judged              21,647 in 11 rules            @FROM-TOP-SIGNOFF@

@@ -57,11 +57,11 @@ partition and 583 ps in the top. In scan shift the same shares apply to the
 retire ports and 1500 ps inside for a crossing.
 
 The split adds up to one period only when the port registers of the two
-levels see the same mean clock arrival, since the top's tree was balanced on
-the latency in the partition's view. Any difference moves time from one side
-to the other, and only flat timing across both levels shows it. In run T22
-that shows +6.6 ps of setup slack at SS and +1.6 ps of hold slack at FF
-(``make flat-timing``).
+levels see the same mean clock arrival. The top's tree was balanced against
+the latency in the partition's view to that end, and any difference that
+remains moves time from one side to the other, which only flat timing across
+both levels shows. In run T22 flat timing shows +6.6 ps of setup slack at SS
+and +1.6 ps of hold slack at FF (``make flat-timing``).
 
 
 Budgets and measured slack
@@ -72,7 +72,7 @@ of the 5000 ps shift period. Slack is the least over the group's pins in the
 functional mode, in ps. For an output it is the slack at the pin, and for an
 input that of the endpoints whose worst path starts at the pin. The
 partition's figures come from its whole sign-off run at 790075e on run P6,
-and the top's from its sign-off run on run T22.
+and the top's from its sign-off run at bff293d on run T22.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +98,8 @@ and the top's from its sign-off run on run T22.
      - 65%
      - +69.1
      - +30.8
-     - @FROM-TOP-SIGNOFF@
-     - @FROM-TOP-SIGNOFF@
+     - +168.8
+     - +7.5
    * - top
      - ``axil_*`` in and out
      - ``clk_cfg``
@@ -108,8 +108,8 @@ and the top's from its sign-off run on run T22.
      - 42%
      - +393.9
      - +113.2
-     - @FROM-TOP-SIGNOFF@
-     - @FROM-TOP-SIGNOFF@
+     - +684.7
+     - +41.3
    * - top
      - ``exp_ready`` in, ``exp_valid``, ``exp_data``, ``exp_last`` out
      - ``clk_prof``
@@ -118,8 +118,8 @@ and the top's from its sign-off run on run T22.
      - 45%
      - +18.8
      - +82.9
-     - @FROM-TOP-SIGNOFF@
-     - @FROM-TOP-SIGNOFF@
+     - +207.2
+     - +43.3
    * - top
      - ``cfg_phase`` out
      - ``clk_prof``
@@ -128,8 +128,8 @@ and the top's from its sign-off run on run T22.
      - 45%
      - +271.4
      - +140.8
-     - @FROM-TOP-SIGNOFF@
-     - @FROM-TOP-SIGNOFF@
+     - +358.5
+     - +59.3
    * - top
      - ``scan_in``, ``scan_out``
      - clock of the chain
@@ -139,7 +139,7 @@ and the top's from its sign-off run on run T22.
      - not timed
      - +46.7
      - not timed
-     - @FROM-TOP-SIGNOFF@
+     - +9.3
    * - top
      - ``rst_prof_n``, ``rst_cfg_n``, ``rst_trcK_n`` in
      - none
@@ -149,7 +149,7 @@ and the top's from its sign-off run on run T22.
      - 5000, 3500
      - +491.3
      - removed
-     - @FROM-TOP-SIGNOFF@
+     - +563.7
      - removed
    * - top
      - ``scan_en``, ``test_mode`` in
@@ -249,9 +249,11 @@ K runs from 0 to 7, so each top row with K stands for eight groups. For the
 asynchronous rows the shift column gives the bound in ps, and their slack is
 against the bound. At the partition the worst setup slack of all, +10.2 ps,
 is the synchronous ``rst_prof_n`` into the credit counter, and the worst hold
-slack at a port, +13.9 ps at FF, is a retire input. At the top the tightest
-group is the export link, where ``exp_ready`` reaches the data register with
-+18.8 ps at SS.
+slack at a port, +13.9 ps at FF, is a retire input. At the top the export
+link is the tightest for setup, where ``exp_ready`` reaches the data register
+with +18.8 ps at SS, and a retire input for hold, with +7.5 ps at FF. These
+are also the top's worst setup slack at SS and worst hold slack at FF in the
+functional mode.
 
 In shift every group of the partition keeps at least +1260 ps of setup slack
 at SS, and every group of the top at least +1528 ps, and hold at SS is as in
