@@ -78,10 +78,10 @@ Not traced
 ----------
 
 Without the global-route balance, the repair on the global routes buffered
-14,323 nets (15,172 buffers) that it found to need sharper edges over the
-partitions, where the same repair in T18 and T19a buffered 4 nets and 1.
+13,965 nets (14,819 buffers) in run T22, and 14,323 nets in T21, that it
+found to need sharper edges over the partitions, where the same repair in T18 and T19a buffered 4 nets and 1.
 The top's own cells went from 109,040 (15,458 um2) in T19 to 122,840
-(16,654 um2). A trial with a fresh estimate inside the incremental session
+(16,654 um2) in T21 and 122,138 (16,609 um2) in T22. A trial with a fresh estimate inside the incremental session
 gave the same count, so the balance's estimate was not the cause. We
 suspect that the balance's detailed placement left that repair on placement
 estimates, but did not check it.
