@@ -14,6 +14,14 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offs
 # spine's height, so its straps come at half the M5 density and leave it to the crossbar.
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.2
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# On the 446.04 um die the last M7 pair of that pitch falls outside the core,
+# so bank 7's register files at the east edge hung from one VSS strap on
+# their west side and dropped 14.2 mV on VSS, 2.03% against the 2% limit (run
+# T22). One more pair runs 0.1 um inside the core's east edge.
+set core_box [[ord::get_db_block] getCoreArea]
+set core_width [expr {double([$core_box xMax] - [$core_box xMin]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 \
+  -offset [expr {$core_width - 2 * 0.544 - 0.128 - 0.1}] -number_of_straps 1
 # M8 and M9 carry no signals. At a pitch of 21.6 um the last M9 pair ended 18 um
 # short of the east edge, and bank 7's register files there dropped 17.1 mV on
 # VSS against about 10 mV for the others (run T14); at 10.8 um no register file
