@@ -131,18 +131,18 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T22, timed flat across both levels with each level's extracted parasitics,
+T23, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
 Leaf figures are the mid-point of the early and late arrival at each
 register's clock pin, the partitions' registers included.
 
-Every target is met at both corners. The leaves sit 12 to 51 ps later than
+Every target is met at both corners. The leaves sit 27 to 82 ps later than
 the first target of 530 ps, because the trunk was cut into pieces of at most
 60 um to make it scale with the corner (taps at 315 to 331 ps at SS in run
 T14, against 250 ps), and the branches are padded towards the latest one.
-``clk_cfg`` measured 381 to 388 ps at SS and 214 to 219 ps at FF, and each
-``clk_trcK`` 226 to 253 ps at SS, within their targets. Of the 18,244
+``clk_cfg`` measured 377 to 386 ps at SS and 212 to 220 ps at FF, and each
+``clk_trcK`` 226 to 254 ps at SS, within their targets. Of the 18,244
 ``clk_prof`` registers, 17,281 (94.7%) sit behind trunk gates, and no cell
 is SLVT.
 
@@ -178,165 +178,165 @@ is SLVT.
      - 530
      - 60
      - -
-     - 542 to 578
-     - 36
+     - 580 to 599
+     - 19
      - -
-     - 331 to 355
-     - 24
+     - 349 to 368
+     - 19
    * - tracker and export
      - west region
      - 250
      - 530
      - 60
-     - 366
-     - 548 to 562
-     - 14
-     - 221
-     - 329 to 341
-     - 12
+     - 390
+     - 562 to 580
+     - 18
+     - 235
+     - 335 to 351
+     - 16
    * - partition 0
      - column 0
      - 250
      - 530
      - 60
-     - 348
-     - 545 to 571
-     - 26
-     - 211
-     - 330 to 347
-     - 17
+     - 369
+     - 570 to 605
+     - 35
+     - 224
+     - 344 to 365
+     - 21
    * - partition 4
      - column 0
      - 250
      - 530
      - 60
-     - 348
-     - 546 to 570
-     - 24
-     - 211
-     - 330 to 347
-     - 17
+     - 367
+     - 582 to 590
+     - 8
+     - 222
+     - 351 to 356
+     - 5
    * - bank pair 0
      - column 0
      - 250
      - 530
      - 60
-     - 348
-     - 552 to 576
+     - 386
+     - 580 to 612
+     - 32
+     - 234
+     - 348 to 373
      - 25
-     - 211
-     - 330 to 350
-     - 20
    * - partition 1
      - column 1
      - 250
      - 530
      - 60
-     - 396
-     - 562 to 581
-     - 19
-     - 242
-     - 339 to 354
-     - 15
+     - 417
+     - 593 to 597
+     - 4
+     - 254
+     - 357 to 362
+     - 5
    * - partition 5
      - column 1
      - 250
      - 530
      - 60
-     - 386
-     - 563 to 578
-     - 16
-     - 237
-     - 341 to 354
-     - 13
+     - 422
+     - 581 to 598
+     - 18
+     - 256
+     - 350 to 365
+     - 15
    * - bank pair 1
      - column 1
      - 250
      - 530
      - 60
-     - 373
-     - 564 to 580
-     - 16
-     - 228
-     - 340 to 353
-     - 13
+     - 375
+     - 565 to 580
+     - 14
+     - 229
+     - 343 to 352
+     - 8
    * - partition 2
      - column 2
      - 250
      - 530
      - 60
-     - 390
-     - 553 to 566
-     - 14
-     - 240
-     - 334 to 345
-     - 11
+     - 412
+     - 567 to 592
+     - 25
+     - 252
+     - 342 to 361
+     - 19
    * - partition 6
      - column 2
      - 250
      - 530
      - 60
-     - 390
-     - 550 to 565
-     - 15
-     - 240
-     - 332 to 343
-     - 11
+     - 412
+     - 575 to 591
+     - 17
+     - 253
+     - 348 to 361
+     - 13
    * - bank pair 2
      - column 2
      - 250
      - 530
      - 60
-     - 391
-     - 548 to 574
+     - 387
+     - 569 to 602
+     - 34
+     - 238
+     - 345 to 370
      - 26
-     - 240
-     - 332 to 348
-     - 16
    * - partition 3
      - column 3
      - 250
      - 530
      - 60
-     - 379
-     - 552 to 575
-     - 24
-     - 238
-     - 340 to 360
+     - 384
+     - 581 to 601
      - 20
+     - 239
+     - 356 to 368
+     - 12
    * - partition 7
      - column 3
      - 250
      - 530
      - 60
-     - 360
-     - 546 to 567
+     - 402
+     - 583 to 604
      - 21
-     - 227
-     - 340 to 356
-     - 16
+     - 251
+     - 360 to 375
+     - 15
    * - bank pair 3
      - column 3
      - 250
      - 530
      - 60
-     - 338
-     - 548 to 581
-     - 33
-     - 213
-     - 339 to 367
-     - 28
+     - 360
+     - 557 to 582
+     - 25
+     - 226
+     - 340 to 362
+     - 21
    * - whole block
      - all regions
      - 250
      - 530
      - 120
      - -
-     - 542 to 581
-     - 39
+     - 557 to 612
+     - 55
      - -
-     - 329 to 367
-     - 38
+     - 335 to 375
+     - 40
 
 The ungated region's leaves sit in the west region and in every column, so
 its skew is measured over all of them. The whole-block skew is taken over
@@ -370,11 +370,11 @@ at 713 ps, padded every other branch by 25 to 80 ps, and left the leaves at
 up to 666 ps against the 650 ps target, with the region means 57 ps apart.
 Less the pads that it added, they were about 27 ps apart. The branches are now balanced
 after routing, on the extracted wires in the ECO stage, and a branch gets
-only the whole pads that keep it at or below the latest one. In run T22 the
-extracted branch means came within 35 ps of each other, and two branches
+only the whole pads that keep it at or below the latest one. In run T23 the
+extracted branch means came within 35 ps of each other, and four branches
 got one pad each.
 
-``clk_cfg`` also came about 70 ps earlier between T19 and T22. Synthesis renames the
+``clk_cfg`` also came about 70 ps earlier between T19 and T23. Synthesis renames the
 inverter and the bypass mux between the toggle and the output buffer, so the
 move of the divider's cells to the root missed them, and the mux drove
 3.8 fF of wire to the output buffer. Both are now placed at the root, and the
@@ -383,40 +383,40 @@ cells of the same size.
 
 Each gate's enable is checked as a clock-gating setup and hold check at the
 ICG's enable pin. The table gives the gate arrival and that slack in the
-functional mode of run T22, from flat sessions of one corner each with both
+functional mode of run T23, from flat sessions of one corner each with both
 levels' extracted parasitics.
 
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
 +====================+=================+=================+=================+=============+===============+==============+===============+==============+
-| bank pair 0        | 349             | 211             | 1               | 1           | 58.2          | 458.0        | 383.3         | 250.0        |
+| bank pair 0        | 386             | 234             | 3               | 0           | 55.7          | 441.7        | 393.3         | 239.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 1        | 373             | 229             | 2               | 0           | 56.0          | 396.4        | 397.3         | 224.4        |
+| bank pair 1        | 375             | 229             | 1               | 2           | 61.7          | 460.6        | 395.5         | 250.8        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 2        | 391             | 240             | 1               | 3           | 56.0          | 403.7        | 398.9         | 207.6        |
+| bank pair 2        | 387             | 238             | 1               | 3           | 60.4          | 436.6        | 405.2         | 229.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 3        | 338             | 213             | 1               | 1           | 60.8          | 461.6        | 391.8         | 247.7        |
+| bank pair 3        | 360             | 226             | 1               | 2           | 62.8          | 452.7        | 388.7         | 245.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 0        | 348             | 211             | 1               | 0           | 112.8         | 368.4        | 406.8         | 201.9        |
+| partition 0        | 369             | 224             | 2               | 1           | 86.8          | 375.9        | 399.4         | 203.2        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 1        | 396             | 242             | 3               | 1           | 147.1         | 370.2        | 442.4         | 197.1        |
+| partition 1        | 417             | 254             | 2               | 2           | 99.8          | 394.7        | 431.4         | 206.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 2        | 390             | 240             | 1               | 3           | 136.1         | 397.8        | 431.1         | 206.4        |
+| partition 2        | 412             | 252             | 2               | 3           | 97.7          | 379.7        | 415.3         | 198.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 3        | 379             | 238             | 3               | 1           | 90.2          | 325.1        | 413.9         | 173.6        |
+| partition 3        | 384             | 239             | 1               | 3           | 74.8          | 364.7        | 402.3         | 195.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 4        | 348             | 211             | 1               | 1           | 96.6          | 365.0        | 398.9         | 197.0        |
+| partition 4        | 367             | 222             | 2               | 0           | 115.0         | 389.8        | 413.5         | 211.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 5        | 386             | 237             | 3               | 1           | 140.4         | 381.2        | 431.8         | 205.0        |
+| partition 5        | 421             | 257             | 2               | 2           | 134.1         | 353.2        | 436.4         | 186.9        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 6        | 390             | 240             | 1               | 3           | 104.2         | 409.7        | 415.0         | 217.3        |
+| partition 6        | 412             | 253             | 2               | 3           | 95.7          | 416.7        | 414.1         | 218.5        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 7        | 360             | 227             | 2               | 1           | 89.1          | 363.2        | 403.7         | 195.1        |
+| partition 7        | 402             | 251             | 2               | 3           | 95.5          | 348.4        | 413.7         | 184.0        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| tracker and export | 365             | 221             | 1               | 2           | 88.1          | 347.6        | 403.6         | 178.5        |
+| tracker and export | 390             | 235             | 1               | 3           | 76.7          | 353.0        | 395.8         | 188.2        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 
-The worst setup paths start at the owed-count registers of a bank or at an
-ingress head request for the pair gates, and at the activity hold counter
-for most other gates. Every check passes, setup with 56 ps or more at SS and
-hold with 173 ps or more at FF.
+The worst setup paths start at the owed-count registers of a bank for the
+pair gates, and at the activity hold counter, the profiler reset or the
+sweep tick for the others. Every check passes, setup with 55 ps or more at
+SS and hold with 184 ps or more at FF.

@@ -50,12 +50,13 @@ T19   top     route+ECO    func  -3.4      -9.0      +7.5 (FF)   n/a       n/a  
 T20   top     route+ECO    func  +12.2     0         +7.6 (FF)   n/a       2     136,800 71%       records/top_branch_balance.rst
 T21   top     route+ECO    func  +11.7     0         +7.7 (FF)   n/a       2     136,325 71%       records/top_branch_balance.rst
 T22   top     route+ECO    func  +11.9     0         +7.7 (FF)   n/a       0     135,623 71%       records/top_branch_balance.rst
+T23   top     route+ECO    func  +7.9      0         +7.5 (FF)   n/a       0     136,527 71%       records/top_branch_balance.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========= ===================================
 
 The layouts of P5 and T18 were rebuilt from commit 03bb3f0 with 8 layout
 threads and gave the same figures (partition ECO setup +2.78 ps and hold
 +12.06 ps, top +6.77 ps and +7.34 ps, 43,249 and 122,777 instances).
-P6 and T22 are the layouts of the flow as committed at 09288d5. T19a, a
+P6 and T23 are the layouts of the flow as committed at 7a15d28. T19a, a
 top on P6 with the RTL before the ingress change, appears only in
 records/top_branch_balance.rst.
 records/mutant_tests.rst covers the tests that the mutant check's survivors

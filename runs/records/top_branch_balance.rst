@@ -49,29 +49,36 @@ pads to the nearest whole pad. That put 25 ps on six branches whose gap was
 14 to 21 ps and raised the latest mean from 628 to 639 ps, so the rule now
 keeps every branch at or below the latest. Run T21 has both fixes in full.
 
-=================================== ============== ============== ============== ==============
-figure                              T19            T20            T21            T22
-=================================== ============== ============== ============== ==============
-setup after the ECO (flow, SS)      -3.43 ps       +12.19 ps      +11.65 ps      +11.86 ps
-hold after the ECO (flow, FF)       +7.51 ps       +7.58 ps       +7.73 ps       +7.72 ps
-flat setup, SS func                 -12.6 ps       +6.6 ps        +6.6 ps        +6.6 ps
-flat hold, FF                       +3.0 ps        +2.7 ps        +3.0 ps        +1.6 ps
-``clk_prof`` leaves, SS             561 to 666 ps  555 to 608 ps  544 to 593 ps  542 to 581 ps
-``clk_prof`` block skew, SS         104.5 ps       53.3 ps        49.5 ps        38.9 ps
-``clk_cfg``, SS                     454 to 459 ps  409 to 415 ps  382 to 393 ps  381 to 388 ps
-branch pads on the routes           28             6              0              2
-router violations                   n/a            2              2              0
-=================================== ============== ============== ============== ==============
+============================== ============= ============= ============= ============= =============
+figure                         T19           T20           T21           T22           T23
+============================== ============= ============= ============= ============= =============
+setup after the ECO (flow, SS) -3.43 ps      +12.19 ps     +11.65 ps     +11.86 ps     +7.94 ps
+hold after the ECO (flow, FF)  +7.51 ps      +7.58 ps      +7.73 ps      +7.72 ps      +7.48 ps
+flat setup, SS func            -12.6 ps      +6.6 ps       +6.6 ps       +6.6 ps       +6.6 ps
+flat hold, FF                  +3.0 ps       +2.7 ps       +3.0 ps       +1.6 ps       +1.6 ps
+``clk_prof`` leaves, SS        561 to 666 ps 555 to 608 ps 544 to 593 ps 542 to 581 ps 557 to 612 ps
+``clk_prof`` block skew, SS    104.5 ps      53.3 ps       49.5 ps       38.9 ps       54.9 ps
+``clk_cfg``, SS                454 to 459 ps 409 to 415 ps 382 to 393 ps 381 to 388 ps 377 to 386 ps
+branch pads on the routes      28            6             0             2             4
+router violations              n/a           2             2             0             0
+============================== ============= ============= ============= ============= =============
 
 Every top on the 95.04 um partition (T19a to T21) kept two M6 spacing
 violations after routing, where the ends of two VSS straps in the channels
 sat 0.024 um from a partition's corner. The top's M6 straps now stop 0.1 um
 short of each partition, which gives run T22 no router violation.
 
+The top's sign-off run on T22 then failed its IR check on VSS: 2.034%
+against 2%, 14.2 mV at bank 7's low register file, against 8.1 mV at bank 6.
+On the wider die the last M7 pair of the 10.8 um pitch falls outside the
+core, so bank 7's register files, at the east edge, hung from one VSS strap
+on their west side where bank 6's have one on each side. One more M7 pair now
+runs just inside the core's east edge (run T23).
+
 The figures come from the ECO logs, the router reports, ``make
 flat-timing`` and ``make clock-report`` on each layout. Every clock target
-is met at SS and FF in T20, T21 and T22. T22 is the layout that the flow of
-commit 09288d5 builds. T21, built again in the build folder, had given the
+is met at SS and FF in T20 to T23. T23 is the layout that the flow of
+commit 7a15d28 builds. T21, built again in the build folder, had given the
 same DEF.
 
 Not traced
