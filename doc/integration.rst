@@ -12,7 +12,10 @@ do is given in *Quiraing-HPP interface* and how the block works in
 budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P6
-for the partition and run T22 for the top, as listed in *Runs*.
+for the partition and run T23 for the top, as listed in *Runs*. T23 differs
+from run T22 by one more M7 supply pair at the east edge, with which the top
+was routed again. Rows that name run T22 or the top's sign-off run at
+bff293d come from T22 and are to be measured again on T23.
 
 
 Outline and placement
@@ -23,7 +26,7 @@ Outline and placement
 +=================+==============+============+====================+=================+==========================+
 | Trace partition | ``hpp_part`` | run P6     | 95.04 x 95.04 um   | 9,032.6 um2     | M1 to M6                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
-| Top             | ``hpp_top``  | run T22    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
+| Top             | ``hpp_top``  | run T23    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
 |                 |              |            |                    |                 | up to M9                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
 
@@ -225,7 +228,7 @@ registers for core K and partition K's trace side.
 Insertion delay
 ---------------
 
-The clock report of ``make clock-report`` on T22 times the block flat, with
+The clock report of ``make clock-report`` on T23 times the block flat, with
 both levels' netlists and parasitics, and gives the latency from each clock
 pin to every register clock pin as the mid of its early and late arrival.
 A ``BUFx2`` drives each pin, as in the constraints.
@@ -233,16 +236,16 @@ A ``BUFx2`` drives each pin, as in the constraints.
 ============== ========= ======================= =======================
 clock pin      registers SS (ps)                 FF (ps)
 ============== ========= ======================= =======================
-``clk_prof``   18,244    542.0 to 581.0 (39.0)   329.1 to 367.2 (38.1)
-``clk_cfg``    333       381.2 to 388.4 (7.2)    213.8 to 218.8 (5.0)
-``clk_trc0``   5,545     231.0 to 248.4 (17.4)   139.9 to 154.0 (14.1)
-``clk_trc1``   5,545     226.7 to 248.1 (21.4)   137.7 to 151.8 (14.1)
-``clk_trc2``   5,545     234.5 to 252.7 (18.2)   141.4 to 155.6 (14.1)
-``clk_trc3``   5,545     226.0 to 250.5 (24.5)   137.3 to 151.4 (14.1)
-``clk_trc4``   5,545     226.0 to 249.8 (23.7)   137.3 to 151.4 (14.1)
-``clk_trc5``   5,545     231.8 to 252.4 (20.5)   140.1 to 154.3 (14.1)
-``clk_trc6``   5,545     226.1 to 249.9 (23.8)   137.3 to 151.5 (14.1)
-``clk_trc7``   5,545     231.8 to 249.2 (17.4)   140.4 to 154.5 (14.1)
+``clk_prof``   18,244    557.3 to 612.2 (54.9)   335.0 to 374.9 (39.9)
+``clk_cfg``    333       377.3 to 385.8 (8.5)    212.3 to 220.3 (8.0)
+``clk_trc0``   5,545     231.0 to 251.8 (20.9)   139.9 to 154.1 (14.1)
+``clk_trc1``   5,545     230.6 to 248.1 (17.4)   139.8 to 153.9 (14.1)
+``clk_trc2``   5,545     231.6 to 249.0 (17.4)   140.1 to 154.2 (14.1)
+``clk_trc3``   5,545     231.3 to 251.9 (20.6)   140.1 to 154.2 (14.1)
+``clk_trc4``   5,545     231.2 to 253.8 (22.6)   139.9 to 154.0 (14.1)
+``clk_trc5``   5,545     226.3 to 247.7 (21.4)   137.4 to 151.6 (14.1)
+``clk_trc6``   5,545     230.2 to 254.0 (23.9)   139.6 to 153.7 (14.1)
+``clk_trc7``   5,545     231.2 to 248.7 (17.4)   139.9 to 154.1 (14.1)
 ============== ========= ======================= =======================
 
 Skew is in parentheses. ``clk_cfg`` has no pin and its figures count from
@@ -414,18 +417,18 @@ chain n  flops                                          shift clock             
 16+K     top's retire registers for core K              ``clk_trcK``                 183      yes
 24       ``clk_cfg`` registers and the AXI4-Lite slave  ``clk_prof`` through bypass  333      yes
 25       top's ``clk_prof`` registers                   ``clk_prof``                 2,474    no
-26       top's ``clk_prof`` registers                   ``clk_prof``                 2,456    no
-27       top's ``clk_prof`` registers                   ``clk_prof``                 2,498    no
-28       top's ``clk_prof`` registers                   ``clk_prof``                 2,471    yes
-29       top's ``clk_prof`` registers                   ``clk_prof``                 2,479    yes
+26       top's ``clk_prof`` registers                   ``clk_prof``                 2,458    no
+27       top's ``clk_prof`` registers                   ``clk_prof``                 2,495    yes
+28       top's ``clk_prof`` registers                   ``clk_prof``                 2,370    no
+29       top's ``clk_prof`` registers                   ``clk_prof``                 2,582    no
 30       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
-31       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
+31       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
 ======== ============================================== ============================ ======== =========
 
-K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T22. A
+K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T23. A
 full load takes 5,362 shifts, 26.8 us at 5 ns. ``make scan-flush`` shifted
-every chain of T22 at its reported length, in both orders of the clock edges
-(*Scan chains*). Flat timing of T22 in shift mode shows +1531.0 ps of setup
+every chain of T23 at its reported length, in both orders of the clock edges
+(*Scan chains*). Flat timing of T23 in shift mode shows +1532.1 ps of setup
 slack at SS and +1.6 ps of hold slack at FF (``make flat-timing``).
 
 Only shift is timed and simulated. Capture (``test_mode`` at 1 and
@@ -442,10 +445,10 @@ Timing
 +========================================+====================+====================+========================================+
 | partition, every mode and corner       | +10.2 ps           | +11.5 ps           | whole sign-off run at 790075e on P6    |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views, flow   | +11.86 ps          | +7.72 ps           | ECO log of T22                         |
+| top with the partition's views, flow   | +7.94 ps           | +7.48 ps           | ECO log of T23                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| flat across both levels, functional    | +6.6 ps            | +1.6 ps            | ``make flat-timing`` on T22            |
+| flat across both levels, functional    | +6.6 ps            | +1.6 ps            | ``make flat-timing`` on T23            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views,        | +18.8 ps           | +7.5 ps            | top's sign-off run at bff293d on T22   |
 | sign-off, functional                   |                    |                    |                                        |
@@ -567,7 +570,7 @@ These weaknesses are known and were not mended:
   832.997 ps, so a timer that checks the partitions against that view finds
   only 0.003 ps to spare at 833 ps. The whole sign-off run at 790075e
   measured +13.6 ps on the partition's worst trace path.
-* Flat hold at FF is +1.6 ps in both modes (T22), although the top's own
+* Flat hold at FF is +1.6 ps in both modes (T22 and T23), although the top's own
   repair keeps 5 ps against its own extraction.
 * In T22 the repair on the global routes inserted 14,819 buffers in 13,965
   nets (route log), where the same step in T18 buffered 4 nets. The top's
