@@ -22,16 +22,16 @@ hpp_top,bench_bank_updates_per_kcycle_sweep1,1001
 hpp_top,bench_bank_updates_per_kcycle_ticks,1001
 hpp_top,bench_branches_per_kcycle,4000
 hpp_top,bench_partition0_records_per_kcycle_after_trace_resets,1001
-hpp_top,cell_area_um2,15458
-hpp_top,core_area_um2,127856
-hpp_top,die_area_um2,129435
+hpp_top,cell_area_um2,16720.4
+hpp_top,core_area_um2,132312
+hpp_top,die_area_um2,133919
 hpp_top,excepted_endpoints,2056
 hpp_top,exceptions,19
-hpp_top,hold_slack_ns,0.007274
+hpp_top,hold_slack_ns,0.007214
 hpp_top,max_delays_ns,9.916
 hpp_top,period_ns,0.833
-hpp_top,power_mw,162.097
-hpp_top,setup_slack_ns,0.009585
-hpp_top,synth_cells,86491
+hpp_top,power_mw,161.448
+hpp_top,setup_slack_ns,0.010832
+hpp_top,synth_cells,86367
 hpp_top,timed_endpoints,82832
-hpp_top,wire_length_um,830853
+hpp_top,wire_length_um,866916

@@ -8,121 +8,169 @@ count table of eight SRAM banks in the top (`hpp_top`), and a 16-entry top-k
 tracker exports the hottest paths. The block is built for ASAP7 at 1.2 GHz
 (833 ps) from one hardened partition placed eight times and the top.
 
-![hpp_top routed (run T18): four partitions on each long edge, the spine with four bank columns](runs/hpp_top_routed.png)
+![hpp_top routed (run T23): four partitions on each long edge, the spine with four bank columns](runs/hpp_top_routed.png)
 
 The specification is in doc/ (start with *Quiraing-HPP specification* and
 *Quiraing-HPP interface*). See Status for what is signed off.
 
 ## Targets and results
 
-The figures come from the layouts of runs P5 (partition) and T18 (top),
-which the flow as committed at b0fb6da builds, and from the whole sign-off
-runs and checks named. Later commits change the equivalence job, CI, the
-testbench's extra tests and checks, sign-off settings, documents and records,
-and no input of the layout. RTL freeze is at commit 1427074: no RTL file has
-changed since. runs/README.rst lists every run and runs/records/ gives the
+The figures come from the layouts of runs P6 (partition) and T23 (top),
+which the flow as committed at 7a15d28 builds, and from the sign-off runs
+and checks named. RTL freeze is at commit 1427074. One RTL change followed
+it, at 97db62b, for a design-review finding: the ingress buffer's read is
+now defined at every pointer value, so the top's equivalence proof needs no
+X allowance. runs/README.rst lists every run and runs/records/ gives the
 reasons.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.5 ps, hold +12.0 ps (sign-off, every mode and corner) | P5, whole sign-off run |
-| clock, top | as above | flat across both levels: setup +2.8 ps at SS, hold +4.0 ps at FF; flow extraction with the partition views: setup +6.8 ps, hold +7.3 ps; sign-off's slack check passes every mode and corner | T18, `make flat-timing`, ECO log, whole top sign-off run at 423fde9 |
-| shift mode | 5 ns | flat: setup +1528.6 ps, hold +4.0 ps at FF | T18, `make flat-timing` |
+| clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.2 ps, hold +11.5 ps (sign-off, every mode and corner) | P6, whole sign-off run at 790075e |
+| clock, top | as above | flat across both levels: setup +6.6 ps at SS, hold +1.6 ps at FF; flow extraction with the partition views: setup +7.9 ps, hold +7.5 ps; sign-off with the partition views: setup +10.8 ps, hold +7.2 ps, every mode and corner | T23, `make flat-timing`, ECO log, the top's sign-off groups at 7a15d28, all but the port audits |
+| shift mode | 5 ns | flat: setup +1532.1 ps at SS, hold +1.6 ps at FF | T23, `make flat-timing` |
 | bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` |
 | branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` |
-| cells per partition | about 35,000 placed | 43,249 routed (`CC_ENTRIES` 32) | P5 |
-| top's own cells | 60,000 (sign-off bar 1.5 times) | 86,515 synthesized (sign-off size check passes), 122,777 routed | T18 |
-| partition utilization | 66% | 71% routed | P5 |
-| outlines | | partition 92.88 x 92.88 um, die 437.40 x 295.92 um, channels 10.80 um | P5, T18 |
+| cells per partition | about 35,000 placed | 42,707 routed with taps, 41,500 without (`CC_ENTRIES` 32) | P6 |
+| top's own cells | 60,000 (sign-off bar 1.5 times) | 86,367 synthesized (sign-off size check passes), 123,042 routed without taps and fill | T23 |
+| partition utilization | 66% of the routed cells | 65.8% routed (5,679.7 of 8,626.7 um2), 63.5% placed | P6, `make check-floorplan` |
+| outlines | partition die at most 9,220 um2, top die at most 136,000 um2 | partition 95.04 x 95.04 um (9,032.6 um2), die 446.04 x 300.24 um (133,918.1 um2), channels 10.80 um | P6, T23, sign-off goals |
 | routing layers | partition M6, top M7 | M6, M7 | flow settings |
-| `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | 564 to 624 ps at SS, 59 ps over the block, at most 33 ps in a region (FF: 342 to 379 ps, 37 ps) | T18, `make clock-report` |
-| `clk_cfg` insertion and skew | 450 ps, 60 ps | 392 to 398 ps, 6 ps at SS | T18, `make clock-report` |
-| `clk_trcK` insertion and skew | 380 ps, 60 ps | 209 to 237 ps, at most 24 ps at SS | T18, `make clock-report` |
-| `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T18, `make clock-report` |
-| SLVT share | at most 25% | 0% at both levels | T18, `make clock-report` |
-| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.42% (VDD), 1.86% (VSS); partition 0.14%, 0.15%; top 1.28%, 1.71% | whole sign-off runs of P5 and T18, `make ir-sum` (runs/signoff/ir_sum.txt) |
-| router DRC | none | partition 0, top 0 | P5, T18 |
-| coverage | 90% of lines and branches | top bench: 100% of lines, 99.3% of branches; partition 100%, 98.1% | sign-off coverage check |
-| mutants | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20 (own bench alone 86.7%, 100%) | sign-off mutant check, whole runs at e6b9bd1 (partition) and 423fde9 (top) |
-| equivalence | proof | both levels' final netlists proved against their RTL (partition exit 0 in 24 s, top exit 0 in 13 s) | `make equiv` |
+| `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | 557 to 612 ps at SS, 55 ps over the block, at most 35 ps in a region (FF: 335 to 375 ps, 40 ps) | T23, `make clock-report` |
+| `clk_cfg` insertion and skew | 450 ps, 60 ps | 377 to 386 ps, 9 ps at SS | T23, `make clock-report` |
+| `clk_trcK` insertion and skew | 380 ps, 60 ps | 226 to 254 ps, at most 24 ps at SS | T23, `make clock-report` |
+| `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T23, `make clock-report` |
+| SLVT share | at most 25% | 0% at both levels | T23, `make clock-report` |
+| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.35% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.55% | P6 whole run and the top's sign-off groups at 7a15d28, `make ir-sum` (runs/signoff/ir_sum.txt) |
+| router DRC | none | partition 0, top 0 | P6, T23, `make check-route-drc` |
+| coverage | 90% of lines and branches | top bench: 100% of lines, 99.3% of branches; partition 100%, 98.1% | sign-off coverage check, P6 whole run and the top's sign-off groups at 7a15d28 |
+| mutants | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20 (own bench alone 86.7%, 100%) | sign-off mutant check, P6 whole run and the top's sign-off groups at 7a15d28 |
+| equivalence | proof | both levels' final netlists proved against their RTL with no X allowance (partition exit 0 in 46 s, top exit 0 in 29 s) | T23, `make equiv` |
 
 ## Status
 
 RTL freeze is declared at commit 1427074. Its last change held the tracker's
 clock gate open for one cycle after each write or halving, because a full
 tracker lost every second candidate (found by the bench's every-entry drain
-test). Coverage joined CI at the freeze.
+test). One change followed, at 97db62b: the ingress buffer reads its last
+entry at pointer values 5 to 7, which the RTL had left undefined, and an
+assertion checks after reset that both pointers stay below five
+(*Quiraing-HPP design review*, A11).
 
 Closed:
 
 - Specification, interface, design review, trunk plan with the measured
-  latencies and skews by region, constraints, scan, flat timing and protocol
-  models, in doc/.
+  latencies, skews, gate arrivals and enable slacks by region, constraints,
+  scan, flat timing and protocol models, in doc/.
 - RTL of every unit at full size; the testbench passes all twelve runs in
-  Verilator with both figures at target, from a zero start and from
-  sign-off's random and all-ones starts on both netlists of each level.
+  Verilator and in the four-state simulator, with both figures at target.
+  Its reference model follows both victim phases that the specification
+  allows after a trace reset until the count readout or the drop counter
+  tells them apart. A sign-off fault in which the losing spill wraps past
+  255 is caught by the bench.
+- Partition utilization: the routed partition fills 65.8% of its rows in a
+  95.04 um outline (run P6), against 70.6% in P5. The floorplan check judges
+  the routed layout at 66% plus or minus 1 point and fails on P5
+  (runs/records/partition_utilization.rst).
 - Both levels through synthesis, scan, floorplan, clock trees, routing, an
   ECO stage, fill, GDS and the hand-off views (`make handoff`), with no
   router violations.
 - Timing closed at both levels: sign-off's slack check passes every mode
-  and corner at the partition (P5) and at the top with the partition views
-  (T18, in the top's whole run at 423fde9), and flat timing across both levels
-  passes at SS and FF in both modes (T18).
+  and corner at the partition (P6, whole run at 790075e) and at the top with
+  the partition views (T23, sign-off groups at 7a15d28), and flat timing
+  across both levels passes at SS and FF in both modes (T23).
 - Clock trees per the trunk plan: every insertion, skew, gated-share and SLVT
-  target is met at SS and FF (`make clock-report`, T18).
+  target is met at SS and FF (`make clock-report`, T23). The branches are
+  balanced on the extracted wires after routing
+  (runs/records/top_branch_balance.rst), and the trunk plan gives the cause
+  of the gate shifts between runs.
 - Scan: 2 chains in the partition and 32 at the top, each in one clock
   domain, stitched by location and, after the tree, leaf by leaf; the
   divider's toggle stays a plain flop, and its bypass leg has delay cells
   that keep `clk_cfg` at its functional latency in shift. The shift
   simulation passes every chain at both levels and fails on each broken case
-  (`make scan-flush`).
+  (`make scan-flush`, T23).
 - Four-state reset check: no control output unknown in 4000 cycles after
   reset (`make four-state-reset`).
-- Equivalence: both levels' final netlists are proved equal to their RTL
-  (`make equiv`; tools/README.rst gives the jobs and the bad inputs tried).
-- Whole sign-off run of the partition at commit e6b9bd1: SIGNOFF PASS, 27
-  checks, with no mutant survivor (runs/signoff/hpp_part.txt).
-- Whole sign-off run of the top at commit 423fde9, on the layout of T18
-  with the partition's views and GDS of P5: SIGNOFF PASS, 29 checks, in
-  20,825 s (5.8 hours) (runs/signoff/hpp_top.txt). The sign-off process itself grows to
-  about 25 GB, so on a machine of 48 GB it runs the port audits of the two
-  modes one after the other, each close to two hours.
-- Coverage and mutants meet their bars at both levels. Every mutant that
-  survived the bench got a test, except two at the top that no test can
-  reach (runs/records/mutant_tests.rst).
+- Equivalence: both levels' final netlists of P6 and T23 are proved equal to
+  their RTL with no X allowance (`make equiv`; tools/README.rst gives the
+  jobs and the bad inputs tried).
+- Whole sign-off run of the partition at commit 790075e on P6: SIGNOFF PASS,
+  28 checks, with no mutant survivor (runs/signoff/hpp_part.txt).
+- Sign-off of the top on T23 at commit 7a15d28, every group but the port
+  audits: 24 checks pass, among them slack (setup +10.8 ps, hold +7.2 ps),
+  electrical, IR (VDD 1.20%, VSS 1.55% of the 2% budget), DRC, LVS, routing,
+  power (161.5 mW), mutants and goals (die 133,918 um2 of 136,000)
+  (runs/signoff/hpp_top.txt). The same groups on T22 failed IR on VSS at
+  2.03%, which the east-edge M7 pair of T23 mended.
+- Own checks on T23 and P6, each with its bad case: scan shift, four-state
+  reset, flat timing at SS and FF in both modes, the clock report against
+  every tree and gate target, the IR sum, the floorplan and utilization
+  check, and the router reports.
 - CI (`.ci/run`): both levels through detailed routing, ECO and GDS, the
   design groups with coverage and mutants, `signoff run --early` on both
   placed DEFs, the floorplan and scan check, equivalence of both levels'
   final netlists, the partition's routed slack, electrical, routing, macro
   and grid checks, the router reports of both levels, flat timing of both
   levels (fails on negative slack that signoff/pending does not list), the
-  scan shift and the four-state reset checks. `.ci/run` passed on a clean
-  clone of e6b9bd1, with an empty HOME, in 50 minutes.
+  scan shift and the four-state reset checks. One make runs these jobs, six
+  at a time, each as soon as the files it reads exist: the design groups and
+  the four-state checks start with the partition's layout, the partition's
+  checks run beside the top's clock tree and routing, and the top's checks
+  follow its finish stage. `.ci/run` passed on a clean clone of bff293d,
+  with an empty HOME, in 1,239 s (21 minutes), beside a sign-off run of the
+  top on five cores. Its layouts were the same as those of the build folder
+  (same final DEF at both levels, 4 threads against 8). Times of that run:
 
-Open (the four-state export run has its row in signoff/pending):
+  | job | cores | time |
+  |---|---|---|
+  | partition layout, GDS and both sets of views | 4 | 5.7 min |
+  | top synthesis to final views | 4 | 17.6 min |
+  | design groups, top (bench, coverage, mutants) | 5 | 17.9 min |
+  | design groups, partition | 2 | 11.1 min |
+  | early groups, partition and top | 2 each | 3.6 min, 12.0 min |
+  | routed groups, partition | 2 | 11.4 min |
+  | equivalence, partition and top | 4 | 51 s, 23 s |
+  | flat timing, two corners side by side | 2 x 4 | 4.0 min |
+  | scan shift, partition and top, with the bad cases | 4 | 7 s, 64 s and the bad cases |
+  | floorplan check, router reports, four-state checks | 1 | under 10 s each |
 
-- The bench's export run fails in the four-state simulator only: the victim
-  phase after a trace reset, which the specification leaves open, differs
-  between the simulators in a case that the ports cannot tell apart.
+Open:
+
+- The top's port audits (sign-off groups clocks, sdc, constrained,
+  exceptions and levels) were not run on T23. They take about 160 minutes
+  with the other groups done first and did not fit after the last layout
+  change. They passed on T18 in the whole run at 423fde9, and a run on T22
+  was stopped when its IR check sent the layout back. They are left to the
+  release run.
 - Two mutant survivors at the top (28 of 30 caught, bar 26). An inverted
   bit of the reset hold counter's decrement gives the same four cycles of
   hold from every reset. A lost reset of partition 2's read pointer shows
   only from some random power-up states of the flattened netlist, where the
   queue deadlocks, and from none in the RTL, so no seed catches it in both.
-- In CI the routed top is judged by flat timing, the equivalence proof and
-  the router's reports, not by sign-off's timing groups, whose audits take
-  over an hour at the top.
+- In CI the routed top is judged by flat timing, the equivalence proof, the
+  early groups and the router's reports, not by sign-off's timing groups.
+- Without the global-route branch balance, the repair on the global routes
+  buffers about 14,000 nets for edge rates over the partitions, where the
+  earlier flow buffered a handful. The cause was not traced
+  (runs/records/top_branch_balance.rst).
+- The partition's slow timing view states a minimum `clk_trc` period of
+  832.997 ps, 0.003 ps under the clock, while the partition's sign-off
+  measures +10.2 ps of setup slack. The path behind that figure was not
+  traced.
+- Flat hold at FF is +1.6 ps in both modes (T23), met but thin.
+- The sign-off fault of a losing spill that wraps past 255 is caught in
+  Verilator by the older directed checks (`test=review`, `test=collisions`).
+  The new two-phase check of `test=export` was seen to reject that fault
+  and one that counts the excess as no drop only in a four-state run by
+  hand, which sign-off does not repeat.
+- *Quiraing-HPP integration* and *Port budgets* still hold figures of T22
+  where their rows say so, among them the top's port slacks.
 
-Weaknesses found and not mended (RTL frozen):
-
-- Each ingress buffer has five entries behind a 3-bit read pointer, so the
-  RTL reads outside the buffer at pointers 5 to 7. The pointer never gets
-  there after reset, but the equivalence job has to let that read take any
-  value.
-
-Both levels are signed off: the partition by its whole run at e6b9bd1 and
-the top by its whole run at 423fde9, each ending in SIGNOFF PASS. The
-bench's four-state export row in signoff/pending stays open.
+The partition is signed off by its whole run at 790075e on P6. The top on
+T23 passes every sign-off group that was run and every own check, but its
+port audits were not run on this layout, so its sign-off is not complete
+until the release run. The whole top run at 423fde9 signed off the earlier
+layout, T18.
 
 ## Building
 
