@@ -8,8 +8,11 @@ flow's own extraction after the ECO stage, except P4, P5, P6 and R-P3, whose
 figures are sign-off's slack group; the partition's figures from its extraction read
 about 7 ps worse than sign-off's. Flat timing and the clock report of the
 final layouts are in records/top_clock_routing.rst and in *clk_prof trunk
-plan*. runs/signoff.csv holds the figures of the whole sign-off runs, as the
-sign-off command records them, and runs/signoff/ short excerpts of their
+plan*. runs/signoff.csv holds the figures of the sign-off runs, as the sign-off
+command records them (the partition's from its whole run on P6, the top's
+from its run on T23, but for timed endpoints, exceptions, excepted endpoints
+and max delays, which come from the constraints and still stand as the
+whole run on T18 recorded them; the early run on T23 read the same), and runs/signoff/ short excerpts of their
 reports. The commit names the
 sources of the run (a dash where the run was made from files not yet
 committed, whose changes went into the next commit).
