@@ -296,7 +296,9 @@ Partition ports
 
 Partition ports are registered on both sides. The partition keeps 30% of the
 period (250 ps) and is constrained with 583 ps of external delay on each
-synchronous port. A port that crosses clocks is bounded by a maximum delay of
+synchronous port, except the retire ports (``rt_*``), which take 542 ps
+like the top's own retire ports and leave 291 ps inside (*Port budgets*).
+A port that crosses clocks is bounded by a maximum delay of
 833 ps from the launching register to the first synchronizer flop, of which
 250 ps are inside the partition and 583 ps outside.
 
@@ -311,15 +313,15 @@ synchronous port. A port that crosses clocks is bounded by a maximum delay of
 +-------------------+-------+-----+-----------------------------------+-----------------------+
 | ``rst_prof_n``    | 1     | in  | ``clk_prof``, already synchronous | 583 ps                |
 +-------------------+-------+-----+-----------------------------------+-----------------------+
-| ``rt_valid``      | 4     | in  | ``clk_trc``                       | 583 ps                |
+| ``rt_valid``      | 4     | in  | ``clk_trc``                       | 542 ps                |
 +-------------------+-------+-----+-----------------------------------+-----------------------+
-| ``rt_pc``         | 168   | in  | ``clk_trc``                       | 583 ps                |
+| ``rt_pc``         | 168   | in  | ``clk_trc``                       | 542 ps                |
 +-------------------+-------+-----+-----------------------------------+-----------------------+
-| ``rt_taken``      | 4     | in  | ``clk_trc``                       | 583 ps                |
+| ``rt_taken``      | 4     | in  | ``clk_trc``                       | 542 ps                |
 +-------------------+-------+-----+-----------------------------------+-----------------------+
-| ``rt_backward``   | 4     | in  | ``clk_trc``                       | 583 ps                |
+| ``rt_backward``   | 4     | in  | ``clk_trc``                       | 542 ps                |
 +-------------------+-------+-----+-----------------------------------+-----------------------+
-| ``rt_drop``       | 1     | out | ``clk_trc``                       | 583 ps                |
+| ``rt_drop``       | 1     | out | ``clk_trc``                       | 542 ps                |
 +-------------------+-------+-----+-----------------------------------+-----------------------+
 | ``ev_valid``      | 1     | out | ``clk_prof``                      | 583 ps                |
 +-------------------+-------+-----+-----------------------------------+-----------------------+
