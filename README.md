@@ -116,22 +116,24 @@ Closed:
   at a time, each as soon as the files it reads exist: the design groups and
   the four-state checks start with the partition's layout, the partition's
   checks run beside the top's clock tree and routing, and the top's checks
-  follow its finish stage. `.ci/run` passed on a clean clone of bff293d,
-  with an empty HOME, in 1,239 s (21 minutes), beside a sign-off run of the
-  top on five cores. Its layouts were the same as those of the build folder
-  (same final DEF at both levels, 4 threads against 8). Times of that run:
+  follow its finish stage. `.ci/run` passed on a clean clone of 73eaed1
+  (layouts P6 and T23), with an empty HOME and nothing else running, in
+  947 s (16 minutes). Its layouts were the same as those of the build
+  folder (same final DEF at both levels, 4 threads against 8). An earlier
+  trial at bff293d, beside a sign-off run of the top on five cores, took
+  1,239 s. Times of the run at 73eaed1:
 
   | job | cores | time |
   |---|---|---|
-  | partition layout, GDS and both sets of views | 4 | 5.7 min |
-  | top synthesis to final views | 4 | 17.6 min |
-  | design groups, top (bench, coverage, mutants) | 5 | 17.9 min |
-  | design groups, partition | 2 | 11.1 min |
-  | early groups, partition and top | 2 each | 3.6 min, 12.0 min |
-  | routed groups, partition | 2 | 11.4 min |
-  | equivalence, partition and top | 4 | 51 s, 23 s |
-  | flat timing, two corners side by side | 2 x 4 | 4.0 min |
-  | scan shift, partition and top, with the bad cases | 4 | 7 s, 64 s and the bad cases |
+  | partition layout, GDS and both sets of views | 4 | 4.5 min |
+  | top synthesis to final views | 4 | 12.2 min |
+  | design groups, top (bench, coverage, mutants) | 5 | 15.7 min |
+  | design groups, partition | 2 | 9.3 min |
+  | early groups, partition and top | 2 each | 3.6 min, 10.0 min |
+  | routed groups, partition | 2 | 9.7 min |
+  | equivalence, partition and top | 4 | 39 s, 16 s |
+  | flat timing, two corners side by side | 2 x 4 | 3.5 min |
+  | scan shift, partition and top, before the bad cases | 4 | 5 s, 59 s |
   | floorplan check, router reports, four-state checks | 1 | under 10 s each |
 
 Open:
