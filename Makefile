@@ -6,7 +6,7 @@ BUILD := $(ROOT)/build
 export TMPDIR := /tmp
 
 .PHONY: all bench ci ci-jobs signoff signoff-design signoff-design-part signoff-design-top signoff-early \
-  signoff-early-part signoff-early-top signoff-routed-part signoff-routed-part-quick signoff-routed-top own-checks
+  signoff-early-part signoff-early-top signoff-part signoff-top signoff-routed-part signoff-routed-part-quick signoff-routed-top own-checks
 
 all: gds-part views-final-part gds-top views-final-top
 
@@ -63,13 +63,27 @@ own-checks:
 	$(MAKE) ir-sum-cases ir-sum
 
 # whole sign-off: both levels rebuilt, the command's full run at each level in
-# every mode, then the own checks. Every step runs, and any failure fails it.
+# every mode with the release bars (nothing may be open), then the own checks.
+# Every step runs, and any failure fails it. The top's run reads the
+# partition's run in build/signoff/hpp_part (its power and its level check),
+# so the partition goes first.
+SIGNOFF_CORES ?= 8
+signoff_release = signoff run signoff/$(1).toml --release $(call signoff_cores,$(SIGNOFF_CORES)) --out $(BUILD)/signoff/$(1)
+
 signoff: gds-part views-final-part gds-top views-final-top
 	@status=0; \
-	signoff run signoff/hpp_part.toml || status=1; \
-	signoff run signoff/hpp_top.toml || status=1; \
+	$(call signoff_release,hpp_part) || status=1; \
+	$(call signoff_release,hpp_top) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
+
+# one level's whole run with the release bars; the top's needs the partition's
+signoff-part: gds-part views-final-part
+	$(call signoff_release,hpp_part)
+
+signoff-top: gds-top views-final-top
+	@test -s $(BUILD)/signoff/hpp_part/report.json || { echo "signoff-top: run make signoff-part first"; exit 1; }
+	$(call signoff_release,hpp_top)
 
 # what CI runs
 # One make runs every job, so that each file is built once, and starts a job
