@@ -63,3 +63,21 @@ check-route-drc-cases:
 	@if ( $(call route_drc,tests/cases/route_drc_bad/route_drc.rpt) ); then \
 	  echo "check-route-drc-cases: the bad case passed"; exit 1; \
 	else echo "check-route-drc-cases: the bad case failed, as it must"; fi
+
+# worst slack of each port group, from the sign-off runs (the figures of *Port
+# budgets*); the good case must read and the bad case must be refused
+PORT_SLACK := python3 scripts/port_slack.py
+PORT_SLACK_PART_RUN ?= $(BUILD)/signoff/hpp_part
+PORT_SLACK_TOP_RUN  ?= $(BUILD)/signoff/hpp_top
+
+.PHONY: port-slack port-slack-cases
+
+port-slack: port-slack-cases
+	$(PORT_SLACK) --level hpp_part $(PORT_SLACK_PART_RUN)
+	$(PORT_SLACK) --level hpp_top $(PORT_SLACK_TOP_RUN)
+
+port-slack-cases:
+	$(PORT_SLACK) --level hpp_part tests/cases/port_slack_good
+	@if $(PORT_SLACK) --level hpp_part tests/cases/port_slack_bad; then \
+	  echo "port-slack-cases: the bad case was read but must be refused"; exit 1; \
+	else echo "port-slack-cases: the bad case was refused as it must"; fi
