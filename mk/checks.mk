@@ -81,3 +81,21 @@ port-slack-cases:
 	@if $(PORT_SLACK) --level hpp_part tests/cases/port_slack_bad; then \
 	  echo "port-slack-cases: the bad case was read but must be refused"; exit 1; \
 	else echo "port-slack-cases: the bad case was refused as it must"; fi
+
+# clock insertion that each level's timing views state (the figures of
+# *Quiraing-HPP integration*, section Insertion delay); the good case must
+# read 110.0 and 220.0 and the bad case must be refused
+VIEW_LATENCY := python3 scripts/view_clock_latency.py
+
+.PHONY: view-latency view-latency-cases
+
+view-latency: view-latency-cases views-final-top
+	$(VIEW_LATENCY) --transition 20 $(TOP_FINAL_VIEWS)/hpp_top_ss.lib $(TOP_FINAL_VIEWS)/hpp_top_ff.lib \
+	  $(PART_FINAL_VIEWS)/hpp_part_ss.lib $(PART_FINAL_VIEWS)/hpp_part_ff.lib
+
+view-latency-cases:
+	@$(VIEW_LATENCY) tests/cases/view_latency/good.lib | grep -qP '^good.lib\tclk\t110.0\t220.0$$' \
+	  || { echo "view-latency-cases: the good case did not read 110.0 and 220.0"; exit 1; }
+	@if $(VIEW_LATENCY) tests/cases/view_latency/bad.lib; then \
+	  echo "view-latency-cases: the bad case was read but must be refused"; exit 1; \
+	else echo "view-latency-cases: both cases as they must be"; fi
