@@ -12,10 +12,11 @@ do is given in *Quiraing-HPP interface* and how the block works in
 budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P6
-for the partition and run T23 for the top, as listed in *Runs*. T23 differs
-from run T22 by one more M7 supply pair at the east edge, with which the top
-was routed again. Rows that name run T22 or the top's sign-off run at
-bff293d come from T22 and are to be measured again on T23.
+for the partition and run T23 for the top, as listed in *Runs*. The
+partition's sign-off figures come from its whole run at 790075e on P6. The
+top's come from its sign-off run at 7a15d28 on T23, which ran every group
+but the port audits (clocks, sdc, constrained, exceptions and levels); its
+output is in runs/signoff/hpp_top.txt.
 
 
 Outline and placement
@@ -174,9 +175,9 @@ rail, and the chip's own drop up to those straps comes on top of the 3%.
 +===========+========+==========================+==========================+============================================+
 | partition | 1%     | 0.157% (1.10 mV)         | 0.144% (1.01 mV)         | whole sign-off run at 790075e on P6        |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| top       | 2%     | @FROM-TOP-SIGNOFF@       | @FROM-TOP-SIGNOFF@       | top's sign-off run at bff293d on T22       |
+| top       | 2%     | 1.20% (8.39 mV)          | 1.55% (10.83 mV)         | top's sign-off run at 7a15d28 on T23       |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| sum       | 3%     | @FROM-TOP-SIGNOFF@       | @FROM-TOP-SIGNOFF@       | ``make ir-sum`` on the two runs            |
+| sum       | 3%     | 1.35% (9.48 mV)          | 1.69% (11.84 mV)         | ``make ir-sum`` on the two runs            |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 
 The drop of the top rests on the power of its register files, which is an
@@ -194,7 +195,7 @@ Consumption
 | one register file         | 2.5 mW (estimate)  | assumed by the top's sign-off (``macro_mw``), 40 mW |
 |                           |                    | for the sixteen                                     |
 +---------------------------+--------------------+-----------------------------------------------------+
-| whole block               | @FROM-TOP-SIGNOFF@ | top's sign-off run at bff293d on T22, which counts  |
+| whole block               | 161.45 mW          | top's sign-off run at 7a15d28 on T23, which counts  |
 |                           |                    | each partition with its own run's figure            |
 +---------------------------+--------------------+-----------------------------------------------------+
 
@@ -256,29 +257,29 @@ figure is within the targets of *Quiraing-HPP specification* (650 ps for
 ``clk_prof``, 450 ps for ``clk_cfg`` and 380 ps for each ``clk_trcK``), and
 *clk_prof trunk plan* breaks ``clk_prof`` down by trunk gate.
 
-The timing views of T22 carry the same insertion as ``min_clock_tree_path``
+The timing views of T23 carry the same insertion as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin. The table gives the rising
-edge at an input transition of 20 ps, and the views hold the range from 0 to
-319 ps.
+edge at an input transition of 20 ps (``make view-latency``), and the views
+hold the range from 0 to 319 ps.
 
 ============== ============= ============= ============= =============
 view pin       SS min (ps)   SS max (ps)   FF min (ps)   FF max (ps)
 ============== ============= ============= ============= =============
-``clk_prof``   23.1          583.4         15.2          371.6
-``clk_trc0``   216.5         245.1         134.4         154.7
-``clk_trc1``   212.5         243.9         132.2         152.7
-``clk_trc2``   220.7         249.1         136.2         156.3
-``clk_trc3``   212.2         246.2         132.0         152.5
-``clk_trc4``   212.3         245.6         132.1         152.5
-``clk_trc5``   217.3         248.0         134.6         155.0
-``clk_trc6``   212.3         245.6         132.1         152.5
-``clk_trc7``   216.7         245.4         134.6         155.0
+``clk_prof``   23.1          615.1         15.2          379.2
+``clk_trc0``   216.4         247.4         134.4         154.7
+``clk_trc1``   216.3         245.0         134.3         154.7
+``clk_trc2``   217.4         246.2         134.7         155.1
+``clk_trc3``   217.5         247.7         134.8         155.2
+``clk_trc4``   217.4         249.8         134.7         155.1
+``clk_trc5``   212.4         244.0         132.1         152.6
+``clk_trc6``   216.4         249.6         134.3         154.7
+``clk_trc7``   217.4         246.1         134.7         155.1
 ============== ============= ============= ============= =============
 
 Note that the minimum at ``clk_prof`` is set by the divider's toggle
 register, which is clocked at the root ahead of the tree (33.2 ps at SS in
 the clock report, which does not count it as a sink). The earliest leaf of
-the tree is at about 542 ps. A chip tree that balanced on the minimum would
+the tree is at 557.3 ps. A chip tree that balanced on the minimum would
 be off by about 520 ps, so the maximum, or the report's leaf range, is the
 figure to balance against.
 
@@ -450,7 +451,7 @@ Timing
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | flat across both levels, functional    | +6.6 ps            | +1.6 ps            | ``make flat-timing`` on T23            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views,        | +18.8 ps           | +7.5 ps            | top's sign-off run at bff293d on T22   |
+| top with the partition's views,        | +10.8 ps           | +7.2 ps            | top's sign-off run at 7a15d28 on T23   |
 | sign-off, functional                   |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 
@@ -546,17 +547,19 @@ rules that the kit's stock blocks break too.
 
 =================================== ============================= ============================
 check                               partition, whole run at       top, sign-off run at
-                                    790075e on P6                 bff293d on T22
+                                    790075e on P6                 7a15d28 on T23
 =================================== ============================= ============================
-DRC windows checked                 36 of 100                     @FROM-TOP-SIGNOFF@
-DRC markers not judged              21,647 in 11 rules            @FROM-TOP-SIGNOFF@
-mutants caught, all and control     30 of 30, 20 of 20            @FROM-TOP-SIGNOFF@
+DRC windows checked                 36 of 100                     279 of 1,395
+DRC markers not judged              21,647 in 11 rules            210,322 in 16 rules
+mutants caught, all and control     30 of 30, 20 of 20            28 of 30, 20 of 20
+the same by the design's own bench  28 of 30, 18 of 20            26 of 30, 20 of 20
 =================================== ============================= ============================
 
 These weaknesses are known and were not mended:
 
-* Two mutants survived the top's bench in its whole run at 423fde9 and in
-  ``make signoff-design`` at e6b9bd1, and no test can catch them (*Mutant
+* Two mutants survived the top's bench in its whole run at 423fde9, in
+  ``make signoff-design`` at e6b9bd1 and in the run at 7a15d28 on T23, and no
+  test can catch them (*Mutant
   survivors and their tests*). One inverts a bit of the reset hold
   counter's decrement and still gives four cycles of hold from every reset.
   The other drops the reset of partition 2's read pointer, which deadlocks
@@ -572,8 +575,10 @@ These weaknesses are known and were not mended:
   measured +13.6 ps on the partition's worst trace path.
 * Flat hold at FF is +1.6 ps in both modes (T22 and T23), although the top's own
   repair keeps 5 ps against its own extraction.
-* In T22 the repair on the global routes inserted 14,819 buffers in 13,965
-  nets (route log), where the same step in T18 buffered 4 nets. The top's
+* In T23 the repair on the global routes found 14,826 nets into or over the
+  partitions and register files that needed sharper edges, and inserted
+  14,922 buffers in 14,081 nets (route log), where the same step in T18
+  buffered 4 nets. The top's
   cells grew with it, and the cause was not traced (*Top on the new
   partition: branch balance and clk_cfg*).
 * In CI the routed top is judged by flat timing, the equivalence proof and

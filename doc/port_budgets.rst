@@ -60,7 +60,7 @@ The split adds up to one period only when the port registers of the two
 levels see the same mean clock arrival. The top's tree was balanced against
 the latency in the partition's view to that end, and any difference that
 remains moves time from one side to the other, which only flat timing across
-both levels shows. In run T22 flat timing shows +6.6 ps of setup slack at SS
+both levels shows. In run T23 flat timing shows +6.6 ps of setup slack at SS
 and +1.6 ps of hold slack at FF (``make flat-timing``).
 
 
@@ -72,7 +72,8 @@ of the 5000 ps shift period. Slack is the least over the group's pins in the
 functional mode, in ps. For an output it is the slack at the pin, and for an
 input that of the endpoints whose worst path starts at the pin. The
 partition's figures come from its whole sign-off run at 790075e on run P6,
-and the top's from its sign-off run at bff293d on run T22.
+and the top's from its sign-off run at 7a15d28 on run T23, both read from
+the runs' endpoint tables by ``make port-slack``.
 
 .. list-table::
    :header-rows: 1
@@ -96,40 +97,40 @@ and the top's from its sign-off run at bff293d on run T22.
      - 291, about 240 from pin to register, so the retire registers sit in
        the edge strip next to partition K
      - 65%
-     - +69.1
-     - +30.8
-     - +168.8
-     - +7.5
+     - +64.7
+     - +30.2
+     - +167.6
+     - +7.2
    * - top
      - ``axil_*`` in and out
      - ``clk_cfg``
      - 700, 700
      - 966 of the 1666 ps period, registers in the west region
      - 42%
-     - +393.9
-     - +113.2
-     - +684.7
-     - +41.3
+     - +411.5
+     - +119.3
+     - +683.3
+     - +48.3
    * - top
      - ``exp_ready`` in, ``exp_valid``, ``exp_data``, ``exp_last`` out
      - ``clk_prof``
      - 375, 375
      - 458, registers at the west edge
      - 45%
-     - +18.8
-     - +82.9
-     - +207.2
-     - +43.3
+     - +16.2
+     - +71.6
+     - +204.3
+     - +39.5
    * - top
      - ``cfg_phase`` out
      - ``clk_prof``
      - none, 375
      - 458, a leaf flop at the west edge
      - 45%
-     - +271.4
-     - +140.8
-     - +358.5
-     - +59.3
+     - +178.4
+     - +208.0
+     - +315.4
+     - +95.1
    * - top
      - ``scan_in``, ``scan_out``
      - clock of the chain
@@ -137,9 +138,9 @@ and the top's from its sign-off run at bff293d on run T22.
      - 500, setup not timed in func
      - 40%
      - not timed
-     - +46.7
+     - +38.3
      - not timed
-     - +9.3
+     - +12.9
    * - top
      - ``rst_prof_n``, ``rst_cfg_n``, ``rst_trcK_n`` in
      - none
@@ -147,9 +148,9 @@ and the top's from its sign-off run at bff293d on run T22.
      - 833 from the pin to the synchronizer, 583 from ``rst_trcK_n`` to
        partition K
      - 5000, 3500
-     - +491.3
+     - +468.8
      - removed
-     - +563.7
+     - +564.1
      - removed
    * - top
      - ``scan_en``, ``test_mode`` in
@@ -251,13 +252,14 @@ against the bound. At the partition the worst setup slack of all, +10.2 ps,
 is the synchronous ``rst_prof_n`` into the credit counter, and the worst hold
 slack at a port, +13.9 ps at FF, is a retire input. At the top the export
 link is the tightest for setup, where ``exp_ready`` reaches the data register
-with +18.8 ps at SS, and a retire input for hold, with +7.5 ps at FF. These
-are also the top's worst setup slack at SS and worst hold slack at FF in the
-functional mode.
+with +16.2 ps at SS, and a retire input for hold, with +7.2 ps at FF. The
+retire input is also the top's worst hold slack at FF in the functional
+mode. The top's worst setup slack, +10.8 ps at SS, lies inside the top, on
+the activity snapshot's registers.
 
 In shift every group of the partition keeps at least +1260 ps of setup slack
-at SS, and every group of the top at least +1528 ps, and hold at SS is as in
-the functional mode. ``scan_en`` and ``test_mode`` are held by case analysis
+at SS, and every group of the top at least +1523 ps, and hold is as in the
+functional mode. ``scan_en`` and ``test_mode`` are held by case analysis
 in both modes, so no path from them is timed at either level, and the budget
 of 3.5 ns (partition) and 2.5 ns (top) that *Quiraing-HPP interface* gives
 ``scan_en`` is not checked.
