@@ -180,7 +180,10 @@ layout, T18.
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | sign-off groups lock, design, bench, coverage and mutants at both levels; both levels through detailed routing, ECO, fill, GDS and final views; `signoff run --early` on both placed DEFs; the floorplan and scan target check; equivalence of both levels' final netlists; the partition's routed groups of sign-off (slack, electrical, routing, macros, grid); the router reports of both levels; flat timing; the scan shift and four-state reset checks with their bad cases |
-| `make signoff` | rebuilds both levels, runs the whole `signoff run` of the partition and then of the top, and the project's own checks (`make own-checks`) |
+| `make signoff` | rebuilds both levels, runs the whole `signoff run --release` of the partition and then of the top (`SIGNOFF_CORES`, 8 by default), and the project's own checks (`make own-checks`) |
+| `make signoff-part`, `make signoff-top` | one level's whole run with the release bars; the top's reads the partition's run in `build/signoff/hpp_part` |
+| `make port-slack` | the worst slack of every port group at SS and FF, from the endpoint tables of both levels' sign-off runs (*Port budgets*) |
+| `make view-latency` | the clock insertion that each level's timing views state (*Quiraing-HPP integration*) |
 | `make own-checks` | scan shift of every chain, four-state reset check, flat timing at SS and FF in both modes, the clock report, and the IR drop sum, each with its bad case |
 | `make gds-part views-final-part` | the partition to GDS and its final views |
 | `make gds-top views-final-top` | the top to GDS and its final views |
@@ -210,7 +213,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | flow/ | the layout stages, the ECO, flat timing and the clock report, and the settings of each level |
 | tools/ | synthesis script and the tools' command lines |
 | signoff/, designs/ | sign-off configuration, locked limits, pending list |
-| scripts/ | the floorplan and scan target check, the scan shift generator, the IR drop sum |
+| scripts/ | the floorplan and scan target check, the scan shift generator, the IR drop sum, the port-slack and view-latency reports |
 | doc/ | specification, interface, design review, trunk plan, constraints, models, scan, flat timing |
 | runs/ | the run table, run records and the sign-off figures |
 | tests/cases/ | inputs the project writes for its own checks |
