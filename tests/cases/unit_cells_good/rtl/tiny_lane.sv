@@ -1,0 +1,11 @@
+// One lane register
+module tiny_lane (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  always_ff @(posedge clk)
+    q <= d;
+
+endmodule
