@@ -467,8 +467,8 @@ Hand-off
 level and fails on any that is missing or empty. They land in the build folder
 (``build/``, a link to a folder outside the checkout), except the
 constraints, which are part of the repository. On a clean checkout of
-d345ad0 with an empty build folder it built every view of both levels in
-11 minutes, and the layouts came out byte for byte as P6 and T23
+d345ad0 with an empty build folder, the partition took 3 minutes and the
+top 11 more, and both layouts came out byte for byte as P6 and T23
 (runs/handoff.txt).
 
 +--------------+-----------------------------------------------+----------------------------------------------+
