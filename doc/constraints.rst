@@ -43,25 +43,28 @@ kept by name (``u_clk_div.u_clk_out`` in the netlist) through synthesis, buffer 
 constraint stops with an error if that pin is missing, because a missing ``clk_cfg`` would leave the whole
 configuration domain untimed.
 
-In func the mux's inputs that the toggle does not drive are cut from its output with
-``set_disable_timing``. Otherwise the timer also follows ``clk_prof`` through the mux's consensus term, an
-early ``clk_cfg`` path that never carries the divided edge, and every ``clk_cfg`` hold check lost about 100 ps
-to it at FF. The generated clock keeps its source at the ``clk_prof`` port: with the source at the toggle's
-clock pin the sign-off timer took over an hour a session on the top. In shift the mux is left whole, since
-the copy of ``clk_prof`` passes through it there.
+In func the mux's inputs that the toggle does not drive are cut from its output with ``set_disable_timing``.
+Otherwise the timer also follows ``clk_prof`` through the mux's consensus term, an early ``clk_cfg`` path that
+never carries the divided edge, and every ``clk_cfg`` hold check lost about 100 ps to it at FF in run R2 (*Top
+clock balance and routing*, section Causes). Runs T7 to T14 avoided that path by taking the generated clock's
+source at the toggle's clock pin, but with that source the sign-off timer did not finish a session of the top
+in 60 minutes (commit 2316c09, with T14 the current layout). The source is therefore the ``clk_prof`` port
+again. In shift the mux is left whole, since the copy of ``clk_prof`` passes through it there.
 
-The bypass leg skips the toggle's clock-to-output and its inverter, about 50 ps at FF and 115 ps at SS. With
-a bare bypass every ``clk_cfg`` register was clocked that much early in shift, and the paths from
-``clk_cfg`` to ``clk_prof`` registers missed hold at FF by 16 ps. The clock tree step therefore puts four
-``HB1xp67`` delay cells between the root and the mux's two bypass inputs, which brings the shift latency
-of ``clk_cfg`` to within 5 ps (FF) and 15 ps (SS) of its functional latency. No constraint names them, and
-functional timing never passes through them because those inputs are cut in func.
+The bypass leg skips the toggle's clock-to-output and its inverter, 50 to 59 ps at FF and 111 to 130 ps at SS
+in run T14 (*Repair price, divider bypass, constant inputs and east straps*, section Divider bypass in scan
+shift). With a bare bypass every ``clk_cfg`` register was clocked that much early in shift, and the paths from
+``clk_cfg`` to ``clk_prof`` registers missed hold at FF by 16.4 ps in the sign-off run on T14. The clock tree
+step therefore puts four ``HB1xp67`` delay cells between the root and the mux's two bypass inputs. In trial
+sessions on the T14 layout they brought the shift latency of ``clk_cfg`` to within 5 ps (FF) and 16 ps (SS) of
+its functional latency (same record and section). No constraint names them, and functional timing never passes
+through them because those inputs are cut in func.
 
 Synthesis builds the bypass mux as one ``OA222`` cell with a consensus term of ``clk_prof`` and the toggle,
 so the timer infers a clock gating check between them. In func the output follows the toggle whatever
 ``clk_prof`` does, and in shift it follows ``clk_prof`` whatever the toggle does, so the check guards no
 glitch. We disable it with ``set_disable_inferred_clock_gating`` on the cell that drives the buffer. Left in,
-it reads as a hold miss of about 2.4 ns in shift.
+it read as a hold slack of -2354 ps in shift in run T2 (*Placement closure at 833 ps*).
 
 The thirteen trunk gates are ``ICGx1`` cells, whose Liberty carries setup and hold checks on ``ENA``. Their
 enables are therefore timed as ordinary clock-gating checks against the ungated trunk at every corner, and
@@ -80,10 +83,10 @@ shift  1            1              divider bypassed, every gate open, scan muxes
 Ports
 -----
 
-Budgets count from the mean clock arrival at the port registers (``at_mean_arrival`` from the sign-off
-helper), so every port is registered at its boundary. An input delay is the time that the outside uses
-after its clock edge, and the inside keeps the rest of the period less setup and uncertainty. Every ``-min``
-delay is 0.
+Budgets count from the mean clock arrival at the port registers (``at_mean_arrival``, one of the sign-off
+command's SDC procedures), so every port is registered at its boundary. An input delay is the time that the
+outside uses after its clock edge, and the inside keeps the rest of the period less setup and uncertainty.
+Every ``-min`` delay is 0.
 
 Top
 ~~~
@@ -110,10 +113,11 @@ tester samples ``scan_out``, whose chain ends are functional flops anywhere on t
 flop can be 400 um from the west edge). So func mode has ``set_false_path -setup`` from every ``scan_in``
 and to every ``scan_out``, and keeps their hold checks. Shift times the same paths at its own period.
 
-Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF at the top and 2 fF at the partition,
-which is a few microns of wire and one flop inside the top. The partition's timing views must be
-written with no driving cell, because the view would count the clock port's driver into every arc (about
-25 ps). The session that writes the views sets ``writing_views`` to 1 before it reads the constraints.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs carry 4 fF at the top and 2 fF at the partition, which
+is a few microns of wire and one flop inside the top. The partition's timing views must be written with no
+driving cell, because the view would count the clock port's driver into every arc (about 25 ps, an estimate
+that was not measured). The session that writes the views sets ``writing_views`` to 1 before it reads the
+constraints.
 
 Partition
 ~~~~~~~~~
@@ -132,10 +136,10 @@ of uncertainty leaves about 200 ps for the input buffer and the wire to the firs
 port flops placed within about 30 um of their pin. The top's 583 ps covers a clock-to-output of about 50 ps,
 a route along the spine to the ingress buffer or the activity logic, and the far flop's setup.
 
-The retire ports are the exception. The top registers ``rtK_*`` in its 12 um strip along the die edge, right
-outside the partition's north edge, and the partition's own port register (``part_retire_in``) sits at that
-same edge. The top's side of the path is then a clock-to-output, at most 12 um of wire and a buffer, about
-100 ps, and 30% would leave the partition's side shorter than it needs. We give the partition's ``rt_*``
+The retire ports are the exception. The top registers ``rtK_*`` in its 10.80 um strip along the die edge,
+right outside the partition's north edge, and the partition's own port register (``part_retire_in``) sits at
+that same edge. The top's side of the path is then a clock-to-output, at most 12 um of wire and a buffer,
+about 100 ps, and 30% would leave the partition's side shorter than it needs. We give the partition's ``rt_*``
 ports the same 542 ps as the top's retire ports, so the partition keeps 291 ps and its T0 flops follow the
 same rule as the top's port flops: 291 ps less setup and uncertainty, at the outward edge.
 

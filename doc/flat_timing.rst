@@ -51,10 +51,11 @@ unchanged to the flat block, with one exception. Three crossings from
 ``clk_cfg`` and the raw trace reset end at partition pins (``cfg_enable``,
 ``st_drops_ack``, ``cfg_hash_seed`` and ``rst_trc_n``). Once the partitions are
 linked in, those are hierarchical pins where no path ends, and the timer drops
-the exceptions with warning STA-3440. Left that way, ``cfg_enable`` would be
-timed as a synchronous path from ``clk_cfg`` to ``clk_trcK`` and miss by about
-200 ps. The partition's own crossing from ``clk_prof`` to ``clk_trc`` (read
-pointer and ``r_flush``) is missing too, because it is constrained only in the
+the exceptions with warning STA-3440. Left that way, ``cfg_enable`` is timed
+as a synchronous path from ``clk_cfg`` to ``clk_trcK``, and it missed by about
+200 ps when the script was first run, on R-P3 and R2 (bf546d6). The
+partition's own crossing from ``clk_prof`` to ``clk_trc`` (read pointer and
+``r_flush``) is missing too, because it is constrained only in the
 partition's file.
 
 The flat session gives these crossings again. The bound is the top's share
@@ -79,10 +80,11 @@ by its max delay and not as a clock path.
 Flat timing
 -----------
 
-``make flat-timing`` runs four sessions (SS and FF, func and shift), each in
-about two minutes on four threads. Most of that is spent reading the
-constraints, because every ``at_mean_arrival`` call measures all registers of
-its clock. Each session writes ``CORNER_MODE.txt`` with these sections:
+``make flat-timing`` runs four sessions (SS and FF, func and shift), the two
+corners side by side. On T23 each session took 140 to 148 s (session times in
+``build/flat/summary.txt``). Most of that is spent reading the constraints,
+because every ``at_mean_arrival`` call measures all registers of its clock.
+Each session writes ``CORNER_MODE.txt`` with these sections:
 
 ====================== =========================================================
 section                contents
@@ -97,12 +99,13 @@ worst paths            the worst path of each group, with clocks expanded
 verdict                each negative slack, listed or not, and the result row
 ====================== =========================================================
 
-``make flat-summary`` then collects the result rows into ``summary.txt``:
+``make flat-summary`` then collects the result rows into ``summary.txt``.
+The first row of T23 reads:
 
 .. code-block:: text
 
    corner mode    setup WNS    setup TNS  failing   hold WNS     hold TNS  failing verdict
-   ss     func        -47.0      -3873.7      772     -322.9       -322.9        1 FAIL
+   ss     func          6.6          0.0        0       16.5          0.0        0 PASS
 
 A negative WNS passes only under a key in ``signoff/pending`` of the form
 ``flat-CORNER-MODE-CHECK`` (for example ``flat-ss-func-setup``, and ``*`` may

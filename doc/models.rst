@@ -111,8 +111,10 @@ Handshake rules
 ~~~~~~~~~~~~~~~
 
 The handshake as first written failed three times in the model, and the
-RTL's first version failed twice more. These are the rules that both the
-model and the RTL now implement.
+RTL's first version failed twice more. A sixth trace shows why WAIT ends on
+``w_ack`` alone: the first-written WAIT, which also waited for ``w_req`` to
+fall, deadlocks when variant 8 checks it by itself. These are the rules that
+both the model and the RTL now implement.
 
 ========= ========================================= ==========================================
 side      transition                                condition
@@ -226,17 +228,19 @@ step without an update the walker settles an owed set. The model lets it
 pick any owed set, which covers the round robin. A reference table applies
 each operation atomically, in order, and halves every count at each tick.
 
-The stages are assigned as follows, which the specification must state:
+The model has four stages, one more than the RTL (*Quiraing-HPP
+specification*, section Count banks). Stage names in this section are the
+model's:
 
-===== =====================================================================
-stage work
-===== =====================================================================
-B0    input register, from the arbiter or the walker
-B1    read address register. The macro samples the address at the end of B1.
-B2    read data out, forwarding, shift by the owed count, tag compare and
+===== ======================================================================= =========
+stage work in the model                                                       RTL stage
+===== ======================================================================= =========
+B0    input register, from the arbiter or the walker                          B0
+B1    read address register. The macro samples the address at the end of B1.  B0
+B2    read data out, forwarding, shift by the owed count, tag compare and     B1
       add, victim choice. The owed count of the set is read and cleared here.
-B3    write register. The write lands at the end of B3.
-===== =====================================================================
+B3    write register. The write lands at the end of B3.                       B2
+===== ======================================================================= =========
 
 An operation in B2 forwards from B3 when B3 holds the same set, and
 otherwise from the write that landed at the edge that started B2, which a
@@ -245,6 +249,16 @@ in B2, because the macro returns the old word when a read and a write meet
 at one edge. An update is ordered against ticks by its B2 cycle: a tick in
 that cycle halves the result after the add, and the owed count of the set
 becomes one.
+
+In the RTL (``rtl/top/top_bank.sv``) the macros take the read address
+straight from the input register, so its B0 does the work of the model's B0
+and B1, and the fifth register is ``b3_word``. The RTL also reads and clears
+the owed count in B0 (``top_bank_owed.sv``) and carries it to the compare in
+a register, so an update there is ordered against ticks by its B0 cycle. In
+both, an operation's owed count holds the ticks since the operation before
+it on the same set read and cleared it, and its word is that operation's
+result. The model does not contain the RTL's register that carries the owed
+count from B0 to B1.
 
 The sizes are cut to a single way per set:
 
@@ -299,29 +313,34 @@ update followed by a walker settle.
 Results
 -------
 
-Both models run with 4 threads and the C compiled with ``-O2 -mcx16``.
+Both models run with 4 threads and the C compiled with ``-O2 -mcx16``
+(``make model``). The model files last changed at b8c83dc, which left
+``bank_pipe.m`` as it was at cedc9e0.
 
-=========== =========== ============= ====== =========
-model       states      rules fired   time   result
-=========== =========== ============= ====== =========
-evict_path  413,825     14,585,593    61 s   no error
-bank_pipe   2,146,535   64,378,071    79 s   no error
-=========== =========== ============= ====== =========
+=========== =========== ============= ====== ========= ==========================
+model       states      rules fired   time   result    run
+=========== =========== ============= ====== ========= ==========================
+evict_path  413,825     14,585,593    61 s   no error  ``make model`` at b8c83dc
+bank_pipe   2,146,535   64,378,071    79 s   no error  ``make model`` at cedc9e0
+=========== =========== ============= ====== ========= ==========================
 
-The times include the liveness proof of the eviction model. Every broken
-variant fails in under a second. With 4 threads the number of states
-explored before the failure changes from run to run, so it is not given.
+The times include the liveness proof of the eviction model. In
+``make model-broken`` at cedc9e0 every variant then present (1 to 5 of the
+eviction model, 1 to 3 of the bank model) failed in under a second. The times of variants 6 to 8, added at
+b8c83dc, were not recorded. With 4 threads the number of states explored
+before the failure changes from run to run, so it is not given.
 
 Left out
 --------
 
-Larger models did not finish in five minutes and were cut down. The
-eviction model with four queue slots, 3-bit pointers and nine records had
-passed 9 million states per thread when it was stopped after 15 minutes.
-The bank model with 4 ways, 5 tags and 4-bit counts passed 155 million
-states per thread in 10 minutes, and still more than 24 million in five
-minutes with 2 ways and 3 tags. So the following are not checked here and
-fall to the testbench:
+Larger models did not finish in five minutes and were cut down to the sizes
+above. In trials made while the models of cedc9e0 were written, with their
+sizes raised, the eviction model with four queue slots, 3-bit pointers and
+nine records had passed 9 million states per thread when it was stopped
+after 15 minutes. The bank model with 4 ways, 5 tags and 4-bit counts passed
+155 million states per thread in 10 minutes, and still more than 24 million
+in five minutes with 2 ways and 3 tags. These trials have no make target.
+So the following are not checked here and fall to the testbench:
 
 * victim choice among several ways (the lowest count, lowest way on ties);
 * count saturation at 4095 and the drop of a spill;

@@ -3,12 +3,14 @@ Scan chains
 
 Every flop at both levels is a scan flop (``SDFH*``), and the kit's scan flop
 has only the inverted output ``QN``. A chain of N flops therefore inverts its
-data N times on the way from ``scan_in`` to ``scan_out``. The chains are
-stitched by location after the first global placement, each inside one clock
-domain, and a chain never ends on the first stage of a synchronizer. In shift
-mode ``scan_en`` and ``test_mode`` are both 1, so every clock gate is open
-through its test enable and ``clk_cfg`` is taken from ``clk_prof`` through the
-divider's bypass.
+data N times on the way from ``scan_in`` to ``scan_out``. Both levels stitch
+their chains by location after the first global placement, each inside one
+clock domain. Once its clock trees are built, the top stitches its own chains
+again with the same members, one clock leaf after another, so that most scan
+paths start and end on one leaf buffer. A chain never ends on the first stage
+of a synchronizer. In shift mode ``scan_en`` and ``test_mode`` are both 1, so
+every clock gate is open through its test enable and ``clk_cfg`` is taken from
+``clk_prof`` through the divider's bypass.
 
 Chains
 ------
@@ -30,12 +32,19 @@ chain  clock         flops                                            length
 2K+1   ``clk_prof``  partition K, its chain 1                         112
 16+K   ``clk_trcK``  the top's retire port registers for core K       183
 24     ``clk_cfg``   configuration registers and the AXI4-Lite slave  333
-25..31 ``clk_prof``  the top's ``clk_prof`` flops, by column          2476 each
+25     ``clk_prof``  the top's ``clk_prof`` flops, westmost seventh   2474
+26     ``clk_prof``  the next seventh to the east                     2458
+27     ``clk_prof``  the next seventh                                 2495
+28     ``clk_prof``  the next seventh                                 2370
+29     ``clk_prof``  the next seventh                                 2582
+30     ``clk_prof``  the next seventh                                 2477
+31     ``clk_prof``  the eastmost seventh                             2476
 ====== ============= ================================================ ==========
 
-The lengths are those of the routed layouts R-P3 and R2. The stitcher writes
-them for each level into ``reports/scan_chains.txt`` in the level's build
-folder, and the flush takes them from there. The top's report lists the
+The top's ``clk_prof`` flops are split by x into seven chains of about equal
+share. The lengths are the stitcher's reports of P6 and T23. The stitcher
+writes them for each level into ``reports/scan_chains.txt`` in the level's
+build folder, and the flush takes them from there. The top's report lists the
 partition chains without a length, so the top's flush also reads the
 partition's report.
 
@@ -69,18 +78,18 @@ every other input                0
 The resets play no part in shift, because they are synchronous and the scan
 flop takes ``SI`` whenever ``scan_en`` is 1.
 
-The stimulus runs for the longest chain plus 128 shifts (5490 at R2). For a
-chain of length L, the bit read at ``scan_out`` after rising edge t must equal
-the bit applied at ``scan_in`` before edge t-L+1, inverted when L is odd. The
-check compares every bit from edge L-1 to the end, and an unknown bit counts as
-wrong. For example, chain 1 of a partition (112 flops) shows the first applied
-bit after its 112th edge, not inverted, and a chain 24 of 333 flops shows it
-inverted after its 333rd edge. Bits before that are the unknown start state of
-the flops and are not compared. ``scan_out`` is read 2 ns after the falling
-edge, so a lockup latch at the end of a chain (open while its clock is low)
-would add no stage. The chains have none: the clock divider's toggle, the only
-register clocked at the root, stays a plain flop outside every chain, because
-``test_mode`` bypasses it in shift and capture.
+The stimulus runs for the longest chain plus 128 shifts (5490 on P6 and T23).
+For a chain of length L, the bit read at ``scan_out`` after rising edge t must
+equal the bit applied at ``scan_in`` before edge t-L+1, inverted when L is
+odd. The check compares every bit from edge L-1 to the end, and an unknown bit
+counts as wrong. For example, chain 1 of a partition (112 flops) shows the
+first applied bit after its 112th edge, not inverted, and a chain 24 of 333
+flops shows it inverted after its 333rd edge. Bits before that are the unknown
+start state of the flops and are not compared. ``scan_out`` is read 2 ns after
+the falling edge, so a lockup latch at the end of a chain (open while its
+clock is low) would add no stage. The chains have none: the clock divider's
+toggle, the only register clocked at the root, stays a plain flop outside
+every chain, because ``test_mode`` bypasses it in shift and capture.
 
 Every clock port has its own clock, and in each period the ports rise one
 after another, 100 ps apart. The level is simulated twice, once with the ports
@@ -126,7 +135,7 @@ when the flush exits 1 with that chain failing and every other chain passing.
 The copies are written to ``build/scan/cases``.
 
 ================== ===================================================== ======================
-case               change                                                result at R2, R-P3
+case               change                                                result on P6 and T23
 ================== ===================================================== ======================
 partition, cut     scan input of the middle flop of chain 1 tied low     chain 1 fits no length
 partition, skip    the middle flop of chain 0 left out                   chain 0 fits 5361
@@ -137,15 +146,24 @@ top, cut           scan input of the middle flop of chain 24 tied low    chain 2
 Results
 -------
 
-Runs on the routed netlists of R-P3 and R2, four build threads:
+Runs on the routed netlists of P6 and T23, four build threads:
 
-=========================== ===================================== ========
+=========================== ===================================== ================
 target                      result                                time
-=========================== ===================================== ========
-``scan-flush-part``         2 of 2 chains pass                    4 s
-``scan-flush-top``          32 of 32 chains pass                  61 s
-``scan-flush-broken``       4 of 4 cases fail on their own chain  about 80 s
-=========================== ===================================== ========
+=========================== ===================================== ================
+``scan-flush-part``         2 of 2 chains pass                    5 s
+``scan-flush-top``          32 of 32 chains pass                  59 s
+``scan-flush-broken``       4 of 4 cases fail on their own chain  4 s per partition
+                                                                  case, 53 s for
+                                                                  the top's
+=========================== ===================================== ================
+
+The results are those of the three targets run in the build folder of T23
+(``result.txt`` of each level in ``build/scan`` and ``flush.log`` of each
+case in ``build/scan/cases``), and the times of the cases come from those
+logs. The times of the first two targets are from the CI trial on a clean
+clone of 73eaed1, which builds the same two layouts. On the older layouts
+R-P3 and R2 the same three targets passed in 4 s, 61 s and about 80 s.
 
 What it does not check
 ----------------------
@@ -154,6 +172,7 @@ The simulation has no delays, so shift timing and hold on the chain links are
 left to the timing of the shift mode. Capture with ``scan_en`` at 0 is not
 simulated. ``clk_cfg`` follows ``clk_prof`` in shift, so a chain that joins
 ``clk_cfg`` and ``clk_prof`` flops would still pass, and the stitcher's own
-assignment by clock source is what keeps them apart. The order by location is
-not checked either. The stitcher stops with an error when a chain would end on
-a synchronizer's first stage, and the flush does not look at chain ends.
+assignment by clock source is what keeps them apart. The order by location or
+by leaf is not checked either. The stitcher stops with an error when a chain
+would end on a synchronizer's first stage, and the flush does not look at
+chain ends.

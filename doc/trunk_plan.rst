@@ -7,9 +7,12 @@ east along the spine as a trunk on M6 with double width and double spacing.
 It has one tap for the west region and one per column, and all five taps are
 balanced to one trunk latency of about 250 ps. Thirteen trunk gates sit at the
 taps, so an idle core or a disabled profiler stops the clock close to the
-root. This plan was made before the tree was built. All latencies below are
-targets, and all positions are estimates from the first floorplan (a die of
-about 540 x 310 um with the spine from y = 117 um to y = 192 um).
+root. This plan was made before the tree was built. In the plan sections
+(Trunk and taps, Gates, Enable timing and Other clocks) the latencies are
+targets and the positions are estimates from the first floorplan (a die of
+about 540 x 310 um with the spine from y = 117 um to y = 192 um). The
+measured figures in the later sections are from run T23 unless another run
+is named.
 
 
 Trunk and taps
@@ -100,10 +103,10 @@ with this budget at SS:
 +--------------------------------------+-----------+
 
 The budget covers the launching flop's clock-to-output, the enable logic and
-the wire to the gate. At FF the leaf and tap are closer (about 157 ps apart),
-so the setup budget grows. Hold is met by construction, because the enable
-launches from a leaf later than the edge at the tap that closes the ICG's
-latch.
+the wire to the gate. At FF the leaf and tap are closer (about 157 ps apart,
+an estimate), so the setup budget grows. Hold is met by construction, because
+the enable launches from a leaf later than the edge at the tap that closes the
+ICG's latch.
 
 The longest enable paths are expected to be the ingress head terms, which run
 from every column to each bank pair's gate (up to three columns, about
@@ -347,12 +350,13 @@ Gate latency
 ============
 
 From the port to each tap the trunk is the same chain of BUFx16f cells in
-every run since T14, and each tap arrives within about 3 ps of T14's. What moves a
-gate is the number of cells between its tap and its clock pin: the levels of
-the tap's own tree and the branch pads in front of the gate. Each of these
-costs 18 to 26 ps at SS, and the branch balance adds pads in such steps until
-a branch is within half a step of the latest one. One pad more or less at a
-gate therefore follows from a few ps of aim.
+every run since T14, and each tap arrives within about 3 ps of T14's. What
+moves a gate is the number of cells between its tap and its clock pin: the
+levels of the tap's own tree and the branch pads in front of the gate. Each of
+these cost 18 to 26 ps at SS in the gates that moved between T14 and T18, and
+the branch balance adds pads in such steps until a branch is within half a
+step of the latest one. One pad more or less at a gate therefore follows from
+a few ps of aim.
 
 So the gates of run T18 did not move by 25 ps as a whole. Compared with T14,
 five gates came 18 to 26 ps later, each through one more pad or tree level,
@@ -371,20 +375,28 @@ up to 666 ps against the 650 ps target, with the region means 57 ps apart.
 Less the pads that it added, they were about 27 ps apart. The branches are now balanced
 after routing, on the extracted wires in the ECO stage, and a branch gets
 only the whole pads that keep it at or below the latest one. In run T23 the
-extracted branch means came within 35 ps of each other, and four branches
-got one pad each.
+extracted branch means came within 35 ps of each other, and this balance
+added one pad to each of four branches, those of the gates of bank pair 0
+and partitions 1, 4 and 5. The Branch pads column of the gate table below
+counts only the pads of the tree stage's balance (``branch_pad_*`` in the
+netlist), so each of these four gates has one pad more than the column
+gives.
 
-``clk_cfg`` also came about 70 ps earlier between T19 and T23. Synthesis renames the
-inverter and the bypass mux between the toggle and the output buffer, so the
-move of the divider's cells to the root missed them, and the mux drove
-3.8 fF of wire to the output buffer. Both are now placed at the root, and the
-mux and the output buffer, which carry ``clk_cfg`` in both modes, are LVT
-cells of the same size.
+``clk_cfg`` also came about 70 ps earlier between T19 and T23. Synthesis
+renames the inverter and the bypass mux between the toggle and the output
+buffer, so the move of the divider's cells to the root missed them, and in run
+T19 the mux drove 3.8 fF of wire to the output buffer. Both are now placed at
+the root, and the mux and the output buffer, which carry ``clk_cfg`` in both
+modes, are LVT cells of the same size.
 
 Each gate's enable is checked as a clock-gating setup and hold check at the
 ICG's enable pin. The table gives the gate arrival and that slack in the
 functional mode of run T23, from flat sessions of one corner each with both
-levels' extracted parasitics.
+levels' extracted parasitics. The gate arrival is the tap column of the
+clock report (``build/flat/clock_ss.txt`` and ``clock_ff.txt``), rounded to
+whole ps with a half going to the even figure, as in the region table.
+Partition 5's gate reads 421.5 ps at SS and 256.5 ps at FF there, which both
+tables give as 422 and 256.
 
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
@@ -407,7 +419,7 @@ levels' extracted parasitics.
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | partition 4        | 367             | 222             | 2               | 0           | 115.0         | 389.8        | 413.5         | 211.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 5        | 421             | 257             | 2               | 2           | 134.1         | 353.2        | 436.4         | 186.9        |
+| partition 5        | 422             | 256             | 2               | 2           | 134.1         | 353.2        | 436.4         | 186.9        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | partition 6        | 412             | 253             | 2               | 3           | 95.7          | 416.7        | 414.1         | 218.5        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
