@@ -92,13 +92,13 @@ boundary.
 +----------------------------------+-------+-----+--------------+-------------------------------+
 | ``exp_ready``                    | 1     | in  | ``clk_prof`` | 375 ps                        |
 +----------------------------------+-------+-----+--------------+-------------------------------+
-| ``scan_en``                      | 1     | in  | shift clock  | 2.5 ns, held at 0 in ``func`` |
+| ``scan_en``                      | 1     | in  | shift clock  | 2.0 ns, held at 0 in ``func`` |
 +----------------------------------+-------+-----+--------------+-------------------------------+
 | ``test_mode``                    | 1     | in  | static       | held at 0 in ``func``         |
 +----------------------------------+-------+-----+--------------+-------------------------------+
-| ``scan_in``                      | 32    | in  | shift clock  | 2.5 ns                        |
+| ``scan_in``                      | 32    | in  | shift clock  | 2.0 ns                        |
 +----------------------------------+-------+-----+--------------+-------------------------------+
-| ``scan_out``                     | 32    | out | shift clock  | 2.5 ns                        |
+| ``scan_out``                     | 32    | out | shift clock  | 2.0 ns                        |
 +----------------------------------+-------+-----+--------------+-------------------------------+
 
 K runs from 0 to 7, so each ``rtK_*`` row stands for eight ports. Scan chain

@@ -35,16 +35,16 @@ takes 30% and the top the rest:
    t_\mathrm{outside} = 833 - 250 = 583\ \mathrm{ps}
 
 Inside, 250 ps less 25 ps of setup and 25 ps of uncertainty leaves about
-200 ps for the input buffer and the wire to the first flop, which is enough
-for a port flop within about 30 um of its pin. The top's 583 ps covers a
-clock-to-output of about 50 ps, a route along the spine to the ingress buffer
+200 ps for the input buffer and the wire to the first flop, which we
+estimate is enough for a port flop within about 30 um of its pin. The top's
+583 ps covers a clock-to-output of about 50 ps (an estimate), a route along the spine to the ingress buffer
 or the activity logic, and the far flop's setup.
 
 The retire ports are the exception. The top registers ``rtK_*`` in its
 10.80 um strip along the die edge, right outside the partition's retire edge,
 and the partition's own port register (``part_retire_in``) sits at that same
 edge. The top's side of the path is then a clock-to-output, at most 12 um of
-wire and a buffer, about 100 ps, and 30% would leave the partition short. The
+wire and a buffer, about 100 ps by estimate, and 30% would leave the partition short. The
 partition's ``rt_*`` ports therefore take the top's 542 ps, and the partition
 keeps 291 ps, like the top's own retire registers.
 
@@ -258,10 +258,11 @@ mode. The top's worst setup slack, +10.8 ps at SS, lies inside the top, on
 the activity snapshot's registers.
 
 In shift every group of the partition keeps at least +1260 ps of setup slack
-at SS, and every group of the top at least +1523 ps, and hold is as in the
-functional mode. ``scan_en`` and ``test_mode`` are held by case analysis
+at SS (run at 790075e on P6), and every group of the top at least +1523 ps
+(run at 7a15d28 on T23), and hold is as in the functional mode (``make
+port-slack`` with the shift mode on the same runs). ``scan_en`` and ``test_mode`` are held by case analysis
 in both modes, so no path from them is timed at either level, and the budget
-of 3.5 ns (partition) and 2.5 ns (top) that *Quiraing-HPP interface* gives
+of 3.5 ns (partition) and 2.0 ns (top) that *Quiraing-HPP interface* gives
 ``scan_en`` is not checked.
 
 Crossings at the top
