@@ -260,7 +260,7 @@ the activity snapshot's registers.
 In shift every group of the partition keeps at least +1260 ps of setup slack
 at SS (run at 790075e on P6), and every group of the top at least +1523 ps
 (run at 7a15d28 on T23), and hold is as in the functional mode (``make
-port-slack`` with the shift mode on the same runs). ``scan_en`` and ``test_mode`` are held by case analysis
+port-slack PORT_SLACK_MODE=shift`` on the same runs). ``scan_en`` and ``test_mode`` are held by case analysis
 in both modes, so no path from them is timed at either level, and the budget
 of 3.5 ns (partition) and 2.0 ns (top) that *Quiraing-HPP interface* gives
 ``scan_en`` is not checked.

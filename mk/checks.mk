@@ -69,12 +69,13 @@ check-route-drc-cases:
 PORT_SLACK := python3 scripts/port_slack.py
 PORT_SLACK_PART_RUN ?= $(BUILD)/signoff/hpp_part
 PORT_SLACK_TOP_RUN  ?= $(BUILD)/signoff/hpp_top
+PORT_SLACK_MODE     ?= func
 
 .PHONY: port-slack port-slack-cases
 
 port-slack: port-slack-cases
-	$(PORT_SLACK) --level hpp_part $(PORT_SLACK_PART_RUN)
-	$(PORT_SLACK) --level hpp_top $(PORT_SLACK_TOP_RUN)
+	$(PORT_SLACK) --level hpp_part --mode $(PORT_SLACK_MODE) $(PORT_SLACK_PART_RUN)
+	$(PORT_SLACK) --level hpp_top --mode $(PORT_SLACK_MODE) $(PORT_SLACK_TOP_RUN)
 
 port-slack-cases:
 	$(PORT_SLACK) --level hpp_part tests/cases/port_slack_good
