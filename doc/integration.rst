@@ -568,22 +568,25 @@ These weaknesses are known and were not mended:
   The other drops the reset of partition 2's read pointer, which deadlocks
   that queue only from some random power-up states of the flattened netlist
   and from none in the RTL.
-* Two design review items are open (*Quiraing-HPP design review*). The bench
+* Two design review items are open (*Quiraing-HPP design review*). The testbench
   has no directed case of two trace resets with the partition's gate closed
   between them (A1, which the eviction model covers), and a reset in each
   cycle of a crossing is not yet tested (S3).
-* The slow view of the partition states a minimum ``clk_trc`` period of
+* The slow view of the partition (P6) states a minimum ``clk_trc`` period of
   832.997 ps, so a timer that checks the partitions against that view finds
   only 0.003 ps to spare at 833 ps. The whole sign-off run at 790075e
-  measured +13.6 ps on the partition's worst trace path.
+  measured +13.6 ps on the partition's worst trace path, and the timer's own
+  minimum-period report in a session of P6 at SS gives 826.45 ps. Which
+  path sets the view's figure was not traced.
 * Flat hold at FF is +1.6 ps in both modes (T22 and T23), although the top's own
-  repair keeps 5 ps against its own extraction.
+  repair aims at a hold margin of 5 ps against its own extraction.
 * In T23 the repair on the global routes found 14,826 nets into or over the
   partitions and register files that needed sharper edges, and inserted
   14,922 buffers in 14,081 nets (route log), where the same step in T18
-  buffered 4 nets. The top's
-  cells grew with it, and the cause was not traced (*Top on the new
-  partition: branch balance and clk_cfg*).
+  buffered 4 nets. The top's cells grew with it. No limit of the design
+  asks for these buffers, and the layout tool's repair probably adds them
+  against crosstalk (tools/README.rst), but why T18 had none was not traced
+  (*Top on the new partition: branch balance and clk_cfg*).
 * In CI the routed top is judged by flat timing, the equivalence proof and
-  the router's reports, not by sign-off's timing audits, which take over an
-  hour at the top.
+  the router's reports, not by sign-off's timing audits, which took 160
+  minutes at the top on T18 (run at e6b9bd1).
