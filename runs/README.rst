@@ -5,10 +5,11 @@ One row for each run that decided something. Setup WNS and TNS are at SS with
 5% OCV and 25 ps setup uncertainty, hold is at the corner named. Placement runs
 use ideal clocks, so their hold figures mean little. Routed runs give the
 flow's own extraction after the ECO stage, except P4, P5, P6 and R-P3, whose
-figures are sign-off's slack group; the partition's figures from its extraction read
-about 7 ps worse than sign-off's. Flat timing and the clock report of the
-final layouts are in records/top_clock_routing.rst and in *clk_prof trunk
-plan*. runs/signoff.csv holds the figures of the sign-off runs, as the sign-off
+figures are sign-off's slack group. The partition's setup from its own
+extraction read 7.7 ps worse than sign-off's in P5 (+2.78 against +10.5 ps)
+and 3.7 ps worse in P6 (+6.55 against +10.2 ps). Flat timing and the clock
+report of the final layouts are in *Top on the new partition: branch
+balance and clk_cfg* and in *clk_prof trunk plan*. runs/signoff.csv holds the figures of the sign-off runs, as the sign-off
 command records them (the partition's from its whole run on P6, the top's
 from its run on T23, but for timed endpoints, exceptions, excepted endpoints
 and max delays, which come from the constraints and still stand as the
@@ -82,7 +83,6 @@ The layouts of P5 and T18 were rebuilt from commit 03bb3f0 with 8 layout
 threads and gave the same figures (partition ECO setup +2.78 ps and hold
 +12.06 ps, top +6.77 ps and +7.34 ps, 43,249 and 122,777 instances).
 P6 and T23 are the layouts of the flow as committed at 7a15d28. T19a, a
-top on P6 with the RTL before the ingress change, appears only in
-records/top_branch_balance.rst.
-records/mutant_tests.rst covers the tests that the mutant check's survivors
-called for.
+top on P6 with the RTL before the ingress change, appears only in *Top on
+the new partition: branch balance and clk_cfg*. *Mutant survivors and their
+tests* covers the tests that the mutant check's survivors called for.
