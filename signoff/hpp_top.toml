@@ -1,8 +1,9 @@
 include = "signoff/hpp_top.limits.toml"
 design = "designs/hpp_top.json"
-# The timing audits of the top take over an hour a session (a run of the T14
-# layout timed out at the default 60 minutes with most ports done).
-patience = 3
+# The timing audits of the top take hours a session. A run of the T14 layout
+# timed out at the default 60 minutes, and the release run at d345ad0 at 180
+# minutes in func, where its two audits ran side by side (shift took 156).
+patience = 5
 
 [files]
 synth = "build/hpp_top/synth.v"
