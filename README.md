@@ -15,36 +15,82 @@ The specification is in doc/ (start with *Quiraing-HPP specification* and
 
 ## Targets and results
 
-The figures come from the layouts of runs P6 (partition) and T23 (top),
-which the flow as committed at 7a15d28 builds, and from the sign-off runs
-and checks named. RTL freeze is at commit 1427074. One RTL change followed
-it, at 97db62b, for a design-review finding: the ingress buffer's read is
-now defined at every pointer value, so the top's equivalence proof needs no
-X allowance. runs/README.rst lists every run and runs/records/ gives the
-reasons.
+The figures come from the layouts of runs P6 (partition) and T23 (top), which
+the flow as committed at 7a15d28 builds, and from the release runs of
+sign-off at d345ad0 (section Release 1.0) and the checks named. RTL freeze is
+at commit 1427074. One RTL change followed it, at 97db62b, for a
+design-review finding: the ingress buffer's read is now defined at every
+pointer value, so the top's equivalence proof needs no X allowance. *Runs*
+(runs/README.rst) lists every run and runs/records/ gives the reasons.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.2 ps, hold +11.5 ps (sign-off, every mode and corner) | P6, whole sign-off run at 790075e |
-| clock, top | as above | flat across both levels: setup +6.6 ps at SS, hold +1.6 ps at FF; flow extraction with the partition views: setup +7.9 ps, hold +7.5 ps; sign-off with the partition views: setup +10.8 ps, hold +7.2 ps, every mode and corner | T23, `make flat-timing`, ECO log, the top's sign-off groups at 7a15d28, all but the port audits |
+| clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.2 ps, hold +11.5 ps (sign-off, every mode and corner) | P6, partition release run |
+| clock, top | as above | sign-off with the partition views: setup +10.8 ps, hold +7.2 ps, every mode and corner; flat across both levels: setup +6.6 ps at SS, hold +1.6 ps at FF; flow extraction: setup +7.9 ps, hold +7.5 ps | T23, top release run, `make flat-timing`, ECO log |
 | shift mode | 5 ns | flat: setup +1532.1 ps at SS, hold +1.6 ps at FF | T23, `make flat-timing` |
-| bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` |
-| branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` |
-| cells per partition | about 35,000 placed | 42,707 routed with taps, 41,500 without (`CC_ENTRIES` 32) | P6 |
-| top's own cells | 60,000 (sign-off bar 1.5 times) | 86,367 synthesized (sign-off size check passes), 123,042 routed without taps and fill | T23 |
+| bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` in both release runs |
+| branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` in both release runs |
+| cells per partition | about 35,000 placed (estimate), 70,000 planned in the limits | 32,053 synthesized, 42,707 routed with taps | P6, `make unit-cells` |
+| top's own cells | 30,000 (first estimate), 60,000 planned in the limits (sign-off bar 1.5 times) | 86,367 synthesized (sign-off size check passes), 136,503 routed with taps (*Quiraing-HPP specification*, section Cells and area by unit) | T23, `make unit-cells` |
 | partition utilization | 66% of the routed cells | 65.8% routed (5,679.7 of 8,626.7 um2), 63.5% placed | P6, `make check-floorplan` |
-| outlines | partition die at most 9,220 um2, top die at most 136,000 um2 | partition 95.04 x 95.04 um (9,032.6 um2), die 446.04 x 300.24 um (133,918.1 um2), channels 10.80 um | P6, T23, sign-off goals |
+| outlines | partition die at most 9,220 um2, top die at most 136,000 um2 | partition 95.04 x 95.04 um (9,032.6 um2), die 446.04 x 300.24 um (133,918.1 um2), channels 10.80 um | P6, T23, sign-off goals in both release runs |
 | routing layers | partition M6, top M7 | M6, M7 | flow settings |
 | `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | 557 to 612 ps at SS, 55 ps over the block, at most 35 ps in a region (FF: 335 to 375 ps, 40 ps) | T23, `make clock-report` |
 | `clk_cfg` insertion and skew | 450 ps, 60 ps | 377 to 386 ps, 9 ps at SS | T23, `make clock-report` |
 | `clk_trcK` insertion and skew | 380 ps, 60 ps | 226 to 254 ps, at most 24 ps at SS | T23, `make clock-report` |
 | `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T23, `make clock-report` |
 | SLVT share | at most 25% | 0% at both levels | T23, `make clock-report` |
-| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.35% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.55% | P6 whole run and the top's sign-off groups at 7a15d28, `make ir-sum` (runs/signoff/ir_sum.txt) |
+| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.35% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.55% | both release runs, `make ir-sum` on the runs of 790075e and 7a15d28 (runs/signoff/ir_sum.txt) |
 | router DRC | none | partition 0, top 0 | P6, T23, `make check-route-drc` |
-| coverage | 90% of lines and branches | top bench: 100% of lines, 99.3% of branches; partition 100%, 98.1% | sign-off coverage check, P6 whole run and the top's sign-off groups at 7a15d28 |
-| mutants | 85% of 30, 70% of 20 in control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20 (own bench alone 86.7%, 100%) | sign-off mutant check, P6 whole run and the top's sign-off groups at 7a15d28 |
-| equivalence | proof | both levels' final netlists proved against their RTL with no X allowance (partition exit 0 in 46 s, top exit 0 in 29 s) | T23, `make equiv` |
+| coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top 100%, 99.3%, each by the design's own bench | both release runs |
+| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top passes the release bars, with 3 survivors by its own bench (listed in runs/signoff/hpp_top.txt) | both release runs |
+| equivalence | proof | the final netlists of P6 and of T23 proved against their RTL with no X allowance (partition exit 0 in 46 s, top exit 0 in 29 s) | `make equiv` at 7a15d28 |
+
+## Release 1.0
+
+Release 1.0 is commit d345ad0. `make signoff-part` and then `make
+signoff-top` ran the whole `signoff run --release` of each level on a clean
+clone of that commit whose build folder was empty at the start, in the order
+that `make signoff` uses. The clone built both layouts again, byte for byte
+as P6 and T23.
+
+| level | verdict | checks | run time | excerpt |
+|---|---|---|---|---|
+| `hpp_part` | SIGNOFF PASS | 29 passed, 5 not applicable | 31 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 1 |
+| `hpp_top` | SIGNOFF FAIL (time-out) | 25 passed; clocks, sdc, constrained and exceptions stopped at the time-out, so record lacked 4 figures | about 3.9 hours, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
+
+Release 1.0 is signed off at the partition and not yet at the top. The top's
+functional port audit (clocks, sdc, constrained, exceptions) ran side by
+side with the shift audit and was stopped at its time-out of 180 minutes
+(patience = 3), while shift finished in 156 minutes. Every other check of
+the top passed with the release bars, among them slack (setup +10.8 ps,
+hold +7.2 ps), IR, DRC, LVS, mutants and goals. The audits passed on T18 at
+423fde9 but were never completed on T23. Patience is now 5; the top's
+release run must be made again (`make signoff-top`, about 5 hours).
+
+The release bars let nothing stand open: signoff/pending is empty, the
+record check compared every figure with runs/signoff.csv, and coverage and
+mutants count the design's own bench alone. Later commits change only
+documents, the report scripts and their make targets, and
+tools/README.rst (`git diff d345ad0 -- rtl tb model constraints flow signoff
+designs` is empty). The project's own checks of `make own-checks` passed on
+the same layouts in the runs named under Status, and were not run again in
+the release clone.
+
+What sign-off does not cover on this kit:
+
+- LVS. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device.
+- Full DRC. The deck runs on a random sample of windows (36 of 100 in the
+  partition, 279 of 1,395 in the top), and markers in rules that the kit's
+  own stock blocks break are counted but not judged.
+- The register files. `fakeregfile_128x64` has a LEF and a typical Liberty
+  view and no layout, so DRC and LVS take it as a black box with its LEF
+  pins, every path through it is timed from the typical view with a 10%
+  derate, and the top's power and IR drop rest on the 2.5 mW that the
+  configuration assumes for each. These figures are estimates.
+- Inside the partitions, the top's crossing and LVS checks stop at the
+  partition's pins. The partition's own release run judges its inside.
 
 ## Status
 
@@ -58,70 +104,56 @@ assertion checks after reset that both pointers stay below five
 
 Closed:
 
+- Release 1.0 at d345ad0 at the partition: SIGNOFF PASS with the release bars from a clean checkout and an empty build folder (runs/signoff/hpp_part.txt). The top passed every check but its port audits in the same release run.
+- Hand-off: *Quiraing-HPP integration* (outline, instances, pins, power and
+  IR budget, clocks with the insertion at each pin and in the views, the
+  divider and `cfg_phase`, resets, test, hand-off views, estimates and known
+  weaknesses) and *Port budgets* (every port group of both levels with its
+  budget and its worst slack at SS and FF), both from P6 and T23. `make
+  handoff` built every view of both levels from a clean checkout with an
+  empty build folder (runs/handoff.txt).
+- Cells and area by unit at both levels, with the top's own logic set
+  against its 30,000-cell estimate (*Quiraing-HPP specification*, section
+  Cells and area by unit, from `make unit-cells` on P6 and T23), and the
+  area column of *Runs*.
 - Specification, interface, design review, trunk plan with the measured
   latencies, skews, gate arrivals and enable slacks by region, constraints,
   scan, flat timing and protocol models, in doc/.
-- RTL of every unit at full size; the testbench passes all twelve runs in
-  Verilator and in the four-state simulator, with both figures at target.
-  Its reference model follows both victim phases that the specification
-  allows after a trace reset until the count readout or the drop counter
-  tells them apart. A sign-off fault in which the losing spill wraps past
-  255 is caught by the bench.
-- Partition utilization: the routed partition fills 65.8% of its rows in a
-  95.04 um outline (run P6), against 70.6% in P5. The floorplan check judges
-  the routed layout at 66% plus or minus 1 point and fails on P5
-  (runs/records/partition_utilization.rst).
+- RTL of every unit at full size. The testbench passes all twelve runs in
+  Verilator and in the four-state simulator, with both figures at target, in
+  both release runs. Its reference model follows both victim phases that the
+  specification allows after a trace reset, and a sign-off fault in which the
+  losing spill wraps past 255 is caught by the bench.
 - Both levels through synthesis, scan, floorplan, clock trees, routing, an
-  ECO stage, fill, GDS and the hand-off views (`make handoff`), with no
-  router violations.
-- Timing closed at both levels: sign-off's slack check passes every mode
-  and corner at the partition (P6, whole run at 790075e) and at the top with
-  the partition views (T23, sign-off groups at 7a15d28), and flat timing
-  across both levels passes at SS and FF in both modes (T23).
+  ECO stage, fill, GDS and the hand-off views, with no router violations.
+  Partition utilization 65.8% of the routed rows (P6).
 - Clock trees per the trunk plan: every insertion, skew, gated-share and SLVT
-  target is met at SS and FF (`make clock-report`, T23). The branches are
-  balanced on the extracted wires after routing
-  (runs/records/top_branch_balance.rst), and the trunk plan gives the cause
-  of the gate shifts between runs.
+  target is met at SS and FF (`make clock-report`, T23).
 - Scan: 2 chains in the partition and 32 at the top, each in one clock
-  domain, stitched by location and, after the tree, leaf by leaf; the
-  divider's toggle stays a plain flop, and its bypass leg has delay cells
-  that keep `clk_cfg` at its functional latency in shift. The shift
-  simulation passes every chain at both levels and fails on each broken case
-  (`make scan-flush`, T23).
+  domain. The shift simulation passes every chain at both levels and fails
+  on each broken case (`make scan-flush`, P6 and T23).
 - Four-state reset check: no control output unknown in 4000 cycles after
-  reset (`make four-state-reset`).
+  reset, on the RTL at 7a15d28 (`make four-state-reset`).
 - Equivalence: both levels' final netlists of P6 and T23 are proved equal to
   their RTL with no X allowance (`make equiv`; tools/README.rst gives the
   jobs and the bad inputs tried).
-- Whole sign-off run of the partition at commit 790075e on P6: SIGNOFF PASS,
-  28 checks, with no mutant survivor (runs/signoff/hpp_part.txt).
-- Sign-off of the top on T23 at commit 7a15d28, every group but the port
-  audits: 24 checks pass, among them slack (setup +10.8 ps, hold +7.2 ps),
-  electrical, IR (VDD 1.20%, VSS 1.55% of the 2% budget), DRC, LVS, routing,
-  power (161.5 mW), mutants and goals (die 133,918 um2 of 136,000)
-  (runs/signoff/hpp_top.txt). The same groups on T22 failed IR on VSS at
-  2.03%, which the east-edge M7 pair of T23 mended.
-- Own checks on T23 and P6, each with its bad case: scan shift, four-state
-  reset, flat timing at SS and FF in both modes, the clock report against
-  every tree and gate target, the IR sum, the floorplan and utilization
-  check, and the router reports.
+- Own checks on P6 and T23 at 7a15d28, each with its bad case: scan shift,
+  four-state reset, flat timing at SS and FF in both modes, the clock report
+  against every tree and gate target, the IR sum, the floorplan and
+  utilization check, and the router reports. The report scripts of this
+  release (port slack, view latency, cells by unit) each have a good and a
+  refused bad case in CI.
 - CI (`.ci/run`): both levels through detailed routing, ECO and GDS, the
   design groups with coverage and mutants, `signoff run --early` on both
   placed DEFs, the floorplan and scan check, equivalence of both levels'
   final netlists, the partition's routed slack, electrical, routing, macro
   and grid checks, the router reports of both levels, flat timing of both
   levels (fails on negative slack that signoff/pending does not list), the
-  scan shift and the four-state reset checks. One make runs these jobs, six
-  at a time, each as soon as the files it reads exist: the design groups and
-  the four-state checks start with the partition's layout, the partition's
-  checks run beside the top's clock tree and routing, and the top's checks
-  follow its finish stage. `.ci/run` passed on a clean clone of 73eaed1
-  (layouts P6 and T23), with an empty HOME and nothing else running, in
-  947 s (16 minutes). Its layouts were the same as those of the build
-  folder (same final DEF at both levels, 4 threads against 8). An earlier
-  trial at bff293d, beside a sign-off run of the top on five cores, took
-  1,239 s. Times of the run at 73eaed1:
+  scan shift and four-state reset checks, and the report scripts' cases. One
+  make runs these jobs, six at a time, each as soon as the files it reads
+  exist. `.ci/run` passed on a clean clone of 73eaed1 (layouts P6 and T23),
+  with an empty HOME and nothing else running, in 947 s (16 minutes). Times
+  of that run:
 
   | job | cores | time |
   |---|---|---|
@@ -138,41 +170,36 @@ Closed:
 
 Open:
 
-- The top's port audits (sign-off groups clocks, sdc, constrained,
-  exceptions and levels) were not run on T23. They take about 160 minutes
-  with the other groups done first and did not fit after the last layout
-  change. They passed on T18 in the whole run at 423fde9, and a run on T22
-  was stopped when its IR check sent the layout back. They are left to the
-  release run.
-- Two mutant survivors at the top (28 of 30 caught, bar 26). An inverted
-  bit of the reset hold counter's decrement gives the same four cycles of
-  hold from every reset. A lost reset of partition 2's read pointer shows
-  only from some random power-up states of the flattened netlist, where the
-  queue deadlocks, and from none in the RTL, so no seed catches it in both.
+- The top's release sign-off: its functional port audit timed out at 180
+  minutes (patience 3, now 5), so the top of release 1.0 is not signed off.
+  Best figures: every other check passes in the release run at d345ad0.
+
+- Mutant survivors at the top: three by the design's own bench in the
+  release run (8, 10 and 11; the bars pass), two with the extra bench. An
+  inverted bit of the reset hold counter's decrement gives the same four
+  cycles of hold from every reset. A lost reset of partition 2's read
+  pointer shows only from some random power-up states of the flattened
+  netlist, where the queue deadlocks, and from none in the RTL, so no seed
+  catches it in both (*Mutant survivors and their tests*).
 - In CI the routed top is judged by flat timing, the equivalence proof, the
-  early groups and the router's reports, not by sign-off's timing groups.
-- Without the global-route branch balance, the repair on the global routes
-  buffers about 14,000 nets for edge rates over the partitions, where the
-  earlier flow buffered a handful. The cause was not traced
-  (runs/records/top_branch_balance.rst).
-- The partition's slow timing view states a minimum `clk_trc` period of
-  832.997 ps, 0.003 ps under the clock, while the partition's sign-off
-  measures +10.2 ps of setup slack. The path behind that figure was not
-  traced.
+  early groups and the router's reports, not by sign-off's timing groups,
+  whose audits alone ran over 3 hours in the top's release run.
+- In T23 the repair on the global routes buffers 14,081 nets into or over
+  the partitions (14,922 buffers), where T18 buffered 4. No limit asks for
+  them, and the layout tool probably adds them against crosstalk
+  (tools/README.rst), but the jump from T18 was not traced.
+- The partition's slow timing view (P6) states a minimum `clk_trc` period of
+  832.997 ps, 0.003 ps under the clock, while the timer's own report on P6
+  gives 826.45 ps and sign-off measures +10.2 ps of setup slack. The path
+  behind the view's figure was not traced.
 - Flat hold at FF is +1.6 ps in both modes (T23), met but thin.
 - The sign-off fault of a losing spill that wraps past 255 is caught in
   Verilator by the older directed checks (`test=review`, `test=collisions`).
-  The new two-phase check of `test=export` was seen to reject that fault
-  and one that counts the excess as no drop only in a four-state run by
-  hand, which sign-off does not repeat.
-- *Quiraing-HPP integration* and *Port budgets* still hold figures of T22
-  where their rows say so, among them the top's port slacks.
-
-The partition is signed off by its whole run at 790075e on P6. The top on
-T23 passes every sign-off group that was run and every own check, but its
-port audits were not run on this layout, so its sign-off is not complete
-until the release run. The whole top run at 423fde9 signed off the earlier
-layout, T18.
+  The two-phase check of `test=export` was seen to reject that fault only in
+  a four-state run by hand, which sign-off does not repeat.
+- Two design review items stay open: no directed case of two trace resets
+  with the partition's gate closed between them (A1, which the eviction
+  model covers), and no reset in each cycle of a crossing (S3).
 
 ## Building
 
@@ -183,6 +210,7 @@ layout, T18.
 | `make signoff` | rebuilds both levels, runs the whole `signoff run --release` of the partition and then of the top (`SIGNOFF_CORES`, 8 by default), and the project's own checks (`make own-checks`) |
 | `make signoff-part`, `make signoff-top` | one level's whole run with the release bars; the top's reads the partition's run in `build/signoff/hpp_part` |
 | `make port-slack` | the worst slack of every port group at SS and FF, from the endpoint tables of both levels' sign-off runs (*Port budgets*) |
+| `make unit-cells` | standard cells and area by RTL unit of both levels, synthesized against routed |
 | `make view-latency` | the clock insertion that each level's timing views state (*Quiraing-HPP integration*) |
 | `make own-checks` | scan shift of every chain, four-state reset check, flat timing at SS and FF in both modes, the clock report, and the IR drop sum, each with its bad case |
 | `make gds-part views-final-part` | the partition to GDS and its final views |
@@ -213,7 +241,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`.
 | flow/ | the layout stages, the ECO, flat timing and the clock report, and the settings of each level |
 | tools/ | synthesis script and the tools' command lines |
 | signoff/, designs/ | sign-off configuration, locked limits, pending list |
-| scripts/ | the floorplan and scan target check, the scan shift generator, the IR drop sum, the port-slack and view-latency reports |
+| scripts/ | the floorplan and scan target check, the scan shift generator, the IR drop sum, the port-slack, view-latency and cells-by-unit reports |
 | doc/ | specification, interface, design review, trunk plan, constraints, models, scan, flat timing |
 | runs/ | the run table, run records and the sign-off figures |
 | tests/cases/ | inputs the project writes for its own checks |
