@@ -574,10 +574,14 @@ These weaknesses are known and were not mended:
   cycle of a crossing is not yet tested (S3).
 * The slow view of the partition (P6) states a minimum ``clk_trc`` period of
   832.997 ps, so a timer that checks the partitions against that view finds
-  only 0.003 ps to spare at 833 ps. The whole sign-off run at 790075e
-  measured +13.6 ps on the partition's worst trace path, and the timer's own
-  minimum-period report in a session of P6 at SS gives 826.45 ps. Which
-  path sets the view's figure was not traced.
+  only 0.003 ps to spare at 833 ps. The figure is not a path's. The view
+  writer states the clock's own period less 4 ppm whenever the paths meet
+  it, and the paths' own limit otherwise. Written with ``clk_trc`` at 700,
+  833 and 1,000 ps (``make view-period``), the view states 826.461, 832.997
+  and 999.996 ps, while the timer's own minimum-period report gives
+  826.45 ps at each. The partition's trace paths therefore have about 6.5 ps
+  in hand at SS by the timer of the layout (the whole sign-off run at
+  790075e measured +13.6 ps).
 * Flat hold at FF is +1.6 ps in both modes (T22 and T23), although the top's own
   repair aims at a hold margin of 5 ps against its own extraction.
 * In T23 the repair on the global routes found 14,826 nets into or over the

@@ -98,5 +98,25 @@ view-latency-cases:
 	@$(VIEW_LATENCY) tests/cases/view_latency/good.lib | grep -qP '^good.lib\tclk\t110.0\t220.0$$' \
 	  || { echo "view-latency-cases: the good case did not read 110.0 and 220.0"; exit 1; }
 	@if $(VIEW_LATENCY) tests/cases/view_latency/bad.lib; then \
-	  echo "view-latency-cases: the bad case was read but must be refused"; exit 1; \
-	else echo "view-latency-cases: both cases as they must be"; fi
+	  echo "view-latency-cases: the bad case was read but must be refused"; exit 1; fi
+	@$(VIEW_LATENCY) --min-period tests/cases/view_latency/good.lib | grep -qP '^good.lib\tclk\t800.000$$' \
+	  || { echo "view-latency-cases: the good case did not read a minimum period of 800.000"; exit 1; }
+	@if $(VIEW_LATENCY) --min-period tests/cases/view_latency/bad.lib; then \
+	  echo "view-latency-cases: the bad case's minimum period was read but must be refused"; exit 1; \
+	else echo "view-latency-cases: every case as it must be"; fi
+
+# minimum clk_trc period that the partition's slow view states, written with
+# the clock at each period below, and what the timer's own report gives
+VIEW_PERIODS    ?= 700 833 1000
+VIEW_PERIOD_DIR := $(PART_DIR)/view_period
+
+.PHONY: view-period
+
+view-period: view-latency-cases views-final-part
+	@mkdir -p $(VIEW_PERIOD_DIR)
+	@for period in $(VIEW_PERIODS); do \
+	  $(part_env) FLOW_CORNERS=ss VIEW_PERIOD=$$period VIEW_PERIOD_DIR=$(VIEW_PERIOD_DIR) \
+	    $(call layout,$(FLOW)/view_period.tcl,$(VIEW_PERIOD_DIR)/view_period_$$period.log) || exit 1; \
+	  grep -h 'clk_trc period_min' $(VIEW_PERIOD_DIR)/view_period_$$period.log | sed "s/^/clock $$period ps: timer /"; \
+	done
+	@$(VIEW_LATENCY) --min-period $(foreach period,$(VIEW_PERIODS),$(VIEW_PERIOD_DIR)/hpp_part_ss_$(period).lib)

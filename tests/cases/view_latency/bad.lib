@@ -1,7 +1,7 @@
 /* Bad input of the view-latency report (scripts/view_clock_latency.py),
    written by hand for make view-latency-cases: the clock pin's arcs are
-   plain combinational ones, so the view states no insertion and the report
-   must stop. */
+   plain combinational ones, so the view states no insertion and no minimum
+   period, and the report must stop in either form. */
 library (case_bad) {
   time_unit : "1ps";
   lu_table_template(template_1) {

@@ -189,9 +189,14 @@ Open:
   them, and the layout tool probably adds them against crosstalk
   (tools/README.rst), but the jump from T18 was not traced.
 - The partition's slow timing view (P6) states a minimum `clk_trc` period of
-  832.997 ps, 0.003 ps under the clock, while the timer's own report on P6
-  gives 826.45 ps and sign-off measures +10.2 ps of setup slack. The path
-  behind the view's figure was not traced.
+  832.997 ps, 0.003 ps under the clock. `make view-period` traced it: the
+  view writer states the clock's own period less 4 ppm whenever the paths
+  meet it (999.996 ps with the clock at 1,000 ps), and 826.461 ps, the
+  paths' own limit, with the clock at 700 ps. The timer's own report gives
+  826.45 ps at every period. A timer that reads the view at 833 ps therefore
+  sees 0.003 ps of margin where the paths have 6.5 ps. This is a property
+  of the view writer, stated in the integration notes, and not a design
+  fault.
 - Flat hold at FF is +1.6 ps in both modes (T23), met but thin.
 - The sign-off fault of a losing spill that wraps past 255 is caught in
   Verilator by the older directed checks (`test=review`, `test=collisions`).
@@ -212,6 +217,7 @@ Open:
 | `make port-slack` | the worst slack of every port group at SS and FF, from the endpoint tables of both levels' sign-off runs (*Port budgets*) |
 | `make unit-cells` | standard cells and area by RTL unit of both levels, synthesized against routed |
 | `make view-latency` | the clock insertion that each level's timing views state (*Quiraing-HPP integration*) |
+| `make view-period` | the minimum `clk_trc` period that the partition's slow view states, written with the clock at 700, 833 and 1,000 ps, beside the timer's own figure |
 | `make own-checks` | scan shift of every chain, four-state reset check, flat timing at SS and FF in both modes, the clock report, and the IR drop sum, each with its bad case |
 | `make gds-part views-final-part` | the partition to GDS and its final views |
 | `make gds-top views-final-top` | the top to GDS and its final views |
