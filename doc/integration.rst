@@ -588,9 +588,11 @@ These weaknesses are known and were not mended:
   partitions and register files that needed sharper edges, and inserted
   14,922 buffers in 14,081 nets (route log), where the same step in T18
   buffered 4 nets. The top's cells grew with it. No limit of the design
-  asks for these buffers, and the layout tool's repair probably adds them
-  against crosstalk (tools/README.rst), but why T18 had none was not traced
-  (*Top on the new partition: branch balance and clk_cfg*).
+  asks for these buffers. The layout tool's warning names them as its own
+  crosstalk buffering, and ``make edge-repair-probe`` shows that its repair
+  finds them on global-route estimates and none on placement estimates
+  (tools/README.rst). Why T18 had only 4 was not found (*Top on the new
+  partition: branch balance and clk_cfg*).
 * In CI the routed top is judged by flat timing, the equivalence proof and
   the router's reports, not by sign-off's timing audits, which took 160
   minutes at the top on T18 (run at e6b9bd1).

@@ -108,7 +108,7 @@ view-latency-cases:
 # minimum clk_trc period that the partition's slow view states, written with
 # the clock at each period below, and what the timer's own report gives
 VIEW_PERIODS    ?= 700 833 1000
-VIEW_PERIOD_DIR := $(PART_DIR)/view_period
+VIEW_PERIOD_DIR = $(PART_DIR)/view_period
 
 .PHONY: view-period
 
@@ -120,3 +120,18 @@ view-period: view-latency-cases views-final-part
 	  grep -h 'clk_trc period_min' $(VIEW_PERIOD_DIR)/view_period_$$period.log | sed "s/^/clock $$period ps: timer /"; \
 	done
 	@$(VIEW_LATENCY) --min-period $(foreach period,$(VIEW_PERIODS),$(VIEW_PERIOD_DIR)/hpp_part_ss_$(period).lib)
+
+# count of the top's route-stage repair on global-route and on placement
+# estimates, from the clock-tree database; nothing is saved
+EDGE_PROBE_DIR = $(TOP_DIR)/edge_repair_probe
+
+.PHONY: edge-repair-probe
+
+edge-repair-probe: cts-top
+	@mkdir -p $(EDGE_PROBE_DIR)
+	@for estimate in global_routing placement; do \
+	  $(top_route_env) FLOW_CORNERS='ss ff' PROBE_ESTIMATE=$$estimate \
+	    $(call layout,$(FLOW)/edge_repair_probe.tcl,$(EDGE_PROBE_DIR)/$$estimate.log) || exit 1; \
+	  grep -q 'repair_design: wall' $(EDGE_PROBE_DIR)/$$estimate.log || { echo "edge-repair-probe: no repair in $$estimate.log"; exit 1; }; \
+	  echo "$$estimate: $$(grep -h 'RSZ-0038' $(EDGE_PROBE_DIR)/$$estimate.log || echo 'no buffers inserted')"; \
+	done

@@ -186,8 +186,10 @@ Open:
   whose audits alone ran over 3 hours in the top's release run.
 - In T23 the repair on the global routes buffers 14,081 nets into or over
   the partitions (14,922 buffers), where T18 buffered 4. No limit asks for
-  them, and the layout tool probably adds them against crosstalk
-  (tools/README.rst), but the jump from T18 was not traced.
+  them. The layout tool's warning names them as its own crosstalk
+  buffering, and `make edge-repair-probe` shows that the repair finds them
+  on global-route estimates and none on placement estimates
+  (tools/README.rst). What held T18 at 4 nets was not found.
 - The partition's slow timing view (P6) states a minimum `clk_trc` period of
   832.997 ps, 0.003 ps under the clock. `make view-period` traced it: the
   view writer states the clock's own period less 4 ppm whenever the paths
@@ -217,6 +219,7 @@ Open:
 | `make port-slack` | the worst slack of every port group at SS and FF, from the endpoint tables of both levels' sign-off runs (*Port budgets*) |
 | `make unit-cells` | standard cells and area by RTL unit of both levels, synthesized against routed |
 | `make view-latency` | the clock insertion that each level's timing views state (*Quiraing-HPP integration*) |
+| `make edge-repair-probe` | the top's route-stage repair repeated on global-route and on placement estimates, with the count of buffers that each inserts |
 | `make view-period` | the minimum `clk_trc` period that the partition's slow view states, written with the clock at 700, 833 and 1,000 ps, beside the timer's own figure |
 | `make own-checks` | scan shift of every chain, four-state reset check, flat timing at SS and FF in both modes, the clock report, and the IR drop sum, each with its bad case |
 | `make gds-part views-final-part` | the partition to GDS and its final views |
