@@ -217,8 +217,14 @@ Second review
        Credits and the ingress are reset only by ``rst_prof_n``.
      - ``make model``, ``bench run test=review``, case 3 (eight trace resets
        of a sending partition, full rate afterwards), ``bench run test=r2``,
-       ``bench run test=models`` and ``signoff logic: crossings``
-     - fixed, but a reset in each cycle of a crossing is not yet tested
+       ``bench run test=models``, ``signoff logic: crossings``, and ``make
+       bench-review-cases``, test ``reset_crossing`` (``rst_trc0_n`` 0 to 23
+       trace cycles into a stream of one eviction a cycle, which spans a
+       record's crossing from its write to its credit's return, at 0.833 and
+       1.3 ns, then no record twice, full rate and exact totals). ``make
+       bench-review-faults`` sees the test fail with a credit taken on the
+       flush and with the read pointer cleared by the trace reset.
+     - fixed
    * - S4
      - ``rst_prof_n`` falls alone while AXI4-Lite is idle. The divider stops,
        but the slave is not in reset and its ready outputs stay high, so a
@@ -268,9 +274,14 @@ Found in writing the specification, the models and the RTL
      - WAIT ends on ``w_ack`` seen low alone, and a pending ``w_req`` is taken
        from RUN on the next edge. (The first fix, a move from WAIT to FLUSH on
        ``w_req``, failed as A8.)
-     - ``make model`` (liveness, variant 8). The bench has no directed case of
-       two trace resets with the partition gate closed between them.
-     - open (bench case)
+     - ``make model`` (liveness, variant 8), and ``make bench-review-cases``,
+       test ``reset_twice`` (a second ``rst_trc3_n`` 0 to 27 trace cycles
+       after the first, the gate closed between them at the longer gaps, then
+       exact totals). R can miss W's single cycle in RUN only while
+       ``clk_prof`` is slower than ``clk_trc3``, so most sweeps run it at 1.9
+       or 1.3 ns. ``make bench-review-faults`` sees the test fail with the
+       fault brought back.
+     - fixed
    * - A2
      - The read side is in FLUSH after ``rst_prof_n`` and the write side in
        ACK when ``rst_trc_n`` arrives. If that reset forces REQ from ACK,

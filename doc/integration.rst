@@ -568,10 +568,11 @@ These weaknesses are known and were not mended:
   The other drops the reset of partition 2's read pointer, which deadlocks
   that queue only from some random power-up states of the flattened netlist
   and from none in the RTL.
-* Two design review items are open (*Quiraing-HPP design review*). The testbench
-  has no directed case of two trace resets with the partition's gate closed
-  between them (A1, which the eviction model covers), and a reset in each
-  cycle of a crossing is not yet tested (S3).
+* The directed cases of design review items A1 and S3 run outside the
+  design's bench list, so sign-off does not count them (*Quiraing-HPP
+  design review*). A1's deadlock can arise only while ``clk_prof`` is slower
+  than the partition's clock, so its test runs ``clk_prof`` slow, and it does
+  not count how many of its sweeps reach the window.
 * The slow view of the partition (P6) states a minimum ``clk_trc`` period of
   832.997 ps, so a timer that checks the partitions against that view finds
   only 0.003 ps to spare at 833 ps. The figure is not a path's. The view

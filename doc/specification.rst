@@ -388,9 +388,12 @@ WAIT the reset leaves the state alone while R still sees ``w_ack`` high,
 because a new flush started then would take the old ``w_ack`` as its answer,
 and W would later clear the queue a second time while R runs. R also ignores ``w_req``
 in WAIT and takes it from RUN on the next edge. Otherwise a W that leaves
-ACK, runs briefly and is reset again while R's gated clock is stopped would
-show R ``w_ack`` low and ``w_req`` high in one sample, and a WAIT that also
-waited for ``w_req`` to fall would never end.
+ACK, runs briefly and is reset again between two of R's samples would show
+R ``w_ack`` low and ``w_req`` high in one sample, and a WAIT that also
+waited for ``w_req`` to fall would never end. That needs ``clk_prof`` slower
+than ``clk_trcK``. At equal periods the top's copy of ``ev_flush`` keeps R's
+gate open for two edges after W leaves ACK, and one of them samples W in
+RUN.
 
 Take a reset of ``rst_trc3_n`` alone while partition 3 holds write pointer 9
 and read pointer 5. W goes to REQ, raises ``w_req`` and keeps its pointer at

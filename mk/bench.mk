@@ -13,7 +13,7 @@ BENCH_INC    := tb/hpp_tb_tests.svh tb/hpp_tb_ports.svh
 # the runs of designs/hpp_top.json, one per line
 BENCH_RUNS   ?= $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("designs/hpp_top.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-verilator bench-4state bench-4state-random
+.PHONY: bench bench-verilator bench-4state bench-4state-random bench-review-cases bench-review-faults
 
 bench: bench-verilator
 
@@ -62,3 +62,37 @@ bench-4state-random: $(BENCH_DIR)/files.f $(BENCH_INC)
 	  > $(BENCH_DIR)/sim4_random_start.log 2>&1; \
 	last=$$(tail -1 $(BENCH_DIR)/sim4_random_start.log); echo "sim4_random_start  $$last"; \
 	[ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|BENCH ERROR' $(BENCH_DIR)/sim4_random_start.log
+
+# review cases A1 and S3, outside the design's list of runs
+REVIEW_RUNS := +test=reset_twice +test=reset_crossing
+
+bench-review-cases: BENCH_RUNS = $(REVIEW_RUNS)
+bench-review-cases: bench-verilator
+
+# Each patch in tests/cases/faults named here brings back a review fault, and
+# the run after the colon must fail on it. The patch is applied to a copy of
+# rtl/ and tb/ under BENCH_DIR, which is built and run there as above. A patch
+# that no longer applies, or a copy that does not build, fails the target.
+# The same runs must first pass on the real RTL, so that a run that cannot
+# pass at all is not taken for a fault found.
+REVIEW_FAULTS := a1_wait_needs_both_low:reset_twice \
+                 s3_credit_taken_on_flush:reset_crossing \
+                 s3_read_pointer_async_clear:reset_crossing
+
+bench-review-faults: bench-review-cases
+	@status=0; for fault in $(REVIEW_FAULTS); do \
+	  name=$${fault%%:*}; test=$${fault#*:}; copy=$(abspath $(BENCH_DIR))/fault_$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	  if ! patch -s -p1 --forward --batch -d $$copy < tests/cases/faults/$$name.patch > $$copy/patch.log 2>&1; then \
+	    cat $$copy/patch.log; echo "$$name: patch does not apply"; status=1; continue; \
+	  fi; \
+	  copy_make="$(MAKE) --no-print-directory -C $$copy -I $(CURDIR) -f $(CURDIR)/mk/bench.mk SHELL=$(SHELL) BENCH_DIR=$$copy/build"; \
+	  if ! $$copy_make $$copy/build/verilator/Vtb > $$copy/build.log 2>&1; then \
+	    tail -20 $$copy/build.log; echo "$$name: build failed"; status=1; continue; \
+	  fi; \
+	  if $$copy_make BENCH_RUNS=+test=$$test bench-verilator 2> $$copy/run.err; then \
+	    echo "$$name: $$test passed, but must fail"; status=1; \
+	  else \
+	    grep -m 4 'BENCH ERROR' $$copy/build/test_$$test.log; echo "$$name: $$test failed, as it must"; \
+	  fi; \
+	done; exit $$status

@@ -1351,8 +1351,10 @@ task automatic sweep_reset(string kind, int k);
 endtask
 
 // A miss stream from partition k into bank k must retire one record a
-// cycle with exact totals, so no credit was lost or duplicated.
-task automatic credit_check(string phase, int k);
+// cycle with exact totals, so no credit was lost or duplicated. With
+// strobe_checked at 0 only the DROPS total is compared, so that a missing
+// credit fails once under its phase rather than once for every dropped lane.
+task automatic credit_check(string phase, int k, bit strobe_checked = 1'b1);
   logic [31:0] cycles_a;
   logic [31:0] cycles_b;
   logic [31:0] updates_a;
@@ -1361,7 +1363,7 @@ task automatic credit_check(string phase, int k);
   int          rate;
   snap_base(base);
   model_on[k] = 1'b1;
-  drop_exact[k] = 1'b1;
+  drop_exact[k] = strobe_checked;
   write_enable(8'h1 << k);
   push_misses(k, k, 700);
   trc_cycles(k, 150);
@@ -1377,6 +1379,7 @@ task automatic credit_check(string phase, int k);
   prof_cycles(40);
   check_updates(phase, base);
   check_drops(phase, 8'h1 << k);
+  drop_exact[k] = 1'b1;
 endtask
 
 // The cache of partition k is full of single counts, so one fresh key
@@ -1864,6 +1867,146 @@ task automatic test_victims();
   check_drops("victims", 8'h01);
 endtask
 
+// Two trace resets in a row (review item A1)
+
+// Stops clk_trcK for about the given time, which moves its phase against clk_prof
+task automatic shift_trace_phase(int k, real delay);
+  @(posedge pins.clk_trc[k]);
+  trc_stop[k] = 1'b1;
+  @(negedge pins.clk_trc[k]);
+  #(delay);
+  trc_stop[k] = 1'b0;
+  @(negedge pins.clk_trc[k]);
+endtask
+
+// Two trace resets of an idle, disabled partition, the second falling gap
+// clk_trcK cycles after the first is released. STATUS shows the partition
+// drained only once W is back in RUN with the queue empty.
+task automatic twice_round(string sweep, int k, int gap);
+  int errors_before = errors;
+  pulse_trace_reset(k);
+  trc_cycles(k, gap);
+  pulse_trace_reset(k);
+  wait_drained(8'h1 << k);
+  if (errors != errors_before)
+    check_fail($sformatf("%s: second trace reset %0d cycles after the first, the flush did not finish", sweep, gap));
+endtask
+
+// At one gap W returns from ACK to REQ after a single clk_trcK cycle in RUN,
+// and R sees w_ack low alone only if one of its edges samples that cycle.
+// With clk_prof as fast as clk_trcK one always does, because the top's copy
+// of ev_flush holds the gate open for two edges after W leaves ACK. Each
+// sweep therefore runs clk_prof slower than clk_trcK, and the trace clock's
+// phase moves between sweeps. The longer gaps let the gate close first.
+task automatic test_reset_twice();
+  int    k = 3;
+  real   prof_nominal;
+  real   slow_periods [2] = '{1.9, 1.3};
+  string sweep;
+
+  power_on();
+  write_seed(32'h0A1A_2B3C);
+  exact_traffic("A1 before the resets", k, 3, 20);
+  prof_nominal = prof_period;
+
+  foreach (slow_periods[s])
+    for (int step = 0; step < 6; step++) begin
+      sweep = $sformatf("A1 with clk_prof at %0.1f ns, phase step %0d", slow_periods[s], step);
+      prof_period = slow_periods[s];
+      shift_trace_phase(k, 0.1 + 0.3 * step);
+      for (int gap = 0; gap < 28 && errors == 0; gap++)
+        twice_round(sweep, k, gap);
+      prof_period = prof_nominal;
+      exact_traffic(sweep, k, 3, 20);
+      if (errors != 0)
+        return;
+    end
+
+  // both clocks at one period
+  sweep = "A1 with both clocks at one period";
+  for (int gap = 0; gap < 28 && errors == 0; gap++)
+    twice_round(sweep, k, gap);
+  exact_traffic(sweep, k, 3, 20);
+  write_enable(8'h1 << k);
+  push_loop(k, '{hot_path(-1, 1), hot_path(-1, 3)}, 60, 5);
+  final_check("A1 end", 8'h1 << k);
+endtask
+
+// Trace resets across an eviction's crossing (second review case 3)
+
+// Partition k holds a full cache of single counts and then takes one fresh key
+// a cycle, so that it sends one eviction record a cycle. rst_trcK_n falls
+// offset clk_trcK cycles after the first fresh key is offered. The keys are
+// only bounded, at one execution each, so a record added twice shows in the
+// export as a count of 2.
+task automatic crossing_reset_round(int k, real period, int offset);
+  logic [31:0] cycles;
+  logic [31:0] start_updates [BANKS];
+  logic [31:0] end_updates [BANKS];
+  logic [31:0] idle [BANKS];
+  logic [31:0] drops;
+  snapshot_t   snapshot;
+  string       phase;
+  int          written;
+
+  phase = $sformatf("trace reset %0d cycles into the eviction stream of partition %0d, clk_trc at %0.3f ns", offset,
+                    k, period);
+  perf_snap(cycles, start_updates, idle);
+  trc_period[k] = period;
+  write_enable(8'h1 << k);
+  model_on[k] = 1'b0;
+  drop_exact[k] = 1'b0;
+  for (int i = 0; i < CC_ENTRIES; i++)
+    push_cycle(k, '{fresh_path(k, 1, 1)}, 1'b1);
+  wait_lanes_done(k);
+
+  // eviction stream and the reset
+  push_misses(k, k, offset + 24, 1'b1);
+  trc_cycles(k, offset);
+  pulse_trace_reset(k);
+  lane_queue[k].delete();
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+  trc_period[k] = 0.833;
+  prof_cycles(80);
+
+  // A key's eviction is written five and a half clk_trcK cycles after the
+  // key is offered, and W writes for the last time at the first edge after
+  // the port falls, so at most offset - 4 records can have been written.
+  written = (offset > 4) ? offset - 4 : 0;
+  perf_snap(cycles, end_updates, idle);
+  if (end_updates[k] - start_updates[k] > written)
+    check_fail($sformatf("%s: %0d updates from at most %0d records written", phase, end_updates[k] - start_updates[k],
+                         written));
+  export_now(snapshot);
+  check_counts(phase, snapshot, 0);
+  axi_read(ADDR_DROPS + 12'(4 * k), drops);
+  if (drops != 0)
+    check_fail($sformatf("%s: DROPS_%0d reads %0d after the trace reset", phase, k, drops));
+
+  cache[k].reset();
+  cache[k].drops = 0;
+  builder[k].clear();
+  credit_check(phase, k, 1'b0);
+endtask
+
+// Offsets 0 to 23 take the first record from before its write into the queue
+// to past its credit's return, and the records behind it through every other
+// step. At 1.3 ns the trace clock moves against clk_prof from cycle to cycle.
+task automatic test_reset_crossing();
+  int  k = 0;
+  real periods [2] = '{0.833, 1.3};
+
+  power_on();
+  write_seed(32'h53C0_0003);
+  foreach (periods[p])
+    for (int offset = 0; offset < 24 && errors == 0; offset++)
+      crossing_reset_round(k, periods[p], offset);
+  write_enable(8'h1 << k);
+  push_loop(k, '{hot_path(-1, 2), hot_path(-1, 4)}, 80, 5);
+  final_check("S3 end", 8'h1 << k);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -1880,6 +2023,8 @@ task automatic run_test(string name);
     "contention": test_contention();
     "drain":    test_drain();
     "victims":  test_victims();
+    "reset_twice": test_reset_twice();
+    "reset_crossing": test_reset_crossing();
     default:    check_fail({"unknown test ", name});
   endcase
 endtask

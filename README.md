@@ -124,6 +124,11 @@ Closed:
   both release runs. Its reference model follows both victim phases that the
   specification allows after a trace reset, and a sign-off fault in which the
   losing spill wraps past 255 is caught by the bench.
+- Every design review item is closed. The last two, A1 (two trace resets
+  with the partition's gate closed between them) and S3 (a trace reset in
+  each cycle of a crossing), have directed bench cases that pass and that
+  fail on patches bringing back each fault (`make bench-review-faults`, in
+  CI).
 - Both levels through synthesis, scan, floorplan, clock trees, routing, an
   ECO stage, fill, GDS and the hand-off views, with no router violations.
   Partition utilization 65.8% of the routed rows (P6).
@@ -204,16 +209,22 @@ Open:
   Verilator by the older directed checks (`test=review`, `test=collisions`).
   The two-phase check of `test=export` was seen to reject that fault only in
   a four-state run by hand, which sign-off does not repeat.
-- Two design review items stay open: no directed case of two trace resets
-  with the partition's gate closed between them (A1, which the eviction
-  model covers), and no reset in each cycle of a crossing (S3).
+- The review cases A1 and S3 run outside the design's twelve bench runs
+  (`make bench-review-cases`), so sign-off's bench, coverage and mutant
+  checks do not count them. A1's deadlock can arise only while `clk_prof` is
+  slower than the partition's clock, so most of its sweeps run `clk_prof` at
+  1.9 and 1.3 ns, and the test does not count how many sweeps reach the
+  window. The S3
+  faults are reproduced by their effects (a credit lost, records sent
+  twice), since a zero-delay simulation cannot show a clear inside a setup
+  window.
 
 ## Building
 
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what it needs and runs `make ci` |
-| `make ci` | sign-off groups lock, design, bench, coverage and mutants at both levels; both levels through detailed routing, ECO, fill, GDS and final views; `signoff run --early` on both placed DEFs; the floorplan and scan target check; equivalence of both levels' final netlists; the partition's routed groups of sign-off (slack, electrical, routing, macros, grid); the router reports of both levels; flat timing; the scan shift and four-state reset checks with their bad cases |
+| `make ci` | sign-off groups lock, design, bench, coverage and mutants at both levels; both levels through detailed routing, ECO, fill, GDS and final views; `signoff run --early` on both placed DEFs; the floorplan and scan target check; equivalence of both levels' final netlists; the partition's routed groups of sign-off (slack, electrical, routing, macros, grid); the router reports of both levels; flat timing; the scan shift and four-state reset checks with their bad cases; the review cases A1 and S3 with their fault patches |
 | `make signoff` | rebuilds both levels, runs the whole `signoff run --release` of the partition and then of the top (`SIGNOFF_CORES`, 8 by default), and the project's own checks (`make own-checks`) |
 | `make signoff-part`, `make signoff-top` | one level's whole run with the release bars; the top's reads the partition's run in `build/signoff/hpp_part` |
 | `make port-slack` | the worst slack of every port group at SS and FF, from the endpoint tables of both levels' sign-off runs (*Port budgets*) |
@@ -221,6 +232,8 @@ Open:
 | `make view-latency` | the clock insertion that each level's timing views state (*Quiraing-HPP integration*) |
 | `make edge-repair-probe` | the top's route-stage repair repeated on global-route and on placement estimates, with the count of buffers that each inserts |
 | `make view-period` | the minimum `clk_trc` period that the partition's slow view states, written with the clock at 700, 833 and 1,000 ps, beside the timer's own figure |
+| `make bench-review-cases` | the directed bench cases of design review items A1 and S3 (`test=reset_twice`, `test=reset_crossing`) in Verilator |
+| `make bench-review-faults` | those cases on copies of the RTL patched with each review fault (tests/cases/faults), each of which must fail |
 | `make own-checks` | scan shift of every chain, four-state reset check, flat timing at SS and FF in both modes, the clock report, and the IR drop sum, each with its bad case |
 | `make gds-part views-final-part` | the partition to GDS and its final views |
 | `make gds-top views-final-top` | the top to GDS and its final views |
