@@ -221,8 +221,8 @@ Second review
        bench-review-cases``, test ``reset_crossing`` (``rst_trc0_n`` 0 to 23
        trace cycles into a stream of one eviction a cycle, which spans a
        record's crossing from its write to its credit's return, at 0.833 and
-       1.3 ns, then no record twice, full rate and exact totals). ``make
-       bench-review-faults`` sees the test fail with a credit taken on the
+       1.3 ns, then no record twice, full rate and exact totals), also in
+       sign-off's extra bench at both levels. ``make bench-review-faults`` sees the test fail with a credit taken on the
        flush and with the read pointer cleared by the trace reset.
      - fixed
    * - S4
@@ -279,8 +279,9 @@ Found in writing the specification, the models and the RTL
        after the first, the gate closed between them at the longer gaps, then
        exact totals). R can miss W's single cycle in RUN only while
        ``clk_prof`` is slower than ``clk_trc3``, so most sweeps run it at 1.9
-       or 1.3 ns. ``make bench-review-faults`` sees the test fail with the
-       fault brought back.
+       or 1.3 ns. It also runs in sign-off's extra bench at both levels.
+       ``make bench-review-faults`` sees the test fail with the fault brought
+       back.
      - fixed
    * - A2
      - The read side is in FLUSH after ``rst_prof_n`` and the write side in

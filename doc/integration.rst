@@ -569,8 +569,8 @@ These weaknesses are known and were not mended:
   that queue only from some random power-up states of the flattened netlist
   and from none in the RTL.
 * The directed cases of design review items A1 and S3 run outside the
-  design's bench list, so sign-off does not count them (*Quiraing-HPP
-  design review*). A1's deadlock can arise only while ``clk_prof`` is slower
+  design's bench list, in sign-off's extra bench, which a release run does
+  not count (*Quiraing-HPP design review*). A1's deadlock can arise only while ``clk_prof`` is slower
   than the partition's clock, so its test runs ``clk_prof`` slow, and it does
   not count how many of its sweeps reach the window.
 * The slow view of the partition (P6) states a minimum ``clk_trc`` period of

@@ -92,15 +92,16 @@ names = ["test_mode"]
 reason = "the partition's test_mode port matches the top's interface; the partition has no clock mux or reset bypass for it to select"
 
 # The same testbench with checks of the flush handshake at the partitions' ports
-# (rtl/top nets only, so that it also runs on a flattened partition), and two
-# directed runs beyond the design's twelve: drains into full queues, and a full
-# cache whose lowest count a hot newcomer must evict.
+# (rtl/top nets only, so that it also runs on a flattened partition), and
+# directed runs beyond the design's twelve: drains into full queues, a full
+# cache whose lowest count a hot newcomer must evict, and the review cases A1
+# (two trace resets) and S3 (a trace reset in each cycle of a crossing).
 [[extra_bench]]
 top = "tb"
 files = ["rtl/top/hpp_top.sv", "rtl/top/top_activity.sv", "rtl/top/top_axil.sv", "rtl/top/top_bank.sv", "rtl/top/top_bank_owed.sv", "rtl/top/top_chain_stage.sv", "rtl/top/top_export.sv", "rtl/top/top_ingress.sv", "rtl/top/top_retire_port.sv", "rtl/top/top_sweep.sv", "rtl/top/top_topk.sv", "rtl/top/top_xbar_arb.sv", "rtl/macro/fakeregfile_128x64.sv", "tb/icg_model.sv", "tb/hpp_ref_pkg.sv", "tb/hpp_tb.sv"]
 inc = ["tb"]
 defines = ["HPP_PROBES_PART"]
-plusargs = ["+test=workload", "+test=drain", "+test=victims"]
+plusargs = ["+test=workload", "+test=drain", "+test=victims", "+test=reset_twice", "+test=reset_crossing"]
 
 # A spill that loses the queue write keeps 255. A count that wraps instead
 # loses 256 executions, which the bench must see.

@@ -126,9 +126,10 @@ reason = "scan inputs shift only with scan_en high, on the clock of their chain;
 
 # The same testbench with pulse checks of every trunk gate: each pulses in reset
 # and for four cycles after it, and none pulses once the design has gone idle.
+# The review cases A1 and S3 run in it too.
 [[extra_bench]]
 top = "tb"
 files = ["rtl/macro/fakeregfile_128x64.sv", "tb/icg_model.sv", "tb/hpp_ref_pkg.sv", "tb/hpp_tb.sv"]
 inc = ["tb"]
 defines = ["HPP_PROBES_TOP"]
-plusargs = ["+test=axil"]
+plusargs = ["+test=axil", "+test=reset_twice", "+test=reset_crossing"]

@@ -209,15 +209,14 @@ Open:
   Verilator by the older directed checks (`test=review`, `test=collisions`).
   The two-phase check of `test=export` was seen to reject that fault only in
   a four-state run by hand, which sign-off does not repeat.
-- The review cases A1 and S3 run outside the design's twelve bench runs
-  (`make bench-review-cases`), so sign-off's bench, coverage and mutant
-  checks do not count them. A1's deadlock can arise only while `clk_prof` is
-  slower than the partition's clock, so most of its sweeps run `clk_prof` at
-  1.9 and 1.3 ns, and the test does not count how many sweeps reach the
-  window. The S3
-  faults are reproduced by their effects (a credit lost, records sent
-  twice), since a zero-delay simulation cannot show a clear inside a setup
-  window.
+- The review cases A1 and S3 run outside the design's twelve bench runs,
+  in `make bench-review-cases` and in each level's extra bench of sign-off,
+  which counts for coverage and mutants except at a release. A1's deadlock
+  can arise only while `clk_prof` is slower than the partition's clock, so
+  most of its sweeps run `clk_prof` at 1.9 and 1.3 ns, and the test does
+  not count how many sweeps reach the window. The S3 faults are reproduced
+  by their effects (a credit lost, records sent twice), since a zero-delay
+  simulation cannot show a clear inside a setup window.
 
 ## Building
 
