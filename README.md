@@ -54,28 +54,42 @@ clone of that commit whose build folder was empty at the start, in the order
 that `make signoff` uses. The clone built both layouts again, byte for byte
 as P6 and T23.
 
-| level | verdict | checks | run time | excerpt |
-|---|---|---|---|---|
-| `hpp_part` | SIGNOFF PASS | 29 passed, 5 not applicable | 31 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 1 |
-| `hpp_top` | SIGNOFF FAIL (time-out) | 25 passed; clocks, sdc, constrained and exceptions stopped at the time-out, so record lacked 4 figures | about 3.9 hours, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
+| level | run | verdict | checks | run time | excerpt |
+|---|---|---|---|---|---|
+| `hpp_part` | d345ad0 | SIGNOFF PASS | 29 passed, 5 not applicable | 31 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 1 |
+| `hpp_top` | d345ad0, patience 3 | SIGNOFF FAIL (time-out) | 25 passed; clocks, sdc, constrained and exceptions stopped at the time-out, so record lacked 4 figures | about 3.9 hours, at 12 cores | runs/signoff/hpp_top.txt, section 3 |
+| `hpp_top` | 9649126, patience 5 | none (stopped) | 20 passed, then stopped while the shift audit ran alone | 2.1 hours, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
 
-Release 1.0 is signed off at the partition and not yet at the top. The top's
-functional port audit (clocks, sdc, constrained, exceptions) ran side by
-side with the shift audit and was stopped at its time-out of 180 minutes
-(patience = 3), while shift finished in 156 minutes. Every other check of
-the top passed with the release bars, among them slack (setup +10.8 ps,
-hold +7.2 ps), IR, DRC, LVS, mutants and goals. The audits passed on T18 at
-423fde9 but were never completed on T23. Patience is now 5; the top's
-release run must be made again (`make signoff-top`, about 5 hours).
+Release 1.0 is signed off at the partition and not at the top. Every check
+of the top that finished passed with the release bars, among them slack
+(setup +10.8 ps, hold +7.2 ps), IR, DRC, LVS, mutants and goals. What is
+missing is the port audit of each mode (clocks, sdc, constrained,
+exceptions), which needs about four hours a mode on T23 at about 25 ports a
+minute over the top's roughly 1,680 ports. In the first run the functional
+audit ran beside the shift audit and was stopped at its time-out of 180
+minutes (patience 3, now 5). In the second run the sign-off process held
+24.9 GB, its own scheduler then ran the two audits one after the other,
+and the run would have needed about 8 hours, beyond one working window, so
+it was stopped. An audit-only run of the same layouts (section 2 of the
+excerpt) had the two audits side by side at the same pace and gave no
+verdict within the window. The audits passed on T18 at 423fde9 and were
+never completed on T23. The top's release run must start at the beginning
+of a working window with nothing else on the machine, so that the two
+audits can run side by side (about 5.5 hours in all).
 
 The release bars let nothing stand open: signoff/pending is empty, the
-record check compared every figure with runs/signoff.csv, and coverage and
-mutants count the design's own bench alone. Later commits change only
-documents, the report scripts and their make targets, and
-tools/README.rst (`git diff d345ad0 -- rtl tb model constraints flow signoff
-designs` is empty). The project's own checks of `make own-checks` passed on
-the same layouts in the runs named under Status, and were not run again in
-the release clone.
+record check compares every figure with runs/signoff.csv, and coverage and
+mutants count the design's own bench alone. Since d345ad0 the RTL, the
+constraints, the flow and the design files are unchanged (`git diff d345ad0
+-- rtl constraints flow designs` shows only the probe sessions
+flow/view_period.tcl and flow/edge_repair_probe.tcl, which no build
+stage runs). The testbench gained the review cases A1 and S3, which the
+sign-off configurations list in their extra benches only, so a release run
+does not count them. The project's own checks (`make scan-flush
+scan-flush-broken four-state-reset four-state-reset-broken flat-timing
+clock-report clock-report-tight`) passed in the release clone on the
+release layouts, from 15:50 to 16:01 on 2026-12-24; `make ir-sum` reads
+the top's release run, which did not finish, and was not run there.
 
 What sign-off does not cover on this kit:
 
@@ -175,12 +189,14 @@ Closed:
 
 Open:
 
-- The top's release sign-off: its functional port audit timed out at 180
-  minutes (patience 3, now 5), so the top of release 1.0 is not signed off.
-  Best figures: every other check passes in the release run at d345ad0.
+- The top's release sign-off. Its port audits (clocks, sdc, constrained,
+  exceptions) have never finished on T23: about four hours a mode, which in
+  two release runs did not fit the time-out or one working window (section
+  Release 1.0). Best figures: every other check passes in the release run
+  at d345ad0.
 
 - Mutant survivors at the top: three by the design's own bench in the
-  release run (8, 10 and 11; the bars pass), two with the extra bench. An
+  release runs (8, 10 and 11; the bars pass), two with the extra bench. An
   inverted bit of the reset hold counter's decrement gives the same four
   cycles of hold from every reset. A lost reset of partition 2's read
   pointer shows only from some random power-up states of the flattened
@@ -188,7 +204,7 @@ Open:
   catches it in both (*Mutant survivors and their tests*).
 - In CI the routed top is judged by flat timing, the equivalence proof, the
   early groups and the router's reports, not by sign-off's timing groups,
-  whose audits alone ran over 3 hours in the top's release run.
+  whose audits alone take about four hours a mode on T23.
 - In T23 the repair on the global routes buffers 14,081 nets into or over
   the partitions (14,922 buffers), where T18 buffered 4. No limit asks for
   them. The layout tool's warning names them as its own crosstalk
