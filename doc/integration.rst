@@ -18,8 +18,8 @@ top's come from its sign-off run at 7a15d28 on T23, which ran every group
 but the port audits (clocks, sdc, constrained, exceptions and levels); its
 output is in runs/signoff/hpp_top.txt. Those audits have not finished on
 T23 in any run, because each takes about four hours a mode there, so the
-top is not signed off with the release bars (see the README's release
-section).
+top is not signed off with the release bars (*Quiraing-HPP*, section
+Release 1.0).
 
 
 Outline and placement
