@@ -279,7 +279,10 @@ Found in writing the specification, the models and the RTL
        after the first, the gate closed between them at the longer gaps, then
        exact totals). R can miss W's single cycle in RUN only while
        ``clk_prof`` is slower than ``clk_trc3``, so most sweeps run it at 1.9
-       or 1.3 ns. It also runs in sign-off's extra bench at both levels.
+       or 1.3 ns. Its Verilator build counts the read side's edges in the window
+       and fails if no sweep reaches it: 8 edges in 6 of the 12 slow sweeps,
+       none in the sweep at one period. It also runs in sign-off's extra
+       bench at both levels, built there without the count.
        ``make bench-review-faults`` sees the test fail with the fault brought
        back.
      - fixed

@@ -8,7 +8,7 @@ BENCH_PERIOD ?= 0.833
 BENCH_RTL    := $(wildcard rtl/common/*.sv) rtl/macro/fakeregfile_128x64.sv $(wildcard rtl/part/*.sv) $(wildcard rtl/top/*.sv)
 BENCH_TB     := tb/icg_model.sv tb/hpp_ref_pkg.sv tb/hpp_tb.sv
 BENCH_FILES  := $(BENCH_RTL) $(BENCH_TB)
-BENCH_INC    := tb/hpp_tb_tests.svh tb/hpp_tb_ports.svh
+BENCH_INC    := tb/hpp_tb_tests.svh tb/hpp_tb_ports.svh tb/hpp_tb_probes_a1.svh
 
 # the runs of designs/hpp_top.json, one per line
 BENCH_RUNS   ?= $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("designs/hpp_top.json"))["bench"]["plusargs"]))')
@@ -17,11 +17,14 @@ BENCH_RUNS   ?= $(shell python3 -c 'import json; print("\n".join(a.replace(" ", 
 
 bench: bench-verilator
 
+# The Verilator build also counts the A1 window of design review item A1.
+BENCH_DEFINES := +define+HPP_COVER_A1
+
 $(BENCH_DIR)/verilator/Vtb: $(BENCH_FILES) $(BENCH_INC)
 	rm -rf $(BENCH_DIR)/verilator
 	mkdir -p $(BENCH_DIR)/verilator
 	start=$$(date +%s); \
-	$(SIM_VERILATOR) -j $(BENCH_JOBS) --top-module tb -Itb --Mdir $(BENCH_DIR)/verilator -o Vtb \
+	$(SIM_VERILATOR) -j $(BENCH_JOBS) $(BENCH_DEFINES) --top-module tb -Itb --Mdir $(BENCH_DIR)/verilator -o Vtb \
 	  -MAKEFLAGS "$(SIM_VERILATOR_MAKE)" $(BENCH_FILES) > $(BENCH_DIR)/verilator/build.log 2>&1 \
 	  || { tail -40 $(BENCH_DIR)/verilator/build.log; exit 1; }; \
 	echo "build $$(( $$(date +%s) - start )) s" | tee $(BENCH_DIR)/verilator/build_time.txt
@@ -74,7 +77,8 @@ bench-review-cases: bench-verilator
 # rtl/ and tb/ under BENCH_DIR, which is built and run there as above. A patch
 # that no longer applies, or a copy that does not build, fails the target.
 # The same runs must first pass on the real RTL, so that a run that cannot
-# pass at all is not taken for a fault found.
+# pass at all is not taken for a fault found. Last, reset_twice with only the
+# sweep at one clock period must fail on its count of the A1 window.
 REVIEW_FAULTS := a1_wait_needs_both_low:reset_twice \
                  s3_credit_taken_on_flush:reset_crossing \
                  s3_read_pointer_async_clear:reset_crossing
@@ -95,4 +99,12 @@ bench-review-faults: bench-review-cases
 	  else \
 	    grep -m 4 'BENCH ERROR' $$copy/build/test_$$test.log; echo "$$name: $$test failed, as it must"; \
 	  fi; \
-	done; exit $$status
+	done; \
+	log=$(BENCH_DIR)/a1_same_period_only.log; \
+	$(BENCH_DIR)/verilator/Vtb $(SIM_VERILATOR_RUN) +test=reset_twice +a1_sweeps=same +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	if grep -q 'BENCH FAIL' $$log && grep -q 'A1: no sweep reached the window' $$log; then \
+	  echo "a1 window count: reset_twice with +a1_sweeps=same failed on the count, as it must"; \
+	else \
+	  tail -5 $$log; echo "a1 window count: reset_twice with +a1_sweeps=same did not fail on the count"; status=1; \
+	fi; \
+	exit $$status

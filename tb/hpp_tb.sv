@@ -522,6 +522,10 @@ module tb;
 
   real saved_period [PARTITIONS];
 
+`ifdef HPP_COVER_A1
+`include "hpp_tb_probes_a1.svh"
+`endif
+
   // Test steps. They live in a class so that the simulator compiles each one
   // once instead of expanding it at every call site.
   class bench_steps;

@@ -1903,34 +1903,71 @@ task automatic test_reset_twice();
   real   prof_nominal;
   real   slow_periods [2] = '{1.9, 1.3};
   string sweep;
+  string sweeps = "all";
+  int    window_before;
+
+  // +a1_sweeps=same runs only the sweep with both clocks at one period, in
+  // which the window cannot be reached; the count must then fail the test.
+  void'($value$plusargs("a1_sweeps=%s", sweeps));
+  if (sweeps != "all" && sweeps != "same") begin
+    check_fail($sformatf("A1: +a1_sweeps=%s is neither all nor same", sweeps));
+    return;
+  end
 
   power_on();
   write_seed(32'h0A1A_2B3C);
   exact_traffic("A1 before the resets", k, 3, 20);
   prof_nominal = prof_period;
 
-  foreach (slow_periods[s])
-    for (int step = 0; step < 6; step++) begin
-      sweep = $sformatf("A1 with clk_prof at %0.1f ns, phase step %0d", slow_periods[s], step);
-      prof_period = slow_periods[s];
-      shift_trace_phase(k, 0.1 + 0.3 * step);
-      for (int gap = 0; gap < 28 && errors == 0; gap++)
-        twice_round(sweep, k, gap);
-      prof_period = prof_nominal;
-      exact_traffic(sweep, k, 3, 20);
-      if (errors != 0)
-        return;
-    end
+  if (sweeps == "all")
+    foreach (slow_periods[s])
+      for (int step = 0; step < 6; step++) begin
+        sweep = $sformatf("A1 with clk_prof at %0.1f ns, phase step %0d", slow_periods[s], step);
+        window_before = a1_window_count();
+        prof_period = slow_periods[s];
+        shift_trace_phase(k, 0.1 + 0.3 * step);
+        for (int gap = 0; gap < 28 && errors == 0; gap++)
+          twice_round(sweep, k, gap);
+        prof_period = prof_nominal;
+        a1_window_report(sweep, window_before);
+        exact_traffic(sweep, k, 3, 20);
+        if (errors != 0)
+          return;
+      end
 
   // both clocks at one period
   sweep = "A1 with both clocks at one period";
+  window_before = a1_window_count();
   for (int gap = 0; gap < 28 && errors == 0; gap++)
     twice_round(sweep, k, gap);
+  a1_window_report(sweep, window_before);
   exact_traffic(sweep, k, 3, 20);
   write_enable(8'h1 << k);
   push_loop(k, '{hot_path(-1, 1), hot_path(-1, 3)}, 60, 5);
   final_check("A1 end", 8'h1 << k);
+
+`ifdef HPP_COVER_A1
+  if (a1_window_samples == 0)
+    check_fail("A1: no sweep reached the window (read side in WAIT sampling w_ack low with w_req high)");
+`else
+  $display("- A1 window not counted: the bench was built without HPP_COVER_A1");
+`endif
 endtask
+
+// read side samples in the A1 window so far, 0 in a build without the count
+function automatic int a1_window_count();
+`ifdef HPP_COVER_A1
+  return a1_window_samples;
+`else
+  return 0;
+`endif
+endfunction
+
+function automatic void a1_window_report(string sweep, int since);
+`ifdef HPP_COVER_A1
+  $display("- %s: read side in the A1 window at %0d edges", sweep, a1_window_samples - since);
+`endif
+endfunction
 
 // Trace resets across an eviction's crossing (second review case 3)
 

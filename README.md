@@ -229,8 +229,12 @@ Open:
   in `make bench-review-cases` and in each level's extra bench of sign-off,
   which counts for coverage and mutants except at a release. A1's deadlock
   can arise only while `clk_prof` is slower than the partition's clock, so
-  most of its sweeps run `clk_prof` at 1.9 and 1.3 ns, and the test does
-  not count how many sweeps reach the window. The S3 faults are reproduced
+  most of its sweeps run `clk_prof` at 1.9 and 1.3 ns. The Verilator
+  build of `make bench-review-cases` counts the read side's edges in the
+  window (in WAIT, `w_ack` seen low with `w_req` high): 8 edges in 6 of the
+  12 slow sweeps, none at one period, and the test fails if no sweep reaches
+  it (seen to fail with only the one-period sweep, in `make
+  bench-review-faults`). Sign-off's extra bench builds without the count. The S3 faults are reproduced
   by their effects (a credit lost, records sent twice), since a zero-delay
   simulation cannot show a clear inside a setup window.
 
