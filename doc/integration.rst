@@ -595,10 +595,13 @@ These weaknesses are known and were not mended:
   14,922 buffers in 14,081 nets (route log), where the same step in T18
   buffered 4 nets. The top's cells grew with it. No limit of the design
   asks for these buffers. The layout tool's warning names them as its own
-  crosstalk buffering, and ``make edge-repair-probe`` shows that its repair
-  finds them on global-route estimates and none on placement estimates
-  (tools/README.rst). Why T18 had only 4 was not found (*Top on the new
-  partition: branch balance and clk_cfg*).
+  crosstalk buffering, which it does on global-route estimates only (``make
+  edge-repair-probe``). T18's route stage balanced the clock branches before
+  that repair and ended the balance with a detailed placement that moved its
+  pads, which left the repair on placement estimates; on T23's clock-tree
+  database the repair after that balance buffers no net, and after the
+  balance and a fresh global-route estimate it buffers 14,073 (``make
+  edge-repair-steps``, tools/README.rst).
 * In CI the routed top is judged by flat timing, the equivalence proof and
   the router's reports, not by sign-off's timing audits, which took 160
   minutes at the top on T18 (run at e6b9bd1).

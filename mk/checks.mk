@@ -135,3 +135,19 @@ edge-repair-probe: cts-top
 	  grep -q 'repair_design: wall' $(EDGE_PROBE_DIR)/$$estimate.log || { echo "edge-repair-probe: no repair in $$estimate.log"; exit 1; }; \
 	  echo "$$estimate: $$(grep -h 'RSZ-0038' $(EDGE_PROBE_DIR)/$$estimate.log || echo 'no buffers inserted')"; \
 	done
+
+# the same repair on global-route estimates after the steps of each variant
+# (comma-separated, see flow/edge_repair_probe.tcl), one session per variant
+EDGE_PROBE_VARIANTS ?= balance estimate timing estimate,timing
+
+.PHONY: edge-repair-steps
+
+edge-repair-steps: cts-top
+	@mkdir -p $(EDGE_PROBE_DIR)
+	@for variant in $(EDGE_PROBE_VARIANTS); do \
+	  log=$(EDGE_PROBE_DIR)/steps_$$(echo $$variant | tr ',' '_').log; \
+	  $(top_route_env) FLOW_CORNERS='ss ff' PROBE_ESTIMATE=global_routing PROBE_STEPS="$$(echo $$variant | tr ',' ' ')" \
+	    $(call layout,$(FLOW)/edge_repair_probe.tcl,$$log) || exit 1; \
+	  grep -q 'repair_design: wall' $$log || { echo "edge-repair-steps: no repair in $$log"; exit 1; }; \
+	  echo "$$variant: $$(grep -h 'RSZ-0038' $$log || echo 'no buffers inserted')"; \
+	done

@@ -89,6 +89,11 @@ Without the global-route balance, the repair on the global routes buffered
 found to need sharper edges over the partitions, where the same repair in T18 and T19a buffered 4 nets and 1.
 The top's own cells went from 109,040 (15,458 um2) in T19 to 122,840
 (16,654 um2) in T21 and 122,138 (16,609 um2) in T22. A trial with a fresh estimate inside the incremental session
-gave the same count, so the balance's estimate was not the cause. We
-suspect that the balance's detailed placement left that repair on placement
-estimates, but did not check it.
+gave the same count, so the balance's estimate was not the cause. The
+balance's closing detailed placement was: it moves the balance's new pads,
+and the parasitics are then placement estimates, so the repairs of T18 and
+T19 on the global routes ran on placement estimates. ``make
+edge-repair-steps`` on T23's clock-tree database: after the balance, the
+repair buffers no net; after the balance and a fresh global-route estimate,
+14,073 nets (14,917 buffers); after a detailed placement that moves nothing,
+or a fresh estimate alone, 14,081 nets, as in the route stage of T23.

@@ -207,10 +207,16 @@ Open:
   whose audits alone take about four hours a mode on T23.
 - In T23 the repair on the global routes buffers 14,081 nets into or over
   the partitions (14,922 buffers), where T18 buffered 4. No limit asks for
-  them. The layout tool's warning names them as its own crosstalk
-  buffering, and `make edge-repair-probe` shows that the repair finds them
-  on global-route estimates and none on placement estimates
-  (tools/README.rst). What held T18 at 4 nets was not found.
+  them; the layout tool's warning names them as its own crosstalk
+  buffering, which it does on global-route estimates only (`make
+  edge-repair-probe`). T18 and T19 lacked them by accident: the branch
+  balance that their route stage ran before the repair ended in a detailed
+  placement that moved its pads, which put the parasitics back on placement
+  estimates, so their repairs on the global routes worked on placement
+  estimates. `make edge-repair-steps` repeats it on T23's clock-tree
+  database: after the balance the repair buffers no net, and with a fresh
+  global-route estimate after the balance it buffers 14,073 (tools/README.rst).
+  T23 meets every target with the buffers, which stay.
 - The partition's slow timing view (P6) states a minimum `clk_trc` period of
   832.997 ps, 0.003 ps under the clock. `make view-period` traced it: the
   view writer states the clock's own period less 4 ppm whenever the paths
@@ -250,6 +256,7 @@ Open:
 | `make unit-cells` | standard cells and area by RTL unit of both levels, synthesized against routed |
 | `make view-latency` | the clock insertion that each level's timing views state (*Quiraing-HPP integration*) |
 | `make edge-repair-probe` | the top's route-stage repair repeated on global-route and on placement estimates, with the count of buffers that each inserts |
+| `make edge-repair-steps` | the same repair on global-route estimates after each variant of steps in `EDGE_PROBE_VARIANTS` (the T18 branch balance, a detailed placement, a fresh estimate, a timing update) |
 | `make view-period` | the minimum `clk_trc` period that the partition's slow view states, written with the clock at 700, 833 and 1,000 ps, beside the timer's own figure |
 | `make bench-review-cases` | the directed bench cases of design review items A1 and S3 (`test=reset_twice`, `test=reset_crossing`) in Verilator |
 | `make bench-review-faults` | those cases on copies of the RTL patched with each review fault (tests/cases/faults), each of which must fail |
