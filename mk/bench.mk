@@ -83,7 +83,11 @@ REVIEW_FAULTS := a1_wait_needs_both_low:reset_twice \
                  s3_credit_taken_on_flush:reset_crossing \
                  s3_read_pointer_async_clear:reset_crossing
 
-bench-review-faults: bench-review-cases
+# The same in the four-state simulator, for a fault that its run alone
+# catches: test=export in Verilator does not see the losing spill wrap.
+REVIEW_FAULTS_4STATE := spill_loser_wraps:export
+
+bench-review-faults: bench-review-cases $(BENCH_DIR)/files.f
 	@status=0; for fault in $(REVIEW_FAULTS); do \
 	  name=$${fault%%:*}; test=$${fault#*:}; copy=$(abspath $(BENCH_DIR))/fault_$$name; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
@@ -107,4 +111,22 @@ bench-review-faults: bench-review-cases
 	else \
 	  tail -5 $$log; echo "a1 window count: reset_twice with +a1_sweeps=same did not fail on the count"; status=1; \
 	fi; \
+	for fault in $(REVIEW_FAULTS_4STATE); do \
+	  name=$${fault%%:*}; test=$${fault#*:}; copy=$(abspath $(BENCH_DIR))/fault4_$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	  if ! patch -s -p1 --forward --batch -d $$copy < tests/cases/faults/$$name.patch > $$copy/patch.log 2>&1; then \
+	    cat $$copy/patch.log; echo "$$name: patch does not apply"; status=1; continue; \
+	  fi; \
+	  sed "s|^\([^+]\)|$$copy/\1|; s|^+incdir+|+incdir+$$copy/|" $(BENCH_DIR)/files.f > $$copy/files.f; \
+	  $(SIM_FOUR_STATE) -f $(BENCH_DIR)/files.f --top tb +test=$$test +period_ns=$(BENCH_PERIOD) > $$copy/good.log 2>&1; \
+	  if [ "$$(tail -1 $$copy/good.log)" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|BENCH ERROR' $$copy/good.log; then \
+	    tail -3 $$copy/good.log; echo "$$name: four-state $$test does not pass on the real RTL"; status=1; continue; \
+	  fi; \
+	  $(SIM_FOUR_STATE) -f $$copy/files.f --top tb +test=$$test +period_ns=$(BENCH_PERIOD) > $$copy/fault.log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$copy/fault.log; then \
+	    grep -m 2 'BENCH ERROR' $$copy/fault.log; echo "$$name: four-state $$test failed, as it must"; \
+	  else \
+	    tail -3 $$copy/fault.log; echo "$$name: four-state $$test did not fail"; status=1; \
+	  fi; \
+	done; \
 	exit $$status

@@ -229,8 +229,10 @@ Open:
 - Flat hold at FF is +1.6 ps in both modes (T23), met but thin.
 - The sign-off fault of a losing spill that wraps past 255 is caught in
   Verilator by the older directed checks (`test=review`, `test=collisions`).
-  The two-phase check of `test=export` was seen to reject that fault only in
-  a four-state run by hand, which sign-off does not repeat.
+  The two-phase check of `test=export` rejects it only in the four-state
+  simulator; in Verilator `test=export` passes on the fault. `make
+  bench-review-faults` (in CI) runs that four-state case, which sign-off
+  does not.
 - The review cases A1 and S3 run outside the design's twelve bench runs,
   in `make bench-review-cases` and in each level's extra bench of sign-off,
   which counts for coverage and mutants except at a release. A1's deadlock
@@ -259,7 +261,7 @@ Open:
 | `make edge-repair-steps` | the same repair on global-route estimates after each variant of steps in `EDGE_PROBE_VARIANTS` (the T18 branch balance, a detailed placement, a fresh estimate, a timing update) |
 | `make view-period` | the minimum `clk_trc` period that the partition's slow view states, written with the clock at 700, 833 and 1,000 ps, beside the timer's own figure |
 | `make bench-review-cases` | the directed bench cases of design review items A1 and S3 (`test=reset_twice`, `test=reset_crossing`) in Verilator |
-| `make bench-review-faults` | those cases on copies of the RTL patched with each review fault (tests/cases/faults), each of which must fail |
+| `make bench-review-faults` | those cases on copies of the RTL patched with each review fault (tests/cases/faults), each of which must fail; A1 with only its one-period sweep, which must fail on its window count; `test=export` in the four-state simulator on the losing-spill fault, which must fail |
 | `make own-checks` | scan shift of every chain, four-state reset check, flat timing at SS and FF in both modes, the clock report, and the IR drop sum, each with its bad case |
 | `make gds-part views-final-part` | the partition to GDS and its final views |
 | `make gds-top views-final-top` | the top to GDS and its final views |
