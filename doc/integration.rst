@@ -15,11 +15,12 @@ Unless a row says otherwise, the figures come from the final layouts, run P6
 for the partition and run T23 for the top, as listed in *Runs*. The
 partition's sign-off figures come from its whole run at 790075e on P6. The
 top's come from its sign-off run at 7a15d28 on T23, which ran every group
-but the port audits (clocks, sdc, constrained, exceptions and levels); its
-output is in runs/signoff/hpp_top.txt. Those audits have not finished on
-T23 in any run, because each takes about four hours a mode there, so the
-top is not signed off with the release bars (*Quiraing-HPP*, section
-Release 1.0).
+but the port audits (clocks, sdc, constrained, exceptions and levels). Both
+levels passed with the release bars at 33143d0 on the same layouts
+(SIGNOFF PASS; the top in 4 hours 20 minutes, its two port audits side by
+side in 173 and 206 minutes), with the same slack, power and IR figures as
+the runs cited here (*Quiraing-HPP*, section Release 1.0; the outputs are in
+runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt).
 
 
 Outline and placement

@@ -17,7 +17,8 @@ The specification is in doc/ (start with *Quiraing-HPP specification* and
 
 The figures come from the layouts of runs P6 (partition) and T23 (top), which
 the flow as committed at 7a15d28 builds, and from the release runs of
-sign-off at d345ad0 (section Release 1.0) and the checks named. RTL freeze is
+sign-off at 33143d0 (both levels) and d345ad0 (partition), section Release
+1.0, and the checks named. RTL freeze is
 at commit 1427074. One RTL change followed it, at 97db62b, for a
 design-review finding: the ingress buffer's read is now defined at every
 pointer value, so the top's equivalence proof needs no X allowance. *Runs*
@@ -43,53 +44,61 @@ pointer value, so the top's equivalence proof needs no X allowance. *Runs*
 | static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.35% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.55% | both release runs, `make ir-sum` on the runs of 790075e and 7a15d28 (runs/signoff/ir_sum.txt) |
 | router DRC | none | partition 0, top 0 | P6, T23, `make check-route-drc` |
 | coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top 100%, 99.3%, each by the design's own bench | both release runs |
-| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top passes the release bars, with 3 survivors by its own bench (listed in runs/signoff/hpp_top.txt) | both release runs |
+| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top passes the release bars, with 4 survivors by its own bench (8, 10, 11 and 25, listed in runs/signoff/hpp_top.txt, section 1) | release runs at 33143d0 |
 | equivalence | proof | the final netlists of P6 and of T23 proved against their RTL with no X allowance (partition exit 0 in 46 s, top exit 0 in 29 s) | `make equiv` at 7a15d28 |
 
 ## Release 1.0
 
-Release 1.0 is commit d345ad0. `make signoff-part` and then `make
-signoff-top` ran the whole `signoff run --release` of each level on a clean
-clone of that commit whose build folder was empty at the start, in the order
-that `make signoff` uses. The clone built both layouts again, byte for byte
-as P6 and T23.
+Release 1.0 is commit 33143d0. Both levels are signed off at it with the
+release bars: `make signoff-part` and then `make signoff-top`, the whole
+`signoff run --release` of each level, in the order that `make signoff`
+uses, gave SIGNOFF PASS. The runs were made in a clone whose build folder
+was empty when it was made at d345ad0 and which was then pulled forward:
+its build stages compare their inputs' content, and since d345ad0 the RTL,
+the constraints, the flow's stages and the design files are unchanged, so
+no stage ran again and the layouts are those that the clone built from
+nothing at d345ad0, byte for byte P6 and T23. The partition also passed at
+d345ad0 itself.
 
 | level | run | verdict | checks | run time | excerpt |
 |---|---|---|---|---|---|
-| `hpp_part` | d345ad0 | SIGNOFF PASS | 29 passed, 5 not applicable | 31 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 1 |
-| `hpp_top` | d345ad0, patience 3 | SIGNOFF FAIL (time-out) | 25 passed; clocks, sdc, constrained and exceptions stopped at the time-out, so record lacked 4 figures | about 3.9 hours, at 12 cores | runs/signoff/hpp_top.txt, section 3 |
-| `hpp_top` | 9649126, patience 5 | none (stopped) | 20 passed, then stopped while the shift audit ran alone | 2.1 hours, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
+| `hpp_part` | d345ad0 | SIGNOFF PASS | 29 passed, 5 not applicable | 31 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 2 |
+| `hpp_part` | 33143d0 | SIGNOFF PASS | 29 passed, 5 not applicable | 41 minutes, at 6 cores beside a CI run | runs/signoff/hpp_part.txt, section 1 |
+| `hpp_top` | d345ad0, patience 3 | SIGNOFF FAIL (time-out) | 25 passed; clocks, sdc, constrained and exceptions stopped at the time-out, so record lacked 4 figures | about 3.9 hours, at 12 cores | runs/signoff/hpp_top.txt, section 4 |
+| `hpp_top` | 9649126, patience 5 | none (stopped) | 20 passed, then stopped while the shift audit ran alone | 2.1 hours, at 12 cores | runs/signoff/hpp_top.txt, section 2 |
+| `hpp_top` | 33143d0, patience 5 | SIGNOFF PASS | 30 passed, 4 not applicable | 4 hours 20 minutes, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
 
-Release 1.0 is signed off at the partition and not at the top. Every check
-of the top that finished passed with the release bars, among them slack
-(setup +10.8 ps, hold +7.2 ps), IR, DRC, LVS, mutants and goals. What is
-missing is the port audit of each mode (clocks, sdc, constrained,
-exceptions), which needs about four hours a mode on T23 at about 25 ports a
-minute over the top's roughly 1,680 ports. In the first run the functional
-audit ran beside the shift audit and was stopped at its time-out of 180
-minutes (patience 3, now 5). In the second run the sign-off process held
-24.9 GB, its own scheduler then ran the two audits one after the other,
-and the run would have needed about 8 hours, beyond one working window, so
-it was stopped. An audit-only run of the same layouts (section 2 of the
-excerpt) had the two audits side by side at the same pace and gave no
-verdict within the window. The audits passed on T18 at 423fde9 and were
-never completed on T23. The top's release run must start at the beginning
-of a working window with nothing else on the machine, so that the two
-audits can run side by side (about 5.5 hours in all).
+The top's runs hinged on its two port audits (clocks, sdc, constrained,
+exceptions), one session a mode over the top's roughly 1,680 ports. In the
+passing run they ran side by side, shift in 173 minutes and func in 206,
+within the time-out of 300 minutes (patience 5). The first run stopped func
+at 180 minutes (patience 3). In the second, sign-off ran them one after the
+other, which would have taken about 8 hours: its scheduler lets two timing
+sessions of the top run together only while its estimate for them (about
+7.9 GB each for the top's 358 MB database) and its own memory fit in 80% of
+the machine's 47 GiB, and its own process then held 24.9 GB, against 23.5 GB
+in the passing run. The record check found all 20 figures within 2% of
+runs/signoff.csv.
 
 The release bars let nothing stand open: signoff/pending is empty, the
 record check compares every figure with runs/signoff.csv, and coverage and
-mutants count the design's own bench alone. Since d345ad0 the RTL, the
-constraints, the flow and the design files are unchanged (`git diff d345ad0
--- rtl constraints flow designs` shows only the probe sessions
-flow/view_period.tcl and flow/edge_repair_probe.tcl, which no build
-stage runs). The testbench gained the review cases A1 and S3, which the
-sign-off configurations list in their extra benches only, so a release run
-does not count them. The project's own checks (`make scan-flush
-scan-flush-broken four-state-reset four-state-reset-broken flat-timing
-clock-report clock-report-tight`) passed in the release clone on the
-release layouts, from 15:50 to 16:01 on 2026-12-24; `make ir-sum` reads
-the top's release run, which did not finish, and was not run there.
+mutants count the design's own bench alone. Between d345ad0 and 33143d0,
+`git diff d345ad0 33143d0 -- rtl constraints flow designs` shows only the
+probe sessions flow/view_period.tcl and flow/edge_repair_probe.tcl, which
+no build stage runs; the testbench gained the review cases A1 and S3, which
+the sign-off configurations list in their extra benches only, so a release
+run does not count them; and the top's patience went from 3 to 5. The
+commits after 33143d0 change the bench's A1 case (a window count, built
+only under a define that sign-off does not set), bench and probe targets,
+the probe session and documents, and no RTL, constraint, flow stage or
+design file.
+
+The project's own checks (`make scan-flush scan-flush-broken
+four-state-reset four-state-reset-broken flat-timing clock-report
+clock-report-tight`) passed in the release clone on the release layouts,
+from 15:50 to 16:01 on 2026-12-24, and `make ir-sum-cases ir-sum` passed
+there on the two release runs at 33143d0 (sum 1.35% on VDD and 1.69% on
+VSS of the 3% per rail; runs/signoff/ir_sum.txt).
 
 What sign-off does not cover on this kit:
 
@@ -118,7 +127,11 @@ assertion checks after reset that both pointers stay below five
 
 Closed:
 
-- Release 1.0 at d345ad0 at the partition: SIGNOFF PASS with the release bars from a clean checkout and an empty build folder (runs/signoff/hpp_part.txt). The top passed every check but its port audits in the same release run.
+- Release 1.0 at 33143d0: SIGNOFF PASS with the release bars at both
+  levels (`hpp_part` 29 passed and 5 not applicable, also at d345ad0;
+  `hpp_top` 30 passed and 4 not applicable, in 4 hours 20 minutes), on
+  layouts built from an empty build folder (section Release 1.0,
+  runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt, section 1 each).
 - Hand-off: *Quiraing-HPP integration* (outline, instances, pins, power and
   IR budget, clocks with the insertion at each pin and in the views, the
   divider and `cfg_phase`, resets, test, hand-off views, estimates and known
@@ -170,9 +183,10 @@ Closed:
   levels (fails on negative slack that signoff/pending does not list), the
   scan shift and four-state reset checks, and the report scripts' cases. One
   make runs these jobs, six at a time, each as soon as the files it reads
-  exist. `.ci/run` passed on a clean clone of 73eaed1 (layouts P6 and T23),
-  with an empty HOME and nothing else running, in 947 s (16 minutes). Times
-  of that run:
+  exist. `.ci/run` passed on a clean clone of be9bfb0 with an empty HOME in
+  1,309 s (22 minutes) beside the partition's release run, and on a clean
+  clone of 73eaed1 (layouts P6 and T23) with nothing else running in 947 s
+  (16 minutes). Times of the run at 73eaed1:
 
   | job | cores | time |
   |---|---|---|
@@ -189,14 +203,9 @@ Closed:
 
 Open:
 
-- The top's release sign-off. Its port audits (clocks, sdc, constrained,
-  exceptions) have never finished on T23: about four hours a mode, which in
-  two release runs did not fit the time-out or one working window (section
-  Release 1.0). Best figures: every other check passes in the release run
-  at d345ad0.
-
-- Mutant survivors at the top: three by the design's own bench in the
-  release runs (8, 10 and 11; the bars pass), two with the extra bench. An
+- Mutant survivors at the top: four by the design's own bench in every
+  release run (8, 10, 11 and 25; the bars pass), two (10 and 11) with the
+  extra bench, which kills 8 and 25. An
   inverted bit of the reset hold counter's decrement gives the same four
   cycles of hold from every reset. A lost reset of partition 2's read
   pointer shows only from some random power-up states of the flattened
@@ -204,7 +213,8 @@ Open:
   catches it in both (*Mutant survivors and their tests*).
 - In CI the routed top is judged by flat timing, the equivalence proof, the
   early groups and the router's reports, not by sign-off's timing groups,
-  whose audits alone take about four hours a mode on T23.
+  whose port audits took 173 and 206 minutes on T23 in the top's release
+  run.
 - In T23 the repair on the global routes buffers 14,081 nets into or over
   the partitions (14,922 buffers), where T18 buffered 4. No limit asks for
   them; the layout tool's warning names them as its own crosstalk
