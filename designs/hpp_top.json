@@ -4,6 +4,7 @@
     "rtl/common/hpp_clk_div2.sv",
     "rtl/common/hpp_clk_gate.sv",
     "rtl/common/hpp_reset_sync.sv",
+    "rtl/common/hpp_reset_sync_async.sv",
     "rtl/common/hpp_sram_2p128x64.sv",
     "rtl/common/hpp_sync2.sv",
     "rtl/part/hpp_part.sv",

@@ -211,10 +211,13 @@ module hpp_top (
     .rst_out_n (rst_prof_sync_n)
   );
 
-  hpp_reset_sync u_reset_cfg (
-    .clk       (clk_cfg),
-    .rst_in_n  (rst_cfg_n & rst_div_late_n),
-    .rst_out_n (rst_cfg_sync_n)
+  // The clk_cfg reset clears at once on rst_cfg_n, because clk_cfg may be
+  // stopped, and the AXI4-Lite outputs and the enables must fall with it.
+  hpp_reset_sync_async u_reset_cfg (
+    .clk        (clk_cfg),
+    .rst_port_n (rst_cfg_n),
+    .rst_hold_n (rst_div_late_n),
+    .rst_out_n  (rst_cfg_sync_n)
   );
 
   // clk_cfg phase, a copy of the divider's toggle on a leaf flop
@@ -762,6 +765,7 @@ module hpp_top (
   top_axil u_axil (
     .clk              (clk_cfg),
     .rst_n            (rst_cfg_sync_n),
+    .rst_prof_n       (rst_prof_sync_n),
     .axil_awvalid     (axil_awvalid),
     .axil_awready     (axil_awready),
     .axil_awaddr      (axil_awaddr),

@@ -3,9 +3,13 @@
 // after the registered valid has been seen, so one write and one read can be
 // in flight. The response valids drop at the edge where the master's ready
 // is seen, which is the only port that reaches a flop through a gate.
+// rst_n is asserted asynchronously. The flops seen at the ports or by the
+// trace clocks clear on it at once, because clk_cfg stops in a joint reset.
+// The others take it at the clk_cfg edges in the reset and after it.
 module top_axil (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             rst_prof_n,
 
   input  logic             axil_awvalid,
   output logic             axil_awready,
@@ -76,6 +80,9 @@ module top_axil (
   logic [7:0]  drained_sync;
   logic [7:0]  drops_req_sync;
   logic [7:0][15:0] drops;
+  logic [31:0] seed_value;
+  logic [7:0]  enable_next;
+  logic        seed_load;
 
   logic        write_start;
   logic        write_now;
@@ -104,7 +111,7 @@ module top_axil (
   assign write_start = aw_valid && w_valid && !axil_awready && !axil_bvalid;
   assign write_now   = axil_awready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axil_awready <= 1'b0;
       axil_bvalid  <= 1'b0;
@@ -125,10 +132,8 @@ module top_axil (
       ctrl_enable      <= 1'b0;
       export_on_tick   <= 1'b0;
       part_enable_bits <= '0;
-      hash_seed        <= '0;
+      seed_value       <= '0;
       sweep_period     <= '0;
-      export_toggle    <= 1'b0;
-      perf_snap_toggle <= 1'b0;
     end else if (write_now) begin
       if (aw_word == ADDR_CTRL && w_strobe[0]) begin
         ctrl_enable    <= w_data[0];
@@ -137,9 +142,20 @@ module top_axil (
       if (aw_word == ADDR_PART_ENABLE && w_strobe[0])
         part_enable_bits <= w_data[7:0];
       if (aw_word == ADDR_HASH_SEED)
-        hash_seed <= (hash_seed & ~byte_mask) | (w_data & byte_mask);
+        seed_value <= (seed_value & ~byte_mask) | (w_data & byte_mask);
       if (aw_word == ADDR_SWEEP_PERIOD)
         sweep_period <= (sweep_period & ~byte_mask[15:0]) | (w_data[15:0] & byte_mask[15:0]);
+    end
+  end
+
+  // EXPORT and PERF_SNAP requests
+  // The toggles take the clk_prof reset, as their copies in the clk_prof
+  // logic do, so no reset can leave a toggle and its copy unequal.
+  always_ff @(posedge clk) begin
+    if (!rst_prof_n) begin
+      export_toggle    <= 1'b0;
+      perf_snap_toggle <= 1'b0;
+    end else if (write_now) begin
       if (aw_word == ADDR_EXPORT && w_strobe[0] && w_data[0])
         export_toggle <= !export_toggle;
       if (aw_word == ADDR_PERF_SNAP && w_strobe[0] && w_data[0])
@@ -149,11 +165,13 @@ module top_axil (
 
   // Partition enables leave from one flop each, because they cross into the
   // trace clocks.
-  always_ff @(posedge clk) begin
+  assign enable_next = part_enable_bits & {8{ctrl_enable}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       part_enable <= '0;
     else
-      part_enable <= part_enable_bits & {8{ctrl_enable}};
+      part_enable <= enable_next;
   end
 
   // partition status
@@ -176,26 +194,46 @@ module top_axil (
   );
 
   // drop count handshake
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       st_drops_ack <= '0;
-      drops        <= '0;
     end else begin
       for (int k = 0; k < 8; k++) begin
-        if (drops_req_sync[k] && !st_drops_ack[k]) begin
-          drops[k]        <= st_drops[k];
+        if (drops_req_sync[k] && !st_drops_ack[k])
           st_drops_ack[k] <= 1'b1;
-        end else if (!drops_req_sync[k] && st_drops_ack[k]) begin
+        else if (!drops_req_sync[k] && st_drops_ack[k])
           st_drops_ack[k] <= 1'b0;
-        end
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops <= '0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (drops_req_sync[k] && !st_drops_ack[k])
+          drops[k] <= st_drops[k];
+      end
+    end
+  end
+
+  // Seed seen by the partitions
+  // It is loaded only while every partition is disabled, now and at the next
+  // edge, and shows drained, so it never changes under a partition that can
+  // hash. It takes no reset, because a reset of rst_cfg_n alone must not
+  // change it under partitions that are still draining.
+  assign seed_load = rst_n && part_enable == '0 && enable_next == '0 && drained_sync == '1;
+
+  always_ff @(posedge clk) begin
+    if (seed_load)
+      hash_seed <= seed_value;
   end
 
   // read channel
   assign read_start = ar_valid && !axil_arready && !axil_rvalid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axil_arready <= 1'b0;
       axil_rvalid  <= 1'b0;
@@ -214,7 +252,7 @@ module top_axil (
       ADDR_ID:           read_value = DESIGN_ID;
       ADDR_CTRL:         read_value = {30'd0, export_on_tick, ctrl_enable};
       ADDR_PART_ENABLE:  read_value = {24'd0, part_enable_bits};
-      ADDR_HASH_SEED:    read_value = hash_seed;
+      ADDR_HASH_SEED:    read_value = seed_value;
       ADDR_SWEEP_PERIOD: read_value = {16'd0, sweep_period};
       ADDR_STATUS:       read_value = {23'd0, export_busy, drained_sync};
       ADDR_CYCLES_SNAP:  read_value = cycles_snap;
