@@ -20,6 +20,13 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
+
+  # The asynchronous-clear flops of the clk_cfg reset, the AXI4-Lite outputs,
+  # the enables and the drop acknowledges have no scan twin and stay plain.
+  if {[string match DFFASRHQN* $name]} {
+    lappend kept [$inst getName]
+    continue
+  }
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(.)$} $name -> drive vt]} {
     continue
   }

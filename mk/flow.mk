@@ -26,9 +26,11 @@ export LIBS_FF := $(strip $(call corner_libs,FF))
 export LIBS_TT := $(strip $(call corner_libs,TT))
 
 # The kit's smallest cells and every flop without a scan twin (DFFHQx4 has Q
-# only, the rest are latches, falling-edge or asynchronous-reset cells) stay out.
-# Scan and clock-gate cells come only from the scan swap and the RTL's wrappers.
-export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+# only, the rest are latches or falling-edge cells) stay out. Scan and
+# clock-gate cells come only from the scan swap and the RTL's wrappers. The
+# asynchronous-clear flop stays usable for the few clk_cfg registers that the
+# RTL clears asynchronously, and it is left out of scan.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 
 SDC_DIR ?= constraints
 

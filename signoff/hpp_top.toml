@@ -117,7 +117,7 @@ reason = "clk_cfg levels into partition K, which takes each into a two-flop sync
 [[crossing]]
 scheme = "static"
 from = ["u_axil.hash_seed"]
-reason = "hash seed that software may change only while every partition is disabled, as the register map states"
+reason = "hash seed copy that the slave loads from HASH_SEED only while every partition enable is 0 and every partition shows drained"
 
 [[crossing]]
 scheme = "other"
