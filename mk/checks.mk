@@ -21,10 +21,14 @@ check-floorplan-part: $(PART_DEF) $(PART_ROUTED_DEF)
 	  --settings $(PART_SETTINGS) --pending signoff/pending
 
 # The clock divider's toggle stays a plain flop: test_mode bypasses it in
-# shift and capture, and its output carries clk_cfg.
+# shift and capture, and its output carries clk_cfg. The clk_cfg reset
+# synchronizer and the slave's flops with an asynchronous clear have no scan cell.
+TOP_NON_SCAN := 'u_clk_div.toggle*' 'u_reset_cfg.*' 'u_axil.axil_awready*' 'u_axil.axil_bvalid*' \
+  'u_axil.axil_arready*' 'u_axil.axil_rvalid*' 'u_axil.part_enable*' 'u_axil.st_drops_ack*'
+
 check-floorplan-top: $(TOP_DEF) $(PART_LEF)
 	$(CHECK_FLOORPLAN) --level hpp_top --def $(TOP_DEF) --lef $(FLOORPLAN_LEFS) $(PART_LEF) \
-	  --settings $(TOP_SETTINGS) --pending signoff/pending --non-scan 'u_clk_div.toggle*'
+	  --settings $(TOP_SETTINGS) --pending signoff/pending --non-scan $(TOP_NON_SCAN)
 
 # The good case must pass and every bad case must fail, so a check that stops finding its fault is seen.
 # A case without a routed layout of its own is judged on its placed one.

@@ -26,16 +26,19 @@ export LIBS_FF := $(strip $(call corner_libs,FF))
 export LIBS_TT := $(strip $(call corner_libs,TT))
 
 # The kit's smallest cells and every flop without a scan twin (DFFHQx4 has Q
-# only, the rest are latches or falling-edge cells) stay out. Scan and
-# clock-gate cells come only from the scan swap and the RTL's wrappers. The
-# asynchronous-clear flop stays usable for the few clk_cfg registers that the
-# RTL clears asynchronously, and it is left out of scan.
-export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+# only, the rest are latches, falling-edge or asynchronous-reset cells) stay out.
+# Scan and clock-gate cells come only from the scan swap and the RTL's wrappers.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 SDC_DIR ?= constraints
 
 PART_DIR := $(BUILD)/hpp_part
 TOP_DIR  := $(BUILD)/hpp_top
+
+# The top's slave clears a few clk_cfg flops asynchronously, so the top may use
+# the asynchronous-clear flop, which stays out of scan. The partition keeps it
+# out of its list, since allowing it changes the partition's netlist.
+$(TOP_DIR)/%: private DONT_USE_CELLS := $(filter-out DFFASR*,$(DONT_USE_CELLS))
 FLOW     := $(ROOT)/flow
 
 PART_RTL := $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/part/*.sv))
@@ -114,6 +117,7 @@ views-part: $(PART_VIEWS)/hpp_part.lef
 
 # top
 top_env = LEVEL=hpp_top LEVEL_DIR=$(TOP_DIR) TOP_ROUTING_LAYER=$(call setting,$(TOP_SETTINGS),MAX_ROUTING_LAYER) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   NETLIST=$(TOP_DIR)/synth.v SDC_FUNC=$(SDC_DIR)/hpp_top.func.sdc SDC_SHIFT=$(SDC_DIR)/hpp_top.shift.sdc \
   PART_LEF=$(PART_VIEWS)/hpp_part.lef PART_VIEWS=$(PART_VIEWS) \
   PLACE_DENSITY=$(call setting,$(TOP_SETTINGS),PLACE_DENSITY) \
