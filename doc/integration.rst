@@ -306,9 +306,11 @@ a transfer at a ``clk_prof`` edge only if ``cfg_phase`` is high in the cycle
 after that edge. For example, ``axil_awready`` stays high for one
 ``clk_cfg`` cycle, which the neighbour sees at two ``clk_prof`` edges.
 Only the edge after which ``cfg_phase`` is high is the write handshake.
-``cfg_phase`` keeps running through a reset of ``rst_prof_n`` alone, and
-stays low only while ``rst_prof_n`` and ``rst_cfg_n`` are both asserted,
-when ``clk_cfg`` is stopped.
+``cfg_phase`` keeps running through a reset of ``rst_prof_n`` alone. When
+``rst_prof_n`` and ``rst_cfg_n`` are both asserted, ``clk_cfg`` and
+``cfg_phase`` are low from the second ``clk_prof`` edge after that, until one
+of them is released. At the first of those edges the divider can still
+toggle.
 
 In the timing views the AXI4-Lite arcs are referred to the ``clk_prof`` pin,
 because ``clk_cfg`` is made inside the block. A chip that times the port from
@@ -333,27 +335,34 @@ Resets
 Every reset pin is active low, asserted asynchronously and released through
 a synchronizer on the clock of its domain. The logic behind it takes the
 reset synchronously, so the clock must run during the reset for the reset to
-act. The block bounds each path from a reset pin to its synchronizer by one
+act. The exception is ``rst_cfg_n``, which clears the AXI4-Lite ready and
+valid outputs and the partition enables at once, with or without
+``clk_cfg``. The block bounds each path from a reset pin to its synchronizer by one
 period (833 ps), and the release needs no timing relation to any clock on
 the chip's side.
 
 +----------------+--------------------------+---------------------------------------------------------------+
 | Pin            | Minimum assertion        | Reset alone, as seen at the ports                             |
 +================+==========================+===============================================================+
-| ``rst_prof_n`` | 16 ``clk_prof`` cycles   | ``exp_valid`` and ``exp_last`` are 0, a snapshot being sent   |
-|                |                          | is abandoned, and ``exp_valid`` stays 0 until a new snapshot  |
-|                |                          | is requested. The count table and the tracker are emptied.    |
+| ``rst_prof_n`` | 16 ``clk_prof`` cycles   | ``exp_valid`` and ``exp_last`` are 0 from the second          |
+|                |                          | ``clk_prof`` edge, a snapshot being sent is abandoned, and    |
+|                |                          | ``exp_valid`` stays 0 until a new snapshot is requested. An   |
+|                |                          | ``EXPORT`` or ``PERF_SNAP`` write in the reset or at the      |
+|                |                          | first two edges after it is ignored. The count table and the  |
+|                |                          | tracker are emptied.                                          |
 |                |                          | Every core's lanes are ignored, and not counted as drops,     |
 |                |                          | until its queue's flush ends, at most 32 ``clk_trcK`` plus 32 |
 |                |                          | ``clk_prof`` cycles after release. ``clk_cfg``,               |
 |                |                          | ``cfg_phase`` and the AXI4-Lite port keep running, and the    |
 |                |                          | configuration registers keep their values.                    |
 +----------------+--------------------------+---------------------------------------------------------------+
-| ``rst_cfg_n``  | 8 ``clk_cfg`` cycles     | The AXI4-Lite ready and valid outputs are 0 until two         |
-|                |                          | ``clk_cfg`` edges after release. The registers return to      |
-|                |                          | their reset values, so every partition stops taking input and |
-|                |                          | drains, and the drained records still reach the banks. The    |
-|                |                          | export link keeps running.                                    |
+| ``rst_cfg_n``  | 8 ``clk_cfg`` cycles     | The AXI4-Lite ready and valid outputs are 0 from assertion    |
+|                |                          | until two ``clk_cfg`` edges after release. The registers      |
+|                |                          | return to their reset values, so every partition stops taking |
+|                |                          | input and drains, and the drained records still reach the     |
+|                |                          | banks, counted under the seed they were taken with. The       |
+|                |                          | export link keeps running, and no snapshot or counter copy    |
+|                |                          | is started.                                                   |
 +----------------+--------------------------+---------------------------------------------------------------+
 | ``rst_trcK_n`` | 16 ``clk_trcK`` cycles   | Core K's lanes are ignored, and not counted as drops, until   |
 |                |                          | at most 32 ``clk_trcK`` plus 32 ``clk_prof`` cycles after     |
@@ -363,12 +372,14 @@ the chip's side.
 +----------------+--------------------------+---------------------------------------------------------------+
 
 ``rst_prof_n`` and ``rst_cfg_n`` asserted together also stop the divider, so
-``clk_cfg`` is held low and the 8 ``clk_cfg`` cycles may never come. A second
-synchronizer stage then holds both domains in reset until about 4
-``clk_prof`` cycles after the later of the two releases, with the
-configuration registers out first. The AXI4-Lite outputs keep their last
-values until then, which is harmless because AXI requires the master to
-hold its valid outputs low during ``rst_cfg_n``.
+``clk_cfg`` is held low and the 8 ``clk_cfg`` cycles may never come. The
+AXI4-Lite ready and valid outputs are 0 all the same, since they clear
+asynchronously. A second synchronizer stage holds both domains in reset until
+about 4 ``clk_prof`` cycles after the later of the two releases, and the
+configuration logic takes its reset at the first ``clk_cfg`` edge after the
+restart, before the ``clk_prof`` logic leaves reset. The resets may be
+released in any order, and a request offered in the first cycle after
+``rst_cfg_n`` rises waits and is then served.
 
 No order of the resets is required. Each reset may be asserted alone, in
 mid-traffic and at its minimum length, and the testbench covers each reset
@@ -382,24 +393,27 @@ behind it is in reset. A simple power-up order is:
    cycles and each ``rst_trcK_n`` for at least 16 ``clk_trcK`` cycles, then
    release them in any order.
 #. Write ``HASH_SEED`` and the rest of the configuration, and only then set
-   ``PART_ENABLE`` and ``CTRL.enable``, because ``HASH_SEED`` may change
-   only while every partition is disabled and drained.
+   ``PART_ENABLE`` and ``CTRL.enable``, because the partitions take a new
+   ``HASH_SEED`` only while every partition is disabled and drained.
 
 From a random power-up state ``rtK_drop`` may pulse once before the second
 ``clk_trcK`` edge of the reset, and that pulse is no drop. A partition's
 trace side takes its reset only while its core's clock runs. After
 ``rst_prof_n``, a stopped ``clk_trcK`` stalls partition K's read side alone,
-until ``clk_trcK`` runs again.
+until ``clk_trcK`` runs again. A partition whose clock is stopped keeps its
+cache entries and drains, and shows drained in ``STATUS[K]``, only once the
+clock runs again, so a new ``HASH_SEED`` reaches the partitions only then.
 
 
 Test
 ====
 
 Scan shift runs at 5 ns (200 MHz) on every clock pin, with both ``scan_en``
-and ``test_mode`` at 1. The resets play no part in shift, because they are
-synchronous and a scan flop takes its scan input whenever ``scan_en`` is 1.
-Every flop but the divider's toggle is in a chain, every chain stays in one
-clock domain, and no chain has a lockup latch. In functional mode both pins
+and ``test_mode`` at 1, and every reset pin held high. The synchronous
+resets play no part in shift, because a scan flop takes its scan input
+whenever ``scan_en`` is 1. Every flop but the divider's toggle and the 22
+flops that clear asynchronously on ``rst_cfg_n`` is in a chain, every chain
+stays in one clock domain, and no chain has a lockup latch. In functional mode both pins
 must be 0.
 
 ============ ============= ============= ====================================================

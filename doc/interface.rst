@@ -168,8 +168,8 @@ A snapshot of the tracker goes out as 32 beats, two per entry in entry order
 (entry e in beats 2e and 2e+1). A beat transfers on a ``clk_prof`` edge at
 which ``exp_valid`` and ``exp_ready`` are both high. While ``exp_valid`` is
 high and ``exp_ready`` low, ``exp_valid``, ``exp_data`` and ``exp_last`` hold.
-``exp_last`` is high on beat 31 only. The link may leave idle cycles between
-beats, so a receiver must not rely on consecutive beats.
+``exp_last`` is high on beat 31 only. ``exp_valid`` stays high from beat 0
+until the last beat transfers.
 
 Beat 2e:
 
@@ -258,12 +258,23 @@ follows these rules:
 
 Bits not listed read 0 and ignore writes. K and b run from 0 to 7.
 
-``HASH_SEED`` may be changed only while every partition is disabled and
-drained. ``STATUS[K]`` is partition K's ``st_drained`` through a
-synchronizer. It is high when the partition is disabled, its cache is empty,
-its queue is empty and its write side is running, and it reads 0 for two
-``clk_cfg`` cycles after ``rst_cfg_n``. ``STATUS[8]`` is high while a snapshot
-is being sent, when a new export request would be ignored.
+The partitions hash with a copy of ``HASH_SEED``. The slave loads the copy
+at each ``clk_cfg`` edge at which it is out of reset, every partition enable is
+0 and stays 0 at the next edge, and ``STATUS[7:0]`` reads all ones. A write
+to ``HASH_SEED`` therefore reaches the partitions once every partition is
+disabled and drained, and a read returns the value written. ``HASH_SEED``
+should still be written only while every partition is disabled and drained,
+because a partition enabled before the copy is loaded hashes with the old
+seed.
+
+``STATUS[K]`` is partition K's ``st_drained`` through a synchronizer. It is
+high when the partition's synchronized enable is 0, its cache is empty, its
+queue is empty and its write side is running, and it reads 0 for two
+``clk_cfg`` cycles after ``rst_cfg_n``. ``rst_trcK_n`` restarts the
+partition's enable synchronizer at 0, so ``STATUS[K]`` can read 1 for a few
+cycles after that reset while ``PART_ENABLE[K]`` and ``CTRL.enable`` are set,
+until the enable has passed the synchronizer again. ``STATUS[8]`` is high
+while a snapshot is being sent, when a new export request would be ignored.
 
 ``DROPS_K`` holds the latest snapshot of partition K's drop counter. The
 counter counts lost path executions, saturates at 65535 and is reset only by
@@ -275,8 +286,9 @@ A write of 1 to ``PERF_SNAP`` copies, at one ``clk_prof`` edge within 2
 ``CYCLES_SNAP`` and each bank's update and idle counters into
 ``UPDATES_SNAP_b`` and ``IDLE_SNAP_b``. The cycle and idle counters run on the
 ungated ``clk_prof``, the update counters count updates (not walker
-operations) on the bank pair's clock, and all three wrap. They are reset by
-``rst_prof_n``. The testbench takes ``bank_updates_per_kcycle`` from two
+operations) on the bank pair's clock, and all three wrap. The counters and
+``CYCLES_SNAP``, ``UPDATES_SNAP_b`` and ``IDLE_SNAP_b`` are reset by
+``rst_prof_n`` and keep their values across ``rst_cfg_n``. The testbench takes ``bank_updates_per_kcycle`` from two
 snapshots around a window in which ``IDLE_SNAP_b`` did not change, as 1000 x
 the change in ``UPDATES_SNAP_b`` over the change in ``CYCLES_SNAP``.
 
@@ -286,9 +298,10 @@ the change in ``UPDATES_SNAP_b`` over the change in ``CYCLES_SNAP``.
 ``cfg_phase`` is a registered ``clk_prof`` output, high in each ``clk_prof``
 cycle that a ``clk_cfg`` rising edge starts. A neighbour on ``clk_prof`` that
 drives the AXI4-Lite port counts a transfer at a ``clk_prof`` edge only if
-``cfg_phase`` is high in the cycle after that edge. While ``rst_prof_n`` and
-``rst_cfg_n`` are both asserted, ``clk_cfg`` is held low and ``cfg_phase``
-stays low.
+``cfg_phase`` is high in the cycle after that edge. ``clk_cfg`` and
+``cfg_phase`` are low from the second ``clk_prof`` edge after ``rst_prof_n``
+and ``rst_cfg_n`` are both asserted, until one of them is released. At the
+first of those edges the divider can still toggle.
 
 
 Partition ports
@@ -387,21 +400,41 @@ Reset behaviour at the ports
 | ``DROPS_K``                      | ``rst_trcK_n`` | Keeps its value until the next snapshot of the     |
 |                                  |                | partition's counter, which restarts at 0.          |
 +----------------------------------+----------------+----------------------------------------------------+
-| ``axil_*ready``, ``axil_*valid`` | ``rst_cfg_n``  | 0 during the reset, and until the synchronizer     |
-|                                  |                | releases two ``clk_cfg`` edges after the port      |
-|                                  |                | rises. A request offered in the first cycle after  |
-|                                  |                | release waits and is then served.                  |
+| ``axil_*ready``, ``axil_*valid`` | ``rst_cfg_n``, | 0 from the moment ``rst_cfg_n`` is asserted,       |
+|                                  | alone or with  | because they clear asynchronously, also while      |
+|                                  | ``rst_prof_n`` | ``clk_cfg`` is stopped. They stay 0 until the      |
+|                                  |                | synchronizer releases, two ``clk_cfg`` edges after |
+|                                  |                | ``rst_cfg_n`` is high and ``clk_cfg`` runs. A      |
+|                                  |                | request offered in the first cycle after release   |
+|                                  |                | waits and is then served once.                     |
 +----------------------------------+----------------+----------------------------------------------------+
-| ``axil_*``                       | both with      | ``clk_cfg`` is held low. The outputs keep their    |
-|                                  | ``rst_prof_n`` | values until the configuration logic has taken its |
-|                                  |                | reset after ``clk_cfg`` restarts.                  |
+| ``axil_*``                       | both with      | ``clk_cfg`` is low from the second ``clk_prof``    |
+|                                  | ``rst_prof_n`` | edge after both are asserted. The slave takes its  |
+|                                  |                | reset at the first ``clk_cfg`` edge after          |
+|                                  |                | ``clk_cfg`` restarts, so nothing from before the   |
+|                                  |                | reset acts after it.                               |
 +----------------------------------+----------------+----------------------------------------------------+
-| ``cfg_phase``                    | ``rst_prof_n`` | Keeps running. It stops low only while both        |
-|                                  | alone          | ``rst_prof_n`` and ``rst_cfg_n`` are asserted.     |
+| ``cfg_phase``                    | ``rst_prof_n`` | Keeps running. It is low from the second           |
+|                                  | alone          | ``clk_prof`` edge after both ``rst_prof_n`` and    |
+|                                  |                | ``rst_cfg_n`` are asserted, until one is released. |
 +----------------------------------+----------------+----------------------------------------------------+
-| ``exp_valid``, ``exp_last``      | ``rst_prof_n`` | 0 during the reset. A snapshot in progress is      |
-|                                  |                | abandoned. ``exp_valid`` stays 0 after release     |
-|                                  |                | until a new snapshot is requested.                 |
+| ``exp_valid``, ``exp_last``      | ``rst_prof_n`` | 0 from the second ``clk_prof`` edge of the reset,  |
+|                                  |                | so a beat can still transfer at the first two      |
+|                                  |                | edges. The snapshot in progress is abandoned, and  |
+|                                  |                | ``exp_valid`` stays 0 after release until a new    |
+|                                  |                | snapshot is requested. An ``EXPORT`` or            |
+|                                  |                | ``PERF_SNAP`` write whose handshake falls while    |
+|                                  |                | ``rst_prof_n`` is asserted, or at one of the first |
+|                                  |                | two ``clk_prof`` edges after it rises, is ignored. |
++----------------------------------+----------------+----------------------------------------------------+
+| ``exp_*``, ``CYCLES_SNAP``,      | ``rst_cfg_n``  | Not touched. An ``EXPORT`` or ``PERF_SNAP`` write  |
+| ``UPDATES_SNAP_b``,              |                | before the reset is not repeated by it.            |
+| ``IDLE_SNAP_b``                  |                |                                                    |
++----------------------------------+----------------+----------------------------------------------------+
+| ``HASH_SEED``                    | ``rst_cfg_n``  | Reads 0 after the reset. The partitions keep the   |
+|                                  |                | seed they hash with until every partition is       |
+|                                  |                | disabled and drained, and then take the register's |
+|                                  |                | value.                                             |
 +----------------------------------+----------------+----------------------------------------------------+
 
 A reset of one domain leaves the ports of the other domains working.
@@ -455,10 +488,16 @@ Edges are counted on the clock named in each row. ``clk_cfg`` edges are also
 | beat transfer at ``clk_prof`` edge x,   | next beat on ``exp_data`` from edge x, so with ``exp_ready`` held   |
 | not the last                            | high the 32 beats transfer on 32 consecutive edges                  |
 +-----------------------------------------+---------------------------------------------------------------------+
-| last beat transfer at edge x            | ``exp_valid`` and ``exp_last`` low from edge x, and a request in    |
-|                                         | the cycle after x starts a new snapshot                             |
+| last beat transfer at edge x            | ``exp_valid`` and ``exp_last`` low from edge x. An ``EXPORT``       |
+|                                         | handshake at edge x already starts a new snapshot, copied at edge   |
+|                                         | x+1. One before edge x, while the snapshot is sent, is ignored      |
 +-----------------------------------------+---------------------------------------------------------------------+
 | ``SWEEP_PERIOD`` = P, not 0             | one tick every P x 64 ``clk_prof`` cycles                           |
++-----------------------------------------+---------------------------------------------------------------------+
+| ``SWEEP_PERIOD`` write handshake at     | new value applies from ``clk_prof`` edge m+1. If the running        |
+| edge m                                  | interval has already reached the new period by then, the tick comes |
+|                                         | at edge m+1. While the period is 0 the timer is held at 0, so after |
+|                                         | a write of P to a period of 0 the first tick comes at edge m+64P    |
 +-----------------------------------------+---------------------------------------------------------------------+
 | bank b granted a record at ``clk_prof`` | the set's owed count read and cleared in the cycle after g, the     |
 | edge g (b in column c = b/2)            | write-back landing at edge g+3, the candidate offered in the cycle  |
@@ -524,9 +563,13 @@ A sweep tick during updates
 Two partitions on one bank
     The bank's arbiter grants in round-robin order, starting after the last
     partition granted. The order in which the two records are added is
-    otherwise free, and the final counts do not depend on it. Which path is
-    offered to the tracker first can differ, since candidates depend on the
-    counts at the moment of each update.
+    otherwise free, and in two cases the final counts depend on it. When the
+    set is full, the later miss replaces the lower count: a set holding A, B,
+    C and D at 10 each, given records E (count 5) and F (count 3) from two
+    partitions, ends with F at 3 if E came first and with E at 5 if F came
+    first. A sweep tick between two updates of one set halves only the
+    earlier one. Which path is offered to the tracker first can also differ,
+    since candidates depend on the counts at the moment of each update.
 
 Two candidates at one chain stage
     The larger count passes. On a tie the candidate from the stage to the
@@ -544,11 +587,11 @@ AXI4-Lite access during traffic
     A change of ``PART_ENABLE`` or ``CTRL.enable`` reaches a partition through
     a synchronizer, so lanes in the few trace cycles around the change may be
     taken or not. A new ``SWEEP_PERIOD`` applies to the interval already
-    running, and if that interval is already longer, the tick comes in the
-    next cycle. ``STATUS`` and ``DROPS_K`` show values some cycles old.
-    ``HASH_SEED`` must not change while a partition is enabled or still
-    draining, and if it does, executions of one path can be counted under two
-    keys.
+    running, from the edge given in *Latencies*. ``STATUS`` and ``DROPS_K``
+    show values some cycles old. A write to ``HASH_SEED`` while a partition
+    is enabled or still draining reaches the partitions only once every
+    partition is disabled and drained, as described under the register
+    map.
 
 A read and a write to one register in one cycle
     A read whose address handshake falls on the same edge as a write to the

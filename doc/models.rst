@@ -144,7 +144,7 @@ for ``w_req`` to fall would never end.
 
 The synchronizers of ``wptr_gray``, ``w_req``, ``w_ack``, ``rptr_gray`` and
 ``r_flush`` take no reset from the receiving side. This is the one exception
-to the rule that every control flop has a synchronous reset. Their copies
+to the rule that every control flop has a reset. Their copies
 are unknown for two edges after power-up, and the states above wait for
 known values.
 

@@ -75,8 +75,10 @@ every clock port                 its own 5 ns clock
 every other input                0
 ================================ =====================================
 
-The resets play no part in shift, because they are synchronous and the scan
-flop takes ``SI`` whenever ``scan_en`` is 1.
+The synchronous resets play no part in shift, because the scan flop takes
+``SI`` whenever ``scan_en`` is 1. ``rst_cfg_n`` is held high as well, because
+it clears the ``clk_cfg`` reset synchronizer and 20 slave flops
+asynchronously. Those 22 flops have no scan cell and are in no chain.
 
 The stimulus runs for the longest chain plus 128 shifts (5490 on P6 and T23).
 For a chain of length L, the bit read at ``scan_out`` after rising edge t must

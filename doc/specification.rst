@@ -188,10 +188,12 @@ The reset ports are active low. A reset is asserted asynchronously at the
 port and released synchronously by a reset synchronizer (``hpp_reset_sync``)
 on the clock of its domain. The functional flops take the synchronized reset
 as a synchronous reset, because ASAP7 has no scan flop with an asynchronous
-reset. There is no asynchronous reset anywhere in the design. The five
-synchronizers that carry the eviction queue's pointers and handshake levels
-across the clocks take no reset at all, which is the one exception to the
-rule, for the reason given in *Eviction queue flush handshake*.
+reset. There are two exceptions. The ``clk_cfg`` reset synchronizer and the 20
+slave flops that the ports and the trace clocks see clear asynchronously on
+``rst_cfg_n``, because ``clk_cfg`` is stopped in a joint reset, and they stay
+out of scan. The five synchronizers that carry the eviction queue's pointers
+and handshake levels across the clocks take no reset at all, for the reason
+given in *Eviction queue flush handshake*.
 
 +------------------------+-----------------------------------------------------------------+
 | Port                   | Synchronizer and use                                            |
@@ -202,7 +204,10 @@ rule, for the reason given in *Eviction queue flush handshake*.
 |                        | that is already synchronous and do not synchronize it again.    |
 +------------------------+-----------------------------------------------------------------+
 | ``rst_cfg_n``          | Synchronizer on ``clk_cfg`` for the AXI4-Lite slave and the     |
-|                        | configuration registers.                                        |
+|                        | configuration registers. Its two flops clear asynchronously on  |
+|                        | the port, and so do the slave's ready and valid outputs, the    |
+|                        | partition enables and the drop acknowledges, because            |
+|                        | ``clk_cfg`` can be stopped. These 22 flops have no scan cell.   |
 +------------------------+-----------------------------------------------------------------+
 | ``rst_trc0_n`` ..      | Passed unchanged to partition k's ``rst_trc_n``, which          |
 | ``rst_trc7_n``         | synchronizes it on ``clk_trc``. The top's retire port registers |
@@ -243,24 +248,29 @@ registers keep their values and the combining caches keep their entries.
 Records lost in flight are not counted anywhere.
 
 ``rst_cfg_n`` alone resets the AXI4-Lite slave and the configuration
-registers. The enables return to 0, so each partition stops taking input and
-drains its cache into the queue, and those records still reach the banks.
-The AXI4-Lite ready and valid outputs are 0 during the reset. The ``DROPS_k``
-registers read 0 until the next snapshot of the partition's drop counter
-arrives, which ``rst_cfg_n`` does not reset.
+registers. The enables return to 0 at once, so each partition stops taking
+input and drains its cache into the queue, and those records still reach the
+banks. The partitions keep hashing with the seed they had until every one of
+them is disabled and drained, and only then take the reset ``HASH_SEED``, so
+no path taken before the enables fell is counted under another key. The
+AXI4-Lite ready and valid outputs are 0 from the moment the port is asserted.
+The ``EXPORT`` and ``PERF_SNAP`` requests are reset with the ``clk_prof``
+logic and not here, so this reset starts no snapshot and no counter copy.
+The ``DROPS_k`` registers read 0 until the next snapshot of the partition's
+drop counter arrives, which ``rst_cfg_n`` does not reset.
 
 ``rst_prof_n`` and ``rst_cfg_n`` together also reset the divider, which then
-holds ``clk_cfg`` low until one of them is released. Because ``clk_cfg`` may
-stop before the configuration synchronizer has seen a single edge, both
-domains are held in reset by the delayed divider reset until about 4
-``clk_prof`` cycles after the later of the two releases. The configuration
-registers take their reset in the first ``clk_cfg`` cycles after the clock
-restarts, before the ``clk_prof`` logic can read them. While ``clk_cfg`` is held
-low no AXI4-Lite transfer can take place, because a transfer needs a
-``clk_cfg`` edge, and ``cfg_phase`` stays low. The AXI4-Lite outputs keep
-their last values until the configuration logic has taken its reset, which
-is harmless because the master keeps its valid outputs low while
-``rst_cfg_n`` is asserted, as AXI requires.
+holds ``clk_cfg`` low from the second ``clk_prof`` edge after both are
+asserted until one of them is released. The flops that the ports and the
+trace clocks see have already cleared on ``rst_cfg_n``, since they need no
+clock for it. The rest of the slave may not see a ``clk_cfg`` edge in the
+reset, so both domains are held in reset by the delayed divider reset until
+about 4 ``clk_prof`` cycles after the later of the two releases. The slave
+takes its reset at the first ``clk_cfg`` edge after the clock restarts,
+before the ``clk_prof`` logic can read its registers, so nothing from before
+the reset acts after it. While ``clk_cfg`` is held low no AXI4-Lite transfer
+can take place, because a transfer needs a ``clk_cfg`` edge, and
+``cfg_phase`` stays low.
 
 Minimum lengths
 ---------------
@@ -278,15 +288,17 @@ Minimum lengths
 +----------------+------------------------+--------------------------------------------------+
 
 In a joint reset ``clk_cfg`` is stopped, so those 8 cycles may never come.
-The delayed divider reset then holds the configuration logic in reset for its
-first ``clk_cfg`` cycles after the restart instead. The flush handshake does
+The asynchronous clear covers the flops seen outside the slave, and the
+delayed divider reset holds the rest in reset for its first ``clk_cfg``
+cycles after the restart instead. The flush handshake does
 not have to finish within the reset. It completes after release on its own,
 with both clocks running.
 
 After a reset is released, a port may be driven in the very first cycle. No
 port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 and export ports hold their ready and valid outputs low until their logic is
-out of reset, so a transfer offered early simply waits. The retire port has no
+out of reset, so a transfer offered early simply waits. This holds for the
+AXI4-Lite port in every order of release of a joint reset, and from power-up. The retire port has no
 ready signal. Its lanes are ignored, and not counted as drops, until the
 partition's write side is running again. With both clocks running this takes
 at most 32 ``clk_trcK`` cycles plus 32 ``clk_prof`` cycles after the port
@@ -322,7 +334,7 @@ clock:
 +--------------------+------+-----------------------------------------------+
 
 These five synchronizers have their reset input tied off, although every
-other control flop takes a synchronous reset. A copy that the receiving
+other control flop takes a reset. A copy that the receiving
 side's reset cleared would invent a level that the sending side never drove.
 For example, W waiting in ACK and hit by ``rst_trc_n`` would read its cleared
 copy of ``r_flush`` as the end of R's flush and return to RUN while R is still
@@ -446,6 +458,10 @@ that first record by a few cycles and is not otherwise visible. A stopped
 ``clk_trc`` stalls only its own partition's read side, and only after a reset
 of ``rst_prof_n``, until ``clk_trc`` runs again.
 
+A partition whose ``clk_trc`` is stopped keeps its cache entries. It drains,
+and ``STATUS[K]`` can show it drained, only once the clock runs again, so a
+new ``HASH_SEED`` reaches the partitions only then.
+
 
 Partition pipeline
 ==================
@@ -478,8 +494,9 @@ Signature builder
 The open path holds a start address, up to 16 outcome bits and a length from 0
 to 16. The builder walks the valid lanes in lane order, skipping invalid lanes
 (valid lanes need not be contiguous). For each one it takes the lane's address
-as the start if the path is empty, appends the outcome and adds one to the
-length. The path closes after a backward taken branch or after its 16th
+as the start if the path is empty, appends the outcome at bit position
+``length`` and adds one to the length, so the outcome of the path's i-th
+branch (counting from 0) is outcome bit i. The path closes after a backward taken branch or after its 16th
 branch, is emitted on that lane, and a new empty path begins. Up to four paths
 can close in one cycle. The open path is discarded whenever T0 takes no
 lanes because of a reset, a flush or the enable being off.
@@ -607,6 +624,9 @@ high when the enable is off, no enabled lanes are left in T0 to T3, no entry
 is valid, no queue write is in flight, the queue is empty as W sees it (the
 write pointer equals the synchronized read pointer) and W is in RUN. Lanes
 taken before the enable fell are still merged before the drain starts.
+``rst_trc_n`` restarts the enable synchronizer at 0, so the partition counts
+as disabled, and can show drained, until the enable has passed the
+synchronizer again.
 
 Read side and credits
 ---------------------
@@ -827,7 +847,10 @@ Configuration and status
 
 ``top_axil`` is an AXI4-Lite slave on ``clk_cfg`` with the configuration and
 status registers listed in *Quiraing-HPP interface*. Partition k's
-``cfg_enable`` is ``PART_ENABLE[k]`` and ``CTRL.enable``. The performance
+``cfg_enable`` is ``PART_ENABLE[k]`` and ``CTRL.enable``. The partitions'
+``cfg_hash_seed`` is a copy of ``HASH_SEED`` that is loaded only while every
+enable is 0 and every partition shows drained, so it never changes under a
+partition that can hash. The performance
 counters used for the throughput figures are free-running on ``clk_prof`` and
 are copied into snapshot registers on request, so that ``top_axil`` reads
 values that do not change between snapshots. A lookup of the count table from
@@ -1101,7 +1124,8 @@ Test
 
 Scan flops (``SDFH*``, output QN only) replace the plain ones after the
 floorplan, and the chains are stitched by location after global placement.
-All flops are scan flops, since none takes an asynchronous reset. Chains
+Every flop is a scan flop except the divider's toggle and the 22 flops that
+clear asynchronously on ``rst_cfg_n``, for which the kit has no scan cell. Chains
 never cross a clock domain, so no lockup latch is needed, and each clock gate
 takes ``scan_en`` on its test enable.
 
