@@ -12,11 +12,11 @@ do is given in *Quiraing-HPP interface* and how the block works in
 budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P6
-for the partition and run T23 for the top, as listed in *Runs*. The
+for the partition and run T24 for the top, as listed in *Runs*. The
 partition's sign-off figures come from its whole run at 790075e on P6. The
 top's come from its sign-off run at 7a15d28 on T23, which ran every group
 but the port audits (clocks, sdc, constrained, exceptions and levels). Both
-levels passed with the release bars at 33143d0 on the same layouts
+levels passed with the release bars at 33143d0 on P6 and T23
 (SIGNOFF PASS; the top in 4 hours 20 minutes, its two port audits side by
 side in 173 and 206 minutes), with the same slack, power and IR figures as
 the runs cited here (*Quiraing-HPP*, section Release 1.0; the outputs are in
@@ -31,7 +31,7 @@ Outline and placement
 +=================+==============+============+====================+=================+==========================+
 | Trace partition | ``hpp_part`` | run P6     | 95.04 x 95.04 um   | 9,032.6 um2     | M1 to M6                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
-| Top             | ``hpp_top``  | run T23    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
+| Top             | ``hpp_top``  | run T24    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
 |                 |              |            |                    |                 | up to M9                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
 
@@ -233,7 +233,7 @@ registers for core K and partition K's trace side.
 Insertion delay
 ---------------
 
-The clock report of ``make clock-report`` on T23 times the block flat, with
+The clock report of ``make clock-report`` on T24 times the block flat, with
 both levels' netlists and parasitics, and gives the latency from each clock
 pin to every register clock pin as the mid of its early and late arrival.
 A ``BUFx2`` drives each pin, as in the constraints.
@@ -241,16 +241,16 @@ A ``BUFx2`` drives each pin, as in the constraints.
 ============== ========= ======================= =======================
 clock pin      registers SS (ps)                 FF (ps)
 ============== ========= ======================= =======================
-``clk_prof``   18,244    557.3 to 612.2 (54.9)   335.0 to 374.9 (39.9)
-``clk_cfg``    333       377.3 to 385.8 (8.5)    212.3 to 220.3 (8.0)
-``clk_trc0``   5,545     231.0 to 251.8 (20.9)   139.9 to 154.1 (14.1)
-``clk_trc1``   5,545     230.6 to 248.1 (17.4)   139.8 to 153.9 (14.1)
-``clk_trc2``   5,545     231.6 to 249.0 (17.4)   140.1 to 154.2 (14.1)
-``clk_trc3``   5,545     231.3 to 251.9 (20.6)   140.1 to 154.2 (14.1)
-``clk_trc4``   5,545     231.2 to 253.8 (22.6)   139.9 to 154.0 (14.1)
-``clk_trc5``   5,545     226.3 to 247.7 (21.4)   137.4 to 151.6 (14.1)
-``clk_trc6``   5,545     230.2 to 254.0 (23.9)   139.6 to 153.7 (14.1)
-``clk_trc7``   5,545     231.2 to 248.7 (17.4)   139.9 to 154.1 (14.1)
+``clk_prof``   18,244    541.4 to 596.2 (54.8)   330.9 to 373.4 (42.5)
+``clk_cfg``    365       394.4 to 400.3 (5.9)    227.8 to 231.6 (3.8)
+``clk_trc0``   5,545     227.0 to 248.8 (21.9)   137.7 to 151.8 (14.1)
+``clk_trc1``   5,545     230.4 to 247.9 (17.4)   139.7 to 153.8 (14.1)
+``clk_trc2``   5,545     230.9 to 250.3 (19.4)   139.7 to 153.9 (14.1)
+``clk_trc3``   5,545     231.5 to 249.6 (18.1)   140.2 to 154.3 (14.1)
+``clk_trc4``   5,545     226.0 to 246.4 (20.4)   137.3 to 151.4 (14.1)
+``clk_trc5``   5,545     226.2 to 249.2 (23.0)   137.3 to 151.5 (14.1)
+``clk_trc6``   5,545     231.2 to 252.6 (21.4)   139.8 to 154.0 (14.1)
+``clk_trc7``   5,545     231.6 to 249.2 (17.6)   140.3 to 154.4 (14.1)
 ============== ========= ======================= =======================
 
 Skew is in parentheses. ``clk_cfg`` has no pin and its figures count from
@@ -261,7 +261,7 @@ figure is within the targets of *Quiraing-HPP specification* (650 ps for
 ``clk_prof``, 450 ps for ``clk_cfg`` and 380 ps for each ``clk_trcK``), and
 *clk_prof trunk plan* breaks ``clk_prof`` down by trunk gate.
 
-The timing views of T23 carry the same insertion as ``min_clock_tree_path``
+The timing views of T24 carry the same insertion as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin. The table gives the rising
 edge at an input transition of 20 ps (``make view-latency``), and the views
 hold the range from 0 to 319 ps.
@@ -269,21 +269,21 @@ hold the range from 0 to 319 ps.
 ============== ============= ============= ============= =============
 view pin       SS min (ps)   SS max (ps)   FF min (ps)   FF max (ps)
 ============== ============= ============= ============= =============
-``clk_prof``   23.1          615.1         15.2          379.2
-``clk_trc0``   216.4         247.4         134.4         154.7
-``clk_trc1``   216.3         245.0         134.3         154.7
-``clk_trc2``   217.4         246.2         134.7         155.1
-``clk_trc3``   217.5         247.7         134.8         155.2
-``clk_trc4``   217.4         249.8         134.7         155.1
-``clk_trc5``   212.4         244.0         132.1         152.6
-``clk_trc6``   216.4         249.6         134.3         154.7
-``clk_trc7``   217.4         246.1         134.7         155.1
+``clk_prof``   23.5          598.6         15.3          377.6
+``clk_trc0``   212.3         243.7         132.1         152.5
+``clk_trc1``   216.6         245.2         134.4         154.8
+``clk_trc2``   217.3         246.6         134.6         154.9
+``clk_trc3``   217.6         246.4         134.8         155.3
+``clk_trc4``   212.4         242.4         132.1         152.5
+``clk_trc5``   212.3         244.8         132.0         152.5
+``clk_trc6``   217.3         248.9         134.6         154.9
+``clk_trc7``   217.7         246.5         134.9         155.4
 ============== ============= ============= ============= =============
 
 Note that the minimum at ``clk_prof`` is set by the divider's toggle
-register, which is clocked at the root ahead of the tree (33.2 ps at SS in
+register, which is clocked at the root ahead of the tree (33.8 ps at SS in
 the clock report, which does not count it as a sink). The earliest leaf of
-the tree is at 557.3 ps. A chip tree that balanced on the minimum would
+the tree is at 541.4 ps. A chip tree that balanced on the minimum would
 be off by about 520 ps, so the maximum, or the report's leaf range, is the
 figure to balance against.
 
@@ -434,21 +434,21 @@ chain n  flops                                          shift clock             
 2K       partition K, trace side                        ``clk_trcK``                 5,362    no
 2K+1     partition K, read side                         ``clk_prof``                 112      no
 16+K     top's retire registers for core K              ``clk_trcK``                 183      yes
-24       ``clk_cfg`` registers and the AXI4-Lite slave  ``clk_prof`` through bypass  333      yes
-25       top's ``clk_prof`` registers                   ``clk_prof``                 2,474    no
-26       top's ``clk_prof`` registers                   ``clk_prof``                 2,458    no
-27       top's ``clk_prof`` registers                   ``clk_prof``                 2,495    yes
-28       top's ``clk_prof`` registers                   ``clk_prof``                 2,370    no
-29       top's ``clk_prof`` registers                   ``clk_prof``                 2,582    no
-30       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
+24       ``clk_cfg`` registers and the AXI4-Lite slave  ``clk_prof`` through bypass  343      yes
+25       top's ``clk_prof`` registers                   ``clk_prof``                 2,475    yes
+26       top's ``clk_prof`` registers                   ``clk_prof``                 2,471    yes
+27       top's ``clk_prof`` registers                   ``clk_prof``                 2,478    no
+28       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
+29       top's ``clk_prof`` registers                   ``clk_prof``                 2,479    yes
+30       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
 31       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
 ======== ============================================== ============================ ======== =========
 
-K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T23. A
+K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T24. A
 full load takes 5,362 shifts, 26.8 us at 5 ns. ``make scan-flush`` shifted
-every chain of T23 at its reported length, in both orders of the clock edges
-(*Scan chains*). Flat timing of T23 in shift mode shows +1532.1 ps of setup
-slack at SS and +1.6 ps of hold slack at FF (``make flat-timing``).
+every chain of T24 at its reported length, in both orders of the clock edges
+(*Scan chains*). Flat timing of T24 in shift mode shows +1534.5 ps of setup
+slack at SS and +3.2 ps of hold slack at FF (``make flat-timing``).
 
 Only shift is timed and simulated. Capture (``test_mode`` at 1 and
 ``scan_en`` at 0) has no constraints and was not simulated, and ``scan_en``
@@ -464,10 +464,10 @@ Timing
 +========================================+====================+====================+========================================+
 | partition, every mode and corner       | +10.2 ps           | +11.5 ps           | whole sign-off run at 790075e on P6    |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views, flow   | +7.94 ps           | +7.48 ps           | ECO log of T23                         |
+| top with the partition's views, flow   | +11.95 ps          | +7.55 ps           | ECO log of T24                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| flat across both levels, functional    | +6.6 ps            | +1.6 ps            | ``make flat-timing`` on T23            |
+| flat across both levels, functional    | +6.1 ps            | +3.2 ps            | ``make flat-timing`` on T24            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views,        | +10.8 ps           | +7.2 ps            | top's sign-off run at 7a15d28 on T23   |
 | sign-off, functional                   |                    |                    |                                        |
@@ -603,11 +603,11 @@ These weaknesses are known and were not mended:
   826.45 ps at each. The partition's trace paths therefore have about 6.5 ps
   in hand at SS by the timer of the layout (the whole sign-off run at
   790075e measured +13.6 ps).
-* Flat hold at FF is +1.6 ps in both modes (T22 and T23), although the top's own
+* Flat hold at FF is +3.2 ps in both modes (T24), although the top's own
   repair aims at a hold margin of 5 ps against its own extraction.
-* In T23 the repair on the global routes found 14,826 nets into or over the
+* In T24 the repair on the global routes found 14,694 nets into or over the
   partitions and register files that needed sharper edges, and inserted
-  14,922 buffers in 14,081 nets (route log), where the same step in T18
+  15,200 buffers in 13,857 nets (route log), where the same step in T18
   buffered 4 nets. The top's cells grew with it. No limit of the design
   asks for these buffers. The layout tool's warning names them as its own
   crosstalk buffering, which it does on global-route estimates only (``make
