@@ -11,7 +11,7 @@ root. This plan was made before the tree was built. In the plan sections
 (Trunk and taps, Gates, Enable timing and Other clocks) the latencies are
 targets and the positions are estimates from the first floorplan (a die of
 about 540 x 310 um with the spine from y = 117 um to y = 192 um). The
-measured figures in the later sections are from run T23 unless another run
+measured figures in the later sections are from run T24 unless another run
 is named.
 
 
@@ -134,18 +134,18 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T23, timed flat across both levels with each level's extracted parasitics,
+T24, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
 Leaf figures are the mid-point of the early and late arrival at each
 register's clock pin, the partitions' registers included.
 
-Every target is met at both corners. The leaves sit 27 to 82 ps later than
+Every target is met at both corners. The leaves sit 11 to 66 ps later than
 the first target of 530 ps, because the trunk was cut into pieces of at most
 60 um to make it scale with the corner (taps at 315 to 331 ps at SS in run
 T14, against 250 ps), and the branches are padded towards the latest one.
-``clk_cfg`` measured 377 to 386 ps at SS and 212 to 220 ps at FF, and each
-``clk_trcK`` 226 to 254 ps at SS, within their targets. Of the 18,244
+``clk_cfg`` measured 394 to 400 ps at SS and 228 to 232 ps at FF, and each
+``clk_trcK`` 226 to 253 ps at SS, within their targets. Of the 18,244
 ``clk_prof`` registers, 17,281 (94.7%) sit behind trunk gates, and no cell
 is SLVT.
 
@@ -181,165 +181,165 @@ is SLVT.
      - 530
      - 60
      - -
-     - 580 to 599
-     - 19
+     - 555 to 586
+     - 31
      - -
-     - 349 to 368
-     - 19
+     - 339 to 362
+     - 23
    * - tracker and export
      - west region
      - 250
      - 530
      - 60
-     - 390
-     - 562 to 580
-     - 18
-     - 235
-     - 335 to 351
-     - 16
+     - 368
+     - 557 to 583
+     - 26
+     - 223
+     - 339 to 360
+     - 20
    * - partition 0
      - column 0
      - 250
      - 530
      - 60
-     - 369
-     - 570 to 605
-     - 35
-     - 224
-     - 344 to 365
-     - 21
+     - 351
+     - 565 to 576
+     - 11
+     - 213
+     - 338 to 351
+     - 12
    * - partition 4
      - column 0
      - 250
      - 530
      - 60
-     - 367
-     - 582 to 590
-     - 8
-     - 222
-     - 351 to 356
-     - 5
+     - 373
+     - 549 to 589
+     - 39
+     - 226
+     - 331 to 359
+     - 28
    * - bank pair 0
      - column 0
      - 250
      - 530
      - 60
-     - 386
-     - 580 to 612
-     - 32
-     - 234
-     - 348 to 373
-     - 25
+     - 351
+     - 553 to 572
+     - 18
+     - 213
+     - 335 to 348
+     - 13
    * - partition 1
      - column 1
      - 250
      - 530
      - 60
-     - 417
-     - 593 to 597
-     - 4
-     - 254
-     - 357 to 362
-     - 5
+     - 388
+     - 557 to 574
+     - 17
+     - 239
+     - 338 to 351
+     - 13
    * - partition 5
      - column 1
      - 250
      - 530
      - 60
-     - 422
-     - 581 to 598
-     - 18
-     - 256
-     - 350 to 365
-     - 15
+     - 375
+     - 555 to 571
+     - 16
+     - 230
+     - 338 to 350
+     - 12
    * - bank pair 1
      - column 1
      - 250
      - 530
      - 60
-     - 375
-     - 565 to 580
-     - 14
-     - 229
-     - 343 to 352
-     - 8
+     - 352
+     - 556 to 574
+     - 18
+     - 216
+     - 336 to 352
+     - 16
    * - partition 2
      - column 2
      - 250
      - 530
      - 60
-     - 412
-     - 567 to 592
-     - 25
-     - 252
-     - 342 to 361
-     - 19
+     - 420
+     - 575 to 584
+     - 9
+     - 258
+     - 350 to 357
+     - 6
    * - partition 6
      - column 2
      - 250
      - 530
      - 60
-     - 412
-     - 575 to 591
-     - 17
-     - 253
-     - 348 to 361
-     - 13
+     - 414
+     - 573 to 588
+     - 15
+     - 254
+     - 347 to 359
+     - 12
    * - bank pair 2
      - column 2
      - 250
      - 530
      - 60
-     - 387
-     - 569 to 602
-     - 34
-     - 238
-     - 345 to 370
-     - 26
+     - 390
+     - 576 to 594
+     - 18
+     - 240
+     - 350 to 366
+     - 16
    * - partition 3
      - column 3
      - 250
      - 530
      - 60
-     - 384
-     - 581 to 601
+     - 330
+     - 541 to 574
+     - 32
+     - 209
+     - 337 to 358
      - 20
-     - 239
-     - 356 to 368
-     - 12
    * - partition 7
      - column 3
      - 250
      - 530
      - 60
-     - 402
-     - 583 to 604
-     - 21
-     - 251
-     - 360 to 375
-     - 15
+     - 393
+     - 574 to 591
+     - 16
+     - 247
+     - 354 to 366
+     - 13
    * - bank pair 3
      - column 3
      - 250
      - 530
      - 60
-     - 360
-     - 557 to 582
-     - 25
-     - 226
-     - 340 to 362
-     - 21
+     - 336
+     - 564 to 596
+     - 32
+     - 212
+     - 350 to 373
+     - 24
    * - whole block
      - all regions
      - 250
      - 530
      - 120
      - -
-     - 557 to 612
+     - 541 to 596
      - 55
      - -
-     - 335 to 375
-     - 40
+     - 331 to 373
+     - 42
 
 The ungated region's leaves sit in the west region and in every column, so
 its skew is measured over all of them. The whole-block skew is taken over
@@ -374,15 +374,14 @@ at 713 ps, padded every other branch by 25 to 80 ps, and left the leaves at
 up to 666 ps against the 650 ps target, with the region means 57 ps apart.
 Less the pads that it added, they were about 27 ps apart. The branches are now balanced
 after routing, on the extracted wires in the ECO stage, and a branch gets
-only the whole pads that keep it at or below the latest one. In run T23 the
-extracted branch means came within 35 ps of each other, and this balance
-added one pad to each of four branches, those of the gates of bank pair 0
-and partitions 1, 4 and 5. The Branch pads column of the gate table below
-counts only the pads of the tree stage's balance (``branch_pad_*`` in the
-netlist), so each of these four gates has one pad more than the column
-gives.
+only the whole pads that keep it at or below the latest one. In run T24 the
+extracted branch means came within 25 ps of each other, and this balance
+added one pad to a single branch, that of the gate of bank pair 2. The
+Branch pads column of the gate table below counts only the pads of the tree
+stage's balance (``branch_pad_*`` in the netlist), so that gate has one pad
+more than the column gives.
 
-``clk_cfg`` also came about 70 ps earlier between T19 and T23. Synthesis
+``clk_cfg`` also came about 60 ps earlier between T19 and T24. Synthesis
 renames the inverter and the bypass mux between the toggle and the output
 buffer, so the move of the divider's cells to the root missed them, and in run
 T19 the mux drove 3.8 fF of wire to the output buffer. Both are now placed at
@@ -391,44 +390,46 @@ modes, are LVT cells of the same size.
 
 Each gate's enable is checked as a clock-gating setup and hold check at the
 ICG's enable pin. The table gives the gate arrival and that slack in the
-functional mode of run T23, from flat sessions of one corner each with both
+functional mode of run T24, from flat sessions of one corner each with both
 levels' extracted parasitics. The gate arrival is the tap column of the
 clock report (``build/flat/clock_ss.txt`` and ``clock_ff.txt``), rounded to
 whole ps with a half going to the even figure, as in the region table.
-Partition 5's gate reads 421.5 ps at SS and 256.5 ps at FF there, which both
-tables give as 422 and 256.
+Partition 1's gate reads 388.5 ps at SS and partition 2's 257.5 ps at FF
+there, which both tables give as 388 and 258.
 
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
 +====================+=================+=================+=================+=============+===============+==============+===============+==============+
-| bank pair 0        | 386             | 234             | 3               | 0           | 55.7          | 441.7        | 393.3         | 239.3        |
+| bank pair 0        | 351             | 213             | 1               | 1           | 61.7          | 451.6        | 386.4         | 254.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 1        | 375             | 229             | 1               | 2           | 61.7          | 460.6        | 395.5         | 250.8        |
+| bank pair 1        | 352             | 216             | 1               | 1           | 66.1          | 440.8        | 395.4         | 238.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 2        | 387             | 238             | 1               | 3           | 60.4          | 436.6        | 405.2         | 229.1        |
+| bank pair 2        | 390             | 240             | 1               | 2           | 66.9          | 419.6        | 414.4         | 221.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 3        | 360             | 226             | 1               | 2           | 62.8          | 452.7        | 388.7         | 245.6        |
+| bank pair 3        | 336             | 212             | 1               | 1           | 39.6          | 467.1        | 386.3         | 256.7        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 0        | 369             | 224             | 2               | 1           | 86.8          | 375.9        | 399.4         | 203.2        |
+| partition 0        | 351             | 213             | 1               | 1           | 81.1          | 395.0        | 399.6         | 212.5        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 1        | 417             | 254             | 2               | 2           | 99.8          | 394.7        | 431.4         | 206.6        |
+| partition 1        | 388             | 239             | 3               | 1           | 113.7         | 424.6        | 429.5         | 224.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 2        | 412             | 252             | 2               | 3           | 97.7          | 379.7        | 415.3         | 198.6        |
+| partition 2        | 420             | 258             | 2               | 3           | 82.4          | 393.0        | 424.1         | 204.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 3        | 384             | 239             | 1               | 3           | 74.8          | 364.7        | 402.3         | 195.1        |
+| partition 3        | 330             | 209             | 2               | 0           | 101.5         | 420.5        | 411.1         | 226.8        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 4        | 367             | 222             | 2               | 0           | 115.0         | 389.8        | 413.5         | 211.1        |
+| partition 4        | 373             | 226             | 2               | 1           | 104.2         | 352.6        | 409.3         | 190.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 5        | 422             | 256             | 2               | 2           | 134.1         | 353.2        | 436.4         | 186.9        |
+| partition 5        | 375             | 230             | 2               | 1           | 155.7         | 407.2        | 451.8         | 223.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 6        | 412             | 253             | 2               | 3           | 95.7          | 416.7        | 414.1         | 218.5        |
+| partition 6        | 414             | 254             | 2               | 3           | 86.6          | 379.1        | 423.2         | 205.7        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 7        | 402             | 251             | 2               | 3           | 95.5          | 348.4        | 413.7         | 184.0        |
+| partition 7        | 393             | 247             | 4               | 1           | 131.0         | 345.5        | 430.3         | 183.0        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| tracker and export | 390             | 235             | 1               | 3           | 76.7          | 353.0        | 395.8         | 188.2        |
+| tracker and export | 368             | 223             | 1               | 2           | 104.1         | 390.8        | 410.4         | 181.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 
-The worst setup paths start at the owed-count registers of a bank for the
-pair gates, and at the activity hold counter, the profiler reset or the
-sweep tick for the others. Every check passes, setup with 55 ps or more at
-SS and hold with 184 ps or more at FF.
+At SS the worst setup paths of the pair gates start at the owed-count
+registers of a bank, and for bank pair 3 at an ingress head request. Those
+of the other gates start at the activity hold counter, at the ingress buffer
+count of the gated core or, for partition 6, at the partition's read
+pointer. Every check passes, setup with 39 ps or more at SS and hold with
+181 ps or more at FF.
