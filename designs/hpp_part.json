@@ -45,6 +45,7 @@
   "bench": {
     "top": "tb",
     "files": [
+      "rtl/common/hpp_reset_sync_async.sv",
       "rtl/top/hpp_top.sv",
       "rtl/top/top_activity.sv",
       "rtl/top/top_axil.sv",

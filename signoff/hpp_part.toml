@@ -98,7 +98,7 @@ reason = "the partition's test_mode port matches the top's interface; the partit
 # (two trace resets) and S3 (a trace reset in each cycle of a crossing).
 [[extra_bench]]
 top = "tb"
-files = ["rtl/top/hpp_top.sv", "rtl/top/top_activity.sv", "rtl/top/top_axil.sv", "rtl/top/top_bank.sv", "rtl/top/top_bank_owed.sv", "rtl/top/top_chain_stage.sv", "rtl/top/top_export.sv", "rtl/top/top_ingress.sv", "rtl/top/top_retire_port.sv", "rtl/top/top_sweep.sv", "rtl/top/top_topk.sv", "rtl/top/top_xbar_arb.sv", "rtl/macro/fakeregfile_128x64.sv", "tb/icg_model.sv", "tb/hpp_ref_pkg.sv", "tb/hpp_tb.sv"]
+files = ["rtl/common/hpp_reset_sync_async.sv", "rtl/top/hpp_top.sv", "rtl/top/top_activity.sv", "rtl/top/top_axil.sv", "rtl/top/top_bank.sv", "rtl/top/top_bank_owed.sv", "rtl/top/top_chain_stage.sv", "rtl/top/top_export.sv", "rtl/top/top_ingress.sv", "rtl/top/top_retire_port.sv", "rtl/top/top_sweep.sv", "rtl/top/top_topk.sv", "rtl/top/top_xbar_arb.sv", "rtl/macro/fakeregfile_128x64.sv", "tb/icg_model.sv", "tb/hpp_ref_pkg.sv", "tb/hpp_tb.sv"]
 inc = ["tb"]
 defines = ["HPP_PROBES_PART"]
 plusargs = ["+test=workload", "+test=drain", "+test=victims", "+test=reset_twice", "+test=reset_crossing"]
