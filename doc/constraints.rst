@@ -193,9 +193,14 @@ write pointer covers it, by which time the word has been stable for two ``clk_pr
 held stable while ``st_drops_req`` is high, and ``top_axil`` samples it only after the synchronized
 request.
 
-``cfg_hash_seed`` is static. Software changes ``HASH_SEED`` only while every partition is disabled and
-drained, so no hash register captures the seed while it moves. It still keeps the bound of an asynchronous
-input, which holds its 32 wires to a known length.
+``cfg_hash_seed`` is static. The slave loads the partitions' copy of ``HASH_SEED`` only at an edge at which
+every enable is 0 and stays 0 at the next edge and every partition shows drained, so no hash register uses
+the seed while it moves. It still keeps the bound of an asynchronous input, which holds its 32 wires to a
+known length.
+
+``rst_cfg_n`` also reaches the asynchronous clear of the ``clk_cfg`` reset synchronizer. That path is
+bounded like the other reset paths, and the synchronizer's output to the clears of the slave's ports,
+enables and drop acknowledges is timed as recovery and removal on ``clk_cfg``.
 
 In scan shift the same exceptions apply at the shift period (5000 ps, split 3500 and 1500), because the
 functional paths between the domains are still timed through the flops' ``D`` pins.

@@ -26,7 +26,7 @@ Levels and instances
 +=================+==============+============================+==========+===============================+=========================+=============================+
 | Trace partition | ``hpp_part`` | ``u_part0`` .. ``u_part7`` | M1 to M6 | 35,000 cells                  | 36,744 (P2)             | 42,707 (P6)                 |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
-| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 136,503 of its own (T23)    |
+| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 133,351 of its own (T24)    |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
 
 The eight partitions are one hardened layout placed eight times. Partition k
@@ -50,7 +50,7 @@ Cells and area by unit
 
 The tables count the standard cells of each RTL unit and their area in the
 synthesized netlist and in the routed one, from ``make unit-cells`` on the
-final layouts, P6 and T23. Registers and the cells that the RTL names count
+final layouts, P6 and T24. Registers and the cells that the RTL names count
 to the unit in their name. Synthesis leaves the other cells unnamed, and so
 does the layout with its buffers, so each of these counts to the unit whose
 registers its output reaches first, or whose registers drive it where its
@@ -90,45 +90,45 @@ Top:
 unit                                   copies synthesized synthesized routed      routed
                                               cells       area        cells       area
 ====================================== ====== =========== =========== =========== ===========
-``g_bank[*].u_bank`` without the owed  8      25,240      3,432.6     34,903      4,571.9
+``g_bank[*].u_bank`` without the owed  8      24,941      3,424.4     34,051      4,499.8
 counts
-``g_bank[*].u_bank.u_owed``            8      22,867      2,840.6     28,063      3,548.1
-``g_ingress[*].u_ingress``             8      15,702      2,354.8     21,164      3,168.7
-``u_topk``                             1      7,697       1,045.1     9,812       1,385.0
-``u_export``                           1      5,295       766.6       7,038       1,016.8
-``u_retire0`` .. ``u_retire7``         8      2,976       495.3       8,078       1,039.2
-``u_activity``                         1      2,825       468.8       4,419       669.5
-``u_axil``                             1      1,567       220.7       4,077       457.5
-``g_chain[*].u_stage``                 4      1,543       248.6       3,098       424.6
-``g_bank[*].u_arb``                    8      449         52.7        565         67.5
-``u_sweep``                            1      127         16.8        327         35.5
-clock divider, trunk gates, reset      18     42          7.8         90          12.7
+``g_bank[*].u_bank.u_owed``            8      23,534      2,914.6     28,836      3,640.3
+``g_ingress[*].u_ingress``             8      15,560      2,335.5     20,579      3,114.0
+``u_topk``                             1      6,917       1,023.3     8,823       1,337.6
+``u_export``                           1      4,596       757.2       6,836       1,049.4
+``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,753       1,026.6
+``u_activity``                         1      2,737       465.5       3,920       632.3
+``u_axil``                             1      1,606       228.1       3,753       437.8
+``g_chain[*].u_stage``                 4      1,439       237.2       3,001       413.3
+``g_bank[*].u_arb``                    8      404         48.4        551         65.6
+``u_sweep``                            1      126         16.7        284         31.4
+clock divider, trunk gates, reset      18     41          7.9         91          12.9
 synchronizers and own registers
-clock tree                             \-     0           0           1,118       298.7
+clock tree                             \-     0           0           1,147       315.2
 taps and end caps                      \-     0           0           13,461      392.5
-between ports and macro pins only      \-     37          2.7         290         24.8
-total                                  \-     86,367      11,952.8    136,503     17,112.9
+between ports and macro pins only      \-     37          2.7         265         23.1
+total                                  \-     84,914      11,956.7    133,351     16,991.8
 ====================================== ====== =========== =========== =========== ===========
 
-The top's own logic is 86,367 synthesized cells against the estimate of
+The top's own logic is 84,914 synthesized cells against the estimate of
 30,000, which was made before the decay and the ingress buffers were sized.
 Two kinds of register make most of the difference. The owed-halvings counts
 are 4 bits for each of the 128 sets of a bank, 4,096 registers in all, and
-their own row holds 2,858 synthesized cells a bank. Their 128-to-1 read muxes
-feed bank registers, so the bank row counts them. The ingress buffers hold
-five 80-bit records a core (``BUFFER_DEPTH``), 3,200 registers in all, which
-is most of the ingress row. A derivative
+their own row holds about 2,940 synthesized cells a bank. Their 128-to-1 read
+muxes feed bank registers, so the bank row counts them. The ingress buffers
+hold five 80-bit records a core (``BUFFER_DEPTH``), 3,200 registers in all,
+which is most of the ingress row. A derivative
 can scale the bank and owed rows with its sets, the ingress row with its
 buffer depth and the retire row with its cores.
 
-In the layout of T23 the top grows by 58% in cells and 43% in area. The
-retire ports almost triple with 3,362 hold buffers, because an input that may
-change at the clock edge (minimum delay 0) reaches registers whose clock
-arrives 226 to 254 ps after it at SS (``make clock-report`` on T23). The
+In the layout of T24 the top grows by 57% in cells and 42% in area. The
+retire ports grow 2.6 times, mostly in hold buffers, because an input that
+may change at the clock edge (minimum delay 0) reaches registers whose clock
+arrives 226 to 253 ps after it at SS (``make clock-report`` on T24). The
 partition's retire input gains its 530 hold buffers in P6 for the same
-reason. In T23 the AXI4-Lite slave gains about 2,200 repair buffers, and the
-repair on the global routes inserts 14,922 buffers over the whole top (route
-log of T23, *Quiraing-HPP integration*, section Known weaknesses).
+reason. In T24 the AXI4-Lite slave gains about 2,150 repair buffers, and the
+repair on the global routes inserts 15,200 buffers over the whole top (route
+log of T24, *Quiraing-HPP integration*, section Known weaknesses).
 
 
 Clocks
@@ -957,7 +957,7 @@ routed partition. With repair priced for speed the routed partition grew to
 71% of the rows of the 92.88 um outline (run P5), so the growth was measured
 again on the routed partition of run P6, whose repairs give spare slack back
 as area. The figures below come from the routed layouts of runs P6
-(partition, 65.8% of its rows) and T23 (top) of *Runs*.
+(partition, 65.8% of its rows) and T24 (top) of *Runs*.
 
 +----------------------------+----------------+-------------------------+--------------------------------------+
 | Item                       | First estimate | Measured                | Derivation                           |
