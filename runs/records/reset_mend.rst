@@ -1,0 +1,90 @@
+Reset mend: run T24
+===================
+
+Release 1.0 (33143d0, layouts P6 and T23) had three defects that show when
+the configuration domain is reset. We mended the RTL of the top, laid the top
+out again as run T24 and left the partition as it was, since its netlist and
+layout did not change (P6).
+
+Defects
+-------
+
+1. ``rst_cfg_n`` alone started a snapshot and a counter copy that nobody had
+   requested. The ``EXPORT`` and ``PERF_SNAP`` toggles in ``top_axil`` were
+   reset by ``rst_cfg_n``, while their ``clk_prof`` copies (``toggle_seen``,
+   ``snap_seen``) follow them with no reset. After an odd number of writes
+   the reset returned a toggle from 1 to 0 and the copy saw a request.
+2. In a joint reset of ``rst_prof_n`` and ``rst_cfg_n`` the divider stops
+   ``clk_cfg`` at the second ``clk_prof`` edge, so the slave, whose flops
+   took their reset synchronously on ``clk_cfg``, kept ``axil_bvalid`` or
+   ``axil_rvalid`` high through the reset. After the restart the slave acted
+   at its first ``clk_cfg`` edge on stale state, because its synchronizer had
+   not seen the reset either. From random power-up states the handshake of
+   a write offered in the first cycle completed with no response, or a
+   response came and ``HASH_SEED`` read 0.
+3. ``rst_cfg_n`` alone reset ``HASH_SEED`` at the edge at which it cleared
+   the enables. The partitions load the seed at every trace edge, and the
+   enable needs two synchronizer flops and the accept flop to stop them, so
+   paths taken in those cycles and still in T1 to T3 were hashed under seed 0.
+
+Fix
+---
+
+* The toggles take the ``clk_prof`` reset, the same as their copies.
+* ``u_reset_cfg`` is a synchronizer whose two flops clear asynchronously on
+  ``rst_cfg_n``. Its output clears, also asynchronously, the four ready and
+  valid flops of the port (``axil_wready`` is ``axil_awready``), the eight
+  partition enables and the eight drop acknowledges. The other flops of the
+  slave keep their synchronous reset, which they take at the first
+  ``clk_cfg`` edge after a restart, because the synchronizer is then already
+  low. These 22 flops are ``DFFASRHQNx1``, which the top may now use and the
+  partition may not, and they are left out of scan (``flow/scan_swap.tcl``,
+  the floorplan check).
+* The partitions' ``cfg_hash_seed`` is a copy of ``HASH_SEED`` with no reset,
+  loaded only at an edge at which the slave is out of reset, every enable is
+  0 now and at the next edge, and ``STATUS[7:0]`` is all ones. The register
+  itself still resets to 0 and reads back as written.
+
+No new exception was needed. The path from ``rst_cfg_n`` to the
+synchronizer's clears falls under the existing bound on the reset ports, and
+the clears behind the synchronizer are timed as recovery and removal.
+
+Allowing ``DFFASR*`` everywhere changed the partition's synthesis by 12
+cells (32,065 against 32,053) and gave a routed utilization of 64.7%, below
+the 65% floor of the floorplan check, with flow setup at -2.85 ps. The
+partition therefore keeps the cell on its don't-use list, and its netlist
+and layout are those of P6 again (instances 42,707, flow setup +6.55 ps).
+
+Results
+-------
+
+Flow figures after the ECO stage, and ``make flat-timing`` and ``make
+clock-report`` on the final layouts, at commit e24554d:
+
+==================================== ============== ==============
+figure                               T23            T24
+==================================== ============== ==============
+setup WNS at SS, flow extraction     +7.9 ps        +11.95 ps
+hold WNS at FF, flow extraction      +7.5 ps        +7.55 ps
+instances                            136,527        133,375
+crosstalk repair buffers             14,922         15,200
+flat setup at SS, func               +6.6 ps        +6.1 ps
+flat hold at FF, both modes          +1.6 ps        +3.2 ps
+top's own cell area                  16,720.4 um2   16,599.3 um2
+``clk_cfg`` sinks, latency at SS     333, 377-386   365, 394-400
+scan chain 24 (``clk_cfg``)          333 flops      343 flops
+router DRC                           0              0
+==================================== ============== ==============
+
+``clk_cfg`` gains the 32 flops of the seed copy as sinks, and chain 24 loses
+the 22 asynchronous-clear flops. The instance count fell although the repair
+on the global routes inserted more buffers. The cause was not looked into.
+
+Checked on T24 before the release run: the floorplan and scan check, the
+router reports, ``make equiv`` for the top (proved), the four-state reset
+check, flat timing and the clock report (every target met), and sign-off's
+size, structure and crossings groups (``--only``, all passed). The
+crossings group accepts the raw ``rst_cfg_n`` on the synchronizer's clears
+under the existing reset entry. The design groups (bench, coverage,
+mutants) passed on the mended RTL with the old bench: 26 of 30 and 20 of 20
+mutants by the design's own bench, the survivors 10 and 11 as before.
