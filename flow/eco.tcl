@@ -49,10 +49,21 @@ global_route -start_incremental
 # Placement estimates missed long static nets: the top's test_mode net, 111 fF
 # of wire from one port buffer to all eight partitions, came out of routing
 # with 1.1 ns of slew (run T17). Such nets are buffered here, on extraction.
+# Sign-off also judges the slew on scan_en and test_mode, which the
+# constraints hold by case analysis, and the timer propagates no slew on a
+# constant net. In run T24 that left u_retire3's scan enables at 330 ps of
+# 320, so at the top the case analysis is lifted for this repair. The
+# partition's release runs found no such miss, and it keeps its layout.
+if {$level eq "hpp_top"} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 set electrical_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical_misses slew and load misses before repair"
 if {$electrical_misses > 0} {
   repair_design
+}
+if {$level eq "hpp_top"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
