@@ -505,6 +505,141 @@ module tb;
     axi_outputs_last = axi_outputs;
   end
 
+  // AXI4-Lite handshake monitor of the reset tests. The values that a clk_prof
+  // edge samples are read after the falling edge before it, once the master
+  // has driven, and the edge was a clk_cfg edge if cfg_phase is high after it.
+  // A reset of rst_cfg_n abandons every transfer still open.
+  typedef struct packed {
+    logic       rst_cfg_n;
+    logic       awvalid;
+    logic       awready;
+    logic       wvalid;
+    logic       wready;
+    logic       bvalid;
+    logic       bready;
+    logic [1:0] bresp;
+    logic       arvalid;
+    logic       arready;
+    logic       rvalid;
+    logic       rready;
+    logic [1:0] rresp;
+  } axi_sample_t;
+
+  // The clk_cfg reset synchronizer asserts at the first clk_cfg edge of
+  // rst_cfg_n and the slave clears at the second, which with clk_cfg running
+  // is at the latest the fourth clk_prof edge. A clk_cfg that stops before
+  // then must not leave the outputs up.
+  localparam int CFG_RESET_GRACE = 4;
+
+  localparam int WATCH_RESET    = 0;
+  localparam int WATCH_BVALID   = 1;
+  localparam int WATCH_RVALID   = 2;
+  localparam int WATCH_AWREADY  = 3;
+  localparam int WATCH_ARREADY  = 4;
+  localparam int WATCH_PROTOCOL = 5;
+
+  bit          axi_watch = 1'b0;
+  bit          axi_sampled = 1'b0;
+  axi_sample_t axi_before;
+  int          cfg_reset_edges = 0;
+  int          axi_writes_taken = 0;
+  int          axi_responses_taken = 0;
+  int          axi_reads_taken = 0;
+  int          axi_data_taken = 0;
+  int          writes_open = 0;
+  int          reads_open = 0;
+  bit          write_offered = 1'b0;
+  bit          read_offered = 1'b0;
+  bit [5:0]    watch_reported = '0;
+
+  // one report of each kind in each reset
+  function automatic void watch_fail(int kind, string message);
+    if (!watch_reported[kind])
+      check_fail({"AXI4-Lite ", message});
+    watch_reported[kind] = 1'b1;
+  endfunction
+
+  function automatic void axi_watch_edge(axi_sample_t seen, bit cfg_edge);
+    logic [4:0] outputs;
+    outputs = {seen.awready, seen.wready, seen.bvalid, seen.arready, seen.rvalid};
+
+    // in reset
+    if (seen.rst_cfg_n !== 1'b1) begin
+      if (cfg_reset_edges == 0) begin
+        writes_open = 0;
+        reads_open = 0;
+        write_offered = 1'b0;
+        read_offered = 1'b0;
+        watch_reported = '0;
+      end
+      cfg_reset_edges++;
+      if (cfg_reset_edges > CFG_RESET_GRACE && outputs !== 5'b0)
+        watch_fail(WATCH_RESET, $sformatf(
+          "awready %b wready %b bvalid %b arready %b rvalid %b at clk_prof edge %0d of rst_cfg_n", seen.awready,
+          seen.wready, seen.bvalid, seen.arready, seen.rvalid, cfg_reset_edges));
+      return;
+    end
+    cfg_reset_edges = 0;
+
+    // a response only to an accepted request, a ready only to an offered one
+    if (seen.bvalid !== 1'b0 && writes_open == 0)
+      watch_fail(WATCH_BVALID, $sformatf("bvalid %b with no write accepted since rst_cfg_n", seen.bvalid));
+    if (seen.rvalid !== 1'b0 && reads_open == 0)
+      watch_fail(WATCH_RVALID, $sformatf("rvalid %b with no read accepted since rst_cfg_n", seen.rvalid));
+    if ((seen.awready !== 1'b0 || seen.wready !== 1'b0) && !write_offered)
+      watch_fail(WATCH_AWREADY, $sformatf("awready %b wready %b with no write offered at the clk_cfg edge before",
+                                          seen.awready, seen.wready));
+    if (seen.arready !== 1'b0 && !read_offered)
+      watch_fail(WATCH_ARREADY, $sformatf("arready %b with no read offered at the clk_cfg edge before",
+                                          seen.arready));
+    if (!cfg_edge)
+      return;
+
+    // handshakes, responses first
+    if (seen.bvalid === 1'b1 && seen.bready === 1'b1) begin
+      axi_responses_taken++;
+      if (writes_open > 0)
+        writes_open--;
+      if (seen.bresp !== 2'b00)
+        watch_fail(WATCH_PROTOCOL, $sformatf("write response %b", seen.bresp));
+    end
+    if (seen.rvalid === 1'b1 && seen.rready === 1'b1) begin
+      axi_data_taken++;
+      if (reads_open > 0)
+        reads_open--;
+      if (seen.rresp !== 2'b00)
+        watch_fail(WATCH_PROTOCOL, $sformatf("read response %b", seen.rresp));
+    end
+    if (seen.awready !== seen.wready)
+      watch_fail(WATCH_PROTOCOL, $sformatf("awready %b and wready %b differ at a clk_cfg edge", seen.awready,
+                                           seen.wready));
+    if (seen.awvalid === 1'b1 && seen.wvalid === 1'b1 && seen.awready === 1'b1 && seen.wready === 1'b1) begin
+      axi_writes_taken++;
+      writes_open++;
+    end
+    if (seen.arvalid === 1'b1 && seen.arready === 1'b1) begin
+      axi_reads_taken++;
+      reads_open++;
+    end
+    write_offered = seen.awvalid === 1'b1 && seen.wvalid === 1'b1;
+    read_offered = seen.arvalid === 1'b1;
+  endfunction
+
+  always @(negedge clk_prof) begin
+    #0.1;
+    axi_before = {rst_cfg_n, axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_bvalid, axil_bready,
+                  axil_bresp, axil_arvalid, axil_arready, axil_rvalid, axil_rready, axil_rresp};
+    axi_sampled = 1'b1;
+  end
+
+  always @(posedge clk_prof) begin
+    axi_sample_t seen;
+    seen = axi_before;
+    #0.1;
+    if (axi_watch && axi_sampled)
+      axi_watch_edge(seen, cfg_phase === 1'b1);
+  end
+
   // The sweep model follows the exports that ticks start
   bit manual_export;
 

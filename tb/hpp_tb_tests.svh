@@ -588,6 +588,9 @@ task automatic test_axil();
     axi_read(ADDR_STATUS, data);
   expect_read(ADDR_PART_ENABLE, 32'hFF);
   final_check("axil traffic");
+
+  // joint resets with a response waiting
+  joint_axil_rounds();
 endtask
 
 // Export under back-pressure while the tracker updates, and a request while busy
@@ -2044,6 +2047,191 @@ task automatic test_reset_crossing();
   final_check("S3 end", 8'h1 << k);
 endtask
 
+// Resets of the configuration port
+
+// The master's side of rst_cfg_n: AXI requires its valid outputs low during
+// the reset, and the readies go low with them.
+function automatic void cfg_reset_now();
+  pins.rst_cfg_n = 1'b0;
+  axil_awvalid = 1'b0;
+  axil_wvalid = 1'b0;
+  axil_arvalid = 1'b0;
+  axil_bready = 1'b0;
+  axil_rready = 1'b0;
+  model_cfg_reset();
+endfunction
+
+function automatic void prof_reset_now();
+  pins.rst_prof_n = 1'b0;
+  model_prof_reset();
+endfunction
+
+// A write offered at once, whatever cfg_phase shows, and held until the
+// monitor sees its handshake, with bready high. It must be accepted and
+// answered exactly once. The valids rise just after the ports copy the pins,
+// so that they never go high under rst_cfg_n.
+task automatic early_write(string phase, logic [11:0] address, logic [31:0] data);
+  int writes_before = axi_writes_taken;
+  int responses_before = axi_responses_taken;
+  int waited = 0;
+
+  #0.002;
+  axil_awaddr = address;
+  axil_wdata = data;
+  axil_wstrb = 4'hF;
+  axil_awvalid = 1'b1;
+  axil_wvalid = 1'b1;
+  axil_bready = 1'b1;
+  axil_rready = 1'b1;
+  while (axi_writes_taken == writes_before && waited < 100) begin
+    @(negedge pins.clk_prof);
+    waited++;
+  end
+  axil_awvalid = 1'b0;
+  axil_wvalid = 1'b0;
+  if (axi_writes_taken == writes_before) begin
+    check_fail($sformatf("%s: write to 0x%03h offered as rst_cfg_n rose not accepted in %0d clk_prof cycles", phase,
+                         address, waited));
+    return;
+  end
+
+  waited = 0;
+  while (axi_responses_taken == responses_before && waited < 60) begin
+    @(negedge pins.clk_prof);
+    waited++;
+  end
+  if (axi_responses_taken == responses_before)
+    check_fail($sformatf("%s: write to 0x%03h accepted, but no response in %0d clk_prof cycles", phase, address,
+                         waited));
+  prof_cycles(40);
+  if (axi_writes_taken - writes_before != 1 || axi_responses_taken - responses_before != 1)
+    check_fail($sformatf("%s: %0d write handshakes and %0d responses since rst_cfg_n rose, one of each expected", phase,
+                         axi_writes_taken - writes_before, axi_responses_taken - responses_before));
+endtask
+
+// A write response, or read data, left waiting with the master's ready low
+task automatic response_waiting(string phase, bit read_waits);
+  int taken;
+  int waited = 0;
+
+  cfg_point();
+  if (read_waits) begin
+    taken = axi_reads_taken;
+    axil_rready = 1'b0;
+    axil_araddr = ADDR_ID;
+    axil_arvalid = 1'b1;
+    while (axi_reads_taken == taken && waited < 40) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+    axil_arvalid = 1'b0;
+    while (axil_rvalid !== 1'b1 && waited < 60) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+  end else begin
+    taken = axi_writes_taken;
+    axil_bready = 1'b0;
+    axil_awaddr = ADDR_SWEEP_PERIOD;
+    axil_wdata = 32'h0;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    while (axi_writes_taken == taken && waited < 40) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    while (axil_bvalid !== 1'b1 && waited < 60) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+  end
+  if (waited >= 60)
+    check_fail($sformatf("%s: no %s left waiting", phase, read_waits ? "read data" : "write response"));
+endtask
+
+// A response waits with the master's ready low. rst_cfg_n falls skew_in
+// clk_prof cycles before rst_prof_n (after it when negative), both stay low
+// for hold cycles, and rst_cfg_n rises skew_out cycles before rst_prof_n
+// (after it when negative). A HASH_SEED write is offered in the first
+// clk_prof cycle after rst_cfg_n rises.
+task automatic joint_axil_round(int round, bit read_waits, int skew_in, int hold, int skew_out);
+  string       phase;
+  logic [31:0] seed_value;
+  logic [31:0] data;
+
+  phase = $sformatf("joint reset %0d (%s waiting, rst_cfg_n falls %0d and rises %0d before rst_prof_n, %0d held)",
+                    round, read_waits ? "read data" : "write response", skew_in, skew_out, hold);
+  seed_value = {16'hC3A5, 16'(round + 1)};
+  response_waiting(phase, read_waits);
+  prof_cycles(round % 4);
+
+  // assertion
+  if (skew_in >= 0) begin
+    cfg_reset_now();
+    prof_cycles(skew_in);
+    prof_reset_now();
+  end else begin
+    prof_reset_now();
+    prof_cycles(-skew_in);
+    cfg_reset_now();
+  end
+  prof_cycles(hold);
+
+  // release, and the write at once
+  fork
+    begin
+      if (skew_out < 0) begin
+        pins.rst_prof_n = 1'b1;
+        prof_cycles(-skew_out);
+      end
+      pins.rst_cfg_n = 1'b1;
+      early_write(phase, ADDR_HASH_SEED, seed_value);
+    end
+    begin
+      if (skew_out >= 0) begin
+        prof_cycles(skew_out);
+        pins.rst_prof_n = 1'b1;
+      end
+    end
+  join
+
+  hash_seed = seed_value;
+  foreach (builder[k])
+    builder[k].seed = seed_value;
+  axi_read(ADDR_HASH_SEED, data);
+  if (data !== seed_value)
+    check_fail($sformatf("%s: HASH_SEED reads 0x%08h, 0x%08h written", phase, data, seed_value));
+endtask
+
+// Twenty joint resets. Each order of release meets each kind of waiting
+// response once, the order of assertion moves through its seven cases, and
+// the hold through 16 to 45 cycles.
+task automatic joint_axil_rounds();
+  int skews_out [10] = '{20, 13, 7, 3, 2, 1, 0, -1, -2, -3};
+  int skews_in [7] = '{0, 1, 2, 3, -1, -2, -3};
+  int errors_before;
+  int failed = 0;
+  axi_watch = 1'b1;
+  for (int round = 0; round < 20; round++) begin
+    errors_before = errors;
+    joint_axil_round(round, (round / 10) % 2 == 1, skews_in[round % 7], 16 + (round * 7) % 30,
+                     skews_out[round % 10]);
+    if (errors != errors_before) begin
+      failed++;
+      $display("- joint reset %0d failed", round);
+    end
+  end
+  $display("- joint resets: %0d of 20 failed", failed);
+endtask
+
+task automatic test_joint_reset_axil();
+  power_on();
+  joint_axil_rounds();
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -2062,6 +2250,7 @@ task automatic run_test(string name);
     "victims":  test_victims();
     "reset_twice": test_reset_twice();
     "reset_crossing": test_reset_crossing();
+    "joint_reset_axil": test_joint_reset_axil();
     default:    check_fail({"unknown test ", name});
   endcase
 endtask
