@@ -617,6 +617,10 @@ task automatic test_export();
     check_fail($sformatf("export: %0d snapshots from a request made while busy", snapshots.size() - earlier));
   ready_percent = 100;
   final_check("export");
+
+  // both clk_prof requests across rst_cfg_n alone
+  export_across_cfg_reset();
+  snap_across_cfg_reset();
 endtask
 
 
@@ -2259,6 +2263,110 @@ task automatic joint_axil_rounds();
   $display("- joint resets: %0d of 20 failed", failed);
 endtask
 
+// exp_valid must stay low for a number of clk_prof cycles
+task automatic link_quiet(string phase, int cycles);
+  for (int c = 1; c <= cycles; c++) begin
+    @(negedge pins.clk_prof);
+    if (exp_valid !== 1'b0) begin
+      check_fail($sformatf("%s: exp_valid %b in cycle %0d from the start of rst_cfg_n, with no EXPORT write", phase,
+                           exp_valid, c));
+      return;
+    end
+  end
+endtask
+
+// rst_cfg_n alone with the export link idle. No snapshot may start until the
+// next EXPORT write, which then gives a correct one. The two rounds put one
+// reset after an odd and one after an even number of writes.
+task automatic export_across_cfg_reset();
+  snapshot_t snapshot;
+  int        earlier;
+  string     phase;
+
+  axi_watch = 1'b1;
+  for (int round = 0; round < 2; round++) begin
+    phase = $sformatf("rst_cfg_n alone after EXPORT, round %0d", round);
+    export_now(snapshot);
+    check_counts(phase, snapshot);
+    prof_cycles(20);
+    earlier = snapshots.size();
+    fork
+      pulse_cfg_reset();
+      link_quiet(phase, 300);
+    join
+    if (snapshots.size() != earlier)
+      check_fail($sformatf("%s: %0d snapshots with no EXPORT write", phase, snapshots.size() - earlier));
+    axi_write(ADDR_CTRL, 32'h1);
+  end
+  export_now(snapshot);
+  check_counts("first EXPORT after rst_cfg_n alone", snapshot);
+endtask
+
+// The snapshot registers, read without a PERF_SNAP write
+task automatic read_snap(output logic [31:0] cycles, output logic [31:0] updates [BANKS],
+                         output logic [31:0] idle [BANKS]);
+  axi_read(ADDR_CYCLES_SNAP, cycles);
+  for (int b = 0; b < BANKS; b++) begin
+    axi_read(ADDR_UPDATES_SNAP + 12'(4 * b), updates[b]);
+    axi_read(ADDR_IDLE_SNAP + 12'(4 * b), idle[b]);
+  end
+endtask
+
+// rst_cfg_n alone after PERF_SNAP writes. The snapshot registers, which only
+// rst_prof_n resets, keep their values, and the next write copies again.
+task automatic snap_across_cfg_reset();
+  logic [31:0] cycles_before;
+  logic [31:0] cycles_after;
+  logic [31:0] updates_before [BANKS];
+  logic [31:0] updates_after [BANKS];
+  logic [31:0] idle_before [BANKS];
+  logic [31:0] idle_after [BANKS];
+  string       phase;
+
+  axi_watch = 1'b1;
+  for (int round = 0; round < 2; round++) begin
+    phase = $sformatf("rst_cfg_n alone after PERF_SNAP, round %0d", round);
+    perf_snap(cycles_before, updates_before, idle_before);
+    prof_cycles(20);
+    pulse_cfg_reset();
+    prof_cycles(60);
+    read_snap(cycles_after, updates_after, idle_after);
+    if (cycles_after !== cycles_before)
+      check_fail($sformatf("%s: CYCLES_SNAP reads %0d, %0d before the reset", phase, cycles_after, cycles_before));
+    for (int b = 0; b < BANKS; b++) begin
+      if (updates_after[b] !== updates_before[b])
+        check_fail($sformatf("%s: UPDATES_SNAP_%0d reads %0d, %0d before the reset", phase, b, updates_after[b],
+                             updates_before[b]));
+      if (idle_after[b] !== idle_before[b])
+        check_fail($sformatf("%s: IDLE_SNAP_%0d reads %0d, %0d before the reset", phase, b, idle_after[b],
+                             idle_before[b]));
+    end
+    axi_write(ADDR_CTRL, 32'h1);
+  end
+  perf_snap(cycles_after, updates_after, idle_after);
+  if (cycles_after - cycles_before < 100)
+    check_fail($sformatf("first PERF_SNAP after rst_cfg_n alone: CYCLES_SNAP moved by %0d",
+                         cycles_after - cycles_before));
+endtask
+
+task automatic test_cfg_reset_export();
+  power_on();
+  axi_write(ADDR_CTRL, 32'h0);
+  export_across_cfg_reset();
+endtask
+
+task automatic test_cfg_reset_snap();
+  power_on();
+  write_seed(32'h51A9_0C07);
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_loop(k, '{hot_path(k, 1), hot_path(-1, 3)}, 60, 10);
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  snap_across_cfg_reset();
+endtask
+
 task automatic test_joint_reset_axil();
   power_on();
   joint_axil_rounds();
@@ -2282,6 +2390,8 @@ task automatic run_test(string name);
     "victims":  test_victims();
     "reset_twice": test_reset_twice();
     "reset_crossing": test_reset_crossing();
+    "cfg_reset_export": test_cfg_reset_export();
+    "cfg_reset_snap": test_cfg_reset_snap();
     "joint_reset_axil": test_joint_reset_axil();
     default:    check_fail({"unknown test ", name});
   endcase
