@@ -13,7 +13,8 @@ BENCH_INC    := tb/hpp_tb_tests.svh tb/hpp_tb_ports.svh tb/hpp_tb_probes_a1.svh
 # the runs of designs/hpp_top.json, one per line
 BENCH_RUNS   ?= $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("designs/hpp_top.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench bench-verilator bench-4state bench-4state-random bench-review-cases bench-review-faults
+.PHONY: bench bench-verilator bench-4state bench-4state-random bench-review-cases bench-review-faults \
+  bench-reset-cases bench-reset-cases-4state
 
 bench: bench-verilator
 
@@ -71,6 +72,20 @@ REVIEW_RUNS := +test=reset_twice +test=reset_crossing
 
 bench-review-cases: BENCH_RUNS = $(REVIEW_RUNS)
 bench-review-cases: bench-verilator
+
+# Resets of the configuration port. Their checks also run inside the design's
+# runs axil, export, resets and start. Here each runs alone, and the power-on
+# of start runs from eight random starts, each seed with its own order of
+# releasing rst_cfg_n and rst_prof_n.
+RESET_RUNS := +test=cfg_reset_export +test=cfg_reset_snap +test=joint_reset_axil +test=cfg_reset_seed \
+              $(foreach n,1 2 3 4 5 6 7 8,+test=start,+seed=$(n),+verilator+rand+reset+2,+verilator+seed+$(n))
+
+bench-reset-cases: BENCH_RUNS = $(RESET_RUNS)
+bench-reset-cases: bench-verilator
+
+# the same in the four-state simulator, where every start is unknown
+bench-reset-cases-4state: BENCH_RUNS = $(RESET_RUNS)
+bench-reset-cases-4state: bench-4state
 
 # Each patch in tests/cases/faults named here brings back a review fault, and
 # the run after the colon must fail on it. The patch is applied to a copy of

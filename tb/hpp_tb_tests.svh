@@ -333,6 +333,7 @@ task automatic test_resets();
   // first-cycle lanes after the trace reset of a partition that keeps running
   check_counts("end", '0, 0);
   crossing_sweeps();
+  seed_across_cfg_reset();
 endtask
 
 // Review findings and the second review's cases
@@ -2349,6 +2350,192 @@ task automatic snap_across_cfg_reset();
                          cycles_after - cycles_before));
 endtask
 
+// rst_cfg_n alone under traffic. Each core runs one path of its own, in
+// bank (core mod 4) under the programmed seed.
+path_spec_t seed_paths [PARTITIONS];
+int         seed_window [PARTITIONS][$];
+int         seed_window_least [PARTITIONS];
+int         seed_window_most [PARTITIONS];
+
+// Two to four lanes of a one-branch path in each trace cycle, anywhere in the
+// four, and the executions of each cycle
+function automatic void push_spread(int k, path_spec_t path, int cycles, ref int executions [$]);
+  branch_t    stream [$];
+  bundle_t    lanes;
+  logic [3:0] used;
+  path_branches(path, stream);
+  for (int c = 0; c < cycles; c++) begin
+    do
+      used = 4'($urandom());
+    while ($countones(used) < 2);
+    lanes = '0;
+    for (int i = 0; i < LANES; i++)
+      if (used[i])
+        lanes[i] = stream[0];
+    lane_queue[k].push_back(lanes);
+    executions.push_back($countones(used));
+  end
+endfunction
+
+// The model stops following core k before its last bundles go out. Checked
+// between falling edges, where the lanes change.
+task automatic model_off_at(int k, int left);
+  while (lane_queue[k].size() > left)
+    @(posedge pins.clk_trc[k]);
+  model_on[k] = 1'b0;
+endtask
+
+// Each path's count is the model's, from the lanes before the window and the
+// last touch, plus the lanes of the window's first n cycles, for some n from
+// those driven before rst_cfg_n fell to those driven before it rose. No key
+// but the eight may appear.
+function automatic int seed_errors(string phase, snapshot_t snapshot, int o, bit report);
+  int found = 0;
+  for (int k = 0; k < PARTITIONS; k++) begin
+    int place = -1;
+    int certain = table_model.lookup(seed_paths[k].key, o);
+    int prefix = 0;
+    int least = 0;
+    int most = 0;
+    bit fits = 1'b0;
+    for (int e = 0; e < 16; e++)
+      if (snapshot[e].valid && snapshot[e].key == seed_paths[k].key)
+        place = e;
+    if (place < 0) begin
+      found += failure(report, $sformatf("%s: core %0d's key 0x%08h missing from the export", phase, k,
+                                         seed_paths[k].key));
+      continue;
+    end
+    for (int c = 0; c <= seed_window_most[k]; c++) begin
+      if (c == seed_window_least[k])
+        least = prefix;
+      if (c >= seed_window_least[k] && snapshot[place].count == certain + prefix)
+        fits = 1'b1;
+      most = prefix;
+      if (c < seed_window[k].size())
+        prefix += seed_window[k][c];
+    end
+    if (!fits)
+      found += failure(report, $sformatf(
+        "%s: core %0d's key 0x%08h count %0d, not %0d plus whole cycles of the window (%0d to %0d executions)", phase,
+        k, seed_paths[k].key, snapshot[place].count, certain, least, most));
+  end
+
+  for (int e = 0; e < 16; e++) begin
+    bit    known = 1'b0;
+    string owner = "";
+    if (!snapshot[e].valid)
+      continue;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      if (snapshot[e].key == seed_paths[k].key)
+        known = 1'b1;
+      else if (snapshot[e].key == path_key(seed_paths[k].start, seed_paths[k].outcomes, 5'd1, 32'h0))
+        owner = $sformatf(", core %0d's path under seed 0", k);
+    end
+    if (!known)
+      found += failure(report, $sformatf("%s: exported key 0x%08h (count %0d) is no path's under the programmed seed%s",
+                                         phase, snapshot[e].key, snapshot[e].count, owner));
+  end
+  return found;
+endfunction
+
+task automatic seed_across_cfg_reset();
+  int          certain_cycles = 150;
+  int          window_cycles = 60;
+  int          executions [$];
+  logic [31:0] seed_value = 32'h6D2E_19A6;
+  logic [31:0] base [BANKS];
+  logic [31:0] cycles;
+  logic [31:0] updates [BANKS];
+  logic [31:0] idle [BANKS];
+  snapshot_t   snapshot;
+  string       phase = "rst_cfg_n alone under traffic";
+  int          found [$];
+  int          closest;
+
+  // The hash is linear, so a key under seed 0 is the key under the seed in
+  // use XOR the key of an all-zero path under that seed. For this seed that
+  // moves the bank by 6, from banks 0 to 3 into banks 4 to 7.
+  if (key_bank(path_key('0, '0, 5'd0, seed_value)) != 3'd6)
+    check_fail($sformatf("%s: seed 0x%08h does not move the bank by 6 from seed 0", phase, seed_value));
+
+  // drained and disabled, the table empty, the seed written
+  axi_watch = 1'b1;
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  pulse_prof_reset();
+  prof_cycles(40);
+  axi_write(ADDR_CTRL, 32'h1);
+  write_seed(seed_value);
+  snap_base(base);
+  for (int k = 0; k < PARTITIONS; k++) begin
+    seed_paths[k] = hot_path(k % 4, 1);
+    seed_window[k] = {};
+    model_on[k] = 1'b1;
+    drop_exact[k] = 1'b1;
+  end
+  write_enable(8'hFF);
+
+  // lanes that the model counts, then the window that the reset falls in
+  for (int k = 0; k < PARTITIONS; k++) begin
+    executions = {};
+    push_spread(k, seed_paths[k], certain_cycles, executions);
+    push_spread(k, seed_paths[k], window_cycles, seed_window[k]);
+  end
+  fork
+    begin
+      for (int k = 0; k < PARTITIONS; k++) begin
+        automatic int core = k;
+        fork
+          model_off_at(core, window_cycles);
+        join_none
+      end
+      wait fork;
+    end
+  join
+  trc_cycles(0, 4);
+
+  // rst_cfg_n alone for 8 clk_cfg cycles, the lanes running on
+  cfg_point();
+  foreach (seed_window_least[k])
+    seed_window_least[k] = window_cycles - lane_queue[k].size();
+  pins.rst_cfg_n = 1'b0;
+  model_cfg_reset();
+  repeat (8)
+    cfg_point();
+  foreach (seed_window_most[k])
+    seed_window_most[k] = window_cycles - lane_queue[k].size();
+  pins.rst_cfg_n = 1'b1;
+  wait_all_lanes_done();
+
+  // drained, the seed written back, each path once more
+  axi_write(ADDR_CTRL, 32'h1);
+  wait_drained(8'hFF);
+  write_seed(seed_value);
+  for (int k = 0; k < PARTITIONS; k++)
+    model_on[k] = 1'b1;
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_loop(k, '{seed_paths[k]}, 1);
+  drain_slowly();
+  export_now(snapshot);
+
+  settle_all();
+  foreach (table_model.outcomes[o])
+    found.push_back(seed_errors(phase, snapshot, o, 1'b0));
+  closest = fit_outcomes(found);
+  if (closest >= 0)
+    void'(seed_errors(phase, snapshot, closest, 1'b1));
+
+  // Under the programmed seed no path of the test is in banks 4 to 7.
+  perf_snap(cycles, updates, idle);
+  for (int b = 4; b < BANKS; b++)
+    if (updates[b] != base[b])
+      check_fail($sformatf("%s: bank %0d retired %0d updates, which only the paths' keys under seed 0 address", phase,
+                           b, updates[b] - base[b]));
+  check_drops(phase, 8'hFF);
+endtask
+
 task automatic test_cfg_reset_export();
   power_on();
   axi_write(ADDR_CTRL, 32'h0);
@@ -2372,6 +2559,11 @@ task automatic test_joint_reset_axil();
   joint_axil_rounds();
 endtask
 
+task automatic test_cfg_reset_seed();
+  power_on();
+  seed_across_cfg_reset();
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -2393,6 +2585,7 @@ task automatic run_test(string name);
     "cfg_reset_export": test_cfg_reset_export();
     "cfg_reset_snap": test_cfg_reset_snap();
     "joint_reset_axil": test_joint_reset_axil();
+    "cfg_reset_seed": test_cfg_reset_seed();
     default:    check_fail({"unknown test ", name});
   endcase
 endtask
