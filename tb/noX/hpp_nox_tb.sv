@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
-// Four-state reset check of hpp_top: no control output unknown after reset
+// Four-state reset check of hpp_top: no control output unknown after reset, and
+// the AXI4-Lite port quiet through the joint reset at power-on
 module hpp_nox_tb;
 
   localparam int  PARTITIONS   = 8;
@@ -183,6 +184,24 @@ module hpp_nox_tb;
   int    unknown_at_start;
   string first_unknown;
 
+  // the joint reset at power-on and the write offered as rst_cfg_n rises
+  localparam logic [31:0] FIRST_SEED = 32'h0000_BEEF;
+  localparam int          CFG_RESET_GRACE = 4;
+
+  int    reset_faults;
+  string first_reset_fault;
+  int    cfg_reset_edges;
+  int    writes_taken;
+  int    responses_taken;
+  int    reads_taken;
+  int    data_taken;
+  int    writes_open;
+  int    reads_open;
+  bit    write_offered;
+  bit    read_offered;
+  bit    first_write_done;
+  string first_write_fault;
+
   function automatic void report_unknown(string what);
     unknown_count++;
     if (first_unknown == "")
@@ -229,6 +248,99 @@ module hpp_nox_tb;
   always @(posedge clk_prof) begin
     if (checking && exp_valid === 1'b1 && exp_ready === 1'b1)
       exp_beats++;
+  end
+
+  // AXI4-Lite handshakes from power-on. The values that a clk_prof edge
+  // samples are read after the falling edge before it, and the edge was a
+  // clk_cfg edge if cfg_phase is high after it. While rst_cfg_n is low the
+  // ready and valid outputs must be 0 from the fourth clk_prof edge on (two
+  // clk_cfg edges of a running clk_cfg), and after it no response may come
+  // without an accepted request, nor a ready without an offered one.
+  function automatic void report_reset_fault(string what);
+    reset_faults++;
+    if (first_reset_fault == "")
+      first_reset_fault = $sformatf("%s at %0.3f ns", what, $realtime);
+    if (reset_faults <= 20)
+      $display("AXI4-Lite %s at %0.3f ns", what, $realtime);
+  endfunction
+
+  function automatic string level(logic value);
+    return $isunknown(value) ? "unknown" : "high";
+  endfunction
+
+  logic [12:0] axi_before;
+  bit          axi_sampled;
+
+  always @(negedge clk_prof) begin
+    #0.1;
+    axi_before = {rst_cfg_n, axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_bvalid, axil_bready,
+                  axil_arvalid, axil_arready, axil_rvalid, axil_rready, axil_bresp == 2'b00, axil_rresp == 2'b00};
+    axi_sampled = 1'b1;
+  end
+
+  always @(posedge clk_prof) begin
+    logic       port_n, awvalid, awready, wvalid, wready, bvalid, bready, arvalid, arready, rvalid, rready;
+    logic       bresp_okay, rresp_okay;
+    logic [4:0] outputs;
+    {port_n, awvalid, awready, wvalid, wready, bvalid, bready, arvalid, arready, rvalid, rready, bresp_okay,
+     rresp_okay} = axi_before;
+    outputs = {awready, wready, bvalid, arready, rvalid};
+    #0.1;
+    if (axi_sampled) begin
+      if (port_n !== 1'b1) begin
+        if (cfg_reset_edges == 0) begin
+          writes_open = 0;
+          reads_open = 0;
+          write_offered = 1'b0;
+          read_offered = 1'b0;
+        end
+        cfg_reset_edges++;
+        if (cfg_reset_edges > CFG_RESET_GRACE)
+          foreach (outputs[i])
+            if (outputs[i] !== 1'b0)
+              report_reset_fault($sformatf("%s %s at clk_prof edge %0d of rst_cfg_n",
+                                           i == 4 ? "awready" : i == 3 ? "wready" : i == 2 ? "bvalid" :
+                                           i == 1 ? "arready" : "rvalid", level(outputs[i]), cfg_reset_edges));
+      end else begin
+        cfg_reset_edges = 0;
+        if (bvalid !== 1'b0 && writes_open == 0)
+          report_reset_fault($sformatf("bvalid %s with no write accepted since rst_cfg_n", level(bvalid)));
+        if (rvalid !== 1'b0 && reads_open == 0)
+          report_reset_fault($sformatf("rvalid %s with no read accepted since rst_cfg_n", level(rvalid)));
+        if ((awready !== 1'b0 || wready !== 1'b0) && !write_offered)
+          report_reset_fault($sformatf("awready %s with no write offered", level(awready | wready)));
+        if (arready !== 1'b0 && !read_offered)
+          report_reset_fault($sformatf("arready %s with no read offered", level(arready)));
+
+        // handshakes at a clk_cfg edge, responses first
+        if (cfg_phase === 1'b1) begin
+          if (bvalid === 1'b1 && bready === 1'b1) begin
+            responses_taken++;
+            if (writes_open > 0)
+              writes_open--;
+            if (bresp_okay !== 1'b1)
+              report_reset_fault("write response not OKAY");
+          end
+          if (rvalid === 1'b1 && rready === 1'b1) begin
+            data_taken++;
+            if (reads_open > 0)
+              reads_open--;
+            if (rresp_okay !== 1'b1)
+              report_reset_fault("read response not OKAY");
+          end
+          if (awvalid === 1'b1 && wvalid === 1'b1 && awready === 1'b1 && wready === 1'b1) begin
+            writes_taken++;
+            writes_open++;
+          end
+          if (arvalid === 1'b1 && arready === 1'b1) begin
+            reads_taken++;
+            reads_open++;
+          end
+          write_offered = awvalid === 1'b1 && wvalid === 1'b1;
+          read_offered = arvalid === 1'b1;
+        end
+      end
+    end
   end
 
   // each drop strobe again on its own clock
@@ -319,36 +431,68 @@ module hpp_nox_tb;
     rt_valid[k] = '0;
   endtask
 
-  // Power-on reset. Every reset port is low from time 0 for at least its
-  // minimum length on its own running clock: rst_prof_n 16 clk_prof cycles,
-  // rst_cfg_n 8 clk_cfg cycles (16 clk_prof cycles, though clk_cfg is held
-  // in a joint reset), rst_trcK_n 16 clk_trcK cycles.
+  // A HASH_SEED write offered in the first clk_prof cycle after rst_cfg_n
+  // rises, whatever cfg_phase shows, held until its handshake, with bready
+  // high. It must be answered exactly once.
+  task automatic first_write();
+    int waited = 0;
+    axil_awaddr = ADDR_HASH_SEED;
+    axil_wdata = FIRST_SEED;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    while (writes_taken == 0 && waited < 100) begin
+      @(negedge clk_prof);
+      waited++;
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    while (responses_taken == 0 && waited < 160) begin
+      @(negedge clk_prof);
+      waited++;
+    end
+    repeat (40)
+      @(negedge clk_prof);
+    if (writes_taken != 1 || responses_taken != 1)
+      first_write_fault = $sformatf("%0d handshakes and %0d responses for the write offered as rst_cfg_n rose",
+                                    writes_taken, responses_taken);
+    first_write_done = 1'b1;
+  endtask
+
+  // Power-on reset from time 0, every port low at least its minimum length
+  // on its own running clock. Each rst_trcK_n rises after 16 clk_trcK
+  // cycles. Then rst_cfg_n rises, with the first write at once, and
+  // rst_prof_n three clk_prof cycles later. clk_cfg is held through most of
+  // this joint reset.
   task automatic power_on_reset();
-    fork
-      begin
-        repeat (16)
-          @(posedge clk_prof);
-        @(negedge clk_prof);
-        rst_prof_n = 1'b1;
-        rst_cfg_n = 1'b1;
-      end
-      for (int k = 0; k < PARTITIONS; k++) begin
-        automatic int core = k;
-        fork
-          begin
-            repeat (16)
-              @(posedge clk_trc[core]);
-            @(negedge clk_trc[core]);
-            rst_trc_n[core] = 1'b1;
-          end
-        join_none
-      end
-    join
+    for (int k = 0; k < PARTITIONS; k++) begin
+      automatic int core = k;
+      fork
+        begin
+          repeat (16)
+            @(posedge clk_trc[core]);
+          @(negedge clk_trc[core]);
+          rst_trc_n[core] = 1'b1;
+        end
+      join_none
+    end
     wait (rst_trc_n === 8'hFF);
+    repeat (2)
+      @(negedge clk_prof);
+    rst_cfg_n = 1'b1;
+    fork
+      first_write();
+    join_none
+    repeat (3)
+      @(negedge clk_prof);
+    rst_prof_n = 1'b1;
   endtask
 
   initial begin
     logic [31:0] value;
+    logic [31:0] seed_read;
     string       failure;
 
     // every input known from time 0, every register unknown
@@ -364,10 +508,10 @@ module hpp_nox_tb;
     axil_wvalid = 1'b0;
     axil_wdata = '0;
     axil_wstrb = '0;
-    axil_bready = 1'b1;
+    axil_bready = 1'b0;
     axil_arvalid = 1'b0;
     axil_araddr = '0;
-    axil_rready = 1'b1;
+    axil_rready = 1'b0;
     exp_ready = 1'b1;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -381,6 +525,20 @@ module hpp_nox_tb;
     lane_cycles = 0;
     first_unknown = "";
     failure = "";
+    reset_faults = 0;
+    first_reset_fault = "";
+    cfg_reset_edges = 0;
+    writes_taken = 0;
+    responses_taken = 0;
+    reads_taken = 0;
+    data_taken = 0;
+    writes_open = 0;
+    reads_open = 0;
+    write_offered = 1'b0;
+    read_offered = 1'b0;
+    axi_sampled = 1'b0;
+    first_write_done = 1'b0;
+    first_write_fault = "";
 
     // Before the first clock edge the outputs must still be unknown, or the
     // run is not four-state and the check below proves nothing.
@@ -394,8 +552,9 @@ module hpp_nox_tb;
     // traffic while the check runs
     fork
       begin
+        wait (first_write_done);
+        axi_read(ADDR_HASH_SEED, seed_read);
         axi_read(ADDR_ID, value);
-        axi_write(ADDR_HASH_SEED, 32'h0000_BEEF);
         axi_write(ADDR_PART_ENABLE, 32'h0000_00FF);
         axi_write(ADDR_CTRL, 32'h1);
         for (int k = 0; k < PARTITIONS; k++) begin
@@ -425,9 +584,17 @@ module hpp_nox_tb;
     // verdict
     if (unknown_at_start == 0)
       failure = "every output was known before the first clock edge, so the run is not four-state";
+    else if (reset_faults != 0)
+      failure = $sformatf("%0d AXI4-Lite faults across the power-on joint reset, first %s", reset_faults,
+                          first_reset_fault);
     else if (unknown_count != 0)
       failure = $sformatf("%0d unknown samples in %0d clk_prof cycles after reset, first %s", unknown_count,
                           checked_cycles, first_unknown);
+    else if (first_write_fault != "")
+      failure = first_write_fault;
+    else if (seed_read !== FIRST_SEED)
+      failure = $sformatf("HASH_SEED reads 0x%08h after the write offered as rst_cfg_n rose, 0x%08h written",
+                          seed_read, FIRST_SEED);
     else if (exp_beats == 0 || axi_transfers < 8 || lane_cycles == 0)
       failure = $sformatf("traffic incomplete: %0d AXI4-Lite transfers, %0d export beats, %0d lane cycles",
                           axi_transfers, exp_beats, lane_cycles);
@@ -435,7 +602,7 @@ module hpp_nox_tb;
       $display("NOX FAIL %s", failure);
       $fatal(1, "four-state reset check failed");
     end
-    $display("NOX PASS no control output unknown in %0d clk_prof cycles after reset (%0d AXI4-Lite transfers, %0d export beats, %0d lane cycles)",
+    $display("NOX PASS no control output unknown in %0d clk_prof cycles after reset, AXI4-Lite ready and valid 0 through the joint reset and the first write answered once (%0d AXI4-Lite transfers, %0d export beats, %0d lane cycles)",
              checked_cycles, axi_transfers, exp_beats, lane_cycles);
     $finish;
   end
