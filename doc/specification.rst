@@ -26,7 +26,7 @@ Levels and instances
 +=================+==============+============================+==========+===============================+=========================+=============================+
 | Trace partition | ``hpp_part`` | ``u_part0`` .. ``u_part7`` | M1 to M6 | 35,000 cells                  | 36,744 (P2)             | 42,707 (P6)                 |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
-| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 136,503 of its own (T23)    |
+| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 133,351 of its own (T24)    |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
 
 The eight partitions are one hardened layout placed eight times. Partition k
@@ -50,7 +50,7 @@ Cells and area by unit
 
 The tables count the standard cells of each RTL unit and their area in the
 synthesized netlist and in the routed one, from ``make unit-cells`` on the
-final layouts, P6 and T23. Registers and the cells that the RTL names count
+final layouts, P6 and T24. Registers and the cells that the RTL names count
 to the unit in their name. Synthesis leaves the other cells unnamed, and so
 does the layout with its buffers, so each of these counts to the unit whose
 registers its output reaches first, or whose registers drive it where its
@@ -90,45 +90,45 @@ Top:
 unit                                   copies synthesized synthesized routed      routed
                                               cells       area        cells       area
 ====================================== ====== =========== =========== =========== ===========
-``g_bank[*].u_bank`` without the owed  8      25,240      3,432.6     34,903      4,571.9
+``g_bank[*].u_bank`` without the owed  8      24,941      3,424.4     34,051      4,499.8
 counts
-``g_bank[*].u_bank.u_owed``            8      22,867      2,840.6     28,063      3,548.1
-``g_ingress[*].u_ingress``             8      15,702      2,354.8     21,164      3,168.7
-``u_topk``                             1      7,697       1,045.1     9,812       1,385.0
-``u_export``                           1      5,295       766.6       7,038       1,016.8
-``u_retire0`` .. ``u_retire7``         8      2,976       495.3       8,078       1,039.2
-``u_activity``                         1      2,825       468.8       4,419       669.5
-``u_axil``                             1      1,567       220.7       4,077       457.5
-``g_chain[*].u_stage``                 4      1,543       248.6       3,098       424.6
-``g_bank[*].u_arb``                    8      449         52.7        565         67.5
-``u_sweep``                            1      127         16.8        327         35.5
-clock divider, trunk gates, reset      18     42          7.8         90          12.7
+``g_bank[*].u_bank.u_owed``            8      23,534      2,914.6     28,836      3,640.3
+``g_ingress[*].u_ingress``             8      15,560      2,335.5     20,579      3,114.0
+``u_topk``                             1      6,917       1,023.3     8,823       1,337.6
+``u_export``                           1      4,596       757.2       6,836       1,049.4
+``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,753       1,026.6
+``u_activity``                         1      2,737       465.5       3,920       632.3
+``u_axil``                             1      1,606       228.1       3,753       437.8
+``g_chain[*].u_stage``                 4      1,439       237.2       3,001       413.3
+``g_bank[*].u_arb``                    8      404         48.4        551         65.6
+``u_sweep``                            1      126         16.7        284         31.4
+clock divider, trunk gates, reset      18     41          7.9         91          12.9
 synchronizers and own registers
-clock tree                             \-     0           0           1,118       298.7
+clock tree                             \-     0           0           1,147       315.2
 taps and end caps                      \-     0           0           13,461      392.5
-between ports and macro pins only      \-     37          2.7         290         24.8
-total                                  \-     86,367      11,952.8    136,503     17,112.9
+between ports and macro pins only      \-     37          2.7         265         23.1
+total                                  \-     84,914      11,956.7    133,351     16,991.8
 ====================================== ====== =========== =========== =========== ===========
 
-The top's own logic is 86,367 synthesized cells against the estimate of
+The top's own logic is 84,914 synthesized cells against the estimate of
 30,000, which was made before the decay and the ingress buffers were sized.
 Two kinds of register make most of the difference. The owed-halvings counts
 are 4 bits for each of the 128 sets of a bank, 4,096 registers in all, and
-their own row holds 2,858 synthesized cells a bank. Their 128-to-1 read muxes
-feed bank registers, so the bank row counts them. The ingress buffers hold
-five 80-bit records a core (``BUFFER_DEPTH``), 3,200 registers in all, which
-is most of the ingress row. A derivative
+their own row holds about 2,940 synthesized cells a bank. Their 128-to-1 read
+muxes feed bank registers, so the bank row counts them. The ingress buffers
+hold five 80-bit records a core (``BUFFER_DEPTH``), 3,200 registers in all,
+which is most of the ingress row. A derivative
 can scale the bank and owed rows with its sets, the ingress row with its
 buffer depth and the retire row with its cores.
 
-In the layout of T23 the top grows by 58% in cells and 43% in area. The
-retire ports almost triple with 3,362 hold buffers, because an input that may
-change at the clock edge (minimum delay 0) reaches registers whose clock
-arrives 226 to 254 ps after it at SS (``make clock-report`` on T23). The
+In the layout of T24 the top grows by 57% in cells and 42% in area. The
+retire ports grow 2.6 times, mostly in hold buffers, because an input that
+may change at the clock edge (minimum delay 0) reaches registers whose clock
+arrives 226 to 253 ps after it at SS (``make clock-report`` on T24). The
 partition's retire input gains its 530 hold buffers in P6 for the same
-reason. In T23 the AXI4-Lite slave gains about 2,200 repair buffers, and the
-repair on the global routes inserts 14,922 buffers over the whole top (route
-log of T23, *Quiraing-HPP integration*, section Known weaknesses).
+reason. In T24 the AXI4-Lite slave gains about 2,150 repair buffers, and the
+repair on the global routes inserts 15,200 buffers over the whole top (route
+log of T24, *Quiraing-HPP integration*, section Known weaknesses).
 
 
 Clocks
@@ -188,10 +188,12 @@ The reset ports are active low. A reset is asserted asynchronously at the
 port and released synchronously by a reset synchronizer (``hpp_reset_sync``)
 on the clock of its domain. The functional flops take the synchronized reset
 as a synchronous reset, because ASAP7 has no scan flop with an asynchronous
-reset. There is no asynchronous reset anywhere in the design. The five
-synchronizers that carry the eviction queue's pointers and handshake levels
-across the clocks take no reset at all, which is the one exception to the
-rule, for the reason given in *Eviction queue flush handshake*.
+reset. There are two exceptions. The ``clk_cfg`` reset synchronizer and the 20
+slave flops that the ports and the trace clocks see clear asynchronously on
+``rst_cfg_n``, because ``clk_cfg`` is stopped in a joint reset, and they stay
+out of scan. The five synchronizers that carry the eviction queue's pointers
+and handshake levels across the clocks take no reset at all, for the reason
+given in *Eviction queue flush handshake*.
 
 +------------------------+-----------------------------------------------------------------+
 | Port                   | Synchronizer and use                                            |
@@ -202,7 +204,10 @@ rule, for the reason given in *Eviction queue flush handshake*.
 |                        | that is already synchronous and do not synchronize it again.    |
 +------------------------+-----------------------------------------------------------------+
 | ``rst_cfg_n``          | Synchronizer on ``clk_cfg`` for the AXI4-Lite slave and the     |
-|                        | configuration registers.                                        |
+|                        | configuration registers. Its two flops clear asynchronously on  |
+|                        | the port, and so do the slave's ready and valid outputs, the    |
+|                        | partition enables and the drop acknowledges, because            |
+|                        | ``clk_cfg`` can be stopped. These 22 flops have no scan cell.   |
 +------------------------+-----------------------------------------------------------------+
 | ``rst_trc0_n`` ..      | Passed unchanged to partition k's ``rst_trc_n``, which          |
 | ``rst_trc7_n``         | synchronizes it on ``clk_trc``. The top's retire port registers |
@@ -243,24 +248,29 @@ registers keep their values and the combining caches keep their entries.
 Records lost in flight are not counted anywhere.
 
 ``rst_cfg_n`` alone resets the AXI4-Lite slave and the configuration
-registers. The enables return to 0, so each partition stops taking input and
-drains its cache into the queue, and those records still reach the banks.
-The AXI4-Lite ready and valid outputs are 0 during the reset. The ``DROPS_k``
-registers read 0 until the next snapshot of the partition's drop counter
-arrives, which ``rst_cfg_n`` does not reset.
+registers. The enables return to 0 at once, so each partition stops taking
+input and drains its cache into the queue, and those records still reach the
+banks. The partitions keep hashing with the seed they had until every one of
+them is disabled and drained, and only then take the reset ``HASH_SEED``, so
+no path taken before the enables fell is counted under another key. The
+AXI4-Lite ready and valid outputs are 0 from the moment the port is asserted.
+The ``EXPORT`` and ``PERF_SNAP`` requests are reset with the ``clk_prof``
+logic and not here, so this reset starts no snapshot and no counter copy.
+The ``DROPS_k`` registers read 0 until the next snapshot of the partition's
+drop counter arrives, which ``rst_cfg_n`` does not reset.
 
 ``rst_prof_n`` and ``rst_cfg_n`` together also reset the divider, which then
-holds ``clk_cfg`` low until one of them is released. Because ``clk_cfg`` may
-stop before the configuration synchronizer has seen a single edge, both
-domains are held in reset by the delayed divider reset until about 4
-``clk_prof`` cycles after the later of the two releases. The configuration
-registers take their reset in the first ``clk_cfg`` cycles after the clock
-restarts, before the ``clk_prof`` logic can read them. While ``clk_cfg`` is held
-low no AXI4-Lite transfer can take place, because a transfer needs a
-``clk_cfg`` edge, and ``cfg_phase`` stays low. The AXI4-Lite outputs keep
-their last values until the configuration logic has taken its reset, which
-is harmless because the master keeps its valid outputs low while
-``rst_cfg_n`` is asserted, as AXI requires.
+holds ``clk_cfg`` low from the second ``clk_prof`` edge after both are
+asserted until one of them is released. The flops that the ports and the
+trace clocks see have already cleared on ``rst_cfg_n``, since they need no
+clock for it. The rest of the slave may not see a ``clk_cfg`` edge in the
+reset, so both domains are held in reset by the delayed divider reset until
+about 4 ``clk_prof`` cycles after the later of the two releases. The slave
+takes its reset at the first ``clk_cfg`` edge after the clock restarts,
+before the ``clk_prof`` logic can read its registers, so nothing from before
+the reset acts after it. While ``clk_cfg`` is held low no AXI4-Lite transfer
+can take place, because a transfer needs a ``clk_cfg`` edge, and
+``cfg_phase`` stays low.
 
 Minimum lengths
 ---------------
@@ -278,15 +288,17 @@ Minimum lengths
 +----------------+------------------------+--------------------------------------------------+
 
 In a joint reset ``clk_cfg`` is stopped, so those 8 cycles may never come.
-The delayed divider reset then holds the configuration logic in reset for its
-first ``clk_cfg`` cycles after the restart instead. The flush handshake does
+The asynchronous clear covers the flops seen outside the slave, and the
+delayed divider reset holds the rest in reset for its first ``clk_cfg``
+cycles after the restart instead. The flush handshake does
 not have to finish within the reset. It completes after release on its own,
 with both clocks running.
 
 After a reset is released, a port may be driven in the very first cycle. No
 port accepts a transfer while the logic behind it is in reset. The AXI4-Lite
 and export ports hold their ready and valid outputs low until their logic is
-out of reset, so a transfer offered early simply waits. The retire port has no
+out of reset, so a transfer offered early simply waits. This holds for the
+AXI4-Lite port in every order of release of a joint reset, and from power-up. The retire port has no
 ready signal. Its lanes are ignored, and not counted as drops, until the
 partition's write side is running again. With both clocks running this takes
 at most 32 ``clk_trcK`` cycles plus 32 ``clk_prof`` cycles after the port
@@ -322,7 +334,7 @@ clock:
 +--------------------+------+-----------------------------------------------+
 
 These five synchronizers have their reset input tied off, although every
-other control flop takes a synchronous reset. A copy that the receiving
+other control flop takes a reset. A copy that the receiving
 side's reset cleared would invent a level that the sending side never drove.
 For example, W waiting in ACK and hit by ``rst_trc_n`` would read its cleared
 copy of ``r_flush`` as the end of R's flush and return to RUN while R is still
@@ -446,6 +458,10 @@ that first record by a few cycles and is not otherwise visible. A stopped
 ``clk_trc`` stalls only its own partition's read side, and only after a reset
 of ``rst_prof_n``, until ``clk_trc`` runs again.
 
+A partition whose ``clk_trc`` is stopped keeps its cache entries. It drains,
+and ``STATUS[K]`` can show it drained, only once the clock runs again, so a
+new ``HASH_SEED`` reaches the partitions only then.
+
 
 Partition pipeline
 ==================
@@ -478,8 +494,9 @@ Signature builder
 The open path holds a start address, up to 16 outcome bits and a length from 0
 to 16. The builder walks the valid lanes in lane order, skipping invalid lanes
 (valid lanes need not be contiguous). For each one it takes the lane's address
-as the start if the path is empty, appends the outcome and adds one to the
-length. The path closes after a backward taken branch or after its 16th
+as the start if the path is empty, appends the outcome at bit position
+``length`` and adds one to the length, so the outcome of the path's i-th
+branch (counting from 0) is outcome bit i. The path closes after a backward taken branch or after its 16th
 branch, is emitted on that lane, and a new empty path begins. Up to four paths
 can close in one cycle. The open path is discarded whenever T0 takes no
 lanes because of a reset, a flush or the enable being off.
@@ -607,6 +624,9 @@ high when the enable is off, no enabled lanes are left in T0 to T3, no entry
 is valid, no queue write is in flight, the queue is empty as W sees it (the
 write pointer equals the synchronized read pointer) and W is in RUN. Lanes
 taken before the enable fell are still merged before the drain starts.
+``rst_trc_n`` restarts the enable synchronizer at 0, so the partition counts
+as disabled, and can show drained, until the enable has passed the
+synchronizer again.
 
 Read side and credits
 ---------------------
@@ -827,7 +847,10 @@ Configuration and status
 
 ``top_axil`` is an AXI4-Lite slave on ``clk_cfg`` with the configuration and
 status registers listed in *Quiraing-HPP interface*. Partition k's
-``cfg_enable`` is ``PART_ENABLE[k]`` and ``CTRL.enable``. The performance
+``cfg_enable`` is ``PART_ENABLE[k]`` and ``CTRL.enable``. The partitions'
+``cfg_hash_seed`` is a copy of ``HASH_SEED`` that is loaded only while every
+enable is 0 and every partition shows drained, so it never changes under a
+partition that can hash. The performance
 counters used for the throughput figures are free-running on ``clk_prof`` and
 are copied into snapshot registers on request, so that ``top_axil`` reads
 values that do not change between snapshots. A lookup of the count table from
@@ -934,7 +957,7 @@ routed partition. With repair priced for speed the routed partition grew to
 71% of the rows of the 92.88 um outline (run P5), so the growth was measured
 again on the routed partition of run P6, whose repairs give spare slack back
 as area. The figures below come from the routed layouts of runs P6
-(partition, 65.8% of its rows) and T23 (top) of *Runs*.
+(partition, 65.8% of its rows) and T24 (top) of *Runs*.
 
 +----------------------------+----------------+-------------------------+--------------------------------------+
 | Item                       | First estimate | Measured                | Derivation                           |
@@ -1101,7 +1124,8 @@ Test
 
 Scan flops (``SDFH*``, output QN only) replace the plain ones after the
 floorplan, and the chains are stitched by location after global placement.
-All flops are scan flops, since none takes an asynchronous reset. Chains
+Every flop is a scan flop except the divider's toggle and the 22 flops that
+clear asynchronously on ``rst_cfg_n``, for which the kit has no scan cell. Chains
 never cross a clock domain, so no lockup latch is needed, and each clock gate
 takes ``scan_en`` on its test enable.
 

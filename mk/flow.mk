@@ -34,6 +34,11 @@ SDC_DIR ?= constraints
 
 PART_DIR := $(BUILD)/hpp_part
 TOP_DIR  := $(BUILD)/hpp_top
+
+# The top's slave clears a few clk_cfg flops asynchronously, so the top may use
+# the asynchronous-clear flop, which stays out of scan. The partition keeps it
+# out of its list, since allowing it changes the partition's netlist.
+$(TOP_DIR)/%: private DONT_USE_CELLS := $(filter-out DFFASR*,$(DONT_USE_CELLS))
 FLOW     := $(ROOT)/flow
 
 PART_RTL := $(sort $(wildcard $(ROOT)/rtl/common/*.sv $(ROOT)/rtl/part/*.sv))
@@ -112,6 +117,7 @@ views-part: $(PART_VIEWS)/hpp_part.lef
 
 # top
 top_env = LEVEL=hpp_top LEVEL_DIR=$(TOP_DIR) TOP_ROUTING_LAYER=$(call setting,$(TOP_SETTINGS),MAX_ROUTING_LAYER) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   NETLIST=$(TOP_DIR)/synth.v SDC_FUNC=$(SDC_DIR)/hpp_top.func.sdc SDC_SHIFT=$(SDC_DIR)/hpp_top.shift.sdc \
   PART_LEF=$(PART_VIEWS)/hpp_part.lef PART_VIEWS=$(PART_VIEWS) \
   PLACE_DENSITY=$(call setting,$(TOP_SETTINGS),PLACE_DENSITY) \
