@@ -73,12 +73,11 @@ REVIEW_RUNS := +test=reset_twice +test=reset_crossing
 bench-review-cases: BENCH_RUNS = $(REVIEW_RUNS)
 bench-review-cases: bench-verilator
 
-# Resets of the configuration port. Their checks also run inside the design's
-# runs axil, export, resets and start. Here each runs alone, and the power-on
-# of start runs from eight random starts, each seed with its own order of
-# releasing rst_cfg_n and rst_prof_n.
+# Resets of the configuration port. All but power_joint also run inside the
+# design's runs axil, export and resets. power_joint runs from eight random
+# starts, each seed with its own order of releasing rst_cfg_n and rst_prof_n.
 RESET_RUNS := +test=cfg_reset_export +test=cfg_reset_snap +test=joint_reset_axil +test=cfg_reset_seed \
-              $(foreach n,1 2 3 4 5 6 7 8,+test=start,+seed=$(n),+verilator+rand+reset+2,+verilator+seed+$(n))
+              $(foreach n,1 2 3 4 5 6 7 8,+test=power_joint,+seed=$(n),+verilator+rand+reset+2,+verilator+seed+$(n))
 
 bench-reset-cases: BENCH_RUNS = $(RESET_RUNS)
 bench-reset-cases: bench-verilator

@@ -467,6 +467,13 @@ module hpp_nox_tb;
   // rst_prof_n three clk_prof cycles later. clk_cfg is held through most of
   // this joint reset.
   task automatic power_on_reset();
+    // The clears behind rst_cfg_n act on its falling edge in simulation, so
+    // the port rises for 0.1 ns before the first clock edge and falls again.
+    #0.1;
+    rst_cfg_n = 1'b1;
+    #0.1;
+    rst_cfg_n = 1'b0;
+
     for (int k = 0; k < PARTITIONS; k++) begin
       automatic int core = k;
       fork
