@@ -333,6 +333,7 @@ task automatic test_resets();
   // first-cycle lanes after the trace reset of a partition that keeps running
   check_counts("end", '0, 0);
   crossing_sweeps();
+  seed_across_cfg_reset();
 endtask
 
 // Review findings and the second review's cases
@@ -588,6 +589,9 @@ task automatic test_axil();
     axi_read(ADDR_STATUS, data);
   expect_read(ADDR_PART_ENABLE, 32'hFF);
   final_check("axil traffic");
+
+  // joint resets with a response waiting
+  joint_axil_rounds();
 endtask
 
 // Export under back-pressure while the tracker updates, and a request while busy
@@ -614,6 +618,10 @@ task automatic test_export();
     check_fail($sformatf("export: %0d snapshots from a request made while busy", snapshots.size() - earlier));
   ready_percent = 100;
   final_check("export");
+
+  // both clk_prof requests across rst_cfg_n alone
+  export_across_cfg_reset();
+  snap_across_cfg_reset();
 endtask
 
 
@@ -2044,6 +2052,563 @@ task automatic test_reset_crossing();
   final_check("S3 end", 8'h1 << k);
 endtask
 
+// Resets of the configuration port
+
+// The master's side of rst_cfg_n: AXI requires its valid outputs low during
+// the reset, and the readies go low with them.
+function automatic void cfg_reset_now();
+  pins.rst_cfg_n = 1'b0;
+  axil_awvalid = 1'b0;
+  axil_wvalid = 1'b0;
+  axil_arvalid = 1'b0;
+  axil_bready = 1'b0;
+  axil_rready = 1'b0;
+  model_cfg_reset();
+endfunction
+
+function automatic void prof_reset_now();
+  pins.rst_prof_n = 1'b0;
+  model_prof_reset();
+endfunction
+
+// A write offered at once, whatever cfg_phase shows, and held until the
+// monitor sees its handshake, with bready high. It must be accepted and
+// answered exactly once. The valids rise just after the ports copy the pins,
+// so that they never go high under rst_cfg_n.
+task automatic early_write(string phase, logic [11:0] address, logic [31:0] data);
+  int writes_before = axi_writes_taken;
+  int responses_before = axi_responses_taken;
+  int waited = 0;
+
+  #0.002;
+  axil_awaddr = address;
+  axil_wdata = data;
+  axil_wstrb = 4'hF;
+  axil_awvalid = 1'b1;
+  axil_wvalid = 1'b1;
+  axil_bready = 1'b1;
+  axil_rready = 1'b1;
+  while (axi_writes_taken == writes_before && waited < 100) begin
+    @(negedge pins.clk_prof);
+    waited++;
+  end
+  axil_awvalid = 1'b0;
+  axil_wvalid = 1'b0;
+  if (axi_writes_taken == writes_before) begin
+    check_fail($sformatf("%s: write to 0x%03h offered as rst_cfg_n rose not accepted in %0d clk_prof cycles", phase,
+                         address, waited));
+    return;
+  end
+
+  waited = 0;
+  while (axi_responses_taken == responses_before && waited < 60) begin
+    @(negedge pins.clk_prof);
+    waited++;
+  end
+  if (axi_responses_taken == responses_before)
+    check_fail($sformatf("%s: write to 0x%03h accepted, but no response in %0d clk_prof cycles", phase, address,
+                         waited));
+  prof_cycles(40);
+  if (axi_writes_taken - writes_before != 1 || axi_responses_taken - responses_before != 1)
+    check_fail($sformatf("%s: %0d write handshakes and %0d responses since rst_cfg_n rose, one of each expected", phase,
+                         axi_writes_taken - writes_before, axi_responses_taken - responses_before));
+endtask
+
+// A write response, or read data, left waiting with the master's ready low
+task automatic response_waiting(string phase, bit read_waits);
+  int taken;
+  int waited = 0;
+
+  cfg_point();
+  if (read_waits) begin
+    taken = axi_reads_taken;
+    axil_rready = 1'b0;
+    axil_araddr = ADDR_ID;
+    axil_arvalid = 1'b1;
+    while (axi_reads_taken == taken && waited < 40) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+    axil_arvalid = 1'b0;
+    while (axil_rvalid !== 1'b1 && waited < 60) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+  end else begin
+    taken = axi_writes_taken;
+    axil_bready = 1'b0;
+    axil_awaddr = ADDR_SWEEP_PERIOD;
+    axil_wdata = 32'h0;
+    axil_wstrb = 4'hF;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    while (axi_writes_taken == taken && waited < 40) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    while (axil_bvalid !== 1'b1 && waited < 60) begin
+      @(negedge pins.clk_prof);
+      waited++;
+    end
+  end
+  if (waited >= 60)
+    check_fail($sformatf("%s: no %s left waiting", phase, read_waits ? "read data" : "write response"));
+endtask
+
+// A response waits with the master's ready low. rst_cfg_n falls skew_in
+// clk_prof cycles before rst_prof_n (after it when negative), both stay low
+// for hold cycles, and rst_cfg_n rises skew_out cycles before rst_prof_n
+// (after it when negative). A HASH_SEED write is offered in the first
+// clk_prof cycle after rst_cfg_n rises.
+task automatic joint_axil_round(int round, bit read_waits, int skew_in, int hold, int skew_out);
+  string       phase;
+  logic [31:0] seed_value;
+  logic [31:0] data;
+
+  phase = $sformatf("joint reset %0d (%s waiting, rst_cfg_n falls %0d and rises %0d before rst_prof_n, %0d held)",
+                    round, read_waits ? "read data" : "write response", skew_in, skew_out, hold);
+  seed_value = {16'hC3A5, 16'(round + 1)};
+  response_waiting(phase, read_waits);
+  prof_cycles(round % 4);
+
+  // assertion
+  if (skew_in >= 0) begin
+    cfg_reset_now();
+    prof_cycles(skew_in);
+    prof_reset_now();
+  end else begin
+    prof_reset_now();
+    prof_cycles(-skew_in);
+    cfg_reset_now();
+  end
+  prof_cycles(hold);
+
+  // release, and the write at once
+  fork
+    begin
+      if (skew_out < 0) begin
+        pins.rst_prof_n = 1'b1;
+        prof_cycles(-skew_out);
+      end
+      pins.rst_cfg_n = 1'b1;
+      early_write(phase, ADDR_HASH_SEED, seed_value);
+    end
+    begin
+      if (skew_out >= 0) begin
+        prof_cycles(skew_out);
+        pins.rst_prof_n = 1'b1;
+      end
+    end
+  join
+
+  hash_seed = seed_value;
+  foreach (builder[k])
+    builder[k].seed = seed_value;
+  axi_read(ADDR_HASH_SEED, data);
+  if (data !== seed_value)
+    check_fail($sformatf("%s: HASH_SEED reads 0x%08h, 0x%08h written", phase, data, seed_value));
+endtask
+
+// Twenty joint resets. Each order of release meets each kind of waiting
+// response once, the order of assertion moves through its seven cases, and
+// the hold through 16 to 45 cycles.
+task automatic joint_axil_rounds();
+  int skews_out [10] = '{20, 13, 7, 3, 2, 1, 0, -1, -2, -3};
+  int skews_in [7] = '{0, 1, 2, 3, -1, -2, -3};
+  int errors_before;
+  int failed = 0;
+  axi_watch = 1'b1;
+  for (int round = 0; round < 20; round++) begin
+    errors_before = errors;
+    joint_axil_round(round, (round / 10) % 2 == 1, skews_in[round % 7], 16 + (round * 7) % 30,
+                     skews_out[round % 10]);
+    if (errors != errors_before) begin
+      failed++;
+      $display("- joint reset %0d failed", round);
+    end
+  end
+  $display("- joint resets: %0d of 20 failed", failed);
+endtask
+
+// exp_valid must stay low for a number of clk_prof cycles
+task automatic link_quiet(string phase, int cycles);
+  for (int c = 1; c <= cycles; c++) begin
+    @(negedge pins.clk_prof);
+    if (exp_valid !== 1'b0) begin
+      check_fail($sformatf("%s: exp_valid %b in cycle %0d from the start of rst_cfg_n, with no EXPORT write", phase,
+                           exp_valid, c));
+      return;
+    end
+  end
+endtask
+
+// rst_cfg_n alone with the export link idle. No snapshot may start until the
+// next EXPORT write, which then gives a correct one. The two rounds put one
+// reset after an odd and one after an even number of writes.
+task automatic export_across_cfg_reset();
+  snapshot_t snapshot;
+  int        earlier;
+  string     phase;
+
+  axi_watch = 1'b1;
+  for (int round = 0; round < 2; round++) begin
+    phase = $sformatf("rst_cfg_n alone after EXPORT, round %0d", round);
+    export_now(snapshot);
+    check_counts(phase, snapshot);
+    prof_cycles(20);
+    earlier = snapshots.size();
+    fork
+      pulse_cfg_reset();
+      link_quiet(phase, 300);
+    join
+    if (snapshots.size() != earlier)
+      check_fail($sformatf("%s: %0d snapshots with no EXPORT write", phase, snapshots.size() - earlier));
+    axi_write(ADDR_CTRL, 32'h1);
+  end
+  export_now(snapshot);
+  check_counts("first EXPORT after rst_cfg_n alone", snapshot);
+endtask
+
+// The snapshot registers, read without a PERF_SNAP write
+task automatic read_snap(output logic [31:0] cycles, output logic [31:0] updates [BANKS],
+                         output logic [31:0] idle [BANKS]);
+  axi_read(ADDR_CYCLES_SNAP, cycles);
+  for (int b = 0; b < BANKS; b++) begin
+    axi_read(ADDR_UPDATES_SNAP + 12'(4 * b), updates[b]);
+    axi_read(ADDR_IDLE_SNAP + 12'(4 * b), idle[b]);
+  end
+endtask
+
+// rst_cfg_n alone after PERF_SNAP writes. The snapshot registers, which only
+// rst_prof_n resets, keep their values, and the next write copies again.
+task automatic snap_across_cfg_reset();
+  logic [31:0] cycles_before;
+  logic [31:0] cycles_after;
+  logic [31:0] updates_before [BANKS];
+  logic [31:0] updates_after [BANKS];
+  logic [31:0] idle_before [BANKS];
+  logic [31:0] idle_after [BANKS];
+  string       phase;
+
+  axi_watch = 1'b1;
+  for (int round = 0; round < 2; round++) begin
+    phase = $sformatf("rst_cfg_n alone after PERF_SNAP, round %0d", round);
+    perf_snap(cycles_before, updates_before, idle_before);
+    prof_cycles(20);
+    pulse_cfg_reset();
+    prof_cycles(60);
+    read_snap(cycles_after, updates_after, idle_after);
+    if (cycles_after !== cycles_before)
+      check_fail($sformatf("%s: CYCLES_SNAP reads %0d, %0d before the reset", phase, cycles_after, cycles_before));
+    for (int b = 0; b < BANKS; b++) begin
+      if (updates_after[b] !== updates_before[b])
+        check_fail($sformatf("%s: UPDATES_SNAP_%0d reads %0d, %0d before the reset", phase, b, updates_after[b],
+                             updates_before[b]));
+      if (idle_after[b] !== idle_before[b])
+        check_fail($sformatf("%s: IDLE_SNAP_%0d reads %0d, %0d before the reset", phase, b, idle_after[b],
+                             idle_before[b]));
+    end
+    axi_write(ADDR_CTRL, 32'h1);
+  end
+  perf_snap(cycles_after, updates_after, idle_after);
+  if (cycles_after - cycles_before < 100)
+    check_fail($sformatf("first PERF_SNAP after rst_cfg_n alone: CYCLES_SNAP moved by %0d",
+                         cycles_after - cycles_before));
+endtask
+
+// rst_cfg_n alone under traffic. Each core runs one path of its own, in
+// bank (core mod 4) under the programmed seed.
+path_spec_t seed_paths [PARTITIONS];
+int         seed_window [PARTITIONS][$];
+int         seed_window_least [PARTITIONS];
+int         seed_window_most [PARTITIONS];
+
+// Two to four lanes of a one-branch path in each trace cycle, anywhere in the
+// four, and the executions of each cycle
+function automatic void push_spread(int k, path_spec_t path, int cycles, ref int executions [$]);
+  branch_t    stream [$];
+  bundle_t    lanes;
+  logic [3:0] used;
+  path_branches(path, stream);
+  for (int c = 0; c < cycles; c++) begin
+    do
+      used = 4'($urandom());
+    while ($countones(used) < 2);
+    lanes = '0;
+    for (int i = 0; i < LANES; i++)
+      if (used[i])
+        lanes[i] = stream[0];
+    lane_queue[k].push_back(lanes);
+    executions.push_back($countones(used));
+  end
+endfunction
+
+// The model stops following core k before its last bundles go out. Checked
+// between falling edges, where the lanes change.
+task automatic model_off_at(int k, int left);
+  while (lane_queue[k].size() > left)
+    @(posedge pins.clk_trc[k]);
+  model_on[k] = 1'b0;
+endtask
+
+// Each path's count is the model's, from the lanes before the window and the
+// last touch, plus the lanes of the window's first n cycles, for some n from
+// those driven before rst_cfg_n fell to those driven before it rose. No key
+// but the eight may appear.
+function automatic int seed_errors(string phase, snapshot_t snapshot, int o, bit report);
+  int found = 0;
+  for (int k = 0; k < PARTITIONS; k++) begin
+    int place = -1;
+    int certain = table_model.lookup(seed_paths[k].key, o);
+    int prefix = 0;
+    int least = 0;
+    int most = 0;
+    bit fits = 1'b0;
+    for (int e = 0; e < 16; e++)
+      if (snapshot[e].valid && snapshot[e].key == seed_paths[k].key)
+        place = e;
+    if (place < 0) begin
+      found += failure(report, $sformatf("%s: core %0d's key 0x%08h missing from the export", phase, k,
+                                         seed_paths[k].key));
+      continue;
+    end
+    for (int c = 0; c <= seed_window_most[k]; c++) begin
+      if (c == seed_window_least[k])
+        least = prefix;
+      if (c >= seed_window_least[k] && snapshot[place].count == certain + prefix)
+        fits = 1'b1;
+      most = prefix;
+      if (c < seed_window[k].size())
+        prefix += seed_window[k][c];
+    end
+    if (!fits)
+      found += failure(report, $sformatf(
+        "%s: core %0d's key 0x%08h count %0d, not %0d plus whole cycles of the window (%0d to %0d executions)", phase,
+        k, seed_paths[k].key, snapshot[place].count, certain, least, most));
+  end
+
+  for (int e = 0; e < 16; e++) begin
+    bit    known = 1'b0;
+    string owner = "";
+    if (!snapshot[e].valid)
+      continue;
+    for (int k = 0; k < PARTITIONS; k++) begin
+      if (snapshot[e].key == seed_paths[k].key)
+        known = 1'b1;
+      else if (snapshot[e].key == path_key(seed_paths[k].start, seed_paths[k].outcomes, 5'd1, 32'h0))
+        owner = $sformatf(", core %0d's path under seed 0", k);
+    end
+    if (!known)
+      found += failure(report, $sformatf("%s: exported key 0x%08h (count %0d) is no path's under the programmed seed%s",
+                                         phase, snapshot[e].key, snapshot[e].count, owner));
+  end
+  return found;
+endfunction
+
+task automatic seed_across_cfg_reset();
+  int          certain_cycles = 150;
+  int          window_cycles = 60;
+  int          executions [$];
+  logic [31:0] seed_value = 32'h6D2E_19A6;
+  logic [31:0] base [BANKS];
+  logic [31:0] cycles;
+  logic [31:0] updates [BANKS];
+  logic [31:0] idle [BANKS];
+  snapshot_t   snapshot;
+  string       phase = "rst_cfg_n alone under traffic";
+  int          found [$];
+  int          closest;
+
+  // The hash is linear, so a key under seed 0 is the key under the seed in
+  // use XOR the key of an all-zero path under that seed. For this seed that
+  // moves the bank by 6, from banks 0 to 3 into banks 4 to 7.
+  if (key_bank(path_key('0, '0, 5'd0, seed_value)) != 3'd6)
+    check_fail($sformatf("%s: seed 0x%08h does not move the bank by 6 from seed 0", phase, seed_value));
+
+  // drained and disabled, the table empty, the seed written
+  axi_watch = 1'b1;
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  pulse_prof_reset();
+  prof_cycles(40);
+  axi_write(ADDR_CTRL, 32'h1);
+  write_seed(seed_value);
+  snap_base(base);
+  for (int k = 0; k < PARTITIONS; k++) begin
+    seed_paths[k] = hot_path(k % 4, 1);
+    seed_window[k] = {};
+    model_on[k] = 1'b1;
+    drop_exact[k] = 1'b1;
+  end
+  write_enable(8'hFF);
+
+  // lanes that the model counts, then the window that the reset falls in
+  for (int k = 0; k < PARTITIONS; k++) begin
+    executions = {};
+    push_spread(k, seed_paths[k], certain_cycles, executions);
+    push_spread(k, seed_paths[k], window_cycles, seed_window[k]);
+  end
+  fork
+    begin
+      for (int k = 0; k < PARTITIONS; k++) begin
+        automatic int core = k;
+        fork
+          model_off_at(core, window_cycles);
+        join_none
+      end
+      wait fork;
+    end
+  join
+  trc_cycles(0, 4);
+
+  // rst_cfg_n alone for 8 clk_cfg cycles, the lanes running on
+  cfg_point();
+  foreach (seed_window_least[k])
+    seed_window_least[k] = window_cycles - lane_queue[k].size();
+  pins.rst_cfg_n = 1'b0;
+  model_cfg_reset();
+  repeat (8)
+    cfg_point();
+  foreach (seed_window_most[k])
+    seed_window_most[k] = window_cycles - lane_queue[k].size();
+  pins.rst_cfg_n = 1'b1;
+  wait_all_lanes_done();
+
+  // drained, the seed written back, each path once more
+  axi_write(ADDR_CTRL, 32'h1);
+  wait_drained(8'hFF);
+  write_seed(seed_value);
+  for (int k = 0; k < PARTITIONS; k++)
+    model_on[k] = 1'b1;
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_loop(k, '{seed_paths[k]}, 1);
+  drain_slowly();
+  export_now(snapshot);
+
+  settle_all();
+  foreach (table_model.outcomes[o])
+    found.push_back(seed_errors(phase, snapshot, o, 1'b0));
+  closest = fit_outcomes(found);
+  if (closest >= 0)
+    void'(seed_errors(phase, snapshot, closest, 1'b1));
+
+  // Under the programmed seed no path of the test is in banks 4 to 7.
+  perf_snap(cycles, updates, idle);
+  for (int b = 4; b < BANKS; b++)
+    if (updates[b] != base[b])
+      check_fail($sformatf("%s: bank %0d retired %0d updates, which only the paths' keys under seed 0 address", phase,
+                           b, updates[b] - base[b]));
+  check_drops(phase, 8'hFF);
+endtask
+
+// Power-on from whatever state the flops hold, through a joint reset. The
+// trace resets rise after their 16 cycles, and rst_cfg_n and rst_prof_n after
+// 18 to 25 clk_prof cycles, in an order that the seed chooses. A HASH_SEED
+// write is offered in the first clk_prof cycle after rst_cfg_n rises.
+task automatic power_on_joint();
+  int          skews_out [8] = '{0, -3, 20, -1, 2, 7, -2, 13};
+  int          skew_out;
+  int          hold;
+  int          cfg_rise;
+  logic [31:0] seed_value = 32'h9E37_79B9;
+
+  skew_out = skews_out[(seed + 7) % 8];
+  hold = 18 + (seed * 5) % 8;
+  cfg_rise = (skew_out < 0) ? hold - skew_out : hold;
+  $display("- power-on: rst_cfg_n rises after %0d clk_prof cycles and rst_prof_n after %0d", cfg_rise,
+           cfg_rise + skew_out);
+  axi_watch = 1'b1;
+  axil_bready = 1'b0;
+  axil_rready = 1'b0;
+  pins.rst_prof_n = 1'b0;
+  pins.rst_cfg_n = 1'b0;
+  pins.rst_trc_n = 8'h00;
+
+  // The clears behind rst_cfg_n act on its falling edge in simulation, and a
+  // port that is low from time 0 has none. rst_cfg_n therefore rises for
+  // 0.1 ns before the first clock edge and falls again.
+  #0.1;
+  pins.rst_cfg_n = 1'b1;
+  #0.1;
+  pins.rst_cfg_n = 1'b0;
+  fork
+    begin
+      // the last trace clock to start
+      trc_cycles(PARTITIONS - 1, 16);
+      pins.rst_trc_n = 8'hFF;
+    end
+    begin
+      prof_cycles(hold);
+      if (skew_out < 0) begin
+        pins.rst_prof_n = 1'b1;
+        prof_cycles(-skew_out);
+      end
+      pins.rst_cfg_n = 1'b1;
+      early_write("power-on", ADDR_HASH_SEED, seed_value);
+    end
+    begin
+      if (skew_out >= 0) begin
+        prof_cycles(hold + skew_out);
+        pins.rst_prof_n = 1'b1;
+      end
+    end
+  join
+  hash_seed = seed_value;
+  foreach (builder[k])
+    builder[k].seed = seed_value;
+  prof_cycles(12);
+  prof_ready = 1'b1;
+  expect_read(ADDR_ID, 32'h4850_5001);
+  expect_read(ADDR_HASH_SEED, seed_value);
+  expect_read(ADDR_CTRL, 32'h0);
+  expect_read(ADDR_PART_ENABLE, 32'h0);
+  axi_write(ADDR_CTRL, 32'h1);
+endtask
+
+task automatic test_power_joint();
+  snapshot_t snapshot;
+  power_on_joint();
+  export_now(snapshot);
+  for (int e = 0; e < 16; e++)
+    if (snapshot[e].valid)
+      check_fail($sformatf("power-on: tracker entry %0d valid", e));
+  write_seed(32'h9E37_79B9);
+  exact_traffic("power-on through a joint reset", 6, 4, 40);
+endtask
+
+
+
+task automatic test_cfg_reset_export();
+  power_on();
+  axi_write(ADDR_CTRL, 32'h0);
+  export_across_cfg_reset();
+endtask
+
+task automatic test_cfg_reset_snap();
+  power_on();
+  write_seed(32'h51A9_0C07);
+  write_enable(8'hFF);
+  for (int k = 0; k < PARTITIONS; k++)
+    push_loop(k, '{hot_path(k, 1), hot_path(-1, 3)}, 60, 10);
+  wait_all_lanes_done();
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  snap_across_cfg_reset();
+endtask
+
+task automatic test_joint_reset_axil();
+  power_on();
+  joint_axil_rounds();
+endtask
+
+task automatic test_cfg_reset_seed();
+  power_on();
+  seed_across_cfg_reset();
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -2062,6 +2627,11 @@ task automatic run_test(string name);
     "victims":  test_victims();
     "reset_twice": test_reset_twice();
     "reset_crossing": test_reset_crossing();
+    "cfg_reset_export": test_cfg_reset_export();
+    "cfg_reset_snap": test_cfg_reset_snap();
+    "joint_reset_axil": test_joint_reset_axil();
+    "cfg_reset_seed": test_cfg_reset_seed();
+    "power_joint": test_power_joint();
     default:    check_fail({"unknown test ", name});
   endcase
 endtask
