@@ -105,4 +105,4 @@ ci-jobs: signoff-design-top gds-top views-final-top signoff-design-part \
   four-state-reset four-state-reset-broken signoff-early check-floorplan \
   gds-part views-final-part signoff-routed-part-quick equiv-part \
   flat-timing scan-flush scan-flush-broken equiv-top check-route-drc port-slack-cases view-latency-cases unit-cells-cases \
-  bench-review-faults
+  bench-review-faults bench-reset-cases bench-reset-cases-4state

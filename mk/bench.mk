@@ -79,8 +79,23 @@ bench-review-cases: bench-verilator
 RESET_RUNS := +test=cfg_reset_export +test=cfg_reset_snap +test=joint_reset_axil +test=cfg_reset_seed \
               $(foreach n,1 2 3 4 5 6 7 8,+test=power_joint,+seed=$(n),+verilator+rand+reset+2,+verilator+seed+$(n))
 
-bench-reset-cases: BENCH_RUNS = $(RESET_RUNS)
-bench-reset-cases: bench-verilator
+# power_joint fails from two of its eight starts, which the misses file lists
+# with the reason. The target passes only when exactly the listed runs fail,
+# so a new failure and a listed run that now passes both fail it.
+RESET_MISSES ?= tests/cases/reset_misses.txt
+
+bench-reset-cases: $(BENCH_DIR)/verilator/Vtb
+	@$(MAKE) --no-print-directory bench-verilator BENCH_RUNS='$(RESET_RUNS)' > $(BENCH_DIR)/reset_cases.txt 2>&1; \
+	cat $(BENCH_DIR)/reset_cases.txt; \
+	grep -q '^total ' $(BENCH_DIR)/reset_cases.txt || { echo "bench-reset-cases: the runs did not complete"; exit 1; }; \
+	failed=""; for name in $$(awk '/^test_/ {print $$1}' $(BENCH_DIR)/reset_cases.txt); do \
+	  log=$(BENCH_DIR)/$$name.log; last=$$(grep -v '^- ' $$log | tail -1); \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|BENCH ERROR' $$log; then failed="$$failed $$name"; fi; \
+	done; \
+	failed=$$(echo $$failed | tr ' ' '\n' | sort | tr '\n' ' '); \
+	listed=$$(grep -v '^#' $(RESET_MISSES) | awk 'NF {print $$1}' | sort | tr '\n' ' '); \
+	echo "failed: $${failed:-none}"; echo "listed: $${listed:-none}"; \
+	[ "$$failed" = "$$listed" ]
 
 # the same in the four-state simulator, where every start is unknown
 bench-reset-cases-4state: BENCH_RUNS = $(RESET_RUNS)
