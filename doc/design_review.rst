@@ -310,9 +310,16 @@ Found in writing the specification, the models and the RTL
      - The divider's reset passes through a second synchronizer stage, and
        that delayed reset is added to the ``clk_prof`` and ``clk_cfg`` resets.
        Both domains then leave a joint reset about 4 ``clk_prof`` cycles after
-       the later release, the configuration registers first.
-     - ``bench run test=start`` (joint reset at its minimum length) and
-       ``bench run test=resets`` (all resets together)
+       the later release, the configuration registers first. The ``clk_cfg``
+       reset synchronizer clears asynchronously on ``rst_cfg_n``, and so do
+       the slave's ready and valid outputs, the enables and the drop
+       acknowledges, so nothing stale is seen during the stop or at the
+       first ``clk_cfg`` edge after it.
+     - ``bench run test=start`` (joint reset at its minimum length),
+       ``bench run test=resets`` (all resets together), ``test=axil`` (joint
+       resets with a response waiting and a write offered in the first cycle,
+       in every order of release), ``make bench-reset-cases`` and the
+       four-state reset check (power-up through a joint reset)
      - fixed
    * - A4
      - A victim taken from the previous cycle's state can be the slot that was

@@ -1215,3 +1215,39 @@ it. Each reset is tested alone, in mid-traffic, at its minimum length, with
 an access in the first cycle after it ends, together with the others, from a
 random start state. A reset in each cycle of a transfer between clocks is
 not yet tested (*Quiraing-HPP design review*, S3).
+
+The configuration reset has directed tests of its own, which also run at the
+end of the design's runs ``test=axil``, ``test=export`` and ``test=resets``.
+An AXI4-Lite monitor counts every handshake and response, so a response
+without a request, a second response or a ready or valid output high in a
+reset fails the run.
+
++-------------------------+-----------------------------------------------------------------+
+| Test                    | Stimulus and check                                              |
++=========================+=================================================================+
+| ``cfg_reset_export``    | ``rst_cfg_n`` alone after an odd number of ``EXPORT`` writes:   |
+|                         | no beat until the next write                                    |
++-------------------------+-----------------------------------------------------------------+
+| ``cfg_reset_snap``      | ``rst_cfg_n`` alone after one ``PERF_SNAP`` write: the snapshot |
+|                         | registers keep their values                                     |
++-------------------------+-----------------------------------------------------------------+
+| ``joint_reset_axil``    | joint resets of 16 to 45 cycles with a write response or read   |
+|                         | data waiting, asserted and released in every order within a few |
+|                         | cycles, and a ``HASH_SEED`` write offered in the first cycle    |
+|                         | after ``rst_cfg_n`` rises: answered once, and read back         |
++-------------------------+-----------------------------------------------------------------+
+| ``cfg_reset_seed``      | ``rst_cfg_n`` alone with lanes in every cycle on every core and |
+|                         | a nonzero seed: exact counts under the programmed seed, and no  |
+|                         | other key exported                                              |
++-------------------------+-----------------------------------------------------------------+
+| ``power_joint``         | power-up through a joint reset with the trace resets released   |
+|                         | first, and the same first-cycle write, from eight random starts |
+|                         | (``make bench-reset-cases``) and in the four-state simulator    |
++-------------------------+-----------------------------------------------------------------+
+
+In the two-state runs of ``power_joint`` the simulator applies an
+asynchronous clear only at its falling edge. From two of the eight starts the
+``clk_cfg`` reset synchronizer's output starts low, so the slave's flops keep
+their random values until the first ``clk_cfg`` edge after the restart, and
+the run fails. The two runs are listed as misses in the target, and the
+four-state runs pass from every order of release.
