@@ -12,7 +12,7 @@ do is given in *Quiraing-HPP interface* and how the block works in
 budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P6
-for the partition and run T24 for the top, as listed in *Runs*. The
+for the partition and run T25 for the top, as listed in *Runs*. The
 partition's sign-off figures come from its whole run at 790075e on P6. The
 top's come from its sign-off run at 7a15d28 on T23, which ran every group
 but the port audits (clocks, sdc, constrained, exceptions and levels). Both
@@ -31,7 +31,7 @@ Outline and placement
 +=================+==============+============+====================+=================+==========================+
 | Trace partition | ``hpp_part`` | run P6     | 95.04 x 95.04 um   | 9,032.6 um2     | M1 to M6                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
-| Top             | ``hpp_top``  | run T24    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
+| Top             | ``hpp_top``  | run T25    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
 |                 |              |            |                    |                 | up to M9                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
 
@@ -233,7 +233,7 @@ registers for core K and partition K's trace side.
 Insertion delay
 ---------------
 
-The clock report of ``make clock-report`` on T24 times the block flat, with
+The clock report of ``make clock-report`` on T25 times the block flat, with
 both levels' netlists and parasitics, and gives the latency from each clock
 pin to every register clock pin as the mid of its early and late arrival.
 A ``BUFx2`` drives each pin, as in the constraints.
@@ -241,11 +241,11 @@ A ``BUFx2`` drives each pin, as in the constraints.
 ============== ========= ======================= =======================
 clock pin      registers SS (ps)                 FF (ps)
 ============== ========= ======================= =======================
-``clk_prof``   18,244    541.4 to 596.2 (54.8)   330.9 to 373.4 (42.5)
-``clk_cfg``    365       394.4 to 400.3 (5.9)    227.8 to 231.6 (3.8)
+``clk_prof``   18,244    541.4 to 596.1 (54.7)   330.9 to 373.3 (42.5)
+``clk_cfg``    365       394.4 to 400.3 (5.9)    227.9 to 231.6 (3.8)
 ``clk_trc0``   5,545     227.0 to 248.8 (21.9)   137.7 to 151.8 (14.1)
 ``clk_trc1``   5,545     230.4 to 247.9 (17.4)   139.7 to 153.8 (14.1)
-``clk_trc2``   5,545     230.9 to 250.3 (19.4)   139.7 to 153.9 (14.1)
+``clk_trc2``   5,545     230.9 to 250.3 (19.5)   139.7 to 153.9 (14.1)
 ``clk_trc3``   5,545     231.5 to 249.6 (18.1)   140.2 to 154.3 (14.1)
 ``clk_trc4``   5,545     226.0 to 246.4 (20.4)   137.3 to 151.4 (14.1)
 ``clk_trc5``   5,545     226.2 to 249.2 (23.0)   137.3 to 151.5 (14.1)
@@ -261,7 +261,7 @@ figure is within the targets of *Quiraing-HPP specification* (650 ps for
 ``clk_prof``, 450 ps for ``clk_cfg`` and 380 ps for each ``clk_trcK``), and
 *clk_prof trunk plan* breaks ``clk_prof`` down by trunk gate.
 
-The timing views of T24 carry the same insertion as ``min_clock_tree_path``
+The timing views of T25 carry the same insertion as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin. The table gives the rising
 edge at an input transition of 20 ps (``make view-latency``), and the views
 hold the range from 0 to 319 ps.
@@ -276,7 +276,7 @@ view pin       SS min (ps)   SS max (ps)   FF min (ps)   FF max (ps)
 ``clk_trc3``   217.6         246.4         134.8         155.3
 ``clk_trc4``   212.4         242.4         132.1         152.5
 ``clk_trc5``   212.3         244.8         132.0         152.5
-``clk_trc6``   217.3         248.9         134.6         154.9
+``clk_trc6``   217.3         249.0         134.6         154.9
 ``clk_trc7``   217.7         246.5         134.9         155.4
 ============== ============= ============= ============= =============
 
@@ -444,10 +444,10 @@ chain n  flops                                          shift clock             
 31       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
 ======== ============================================== ============================ ======== =========
 
-K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T24. A
+K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T25. A
 full load takes 5,362 shifts, 26.8 us at 5 ns. ``make scan-flush`` shifted
-every chain of T24 at its reported length, in both orders of the clock edges
-(*Scan chains*). Flat timing of T24 in shift mode shows +1534.5 ps of setup
+every chain of T25 at its reported length, in both orders of the clock edges
+(*Scan chains*). Flat timing of T25 in shift mode shows +1534.8 ps of setup
 slack at SS and +3.2 ps of hold slack at FF (``make flat-timing``).
 
 Only shift is timed and simulated. Capture (``test_mode`` at 1 and
@@ -464,10 +464,10 @@ Timing
 +========================================+====================+====================+========================================+
 | partition, every mode and corner       | +10.2 ps           | +11.5 ps           | whole sign-off run at 790075e on P6    |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views, flow   | +11.95 ps          | +7.55 ps           | ECO log of T24                         |
+| top with the partition's views, flow   | +11.62 ps          | +7.44 ps           | ECO log of T25                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| flat across both levels, functional    | +6.1 ps            | +3.2 ps            | ``make flat-timing`` on T24            |
+| flat across both levels, functional    | +5.2 ps            | +3.2 ps            | ``make flat-timing`` on T25            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views,        | +10.8 ps           | +7.2 ps            | top's sign-off run at 7a15d28 on T23   |
 | sign-off, functional                   |                    |                    |                                        |
@@ -603,9 +603,9 @@ These weaknesses are known and were not mended:
   826.45 ps at each. The partition's trace paths therefore have about 6.5 ps
   in hand at SS by the timer of the layout (the whole sign-off run at
   790075e measured +13.6 ps).
-* Flat hold at FF is +3.2 ps in both modes (T24), although the top's own
+* Flat hold at FF is +3.2 ps in both modes (T25), although the top's own
   repair aims at a hold margin of 5 ps against its own extraction.
-* In T24 the repair on the global routes found 14,694 nets into or over the
+* In T25 the repair on the global routes found 14,694 nets into or over the
   partitions and register files that needed sharper edges, and inserted
   15,200 buffers in 13,857 nets (route log), where the same step in T18
   buffered 4 nets. The top's cells grew with it. No limit of the design

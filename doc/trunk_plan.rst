@@ -11,7 +11,7 @@ root. This plan was made before the tree was built. In the plan sections
 (Trunk and taps, Gates, Enable timing and Other clocks) the latencies are
 targets and the positions are estimates from the first floorplan (a die of
 about 540 x 310 um with the spine from y = 117 um to y = 192 um). The
-measured figures in the later sections are from run T24 unless another run
+measured figures in the later sections are from run T25 unless another run
 is named.
 
 
@@ -134,7 +134,7 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T24, timed flat across both levels with each level's extracted parasitics,
+T25, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
 Leaf figures are the mid-point of the early and late arrival at each
@@ -294,7 +294,7 @@ is SLVT.
      - 576 to 594
      - 18
      - 240
-     - 350 to 366
+     - 350 to 365
      - 16
    * - partition 3
      - column 3
@@ -374,14 +374,14 @@ at 713 ps, padded every other branch by 25 to 80 ps, and left the leaves at
 up to 666 ps against the 650 ps target, with the region means 57 ps apart.
 Less the pads that it added, they were about 27 ps apart. The branches are now balanced
 after routing, on the extracted wires in the ECO stage, and a branch gets
-only the whole pads that keep it at or below the latest one. In run T24 the
+only the whole pads that keep it at or below the latest one. In run T25 the
 extracted branch means came within 25 ps of each other, and this balance
 added one pad to a single branch, that of the gate of bank pair 2. The
 Branch pads column of the gate table below counts only the pads of the tree
 stage's balance (``branch_pad_*`` in the netlist), so that gate has one pad
 more than the column gives.
 
-``clk_cfg`` also came about 60 ps earlier between T19 and T24. Synthesis
+``clk_cfg`` also came about 60 ps earlier between T19 and T25. Synthesis
 renames the inverter and the bypass mux between the toggle and the output
 buffer, so the move of the divider's cells to the root missed them, and in run
 T19 the mux drove 3.8 fF of wire to the output buffer. Both are now placed at
@@ -390,7 +390,7 @@ modes, are LVT cells of the same size.
 
 Each gate's enable is checked as a clock-gating setup and hold check at the
 ICG's enable pin. The table gives the gate arrival and that slack in the
-functional mode of run T24, from flat sessions of one corner each with both
+functional mode of run T25, from flat sessions of one corner each with both
 levels' extracted parasitics. The gate arrival is the tap column of the
 clock report (``build/flat/clock_ss.txt`` and ``clock_ff.txt``), rounded to
 whole ps with a half going to the even figure, as in the region table.
@@ -400,31 +400,31 @@ there, which both tables give as 388 and 258.
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
 +====================+=================+=================+=================+=============+===============+==============+===============+==============+
-| bank pair 0        | 351             | 213             | 1               | 1           | 61.7          | 451.6        | 386.4         | 254.3        |
+| bank pair 0        | 351             | 213             | 1               | 1           | 61.7          | 451.5        | 386.4         | 254.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 1        | 352             | 216             | 1               | 1           | 66.1          | 440.8        | 395.4         | 238.6        |
+| bank pair 1        | 352             | 216             | 1               | 1           | 66.1          | 440.9        | 395.4         | 238.7        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | bank pair 2        | 390             | 240             | 1               | 2           | 66.9          | 419.6        | 414.4         | 221.6        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 3        | 336             | 212             | 1               | 1           | 39.6          | 467.1        | 386.3         | 256.7        |
+| bank pair 3        | 336             | 212             | 1               | 1           | 39.6          | 467.0        | 386.2         | 256.7        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 0        | 351             | 213             | 1               | 1           | 81.1          | 395.0        | 399.6         | 212.5        |
+| partition 0        | 351             | 213             | 1               | 1           | 81.8          | 394.3        | 400.0         | 212.2        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | partition 1        | 388             | 239             | 3               | 1           | 113.7         | 424.6        | 429.5         | 224.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 2        | 420             | 258             | 2               | 3           | 82.4          | 393.0        | 424.1         | 204.3        |
+| partition 2        | 420             | 258             | 2               | 3           | 82.3          | 393.0        | 424.0         | 204.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 3        | 330             | 209             | 2               | 0           | 101.5         | 420.5        | 411.1         | 226.8        |
+| partition 3        | 330             | 209             | 2               | 0           | 101.5         | 420.6        | 411.1         | 226.8        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | partition 4        | 373             | 226             | 2               | 1           | 104.2         | 352.6        | 409.3         | 190.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 5        | 375             | 230             | 2               | 1           | 155.7         | 407.2        | 451.8         | 223.1        |
+| partition 5        | 375             | 230             | 2               | 1           | 155.6         | 407.2        | 451.8         | 223.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 6        | 414             | 254             | 2               | 3           | 86.6          | 379.1        | 423.2         | 205.7        |
+| partition 6        | 414             | 254             | 2               | 3           | 86.7          | 379.1        | 423.3         | 205.7        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 7        | 393             | 247             | 4               | 1           | 131.0         | 345.5        | 430.3         | 183.0        |
+| partition 7        | 393             | 247             | 4               | 1           | 130.9         | 345.6        | 430.2         | 183.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| tracker and export | 368             | 223             | 1               | 2           | 104.1         | 390.8        | 410.4         | 181.6        |
+| tracker and export | 368             | 223             | 1               | 2           | 104.1         | 391.5        | 410.4         | 182.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 
 At SS the worst setup paths of the pair gates start at the owed-count
@@ -432,4 +432,4 @@ registers of a bank, and for bank pair 3 at an ingress head request. Those
 of the other gates start at the activity hold counter, at the ingress buffer
 count of the gated core or, for partition 6, at the partition's read
 pointer. Every check passes, setup with 39 ps or more at SS and hold with
-181 ps or more at FF.
+182 ps or more at FF.
