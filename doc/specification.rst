@@ -26,7 +26,7 @@ Levels and instances
 +=================+==============+============================+==========+===============================+=========================+=============================+
 | Trace partition | ``hpp_part`` | ``u_part0`` .. ``u_part7`` | M1 to M6 | 35,000 cells                  | 36,744 (P2)             | 42,707 (P6)                 |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
-| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 133,351 of its own (T24)    |
+| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 133,612 of its own (T25)    |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
 
 The eight partitions are one hardened layout placed eight times. Partition k
@@ -50,7 +50,7 @@ Cells and area by unit
 
 The tables count the standard cells of each RTL unit and their area in the
 synthesized netlist and in the routed one, from ``make unit-cells`` on the
-final layouts, P6 and T24. Registers and the cells that the RTL names count
+final layouts, P6 and T25. Registers and the cells that the RTL names count
 to the unit in their name. Synthesis leaves the other cells unnamed, and so
 does the layout with its buffers, so each of these counts to the unit whose
 registers its output reaches first, or whose registers drive it where its
@@ -90,24 +90,24 @@ Top:
 unit                                   copies synthesized synthesized routed      routed
                                               cells       area        cells       area
 ====================================== ====== =========== =========== =========== ===========
-``g_bank[*].u_bank`` without the owed  8      24,941      3,424.4     34,051      4,499.8
+``g_bank[*].u_bank`` without the owed  8      24,941      3,424.4     34,094      4,502.8
 counts
-``g_bank[*].u_bank.u_owed``            8      23,534      2,914.6     28,836      3,640.3
-``g_ingress[*].u_ingress``             8      15,560      2,335.5     20,579      3,114.0
-``u_topk``                             1      6,917       1,023.3     8,823       1,337.6
-``u_export``                           1      4,596       757.2       6,836       1,049.4
-``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,753       1,026.6
-``u_activity``                         1      2,737       465.5       3,920       632.3
-``u_axil``                             1      1,606       228.1       3,753       437.8
-``g_chain[*].u_stage``                 4      1,439       237.2       3,001       413.3
+``g_bank[*].u_bank.u_owed``            8      23,534      2,914.6     28,900      3,644.7
+``g_ingress[*].u_ingress``             8      15,560      2,335.5     20,641      3,118.5
+``u_topk``                             1      6,917       1,023.3     8,835       1,338.4
+``u_export``                           1      4,596       757.2       6,850       1,050.5
+``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,792       1,029.3
+``u_activity``                         1      2,737       465.5       3,933       633.2
+``u_axil``                             1      1,606       228.1       3,763       438.6
+``g_chain[*].u_stage``                 4      1,439       237.2       3,002       413.4
 ``g_bank[*].u_arb``                    8      404         48.4        551         65.6
-``u_sweep``                            1      126         16.7        284         31.4
+``u_sweep``                            1      126         16.7        287         31.7
 clock divider, trunk gates, reset      18     41          7.9         91          12.9
 synchronizers and own registers
 clock tree                             \-     0           0           1,147       315.2
 taps and end caps                      \-     0           0           13,461      392.5
 between ports and macro pins only      \-     37          2.7         265         23.1
-total                                  \-     84,914      11,956.7    133,351     16,991.8
+total                                  \-     84,914      11,956.7    133,612     17,010.3
 ====================================== ====== =========== =========== =========== ===========
 
 The top's own logic is 84,914 synthesized cells against the estimate of
@@ -121,14 +121,14 @@ which is most of the ingress row. A derivative
 can scale the bank and owed rows with its sets, the ingress row with its
 buffer depth and the retire row with its cores.
 
-In the layout of T24 the top grows by 57% in cells and 42% in area. The
+In the layout of T25 the top grows by 57% in cells and 42% in area. The
 retire ports grow 2.6 times, mostly in hold buffers, because an input that
 may change at the clock edge (minimum delay 0) reaches registers whose clock
-arrives 226 to 253 ps after it at SS (``make clock-report`` on T24). The
+arrives 226 to 253 ps after it at SS (``make clock-report`` on T25). The
 partition's retire input gains its 530 hold buffers in P6 for the same
-reason. In T24 the AXI4-Lite slave gains about 2,150 repair buffers, and the
+reason. In T25 the AXI4-Lite slave gains about 2,160 repair buffers, and the
 repair on the global routes inserts 15,200 buffers over the whole top (route
-log of T24, *Quiraing-HPP integration*, section Known weaknesses).
+log of T25, *Quiraing-HPP integration*, section Known weaknesses).
 
 
 Clocks
@@ -957,7 +957,7 @@ routed partition. With repair priced for speed the routed partition grew to
 71% of the rows of the 92.88 um outline (run P5), so the growth was measured
 again on the routed partition of run P6, whose repairs give spare slack back
 as area. The figures below come from the routed layouts of runs P6
-(partition, 65.8% of its rows) and T24 (top) of *Runs*.
+(partition, 65.8% of its rows) and T25 (top) of *Runs*.
 
 +----------------------------+----------------+-------------------------+--------------------------------------+
 | Item                       | First estimate | Measured                | Derivation                           |
