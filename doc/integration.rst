@@ -462,14 +462,14 @@ Timing
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | Check                                  | Setup, SS          | Hold, FF           | Source                                 |
 +========================================+====================+====================+========================================+
-| partition, every mode and corner       | +10.2 ps           | +11.5 ps           | whole sign-off run at 790075e on P6    |
+| partition, every mode and corner       | +10.2 ps           | +11.5 ps           | partition's release run at cbb2d0a     |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views, flow   | +11.62 ps          | +7.44 ps           | ECO log of T25                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | flat across both levels, functional    | +5.2 ps            | +3.2 ps            | ``make flat-timing`` on T25            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views,        | +10.8 ps           | +7.2 ps            | top's sign-off run at 7a15d28 on T23   |
+| top with the partition's views,        | +4.6 ps            | +7.3 ps            | top's release run at a979997 on T25    |
 | sign-off, functional                   |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 

@@ -1,10 +1,10 @@
-Reset mend: run T24
-===================
+Reset mend: runs T24 and T25
+============================
 
 Release 1.0 (33143d0, layouts P6 and T23) had three defects that show when
 the configuration domain is reset. We mended the RTL of the top, laid the top
-out again as run T24 and left the partition as it was, since its netlist and
-layout did not change (P6).
+out again as runs T24 and T25 and left the partition as it was, since its
+netlist and layout did not change (P6).
 
 Defects
 -------
@@ -58,33 +58,62 @@ and layout are those of P6 again (instances 42,707, flow setup +6.55 ps).
 Results
 -------
 
-Flow figures after the ECO stage, and ``make flat-timing`` and ``make
-clock-report`` on the final layouts, at commit e24554d:
+Flow figures after the ECO stage, and ``make flat-timing``, ``make
+clock-report`` and ``make unit-cells`` on the final layouts (T24 at e24554d,
+T25 at a979997):
 
-==================================== ============== ==============
-figure                               T23            T24
-==================================== ============== ==============
-setup WNS at SS, flow extraction     +7.9 ps        +11.95 ps
-hold WNS at FF, flow extraction      +7.5 ps        +7.55 ps
-instances                            136,527        133,375
-crosstalk repair buffers             14,922         15,200
-flat setup at SS, func               +6.6 ps        +6.1 ps
-flat hold at FF, both modes          +1.6 ps        +3.2 ps
-top's own cell area                  16,720.4 um2   16,599.3 um2
-``clk_cfg`` sinks, latency at SS     333, 377-386   365, 394-400
-scan chain 24 (``clk_cfg``)          333 flops      343 flops
-router DRC                           0              0
-==================================== ============== ==============
+==================================== ============== ============== ==============
+figure                               T23            T24            T25
+==================================== ============== ============== ==============
+setup WNS at SS, flow extraction     +7.9 ps        +11.95 ps      +11.62 ps
+hold WNS at FF, flow extraction      +7.5 ps        +7.55 ps       +7.44 ps
+instances                            136,527        133,375        133,636
+crosstalk repair buffers             14,922         15,200         15,200
+flat setup at SS, func               +6.6 ps        +6.1 ps        +5.2 ps
+flat hold at FF, both modes          +1.6 ps        +3.2 ps        +3.2 ps
+top's own routed cells               136,503        133,351        133,612
+top's own cell area (clock report)   16,720.4 um2   16,599.3 um2   16,617.8 um2
+``clk_cfg`` sinks, latency at SS     333, 377-386   365, 394-400   365, 394-400
+scan chain 24 (``clk_cfg``)          333 flops      343 flops      343 flops
+router DRC                           0              0              0
+==================================== ============== ============== ==============
 
 ``clk_cfg`` gains the 32 flops of the seed copy as sinks, and chain 24 loses
-the 22 asynchronous-clear flops. The instance count fell although the repair
-on the global routes inserted more buffers. The cause was not looked into.
+the 22 asynchronous-clear flops. The top's synthesis changed beyond the
+slave, because the cell list it maps to changed (84,914 cells against
+86,367), and the instance count fell although the repair on the global
+routes inserted more buffers. The cause of the drop was not looked into.
 
 Checked on T24 before the release run: the floorplan and scan check, the
 router reports, ``make equiv`` for the top (proved), the four-state reset
 check, flat timing and the clock report (every target met), and sign-off's
-size, structure and crossings groups (``--only``, all passed). The
-crossings group accepts the raw ``rst_cfg_n`` on the synchronizer's clears
-under the existing reset entry. The design groups (bench, coverage,
-mutants) passed on the mended RTL with the old bench: 26 of 30 and 20 of 20
-mutants by the design's own bench, the survivors 10 and 11 as before.
+size, structure, crossings, placement, grid, macros and routing groups
+(``--only``, all passed). The crossings group accepts the raw ``rst_cfg_n``
+on the synchronizer's clears under the existing reset entry. The design
+groups (bench, coverage, mutants) passed on the mended RTL with the old
+bench: 26 of 30 and 20 of 20 mutants by the design's own bench, the
+survivors 10 and 11 as before. The same project checks passed again on
+T25.
+
+Slew on the scan enables (T24 to T25)
+-------------------------------------
+
+Sign-off's timing groups on T24 (``--only slack,electrical``) passed slack
+(setup +5.5 ps, hold +7.4 ps) and failed electrical:
+
+::
+
+   FAIL  electrical   11 of 13 items passed, 1606 s
+         fail slew/func/SS: 77 pins over; worst u_retire3.lane_pc[62]$_DFF_P_/SE 0.3297 ns (at most 0.32)
+         fail slew/shift/SS: 77 pins over; worst u_retire3.lane_pc[62]$_DFF_P_/SE 0.3297 ns (at most 0.32)
+
+The net is ``net289``, one BUFx2 driving 38 scan enables of core 3's retire
+registers. The ECO stage had counted no slew miss, because the constraints
+hold ``scan_en`` and ``test_mode`` by case analysis and the timer propagates
+no slew on a constant net: on T24's database it read 34 ps at that pin with
+the case analysis and 333.6 ps without it, with 149 misses in all. The ECO
+stage now lifts the case analysis on those two ports at the top for its
+slew and load repair (``flow/eco.tcl``). Run T25 is T24 with that ECO: 149
+misses before repair and none after, 85.6 ps at the same pin, flow setup
++11.62 ps and hold +7.44 ps, 133,636 instances. The partition's ECO keeps its
+code path, and P6 came out byte for byte the same.
