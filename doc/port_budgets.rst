@@ -71,9 +71,9 @@ Budgets are in ps for the functional mode, with the shift budget as a share
 of the 5000 ps shift period. Slack is the least over the group's pins in the
 functional mode, in ps. For an output it is the slack at the pin, and for an
 input that of the endpoints whose worst path starts at the pin. The
-partition's figures come from its whole sign-off run at 790075e on run P6,
-and the top's from its sign-off run at 7a15d28 on run T23, both read from
-the runs' endpoint tables by ``make port-slack``.
+partition's figures come from its release run at cbb2d0a on run P6, and the
+top's from its release run at a979997 on run T25, both read from the runs'
+endpoint tables by ``make port-slack``.
 
 .. list-table::
    :header-rows: 1
@@ -97,40 +97,40 @@ the runs' endpoint tables by ``make port-slack``.
      - 291, about 240 from pin to register, so the retire registers sit in
        the edge strip next to partition K
      - 65%
-     - +64.7
-     - +30.2
-     - +167.6
-     - +7.2
+     - +68.2
+     - +31.6
+     - +168.0
+     - +7.3
    * - top
      - ``axil_*`` in and out
      - ``clk_cfg``
      - 700, 700
      - 966 of the 1666 ps period, registers in the west region
      - 42%
-     - +411.5
-     - +119.3
-     - +683.3
-     - +48.3
+     - +535.6
+     - +96.4
+     - +752.9
+     - +38.1
    * - top
      - ``exp_ready`` in, ``exp_valid``, ``exp_data``, ``exp_last`` out
      - ``clk_prof``
      - 375, 375
      - 458, registers at the west edge
      - 45%
-     - +16.2
-     - +71.6
-     - +204.3
-     - +39.5
+     - +4.6
+     - +89.4
+     - +205.9
+     - +44.2
    * - top
      - ``cfg_phase`` out
      - ``clk_prof``
      - none, 375
      - 458, a leaf flop at the west edge
      - 45%
-     - +178.4
-     - +208.0
-     - +315.4
-     - +95.1
+     - +251.3
+     - +156.5
+     - +352.0
+     - +66.0
    * - top
      - ``scan_in``, ``scan_out``
      - clock of the chain
@@ -138,9 +138,9 @@ the runs' endpoint tables by ``make port-slack``.
      - 500, setup not timed in func
      - 40%
      - not timed
-     - +38.3
+     - +55.0
      - not timed
-     - +12.9
+     - +16.5
    * - top
      - ``rst_prof_n``, ``rst_cfg_n``, ``rst_trcK_n`` in
      - none
@@ -148,9 +148,9 @@ the runs' endpoint tables by ``make port-slack``.
      - 833 from the pin to the synchronizer, 583 from ``rst_trcK_n`` to
        partition K
      - 5000, 3500
-     - +468.8
+     - +368.0
      - removed
-     - +564.1
+     - +563.9
      - removed
    * - top
      - ``scan_en``, ``test_mode`` in
@@ -252,14 +252,14 @@ against the bound. At the partition the worst setup slack of all, +10.2 ps,
 is the synchronous ``rst_prof_n`` into the credit counter, and the worst hold
 slack at a port, +13.9 ps at FF, is a retire input. At the top the export
 link is the tightest for setup, where ``exp_ready`` reaches the data register
-with +16.2 ps at SS, and a retire input for hold, with +7.2 ps at FF. The
-retire input is also the top's worst hold slack at FF in the functional
-mode. The top's worst setup slack, +10.8 ps at SS, lies inside the top, on
-the activity snapshot's registers.
+with +4.6 ps at SS, which is also the top's worst setup slack, and a retire
+input for hold, with +7.3 ps at FF, which is also the top's worst hold slack
+at FF in the functional mode.
 
 In shift every group of the partition keeps at least +1260 ps of setup slack
-at SS (run at 790075e on P6), and every group of the top at least +1523 ps
-(run at 7a15d28 on T23), and hold is as in the functional mode (``make
+at SS (release run at cbb2d0a on P6), and every group of the top at least
++1527 ps (release run at a979997 on T25), and hold is as in the functional
+mode (``make
 port-slack PORT_SLACK_MODE=shift`` on the same runs). ``scan_en`` and ``test_mode`` are held by case analysis
 in both modes, so no path from them is timed at either level, and the budget
 of 3.5 ns (partition) and 2.0 ns (top) that *Quiraing-HPP interface* gives
