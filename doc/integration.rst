@@ -12,15 +12,12 @@ do is given in *Quiraing-HPP interface* and how the block works in
 budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P6
-for the partition and run T25 for the top, as listed in *Runs*. The
-partition's sign-off figures come from its whole run at 790075e on P6. The
-top's come from its sign-off run at 7a15d28 on T23, which ran every group
-but the port audits (clocks, sdc, constrained, exceptions and levels). Both
-levels passed with the release bars at 33143d0 on P6 and T23
-(SIGNOFF PASS; the top in 4 hours 20 minutes, its two port audits side by
-side in 173 and 206 minutes), with the same slack, power and IR figures as
-the runs cited here (*Quiraing-HPP*, section Release 1.0; the outputs are in
-runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt).
+for the partition and run T25 for the top, as listed in *Runs*, and the
+sign-off figures from the release runs of 1.1, the partition's at cbb2d0a
+and the top's at a979997 (SIGNOFF PASS; the top in 4 hours 49 minutes,
+its two port audits side by side in 187 and 225 minutes). The outputs
+are in runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt, section 1
+each (*Quiraing-HPP*, section Release 1.1).
 
 
 Outline and placement
@@ -177,11 +174,11 @@ rail, and the chip's own drop up to those straps comes on top of the 3%.
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 | Level     | Budget | VDD                      | VSS                      | Source                                     |
 +===========+========+==========================+==========================+============================================+
-| partition | 1%     | 0.157% (1.10 mV)         | 0.144% (1.01 mV)         | whole sign-off run at 790075e on P6        |
+| partition | 1%     | 0.157% (1.10 mV)         | 0.144% (1.01 mV)         | partition's release run at cbb2d0a         |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| top       | 2%     | 1.20% (8.39 mV)          | 1.55% (10.83 mV)         | top's sign-off run at 7a15d28 on T23       |
+| top       | 2%     | 1.20% (8.39 mV)          | 1.55% (10.82 mV)         | top's release run at a979997 on T25        |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| sum       | 3%     | 1.35% (9.48 mV)          | 1.69% (11.84 mV)         | ``make ir-sum`` on the two runs            |
+| sum       | 3%     | 1.36% (9.49 mV)          | 1.69% (11.82 mV)         | ``make ir-sum`` on the two runs            |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 
 The drop of the top rests on the power of its register files, which is an
@@ -193,13 +190,13 @@ Consumption
 +---------------------------+--------------------+-----------------------------------------------------+
 | Item                      | Power              | Source                                              |
 +===========================+====================+=====================================================+
-| one partition             | 7.755 mW           | whole sign-off run at 790075e on P6, workload run,  |
+| one partition             | 7.755 mW           | partition's release run at cbb2d0a, workload run,   |
 |                           |                    | TT, functional mode                                 |
 +---------------------------+--------------------+-----------------------------------------------------+
 | one register file         | 2.5 mW (estimate)  | assumed by the top's sign-off (``macro_mw``), 40 mW |
 |                           |                    | for the sixteen                                     |
 +---------------------------+--------------------+-----------------------------------------------------+
-| whole block               | 161.45 mW          | top's sign-off run at 7a15d28 on T23, which counts  |
+| whole block               | 161.58 mW          | top's release run at a979997 on T25, which counts   |
 |                           |                    | each partition with its own run's figure            |
 +---------------------------+--------------------+-----------------------------------------------------+
 
@@ -567,20 +564,19 @@ The DRC deck runs on a random sample of windows, and leaves aside markers in
 rules that the kit's stock blocks break too.
 
 =================================== ============================= ============================
-check                               partition, whole run at       top, sign-off run at
-                                    790075e on P6                 7a15d28 on T23
+check                               partition, release run at     top, release run at
+                                    cbb2d0a on P6                 a979997 on T25
 =================================== ============================= ============================
-DRC windows checked                 36 of 100                     279 of 1,395
-DRC markers not judged              21,647 in 11 rules            210,322 in 16 rules
-mutants caught, all and control     30 of 30, 20 of 20            28 of 30, 20 of 20
-the same by the design's own bench  28 of 30, 18 of 20            26 of 30, 20 of 20
+DRC windows checked                 36 of 100                     279 of 1,395                
+DRC markers not judged              21,647 in 11 rules            208,653 in 16 rules         
+mutants caught by the own bench     28 of 30, 18 of 20            26 of 30, 20 of 20
 =================================== ============================= ============================
 
 These weaknesses are known and were not mended:
 
-* Two mutants survived the top's bench in its whole run at 423fde9, in
-  ``make signoff-design`` at e6b9bd1 and in the run at 7a15d28 on T23, and no
-  test can catch them (*Mutant
+* Two mutants survive the top's bench with its extra bench in every run
+  since 423fde9, the last being ``make signoff-design`` on the mended RTL
+  at e24554d, and no test can catch them (*Mutant
   survivors and their tests*). One inverts a bit of the reset hold
   counter's decrement and still gives four cycles of hold from every reset.
   The other drops the reset of partition 2's read pointer, which deadlocks
