@@ -484,7 +484,9 @@ level and fails on any that is missing or empty. They land in the build folder
 constraints, which are part of the repository. On a clean checkout of
 d345ad0 with an empty build folder, the partition took 3 minutes and the
 top 11 more, and both layouts came out byte for byte as P6 and T23
-(runs/handoff.txt).
+(runs/handoff.txt). The release clone of 1.1 built both levels from an empty
+build folder at e24554d in the same way, and its P6 and T25 are byte for byte
+those of the working build. ``make handoff`` was not run again on them.
 
 +--------------+-----------------------------------------------+----------------------------------------------+
 | View         | Partition                                     | Top                                          |
