@@ -58,9 +58,9 @@ set_max_delay -ignore_clock_latency $async_inside -from [get_ports rst_trc_n]
 # No hold check on the raw trace reset, which is synchronized on clk_trc.
 set_false_path -hold -from [get_ports rst_trc_n]
 
-# cfg_hash_seed is static. The top changes it only while every partition's enable is 0 and every partition shows
-# drained, so it never moves while a hash register can use it. It keeps the share of an asynchronous input to bound
-# its wires.
+# cfg_hash_seed is static. The top changes it only once every partition has shown, through its drained flag, that it
+# saw its last enable fall and has drained, so it never moves while a hash register can use it, whatever the trace
+# clock. It keeps the share of an asynchronous input to bound its wires.
 set_max_delay -ignore_clock_latency $async_inside -from [get_ports {cfg_hash_seed[*]}]
 # No hold check on the static hash seed.
 set_false_path -hold -from [get_ports {cfg_hash_seed[*]}]

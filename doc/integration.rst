@@ -357,9 +357,12 @@ the chip's side.
 |                |                          | until two ``clk_cfg`` edges after release. The registers      |
 |                |                          | return to their reset values, so every partition stops taking |
 |                |                          | input and drains, and the drained records still reach the     |
-|                |                          | banks, counted under the seed they were taken with. The       |
-|                |                          | export link keeps running, and no snapshot or counter copy    |
-|                |                          | is started.                                                   |
+|                |                          | banks, counted under the seed they were taken with. An enable |
+|                |                          | that a partition had not seen yet rises again after release   |
+|                |                          | until the partition shows it in ``STATUS[K]``. The new        |
+|                |                          | ``HASH_SEED`` reaches the partitions only once every one is   |
+|                |                          | disabled and drained. The export link keeps running, and no   |
+|                |                          | snapshot or counter copy is started.                          |
 +----------------+--------------------------+---------------------------------------------------------------+
 | ``rst_trcK_n`` | 16 ``clk_trcK`` cycles   | Core K's lanes are ignored, and not counted as drops, until   |
 |                |                          | at most 32 ``clk_trcK`` plus 32 ``clk_prof`` cycles after     |
@@ -399,7 +402,10 @@ trace side takes its reset only while its core's clock runs. After
 ``rst_prof_n``, a stopped ``clk_trcK`` stalls partition K's read side alone,
 until ``clk_trcK`` runs again. A partition whose clock is stopped keeps its
 cache entries and drains, and shows drained in ``STATUS[K]``, only once the
-clock runs again, so a new ``HASH_SEED`` reaches the partitions only then.
+clock runs again, so a new ``HASH_SEED`` reaches the partitions only then. An
+enable raised while its core's clock is stopped stays up until the clock runs
+and the partition has seen it, so the partition then takes input for a few
+cycles, under the seed in place when the enable rose.
 
 
 Test

@@ -258,23 +258,40 @@ follows these rules:
 
 Bits not listed read 0 and ignore writes. K and b run from 0 to 7.
 
+Partition K's enable and ``STATUS[K]`` make a handshake. The enable rises
+only while ``STATUS[K]`` reads 1, so a partition that is still draining
+starts to take input once it has drained. Once up, the enable stays up until
+``STATUS[K]`` reads 0, which shows that the partition has seen it, even if
+``PART_ENABLE[K]`` or ``CTRL.enable`` is cleared sooner. A short enable window
+therefore lasts at least about two ``clk_trcK`` and two ``clk_cfg`` cycles,
+and with ``clk_trcK`` stopped it lasts until the clock runs again. An enable
+that ``rst_cfg_n`` clears before the partition has shown it rises again after
+the reset until the partition shows it.
+
 The partitions hash with a copy of ``HASH_SEED``. The slave loads the copy
-at each ``clk_cfg`` edge at which it is out of reset, every partition enable is
-0 and stays 0 at the next edge, and ``STATUS[7:0]`` reads all ones. A write
-to ``HASH_SEED`` therefore reaches the partitions once every partition is
-disabled and drained, and a read returns the value written. ``HASH_SEED``
+at each ``clk_cfg`` edge at which it is out of reset, no partition enable is
+up or waits to rise again after ``rst_cfg_n``, the registers ask for none, and
+``STATUS[7:0]`` reads all ones. By the handshake, no partition then holds an
+enable in its synchronizer or a lane that is not yet hashed, whatever its
+clock, so the copy never changes under a partition that can hash. A write to
+``HASH_SEED`` reaches the partitions once every partition is disabled and
+drained, and a read returns the value written. Every enable window counts
+under the copy that was in place when the window opened. ``HASH_SEED``
 should still be written only while every partition is disabled and drained,
 because a partition enabled before the copy is loaded hashes with the old
 seed.
 
 ``STATUS[K]`` is partition K's ``st_drained`` through a synchronizer. It is
 high when the partition's synchronized enable is 0, its cache is empty, its
-queue is empty and its write side is running, and it reads 0 for two
-``clk_cfg`` cycles after ``rst_cfg_n``. ``rst_trcK_n`` restarts the
+queue is empty and its write side is running. It keeps following
+``st_drained`` through ``rst_cfg_n`` alone, and reads 0 after a reset of
+``rst_cfg_n`` and ``rst_prof_n`` together until the partition's flag has
+passed the synchronizer. ``STATUS[K]`` can read 1 while partition K's enable
+is up and the partition has not seen it yet, and ``rst_trcK_n`` restarts the
 partition's enable synchronizer at 0, so ``STATUS[K]`` can read 1 for a few
-cycles after that reset while ``PART_ENABLE[K]`` and ``CTRL.enable`` are set,
-until the enable has passed the synchronizer again. ``STATUS[8]`` is high
-while a snapshot is being sent, when a new export request would be ignored.
+cycles after that reset while the enable is up, until the enable has passed
+the synchronizer again. ``STATUS[8]`` is high while a snapshot is being
+sent, when a new export request would be ignored.
 
 ``DROPS_K`` holds the latest snapshot of partition K's drop counter. The
 counter counts lost path executions, saturates at 65535 and is reset only by
@@ -433,13 +450,16 @@ Reset behaviour at the ports
 +----------------------------------+----------------+----------------------------------------------------+
 | ``HASH_SEED``                    | ``rst_cfg_n``  | Reads 0 after the reset. The partitions keep the   |
 |                                  |                | seed they hash with until every partition is       |
-|                                  |                | disabled and drained, and then take the register's |
-|                                  |                | value.                                             |
+|                                  |                | disabled and drained, an enable that the reset cut |
+|                                  |                | before its partition saw it included, and then     |
+|                                  |                | take the register's value.                         |
 +----------------------------------+----------------+----------------------------------------------------+
 
 A reset of one domain leaves the ports of the other domains working.
 ``rst_cfg_n`` alone clears the enables, so each partition stops taking
-input and drains, but the export link keeps running. ``rst_prof_n`` alone
+input and drains, but the export link keeps running. An enable that its
+partition had not shown yet rises again after the reset until the partition
+shows it, as described under the register map. ``rst_prof_n`` alone
 flushes all eight queues. Each partition then ignores its lanes while its write
 side takes part in the flush, which ends at most 32 ``clk_trcK`` plus 32
 ``clk_prof`` cycles after ``rst_prof_n`` rises. Lanes already in the trace
@@ -586,12 +606,15 @@ Export while the tracker updates
 AXI4-Lite access during traffic
     A change of ``PART_ENABLE`` or ``CTRL.enable`` reaches a partition through
     a synchronizer, so lanes in the few trace cycles around the change may be
-    taken or not. A new ``SWEEP_PERIOD`` applies to the interval already
+    taken or not. An enable waits for a draining partition to drain, and a
+    short window is held until the partition has seen it, as described under
+    the register map. A new ``SWEEP_PERIOD`` applies to the interval already
     running, from the edge given in *Latencies*. ``STATUS`` and ``DROPS_K``
     show values some cycles old. A write to ``HASH_SEED`` while a partition
     is enabled or still draining reaches the partitions only once every
-    partition is disabled and drained, as described under the register
-    map.
+    partition is disabled and drained, an enable still on its way to a
+    partition included, as described under the register map. The
+    partitions' windows until then count under the old seed.
 
 A read and a write to one register in one cycle
     A read whose address handshake falls on the same edge as a write to the

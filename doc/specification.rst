@@ -250,9 +250,12 @@ Records lost in flight are not counted anywhere.
 ``rst_cfg_n`` alone resets the AXI4-Lite slave and the configuration
 registers. The enables return to 0 at once, so each partition stops taking
 input and drains its cache into the queue, and those records still reach the
-banks. The partitions keep hashing with the seed they had until every one of
-them is disabled and drained, and only then take the reset ``HASH_SEED``, so
-no path taken before the enables fell is counted under another key. The
+banks. An enable that its partition had not shown yet rises again after the
+reset until the partition shows it, because the partition may hold it in its
+synchronizer. The partitions keep hashing with the seed they had until every
+one of them is disabled and drained, and only then take the reset
+``HASH_SEED``, so no path taken before the enables fell is counted under
+another key. The
 AXI4-Lite ready and valid outputs are 0 from the moment the port is asserted.
 The ``EXPORT`` and ``PERF_SNAP`` requests are reset with the ``clk_prof``
 logic and not here, so this reset starts no snapshot and no counter copy.
@@ -460,7 +463,10 @@ of ``rst_prof_n``, until ``clk_trc`` runs again.
 
 A partition whose ``clk_trc`` is stopped keeps its cache entries. It drains,
 and ``STATUS[K]`` can show it drained, only once the clock runs again, so a
-new ``HASH_SEED`` reaches the partitions only then.
+new ``HASH_SEED`` reaches the partitions only then. An enable raised while
+the clock is stopped stays up until the partition has seen it, so the
+partition takes lanes for a few cycles once the clock runs, under the seed in
+place when the enable rose.
 
 
 Partition pipeline
@@ -848,9 +854,28 @@ Configuration and status
 ``top_axil`` is an AXI4-Lite slave on ``clk_cfg`` with the configuration and
 status registers listed in *Quiraing-HPP interface*. Partition k's
 ``cfg_enable`` is ``PART_ENABLE[k]`` and ``CTRL.enable``. The partitions'
-``cfg_hash_seed`` is a copy of ``HASH_SEED`` that is loaded only while every
-enable is 0 and every partition shows drained, so it never changes under a
-partition that can hash. The performance
+``cfg_hash_seed`` is a copy of ``HASH_SEED``.
+
+The slave must know when a partition can take lanes, and it sees a partition
+only through ``st_drained``, two ``clk_cfg`` edges late. We therefore make the
+enable and ``st_drained`` a handshake. An enable rises only while the
+partition shows drained, so a partition that then shows not drained has seen
+it. Once up, the enable stays up until the partition shows not drained,
+whatever the registers say, so no enable pulse is too short for the
+partition's synchronizer. An enable that ``rst_cfg_n`` clears before the
+partition has shown it is kept in ``enable_owed``, which only a joint reset
+clears, and rises again after the reset until the partition shows it.
+``enable_owed`` and the synchronized ``st_drained`` keep their values
+through ``rst_cfg_n`` alone.
+
+The copy is loaded only while the slave is out of reset, no enable is up or
+owed, the registers ask for none, and every partition shows drained. At that
+point no partition holds an enable in its synchronizer or a lane that is not
+yet hashed, at any ``clk_trc`` period and with a stopped clock, so the copy
+never changes under a partition that can hash. For example, with
+``PART_ENABLE[K]`` set and cleared two writes apart and core K on a 3 ns
+clock, partition K's enable stays up until its ``st_drained`` has been seen
+low, and the new seed follows only once K has drained. The performance
 counters used for the throughput figures are free-running on ``clk_prof`` and
 are copied into snapshot registers on request, so that ``top_axil`` reads
 values that do not change between snapshots. A lookup of the count table from
@@ -1115,8 +1140,8 @@ Ports that cross between clocks (the Gray pointers, ``ev_flush``,
 ``cfg_enable``, the drop-count handshake and ``st_drained``) are bounded by a
 maximum delay of one ``clk_prof`` period (833 ps) from the launching register
 to the first synchronizer flop, shared 250 ps inside the partition and 583 ps
-outside. ``cfg_hash_seed`` is written only while every partition is disabled
-and drained, and is timed under the same bound.
+outside. ``cfg_hash_seed`` changes only once every partition has shown that it
+saw its last enable fall and has drained, and is timed under the same bound.
 
 
 Test

@@ -82,6 +82,9 @@ module top_axil (
   logic [7:0][15:0] drops;
   logic [31:0] seed_value;
   logic [7:0]  enable_next;
+  logic [7:0]  enable_hold;
+  logic [7:0]  enable_owed;
+  logic        joint_reset;
   logic        seed_load;
 
   logic        write_start;
@@ -164,14 +167,45 @@ module top_axil (
   end
 
   // Partition enables leave from one flop each, because they cross into the
-  // trace clocks.
+  // trace clocks. An enable and the partition's drained flag make a
+  // handshake, so that the slave always knows whether a partition can take
+  // lanes:
+  // - an enable rises only while the partition shows drained, so a partition
+  //   that then shows not drained has seen this enable;
+  // - once up, it stays up, whatever the registers say, until the partition
+  //   shows not drained, so no enable pulse is shorter than the partition's
+  //   enable synchronizer can see;
+  // - if rst_cfg_n cuts an enable that the partition has not shown yet,
+  //   enable_owed keeps that, and the enable rises again after the reset
+  //   until the partition shows it.
+  // enable_owed and drained_sync keep their values across rst_cfg_n alone;
+  // they are reset when rst_cfg_n and rst_prof_n are both asserted.
   assign enable_next = part_enable_bits & {8{ctrl_enable}};
+  assign joint_reset = !rst_n && !rst_prof_n;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (part_enable[k])
+        enable_hold[k] = enable_next[k] || drained_sync[k];
+      else
+        enable_hold[k] = (enable_next[k] || enable_owed[k]) && drained_sync[k];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       part_enable <= '0;
     else
-      part_enable <= enable_next;
+      part_enable <= enable_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (joint_reset)
+      enable_owed <= '0;
+    else
+      for (int k = 0; k < 8; k++)
+        enable_owed[k] <= part_enable[k] ? drained_sync[k]
+                        : (enable_owed[k] || (rst_n && enable_next[k])) && drained_sync[k];
   end
 
   // partition status
@@ -179,7 +213,7 @@ module top_axil (
     .WIDTH (8)
   ) u_drained_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (!joint_reset),
     .d     (st_drained),
     .q     (drained_sync)
   );
@@ -219,11 +253,14 @@ module top_axil (
   end
 
   // Seed seen by the partitions
-  // It is loaded only while every partition is disabled, now and at the next
-  // edge, and shows drained, so it never changes under a partition that can
-  // hash. It takes no reset, because a reset of rst_cfg_n alone must not
-  // change it under partitions that are still draining.
-  assign seed_load = rst_n && part_enable == '0 && enable_next == '0 && drained_sync == '1;
+  // It is loaded only while no enable is up or owed, none is asked for, and
+  // every partition shows drained. By the handshake above, no partition then
+  // holds an enable in its synchronizer or a lane that is not yet hashed, so
+  // the copy never changes under a partition that can hash, whatever its
+  // clock, a stopped one included. It takes no reset, because a reset of
+  // rst_cfg_n alone must not change it under partitions that are still
+  // draining.
+  assign seed_load = rst_n && part_enable == '0 && enable_owed == '0 && enable_next == '0 && drained_sync == '1;
 
   always_ff @(posedge clk) begin
     if (seed_load)

@@ -281,12 +281,14 @@ Open:
   reset synchronizer, the slave's four ready and valid flops, the eight
   enables and the eight drop acknowledges) have no scan cell and are in no
   chain, so scan does not test them.
-- A partition whose clock is so slow that its enable synchronizer still
-  holds an enable pulse shorter than two of its cycles when every
-  partition shows drained could see the seed copy change while that pulse
-  passes. The copy waits for every enable to be 0 and every partition to
-  show drained, which takes many `clk_cfg` cycles after any enable falls,
-  and no test drives a trace clock that slow.
+- The enable handshake takes any low `STATUS[K]` as partition K's sign
+  that it has seen its enable. The queue flush that follows `rst_trcK_n` or
+  `rst_prof_n` also holds `st_drained` low. If an enable is raised during
+  such a flush and cleared in the cycles in which the flush ends, the
+  partition can catch the enable's last cycle in its synchronizer while it
+  shows drained, and a `HASH_SEED` written meanwhile can reach the
+  partitions before it takes those lanes. This is found by reasoning and is
+  not tested.
 
 ## Building
 
