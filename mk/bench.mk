@@ -73,10 +73,12 @@ REVIEW_RUNS := +test=reset_twice +test=reset_crossing
 bench-review-cases: BENCH_RUNS = $(REVIEW_RUNS)
 bench-review-cases: bench-verilator
 
-# Resets of the configuration port. All but power_joint also run inside the
-# design's runs axil, export and resets. power_joint runs from eight random
-# starts, each seed with its own order of releasing rst_cfg_n and rst_prof_n.
+# Resets of the configuration port and short enable pulses against the
+# partitions' seed copy. All but power_joint also run inside the design's runs
+# axil, export and resets. power_joint runs from eight random starts, each seed
+# with its own order of releasing rst_cfg_n and rst_prof_n.
 RESET_RUNS := +test=cfg_reset_export +test=cfg_reset_snap +test=joint_reset_axil +test=cfg_reset_seed \
+              +test=seed_pulse_reset +test=seed_pulse_write \
               $(foreach n,1 2 3 4 5 6 7 8,+test=power_joint,+seed=$(n),+verilator+rand+reset+2,+verilator+seed+$(n))
 
 # power_joint fails from two of its eight starts, which the misses file lists

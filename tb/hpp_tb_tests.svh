@@ -334,6 +334,8 @@ task automatic test_resets();
   check_counts("end", '0, 0);
   crossing_sweeps();
   seed_across_cfg_reset();
+  seed_pulse_reset_sweep();
+  seed_pulse_write_sweep();
 endtask
 
 // Review findings and the second review's cases
@@ -2504,6 +2506,329 @@ task automatic seed_across_cfg_reset();
   check_drops(phase, 8'hFF);
 endtask
 
+// Short enable pulses against the partitions' seed copy. Core K retires four
+// lanes of one path in every trace cycle while its enable is up for a few
+// clk_cfg cycles. The window must count under the seed that the partitions
+// had when it opened, whatever K's clock.
+localparam int PULSE_J = 2;
+localparam int PULSE_K = 5;
+
+real pulse_periods [11] = '{0.833, 1.3, 2.1, 2.3, 2.6, 3.0, 3.2, 4.5, 7.0, 10.0, 16.0};
+
+// Writes back to back with bready high. Each is offered at once after the
+// handshake of the one ahead, before that one's response is taken, so the
+// writes land three clk_cfg cycles apart.
+task automatic axi_write_run(logic [11:0] addresses [$], logic [31:0] values [$]);
+  int offered = 0;
+  int answered = 0;
+  int points = 0;
+  bit taken;
+
+  cfg_point();
+  axil_bready = 1'b1;
+  axil_wstrb = 4'hF;
+  axil_awaddr = addresses[0];
+  axil_wdata = values[0];
+  axil_awvalid = 1'b1;
+  axil_wvalid = 1'b1;
+  while (answered < addresses.size()) begin
+    #0.05;
+    taken = axil_awvalid === 1'b1 && axil_awready === 1'b1 && axil_wready === 1'b1;
+    if (axil_bvalid === 1'b1) begin
+      if (axil_bresp !== 2'b00)
+        check_fail($sformatf("write response %b in a run of writes", axil_bresp));
+      answered++;
+    end
+    cfg_point();
+    if (taken) begin
+      offered++;
+      if (offered < addresses.size()) begin
+        axil_awaddr = addresses[offered];
+        axil_wdata = values[offered];
+      end else begin
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+      end
+    end
+    points++;
+    if (points > 400) begin
+      check_fail($sformatf("run of writes: %0d of %0d accepted, %0d answered", offered, addresses.size(), answered));
+      axil_awvalid = 1'b0;
+      axil_wvalid = 1'b0;
+      return;
+    end
+  end
+  if (offered != addresses.size())
+    check_fail($sformatf("run of writes: %0d responses for %0d writes accepted", answered, offered));
+endtask
+
+// One execution of a path on core k, drained alone
+task automatic touch_alone(int k, path_spec_t path);
+  write_enable(8'h1 << k);
+  push_loop(k, '{path}, 1);
+  write_enable(8'h00);
+  wait_drained(8'h1 << k);
+  prof_cycles(40);
+endtask
+
+// STATUS[K] can still read 1 until K's enable has passed the partition's
+// synchronizer and the drop of st_drained has come back, so the poll starts
+// only after that round trip.
+task automatic wait_pulse_drained(int k);
+  trc_cycles(k, 6);
+  prof_cycles(8);
+  wait_drained(8'hFF);
+endtask
+
+// Four lanes a cycle for longer than the pulse and the drain after it take
+function automatic void pulse_stream(int k, path_spec_t path, real period);
+  push_loop(k, '{path}, LANES * (int'(1500.0 / period) + 64));
+endfunction
+
+// disabled and drained, the table empty, the seed in the copy
+task automatic pulse_start(logic [31:0] seed_value);
+  write_enable(8'h00);
+  wait_drained(8'hFF);
+  pulse_prof_reset();
+  prof_cycles(40);
+  axi_write(ADDR_CTRL, 32'h1);
+  write_seed(seed_value);
+  model_on[PULSE_J] = 1'b0;
+  model_on[PULSE_K] = 1'b0;
+endtask
+
+// After the window each key of K's path gets one execution alone, first
+// under the seed that the copy now holds and then under the window's seed
+// written back. K's key under the window's seed must hold that execution
+// plus whole trace cycles of the window, at least one and at most the cycles
+// driven, and its key under the later seed exactly its one execution. The
+// keys of the other paths must hold held_count each, and no other key may
+// appear.
+task automatic check_pulse_window(string phase, snapshot_t snapshot, path_spec_t path, logic [31:0] later_seed,
+                                  int driven, path_spec_t others [$], int held_count);
+  key_t  later_key = path_key(path.start, path.outcomes, 5'(path.length), later_seed);
+  int    window = -1;
+  int    later = -1;
+  string outcome;
+
+  for (int e = 0; e < 16; e++) begin
+    if (!snapshot[e].valid)
+      continue;
+    if (snapshot[e].key == path.key)
+      window = snapshot[e].count - 1;
+    else if (snapshot[e].key == later_key)
+      later = snapshot[e].count - 1;
+    else begin
+      bit known = 1'b0;
+      foreach (others[i])
+        if (snapshot[e].key == others[i].key) begin
+          known = 1'b1;
+          if (snapshot[e].count != held_count)
+            check_fail($sformatf("%s: key 0x%08h count %0d, %0d executed", phase, others[i].key, snapshot[e].count,
+                                 held_count));
+        end
+      if (!known)
+        check_fail($sformatf("%s: exported key 0x%08h (count %0d) is none of the test's keys", phase,
+                             snapshot[e].key, snapshot[e].count));
+    end
+  end
+  if (window < 0)
+    check_fail($sformatf("%s: core %0d's key 0x%08h under the window's seed missing from the export", phase, PULSE_K,
+                         path.key));
+  if (later < 0)
+    check_fail($sformatf("%s: core %0d's key 0x%08h under the later seed 0x%08h missing from the export", phase,
+                         PULSE_K, later_key, later_seed));
+  if (window < 0 || later < 0)
+    return;
+
+  if (window > 0 && later == 0)
+    outcome = "right";
+  else if (window == 0 && later > 0)
+    outcome = "whole window under the later seed";
+  else if (window > 0)
+    outcome = "window split between the seeds";
+  else
+    outcome = "no lanes taken";
+  $display("- %s: %0d executions under the window's seed, %0d under the later seed (%s)", phase, window, later,
+           outcome);
+  if (later != 0)
+    check_fail($sformatf("%s: %0d of core %0d's executions in the window count under the later seed 0x%08h", phase,
+                         later, PULSE_K, later_seed));
+  if (window < LANES || window % LANES != 0 || window > LANES * driven)
+    check_fail($sformatf("%s: %0d executions count under the window's seed, not 1 to %0d whole cycles of %0d",
+                         phase, window, driven, LANES));
+endtask
+
+// Input of rst_cfg_n alone: J is enabled, takes three executions under S and
+// its clock stops, so its cache keeps them. rst_cfg_n clears the registers,
+// HASH_SEED among them, while the copy keeps S. PART_ENABLE = 1 << K, then
+// CTRL.enable set and cleared back to back. J's clock restarts lead clk_prof
+// cycles after the first of those writes is offered (before it, if negative),
+// and the end of J's drain lets the copy take 0. The window counts under S.
+task automatic pulse_after_reset(real period, int hold, int lead);
+  int          j = PULSE_J;
+  int          k = PULSE_K;
+  logic [31:0] seed_value = 32'h3C5A_0E71;
+  path_spec_t  path_j;
+  path_spec_t  path_k;
+  int          driven;
+  string       phase;
+  snapshot_t   snapshot;
+
+  if (lead < 0)
+    phase = $sformatf("pulse after rst_cfg_n, core %0d at %0.3f ns, core %0d restarted %0d cycles before the writes", k,
+                      period, j, -lead);
+  else
+    phase = $sformatf("pulse after rst_cfg_n, core %0d at %0.3f ns, core %0d restarted %0d cycles into the writes", k,
+                      period, j, lead);
+  pulse_start(seed_value);
+  path_j = hot_path(-1, 1);
+  path_k = hot_path(-1, 1);
+
+  // J holds its entry with its clock stopped
+  write_enable(8'h1 << j);
+  push_loop(j, '{path_j}, 3);
+  wait_lanes_done(j);
+  trc_stop[j] = 1'b1;
+  prof_cycles(8);
+
+  // rst_cfg_n alone
+  cfg_point();
+  pins.rst_cfg_n = 1'b0;
+  model_cfg_reset();
+  prof_cycles(hold);
+  pins.rst_cfg_n = 1'b1;
+  expect_read(ADDR_PART_ENABLE, 32'h0);
+  expect_read(ADDR_CTRL, 32'h0);
+  expect_read(ADDR_HASH_SEED, 32'h0);
+  expect_read(ADDR_STATUS, 32'h0, 32'(8'h1 << j));
+
+  // K offers lanes to a partition that PART_ENABLE alone names
+  trc_period[k] = period;
+  axi_write(ADDR_PART_ENABLE, 32'(8'h1 << k));
+  pulse_stream(k, path_k, period);
+  trc_cycles(k, 4);
+  driven = lane_queue[k].size();
+
+  // J's clock restarts around the CTRL pulse
+  if (lead < 0) begin
+    trc_stop[j] = 1'b0;
+    prof_cycles(-lead);
+  end
+  fork
+    begin
+      if (lead >= 0) begin
+        prof_cycles(lead);
+        trc_stop[j] = 1'b0;
+      end
+    end
+    axi_write_run('{ADDR_CTRL, ADDR_CTRL}, '{32'h1, 32'h0});
+  join
+  wait_pulse_drained(k);
+  driven -= lane_queue[k].size();
+  if (lane_queue[k].size() == 0)
+    check_fail($sformatf("%s: core %0d's lanes ran out before the partitions drained", phase, k));
+  lane_queue[k].delete();
+  trc_period[k] = 0.833;
+
+  // each key once more, alone
+  axi_write(ADDR_PART_ENABLE, 32'h0);
+  axi_write(ADDR_CTRL, 32'h1);
+  touch_alone(k, path_k);
+  write_seed(seed_value);
+  touch_alone(k, path_k);
+  touch_alone(j, path_j);
+  export_now(snapshot);
+  check_pulse_window(phase, snapshot, path_k, 32'h0, driven, '{path_j}, 4);
+endtask
+
+// Input of a HASH_SEED write while a partition is enabled. With J: J enabled
+// and idle, HASH_SEED = S2, then PART_ENABLE = 1 << K and PART_ENABLE = 0
+// back to back. Without J: PART_ENABLE = 1 << K, HASH_SEED = S2 and
+// PART_ENABLE = 0 back to back. The writes start quarter fourths of K's trace
+// cycle after one of its falling edges. The window counts under S1 either way.
+task automatic pulse_across_write(real period, bit with_j, int quarter);
+  int          j = PULSE_J;
+  int          k = PULSE_K;
+  logic [31:0] seed_first = 32'h71E2_4D09;
+  logic [31:0] seed_later = 32'h0B96_C35A;
+  path_spec_t  path_k;
+  int          driven;
+  string       phase;
+  snapshot_t   snapshot;
+
+  phase = $sformatf("pulse across a HASH_SEED write%s, core %0d at %0.3f ns, %0d/4 into its cycle",
+                    with_j ? $sformatf(" with core %0d enabled", j) : "", k, period, quarter);
+  pulse_start(seed_first);
+  path_k = hot_path(-1, 1);
+  if (with_j) begin
+    write_enable(8'h1 << j);
+    axi_write(ADDR_HASH_SEED, seed_later);
+  end
+
+  trc_period[k] = period;
+  pulse_stream(k, path_k, period);
+  trc_cycles(k, 4);
+  #(period * quarter / 4.0);
+  driven = lane_queue[k].size();
+  if (with_j)
+    axi_write_run('{ADDR_PART_ENABLE, ADDR_PART_ENABLE}, '{32'(8'h1 << k), 32'h0});
+  else
+    axi_write_run('{ADDR_PART_ENABLE, ADDR_HASH_SEED, ADDR_PART_ENABLE}, '{32'(8'h1 << k), seed_later, 32'h0});
+  if (with_j)
+    model_disable(j);
+  enable_mask = 8'h00;
+  wait_pulse_drained(k);
+  driven -= lane_queue[k].size();
+  if (lane_queue[k].size() == 0)
+    check_fail($sformatf("%s: core %0d's lanes ran out before the partitions drained", phase, k));
+  lane_queue[k].delete();
+  trc_period[k] = 0.833;
+
+  // each key once more, alone
+  touch_alone(k, path_k);
+  write_seed(seed_first);
+  touch_alone(k, path_k);
+  export_now(snapshot);
+  check_pulse_window(phase, snapshot, path_k, seed_later, driven, '{}, 0);
+endtask
+
+// The model follows J and K again from an empty table
+task automatic pulse_finish();
+  foreach (trc_period[k])
+    trc_period[k] = 0.833;
+  foreach (model_on[k]) begin
+    cache[k].reset();
+    builder[k].clear();
+    model_on[k] = 1'b1;
+  end
+  pulse_prof_reset();
+  prof_cycles(40);
+endtask
+
+// J's clock restarts from 6 clk_prof cycles before the CTRL writes to 2 after
+// them. Its drain takes about 12 ns at 0.833 ns, so it ends from about the
+// rise of K's enable to after its fall. J's drain must not end before the
+// first write lands, because the copy would then take 0 ahead of the window.
+task automatic seed_pulse_reset_sweep();
+  int leads [5] = '{-6, -4, -2, 0, 2};
+  axi_watch = 1'b1;
+  foreach (pulse_periods[p])
+    foreach (leads[l])
+      pulse_after_reset(pulse_periods[p], 16 + (p + l) % 8, leads[l]);
+  pulse_finish();
+endtask
+
+task automatic seed_pulse_write_sweep();
+  axi_watch = 1'b1;
+  foreach (pulse_periods[p])
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      pulse_across_write(pulse_periods[p], 1'b1, quarter);
+      pulse_across_write(pulse_periods[p], 1'b0, quarter);
+    end
+  pulse_finish();
+endtask
+
 // Power-on from whatever state the flops hold, through a joint reset. The
 // trace resets rise after their 16 cycles, and rst_cfg_n and rst_prof_n after
 // 18 to 25 clk_prof cycles, in an order that the seed chooses. A HASH_SEED
@@ -2609,6 +2934,16 @@ task automatic test_cfg_reset_seed();
   seed_across_cfg_reset();
 endtask
 
+task automatic test_seed_pulse_reset();
+  power_on();
+  seed_pulse_reset_sweep();
+endtask
+
+task automatic test_seed_pulse_write();
+  power_on();
+  seed_pulse_write_sweep();
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -2631,6 +2966,8 @@ task automatic run_test(string name);
     "cfg_reset_snap": test_cfg_reset_snap();
     "joint_reset_axil": test_joint_reset_axil();
     "cfg_reset_seed": test_cfg_reset_seed();
+    "seed_pulse_reset": test_seed_pulse_reset();
+    "seed_pulse_write": test_seed_pulse_write();
     "power_joint": test_power_joint();
     default:    check_fail({"unknown test ", name});
   endcase
