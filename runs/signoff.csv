@@ -22,7 +22,7 @@ hpp_top,bench_bank_updates_per_kcycle_sweep1,1001
 hpp_top,bench_bank_updates_per_kcycle_ticks,1001
 hpp_top,bench_branches_per_kcycle,4000
 hpp_top,bench_partition0_records_per_kcycle_after_trace_resets,1001
-hpp_top,cell_area_um2,16599.3
+hpp_top,cell_area_um2,16662.2
 hpp_top,core_area_um2,132312
 hpp_top,die_area_um2,133919
 hpp_top,excepted_endpoints,2056
@@ -32,6 +32,6 @@ hpp_top,max_delays_ns,9.916
 hpp_top,period_ns,0.833
 hpp_top,power_mw,161.448
 hpp_top,setup_slack_ns,0.010832
-hpp_top,synth_cells,84914
+hpp_top,synth_cells,86362
 hpp_top,timed_endpoints,82832
 hpp_top,wire_length_um,842101
