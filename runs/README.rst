@@ -8,12 +8,14 @@ flow's own extraction after the ECO stage, except P4, P5, P6 and R-P3, whose
 figures are sign-off's slack group. The partition's setup from its own
 extraction read 7.7 ps worse than sign-off's in P5 (+2.78 against +10.5 ps)
 and 3.7 ps worse in P6 (+6.55 against +10.2 ps). Flat timing and the clock
-report of the final layouts are in *Reset mend: runs T24 and T25* and in
+report of the final layouts are in *Seed copy handshake: run T26*, *Reset
+mend: runs T24 and T25* and in
 *clk_prof trunk plan*. runs/signoff.csv holds the figures of the sign-off runs, as the sign-off
 command records them: the partition's from its whole run on P6, and the
-top's from its run on T23, but for the synthesized cells, the cell area and
-the wire length, which come from the size, placement and routing groups on
-T24 (``--record``), and for timed endpoints, exceptions, excepted endpoints
+top's from its run on T23, but for the wire length, which comes from the
+routing group on T24 (``--record``), for the synthesized cells and the cell
+area, which are those of ``make unit-cells`` and ``make clock-report`` on
+T26, entered by hand before its release run, and for timed endpoints, exceptions, excepted endpoints
 and max delays, which come from the constraints and still stand as the whole
 run on T18 recorded them. The release runs of 1.1 found every figure within
 2% of them on P6 and T25. runs/signoff/ holds the outputs of the release runs
@@ -82,6 +84,7 @@ T22   top     route+ECO    func  +11.9     0         +7.7 (FF)   n/a       0    
 T23   top     route+ECO    func  +7.9      0         +7.5 (FF)   n/a       0     136,527 16,720.4   71%       records/top_branch_balance.rst
 T24   top     route+ECO    func  +12.0     0         +7.6 (FF)   n/a       0     133,375 16,599.3   71%       records/reset_mend.rst
 T25   top     route+ECO    func  +11.6     0         +7.4 (FF)   n/a       0     133,636 16,617.8   71%       records/reset_mend.rst
+T26   top     route+ECO    func  +9.9      0         +7.5 (FF)   n/a       0     135,947 16,662.2   71%       records/seed_handshake.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========== ========= ===================================
 
 The layouts of P5 and T18 were rebuilt from commit 03bb3f0 with 8 layout
@@ -89,7 +92,8 @@ threads and gave the same figures (partition ECO setup +2.78 ps and hold
 +12.06 ps, top +6.77 ps and +7.34 ps, 43,249 and 122,777 instances).
 P6 and T23 are the layouts of release 1.0, built by the flow as committed at
 7a15d28. P6 and T25 are those of release 1.1, built by the flow as committed
-at 328f83a. T24, the first top with the reset mend (e24554d), failed sign-off's
+at 328f83a. T26 is the top of the seed copy handshake (ce2221c), on P6
+(*Seed copy handshake: run T26*). T24, the first top with the reset mend (e24554d), failed sign-off's
 slew check on the scan enables, which the ECO of T25 repairs (*Reset mend:
 runs T24 and T25*). T19a, a
 top on P6 with the RTL before the ingress change, appears only in *Top on
