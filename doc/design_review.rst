@@ -132,9 +132,9 @@ First review
        directly and is timed as a clock-gating check with about 450 ps at SS.
      - ``signoff timing: slack gating/func/ss`` and ``gating/func/ff``, and
        the per-region latency and skew report against *clk_prof trunk plan*
-     - fixed (T25: every region's skew is at most 39.4 ps at SS in ``make
-       clock-report``, and the least enable slack is 39 ps of setup at SS and
-       182 ps of hold at FF, *clk_prof trunk plan*, section Gate latency. The top's
+     - fixed (T26: every region's skew is at most 34.5 ps at SS in ``make
+       clock-report``, and the least enable slack is 53 ps of setup at SS and
+       167 ps of hold at FF, *clk_prof trunk plan*, section Gate latency. The top's
        sign-off slack check passed every mode and corner on T23 at 7a15d28.)
    * - R9
      - At least 5,120 flops, about 370 um2 for scan and 8 to 24% layout growth
@@ -156,7 +156,7 @@ First review
        flop.
      - ``signoff timing: clocks`` (``clock_latency_ns``) at SS, and ``signoff
        timing: slack hold/func/ff`` on the ``clk_cfg`` to ``clk_prof`` paths
-     - fixed (T25: ``clk_cfg`` at 394 to 400 ps at SS in ``make
+     - fixed (T26: ``clk_cfg`` at 383 to 392 ps at SS in ``make
        clock-report``, and the top's sign-off slack check passed on T23 at
        7a15d28. The clocks group passed on T18 at 423fde9.)
 

@@ -12,9 +12,9 @@ do is given in *Quiraing-HPP interface* and how the block works in
 budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P6
-for the partition and run T25 for the top, as listed in *Runs*, and the
+for the partition and run T26 for the top, as listed in *Runs*, and the
 sign-off figures from the release runs of 1.1, the partition's at cbb2d0a
-and the top's at a979997 (SIGNOFF PASS; the top in 4 hours 49 minutes,
+and the top's at a979997 on T25 (SIGNOFF PASS; the top in 4 hours 49 minutes,
 its two port audits side by side in 187 and 225 minutes). The outputs
 are in runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt, section 1
 each (*Quiraing-HPP*, section Release 1.1).
@@ -28,7 +28,7 @@ Outline and placement
 +=================+==============+============+====================+=================+==========================+
 | Trace partition | ``hpp_part`` | run P6     | 95.04 x 95.04 um   | 9,032.6 um2     | M1 to M6                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
-| Top             | ``hpp_top``  | run T25    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
+| Top             | ``hpp_top``  | run T26    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
 |                 |              |            |                    |                 | up to M9                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
 
@@ -230,7 +230,7 @@ registers for core K and partition K's trace side.
 Insertion delay
 ---------------
 
-The clock report of ``make clock-report`` on T25 times the block flat, with
+The clock report of ``make clock-report`` on T26 times the block flat, with
 both levels' netlists and parasitics, and gives the latency from each clock
 pin to every register clock pin as the mid of its early and late arrival.
 A ``BUFx2`` drives each pin, as in the constraints.
@@ -238,16 +238,16 @@ A ``BUFx2`` drives each pin, as in the constraints.
 ============== ========= ======================= =======================
 clock pin      registers SS (ps)                 FF (ps)
 ============== ========= ======================= =======================
-``clk_prof``   18,244    541.4 to 596.1 (54.7)   330.9 to 373.3 (42.5)
-``clk_cfg``    365       394.4 to 400.3 (5.9)    227.9 to 231.6 (3.8)
-``clk_trc0``   5,545     227.0 to 248.8 (21.9)   137.7 to 151.8 (14.1)
-``clk_trc1``   5,545     230.4 to 247.9 (17.4)   139.7 to 153.8 (14.1)
-``clk_trc2``   5,545     230.9 to 250.3 (19.5)   139.7 to 153.9 (14.1)
-``clk_trc3``   5,545     231.5 to 249.6 (18.1)   140.2 to 154.3 (14.1)
-``clk_trc4``   5,545     226.0 to 246.4 (20.4)   137.3 to 151.4 (14.1)
-``clk_trc5``   5,545     226.2 to 249.2 (23.0)   137.3 to 151.5 (14.1)
-``clk_trc6``   5,545     231.2 to 252.6 (21.4)   139.8 to 154.0 (14.1)
-``clk_trc7``   5,545     231.6 to 249.2 (17.6)   140.3 to 154.4 (14.1)
+``clk_prof``   18,244    544.4 to 591.8 (47.3)   335.2 to 368.2 (33.0)
+``clk_cfg``    373       382.9 to 391.7 (8.8)    219.6 to 225.6 (6.0)
+``clk_trc0``   5,545     232.0 to 253.5 (21.5)   140.2 to 154.3 (14.1)
+``clk_trc1``   5,545     230.2 to 248.5 (18.3)   139.6 to 153.8 (14.1)
+``clk_trc2``   5,545     232.0 to 250.8 (18.8)   140.3 to 154.5 (14.1)
+``clk_trc3``   5,545     226.0 to 245.9 (19.9)   137.2 to 151.4 (14.1)
+``clk_trc4``   5,545     230.1 to 250.6 (20.5)   139.5 to 153.6 (14.1)
+``clk_trc5``   5,545     226.2 to 249.7 (23.5)   137.3 to 151.5 (14.1)
+``clk_trc6``   5,545     231.3 to 251.1 (19.8)   140.0 to 154.1 (14.1)
+``clk_trc7``   5,545     226.2 to 243.8 (17.6)   137.4 to 151.6 (14.1)
 ============== ========= ======================= =======================
 
 Skew is in parentheses. ``clk_cfg`` has no pin and its figures count from
@@ -258,7 +258,7 @@ figure is within the targets of *Quiraing-HPP specification* (650 ps for
 ``clk_prof``, 450 ps for ``clk_cfg`` and 380 ps for each ``clk_trcK``), and
 *clk_prof trunk plan* breaks ``clk_prof`` down by trunk gate.
 
-The timing views of T25 carry the same insertion as ``min_clock_tree_path``
+The timing views of T26 carry the same insertion as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin. The table gives the rising
 edge at an input transition of 20 ps (``make view-latency``), and the views
 hold the range from 0 to 319 ps.
@@ -266,21 +266,21 @@ hold the range from 0 to 319 ps.
 ============== ============= ============= ============= =============
 view pin       SS min (ps)   SS max (ps)   FF min (ps)   FF max (ps)
 ============== ============= ============= ============= =============
-``clk_prof``   23.5          598.6         15.3          377.6
-``clk_trc0``   212.3         243.7         132.1         152.5
-``clk_trc1``   216.6         245.2         134.4         154.8
-``clk_trc2``   217.3         246.6         134.6         154.9
-``clk_trc3``   217.6         246.4         134.8         155.3
-``clk_trc4``   212.4         242.4         132.1         152.5
-``clk_trc5``   212.3         244.8         132.0         152.5
-``clk_trc6``   217.3         249.0         134.6         154.9
-``clk_trc7``   217.7         246.5         134.9         155.4
+``clk_prof``   24.2          593.6         15.7          373.1
+``clk_trc0``   217.3         249.0         134.6         155.0
+``clk_trc1``   216.4         245.0         134.3         154.7
+``clk_trc2``   217.5         246.4         134.8         155.2
+``clk_trc3``   212.2         242.0         131.9         152.4
+``clk_trc4``   216.3         246.4         134.3         154.6
+``clk_trc5``   212.2         245.4         132.0         152.4
+``clk_trc6``   217.5         247.1         134.7         155.1
+``clk_trc7``   212.4         241.1         132.2         152.6
 ============== ============= ============= ============= =============
 
 Note that the minimum at ``clk_prof`` is set by the divider's toggle
-register, which is clocked at the root ahead of the tree (33.8 ps at SS in
+register, which is clocked at the root ahead of the tree (34.6 ps at SS in
 the clock report, which does not count it as a sink). The earliest leaf of
-the tree is at 541.4 ps. A chip tree that balanced on the minimum would
+the tree is at 544.4 ps. A chip tree that balanced on the minimum would
 be off by about 520 ps, so the maximum, or the report's leaf range, is the
 figure to balance against.
 
@@ -437,21 +437,21 @@ chain n  flops                                          shift clock             
 2K       partition K, trace side                        ``clk_trcK``                 5,362    no
 2K+1     partition K, read side                         ``clk_prof``                 112      no
 16+K     top's retire registers for core K              ``clk_trcK``                 183      yes
-24       ``clk_cfg`` registers and the AXI4-Lite slave  ``clk_prof`` through bypass  343      yes
-25       top's ``clk_prof`` registers                   ``clk_prof``                 2,475    yes
-26       top's ``clk_prof`` registers                   ``clk_prof``                 2,471    yes
-27       top's ``clk_prof`` registers                   ``clk_prof``                 2,478    no
-28       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
+24       ``clk_cfg`` registers and the AXI4-Lite slave  ``clk_prof`` through bypass  351      yes
+25       top's ``clk_prof`` registers                   ``clk_prof``                 2,473    yes
+26       top's ``clk_prof`` registers                   ``clk_prof``                 2,479    yes
+27       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
+28       top's ``clk_prof`` registers                   ``clk_prof``                 2,472    no
 29       top's ``clk_prof`` registers                   ``clk_prof``                 2,479    yes
-30       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
+30       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
 31       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
 ======== ============================================== ============================ ======== =========
 
-K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T25. A
+K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T26. A
 full load takes 5,362 shifts, 26.8 us at 5 ns. ``make scan-flush`` shifted
-every chain of T25 at its reported length, in both orders of the clock edges
-(*Scan chains*). Flat timing of T25 in shift mode shows +1534.8 ps of setup
-slack at SS and +3.2 ps of hold slack at FF (``make flat-timing``).
+every chain of T26 at its reported length, in both orders of the clock edges
+(*Scan chains*). Flat timing of T26 in shift mode shows +1535.0 ps of setup
+slack at SS and +1.8 ps of hold slack at FF (``make flat-timing``).
 
 Only shift is timed and simulated. Capture (``test_mode`` at 1 and
 ``scan_en`` at 0) has no constraints and was not simulated, and ``scan_en``
@@ -467,10 +467,10 @@ Timing
 +========================================+====================+====================+========================================+
 | partition, every mode and corner       | +10.2 ps           | +11.5 ps           | partition's release run at cbb2d0a     |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views, flow   | +11.62 ps          | +7.44 ps           | ECO log of T25                         |
+| top with the partition's views, flow   | +11.58 ps          | +7.46 ps           | ECO log of T26                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| flat across both levels, functional    | +5.2 ps            | +3.2 ps            | ``make flat-timing`` on T25            |
+| flat across both levels, functional    | +6.6 ps            | +1.8 ps            | ``make flat-timing`` on T26            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views,        | +4.6 ps            | +7.3 ps            | top's release run at a979997 on T25    |
 | sign-off, functional                   |                    |                    |                                        |
@@ -491,8 +491,8 @@ constraints, which are part of the repository. On a clean checkout of
 d345ad0 with an empty build folder, the partition took 3 minutes and the
 top 11 more, and both layouts came out byte for byte as P6 and T23
 (runs/handoff.txt). The release clone of 1.1 built both levels from an empty
-build folder at e24554d in the same way, and its P6 and T25 are byte for byte
-those of the working build. ``make handoff`` was not run again on them.
+build folder at e24554d in the same way, and its P6 and T25 were byte for byte
+those of the working build then. ``make handoff`` was not run again on them.
 
 +--------------+-----------------------------------------------+----------------------------------------------+
 | View         | Partition                                     | Top                                          |
@@ -607,11 +607,11 @@ These weaknesses are known and were not mended:
   826.45 ps at each. The partition's trace paths therefore have about 6.5 ps
   in hand at SS by the timer of the layout (the whole sign-off run at
   790075e measured +13.6 ps).
-* Flat hold at FF is +3.2 ps in both modes (T25), although the top's own
+* Flat hold at FF is +1.8 ps in both modes (T26), although the top's own
   repair aims at a hold margin of 5 ps against its own extraction.
-* In T25 the repair on the global routes found 14,694 nets into or over the
+* In T26 the repair on the global routes found 14,459 nets into or over the
   partitions and register files that needed sharper edges, and inserted
-  15,200 buffers in 13,857 nets (route log), where the same step in T18
+  14,114 buffers in 13,478 nets (route log), where the same step in T18
   buffered 4 nets. The top's cells grew with it. No limit of the design
   asks for these buffers. The layout tool's warning names them as its own
   crosstalk buffering, which it does on global-route estimates only (``make

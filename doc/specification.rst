@@ -26,7 +26,7 @@ Levels and instances
 +=================+==============+============================+==========+===============================+=========================+=============================+
 | Trace partition | ``hpp_part`` | ``u_part0`` .. ``u_part7`` | M1 to M6 | 35,000 cells                  | 36,744 (P2)             | 42,707 (P6)                 |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
-| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 133,612 of its own (T25)    |
+| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 135,923 of its own (T26)    |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
 
 The eight partitions are one hardened layout placed eight times. Partition k
@@ -50,7 +50,7 @@ Cells and area by unit
 
 The tables count the standard cells of each RTL unit and their area in the
 synthesized netlist and in the routed one, from ``make unit-cells`` on the
-final layouts, P6 and T25. Registers and the cells that the RTL names count
+final layouts, P6 and T26. Registers and the cells that the RTL names count
 to the unit in their name. Synthesis leaves the other cells unnamed, and so
 does the layout with its buffers, so each of these counts to the unit whose
 registers its output reaches first, or whose registers drive it where its
@@ -90,45 +90,45 @@ Top:
 unit                                   copies synthesized synthesized routed      routed
                                               cells       area        cells       area
 ====================================== ====== =========== =========== =========== ===========
-``g_bank[*].u_bank`` without the owed  8      24,941      3,424.4     34,094      4,502.8
+``g_bank[*].u_bank`` without the owed  8      25,198      3,438.7     34,378      4,519.0
 counts
-``g_bank[*].u_bank.u_owed``            8      23,534      2,914.6     28,900      3,644.7
-``g_ingress[*].u_ingress``             8      15,560      2,335.5     20,641      3,118.5
-``u_topk``                             1      6,917       1,023.3     8,835       1,338.4
-``u_export``                           1      4,596       757.2       6,850       1,050.5
-``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,792       1,029.3
-``u_activity``                         1      2,737       465.5       3,933       633.2
-``u_axil``                             1      1,606       228.1       3,763       438.6
-``g_chain[*].u_stage``                 4      1,439       237.2       3,002       413.4
-``g_bank[*].u_arb``                    8      404         48.4        551         65.6
-``u_sweep``                            1      126         16.7        287         31.7
-clock divider, trunk gates, reset      18     41          7.9         91          12.9
+``g_bank[*].u_bank.u_owed``            8      23,081      2,873.3     28,634      3,609.4
+``g_ingress[*].u_ingress``             8      15,447      2,338.4     21,109      3,161.1
+``u_topk``                             1      7,563       1,038.8     9,299       1,333.3
+``u_export``                           1      5,442       772.6       6,949       1,005.3
+``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,897       1,031.8
+``u_activity``                         1      2,825       470.9       4,777       705.1
+``u_axil``                             1      1,680       237.6       4,035       463.3
+``g_chain[*].u_stage``                 4      1,524       244.0       3,006       413.1
+``g_bank[*].u_arb``                    8      426         50.3        542         65.9
+``u_sweep``                            1      122         16.7        420         42.6
+clock divider, trunk gates, reset      18     41          7.9         102         14.9
 synchronizers and own registers
-clock tree                             \-     0           0           1,147       315.2
+clock tree                             \-     0           0           1,033       273.5
 taps and end caps                      \-     0           0           13,461      392.5
-between ports and macro pins only      \-     37          2.7         265         23.1
-total                                  \-     84,914      11,956.7    133,612     17,010.3
+between ports and macro pins only      \-     37          2.7         281         23.9
+total                                  \-     86,362      11,987.0    135,923     17,054.8
 ====================================== ====== =========== =========== =========== ===========
 
-The top's own logic is 84,914 synthesized cells against the estimate of
+The top's own logic is 86,362 synthesized cells against the estimate of
 30,000, which was made before the decay and the ingress buffers were sized.
 Two kinds of register make most of the difference. The owed-halvings counts
 are 4 bits for each of the 128 sets of a bank, 4,096 registers in all, and
-their own row holds about 2,940 synthesized cells a bank. Their 128-to-1 read
+their own row holds about 2,890 synthesized cells a bank. Their 128-to-1 read
 muxes feed bank registers, so the bank row counts them. The ingress buffers
 hold five 80-bit records a core (``BUFFER_DEPTH``), 3,200 registers in all,
 which is most of the ingress row. A derivative
 can scale the bank and owed rows with its sets, the ingress row with its
 buffer depth and the retire row with its cores.
 
-In the layout of T25 the top grows by 57% in cells and 42% in area. The
-retire ports grow 2.6 times, mostly in hold buffers, because an input that
+In the layout of T26 the top grows by 57% in cells and 42% in area. The
+retire ports grow 2.7 times, mostly in hold buffers, because an input that
 may change at the clock edge (minimum delay 0) reaches registers whose clock
-arrives 226 to 253 ps after it at SS (``make clock-report`` on T25). The
+arrives 226 to 254 ps after it at SS (``make clock-report`` on T26). The
 partition's retire input gains its 530 hold buffers in P6 for the same
-reason. In T25 the AXI4-Lite slave gains about 2,160 repair buffers, and the
-repair on the global routes inserts 15,200 buffers over the whole top (route
-log of T25, *Quiraing-HPP integration*, section Known weaknesses).
+reason. In T26 the AXI4-Lite slave gains about 2,360 repair buffers, and the
+repair on the global routes inserts 14,114 buffers over the whole top (route
+log of T26, *Quiraing-HPP integration*, section Known weaknesses).
 
 
 Clocks
@@ -982,7 +982,7 @@ routed partition. With repair priced for speed the routed partition grew to
 71% of the rows of the 92.88 um outline (run P5), so the growth was measured
 again on the routed partition of run P6, whose repairs give spare slack back
 as area. The figures below come from the routed layouts of runs P6
-(partition, 65.8% of its rows) and T25 (top) of *Runs*.
+(partition, 65.8% of its rows) and T26 (top) of *Runs*.
 
 +----------------------------+----------------+-------------------------+--------------------------------------+
 | Item                       | First estimate | Measured                | Derivation                           |

@@ -11,7 +11,7 @@ root. This plan was made before the tree was built. In the plan sections
 (Trunk and taps, Gates, Enable timing and Other clocks) the latencies are
 targets and the positions are estimates from the first floorplan (a die of
 about 540 x 310 um with the spine from y = 117 um to y = 192 um). The
-measured figures in the later sections are from run T25 unless another run
+measured figures in the later sections are from run T26 unless another run
 is named.
 
 
@@ -134,18 +134,18 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T25, timed flat across both levels with each level's extracted parasitics,
+T26, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
 Leaf figures are the mid-point of the early and late arrival at each
 register's clock pin, the partitions' registers included.
 
-Every target is met at both corners. The leaves sit 11 to 66 ps later than
+Every target is met at both corners. The leaves sit 14 to 62 ps later than
 the first target of 530 ps, because the trunk was cut into pieces of at most
 60 um to make it scale with the corner (taps at 315 to 331 ps at SS in run
 T14, against 250 ps), and the branches are padded towards the latest one.
-``clk_cfg`` measured 394 to 400 ps at SS and 228 to 232 ps at FF, and each
-``clk_trcK`` 226 to 253 ps at SS, within their targets. Of the 18,244
+``clk_cfg`` measured 383 to 392 ps at SS and 220 to 226 ps at FF, and each
+``clk_trcK`` 226 to 254 ps at SS, within their targets. Of the 18,244
 ``clk_prof`` registers, 17,281 (94.7%) sit behind trunk gates, and no cell
 is SLVT.
 
@@ -181,165 +181,165 @@ is SLVT.
      - 530
      - 60
      - -
-     - 555 to 586
-     - 31
+     - 551 to 585
+     - 34
      - -
-     - 339 to 362
-     - 23
+     - 335 to 362
+     - 27
    * - tracker and export
      - west region
      - 250
      - 530
      - 60
-     - 368
-     - 557 to 583
-     - 26
-     - 223
-     - 339 to 360
-     - 20
+     - 395
+     - 574 to 584
+     - 10
+     - 239
+     - 347 to 356
+     - 10
    * - partition 0
      - column 0
      - 250
      - 530
      - 60
-     - 351
-     - 565 to 576
-     - 11
-     - 213
-     - 338 to 351
-     - 12
+     - 354
+     - 556 to 589
+     - 34
+     - 215
+     - 339 to 361
+     - 23
    * - partition 4
      - column 0
      - 250
      - 530
      - 60
-     - 373
-     - 549 to 589
-     - 39
-     - 226
-     - 331 to 359
-     - 28
+     - 354
+     - 555 to 574
+     - 20
+     - 215
+     - 336 to 351
+     - 14
    * - bank pair 0
      - column 0
      - 250
      - 530
      - 60
-     - 351
-     - 553 to 572
-     - 18
-     - 213
-     - 335 to 348
-     - 13
+     - 354
+     - 570 to 584
+     - 15
+     - 215
+     - 344 to 355
+     - 12
    * - partition 1
      - column 1
      - 250
      - 530
      - 60
-     - 388
-     - 557 to 574
-     - 17
-     - 239
-     - 338 to 351
-     - 13
+     - 401
+     - 565 to 588
+     - 24
+     - 245
+     - 342 to 358
+     - 16
    * - partition 5
      - column 1
      - 250
      - 530
      - 60
-     - 375
-     - 555 to 571
-     - 16
-     - 230
-     - 338 to 350
+     - 403
+     - 576 to 592
+     - 15
+     - 246
+     - 348 to 360
      - 12
    * - bank pair 1
      - column 1
      - 250
      - 530
      - 60
-     - 352
-     - 556 to 574
-     - 18
-     - 216
-     - 336 to 352
-     - 16
+     - 378
+     - 570 to 579
+     - 9
+     - 231
+     - 344 to 354
+     - 9
    * - partition 2
      - column 2
      - 250
      - 530
      - 60
-     - 420
-     - 575 to 584
-     - 9
-     - 258
-     - 350 to 357
-     - 6
+     - 400
+     - 562 to 575
+     - 13
+     - 246
+     - 341 to 350
+     - 10
    * - partition 6
      - column 2
      - 250
      - 530
      - 60
-     - 414
-     - 573 to 588
-     - 15
-     - 254
-     - 347 to 359
-     - 12
+     - 395
+     - 562 to 569
+     - 7
+     - 243
+     - 341 to 346
+     - 5
    * - bank pair 2
      - column 2
      - 250
      - 530
      - 60
-     - 390
-     - 576 to 594
-     - 18
-     - 240
-     - 350 to 365
-     - 16
+     - 369
+     - 559 to 583
+     - 24
+     - 229
+     - 338 to 358
+     - 20
    * - partition 3
      - column 3
      - 250
      - 530
      - 60
-     - 330
-     - 541 to 574
-     - 32
-     - 209
-     - 337 to 358
-     - 20
+     - 359
+     - 544 to 571
+     - 27
+     - 226
+     - 338 to 357
+     - 19
    * - partition 7
      - column 3
      - 250
      - 530
      - 60
-     - 393
-     - 574 to 591
-     - 16
-     - 247
-     - 354 to 366
-     - 13
+     - 359
+     - 556 to 578
+     - 22
+     - 226
+     - 346 to 364
+     - 18
    * - bank pair 3
      - column 3
      - 250
      - 530
      - 60
-     - 336
-     - 564 to 596
-     - 32
-     - 212
-     - 350 to 373
-     - 24
+     - 340
+     - 557 to 585
+     - 28
+     - 215
+     - 343 to 368
+     - 25
    * - whole block
      - all regions
      - 250
      - 530
      - 120
      - -
-     - 541 to 596
-     - 55
+     - 544 to 592
+     - 47
      - -
-     - 331 to 373
-     - 42
+     - 335 to 368
+     - 33
 
 The ungated region's leaves sit in the west region and in every column, so
 its skew is measured over all of them. The whole-block skew is taken over
@@ -374,14 +374,15 @@ at 713 ps, padded every other branch by 25 to 80 ps, and left the leaves at
 up to 666 ps against the 650 ps target, with the region means 57 ps apart.
 Less the pads that it added, they were about 27 ps apart. The branches are now balanced
 after routing, on the extracted wires in the ECO stage, and a branch gets
-only the whole pads that keep it at or below the latest one. In run T25 the
-extracted branch means came within 25 ps of each other, and this balance
-added one pad to a single branch, that of the gate of bank pair 2. The
-Branch pads column of the gate table below counts only the pads of the tree
-stage's balance (``branch_pad_*`` in the netlist), so that gate has one pad
-more than the column gives.
+only the whole pads that keep it at or below the latest one. In run T26 the
+extracted branch means came within 28.3 ps of each other (595.4 to 623.7 ps
+at SS in the ECO log), and this balance added one pad to each of four
+branches, those of the gates of bank pair 0, partitions 0 and 5 and the
+tracker and export. The Branch pads column of the gate table below counts
+only the pads of the tree stage's balance (``branch_pad_*`` in the netlist),
+so these four gates have one pad more than the column gives.
 
-``clk_cfg`` also came about 60 ps earlier between T19 and T25. Synthesis
+``clk_cfg`` also came about 70 ps earlier between T19 and T26. Synthesis
 renames the inverter and the bypass mux between the toggle and the output
 buffer, so the move of the divider's cells to the root missed them, and in run
 T19 the mux drove 3.8 fF of wire to the output buffer. Both are now placed at
@@ -390,46 +391,46 @@ modes, are LVT cells of the same size.
 
 Each gate's enable is checked as a clock-gating setup and hold check at the
 ICG's enable pin. The table gives the gate arrival and that slack in the
-functional mode of run T25, from flat sessions of one corner each with both
+functional mode of run T26, from flat sessions of one corner each with both
 levels' extracted parasitics. The gate arrival is the tap column of the
 clock report (``build/flat/clock_ss.txt`` and ``clock_ff.txt``), rounded to
 whole ps with a half going to the even figure, as in the region table.
-Partition 1's gate reads 388.5 ps at SS and partition 2's 257.5 ps at FF
-there, which both tables give as 388 and 258.
+Partition 5's gate reads 245.5 ps at FF there, which both tables give as
+246.
 
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
 +====================+=================+=================+=================+=============+===============+==============+===============+==============+
-| bank pair 0        | 351             | 213             | 1               | 1           | 61.7          | 451.5        | 386.4         | 254.3        |
+| bank pair 0        | 354             | 215             | 1               | 0           | 58.1          | 435.2        | 396.9         | 242.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 1        | 352             | 216             | 1               | 1           | 66.1          | 440.9        | 395.4         | 238.7        |
+| bank pair 1        | 378             | 231             | 1               | 2           | 63.3          | 432.1        | 393.4         | 236.5        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 2        | 390             | 240             | 1               | 2           | 66.9          | 419.6        | 414.4         | 221.6        |
+| bank pair 2        | 369             | 229             | 1               | 2           | 67.8          | 416.2        | 411.3         | 220.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| bank pair 3        | 336             | 212             | 1               | 1           | 39.6          | 467.0        | 386.2         | 256.7        |
+| bank pair 3        | 340             | 215             | 1               | 1           | 53.2          | 461.5        | 394.4         | 254.8        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 0        | 351             | 213             | 1               | 1           | 81.8          | 394.3        | 400.0         | 212.2        |
+| partition 0        | 354             | 215             | 1               | 0           | 114.3         | 397.3        | 414.3         | 212.0        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 1        | 388             | 239             | 3               | 1           | 113.7         | 424.6        | 429.5         | 224.4        |
+| partition 1        | 401             | 245             | 2               | 2           | 126.5         | 404.7        | 423.0         | 212.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 2        | 420             | 258             | 2               | 3           | 82.3          | 393.0        | 424.0         | 204.3        |
+| partition 2        | 400             | 246             | 2               | 2           | 81.2          | 408.4        | 423.9         | 213.4        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 3        | 330             | 209             | 2               | 0           | 101.5         | 420.6        | 411.1         | 226.8        |
+| partition 3        | 359             | 226             | 2               | 1           | 98.6          | 395.9        | 402.6         | 212.8        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 4        | 373             | 226             | 2               | 1           | 104.2         | 352.6        | 409.3         | 190.4        |
+| partition 4        | 354             | 215             | 1               | 1           | 89.0          | 376.9        | 403.6         | 200.0        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 5        | 375             | 230             | 2               | 1           | 155.6         | 407.2        | 451.8         | 223.1        |
+| partition 5        | 403             | 246             | 1               | 2           | 132.9         | 358.1        | 424.1         | 192.3        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 6        | 414             | 254             | 2               | 3           | 86.7          | 379.1        | 423.3         | 205.7        |
+| partition 6        | 395             | 243             | 2               | 2           | 112.3         | 384.6        | 413.1         | 201.9        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| partition 7        | 393             | 247             | 4               | 1           | 130.9         | 345.6        | 430.2         | 183.1        |
+| partition 7        | 359             | 226             | 2               | 1           | 77.2          | 389.2        | 392.7         | 209.1        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
-| tracker and export | 368             | 223             | 1               | 2           | 104.1         | 391.5        | 410.4         | 182.1        |
+| tracker and export | 395             | 239             | 1               | 2           | 128.5         | 321.7        | 425.9         | 167.2        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 
-At SS the worst setup paths of the pair gates start at the owed-count
-registers of a bank, and for bank pair 3 at an ingress head request. Those
-of the other gates start at the activity hold counter, at the ingress buffer
-count of the gated core or, for partition 6, at the partition's read
-pointer. Every check passes, setup with 39 ps or more at SS and hold with
-182 ps or more at FF.
+At SS the worst setup paths of bank pairs 0 and 2 start at the owed-count
+registers of a bank, and those of bank pairs 1 and 3 at an ingress head
+request. For the tracker and export the worst path starts at the sweep tick,
+for partition 2 at the ingress buffer count of its core, and for the other
+partition gates at the activity hold counter. Every check passes, setup with
+53 ps or more at SS and hold with 167 ps or more at FF.

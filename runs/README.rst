@@ -84,7 +84,7 @@ T22   top     route+ECO    func  +11.9     0         +7.7 (FF)   n/a       0    
 T23   top     route+ECO    func  +7.9      0         +7.5 (FF)   n/a       0     136,527 16,720.4   71%       records/top_branch_balance.rst
 T24   top     route+ECO    func  +12.0     0         +7.6 (FF)   n/a       0     133,375 16,599.3   71%       records/reset_mend.rst
 T25   top     route+ECO    func  +11.6     0         +7.4 (FF)   n/a       0     133,636 16,617.8   71%       records/reset_mend.rst
-T26   top     route+ECO    func  +9.9      0         +7.5 (FF)   n/a       0     135,947 16,662.2   71%       records/seed_handshake.rst
+T26   top     route+ECO    func  +11.6     0         +7.5 (FF)   n/a       0     135,947 16,662.2   71%       records/seed_handshake.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========== ========= ===================================
 
 The layouts of P5 and T18 were rebuilt from commit 03bb3f0 with 8 layout

@@ -74,7 +74,7 @@ final layouts (T25 at a979997, T26 at ce2221c):
 ==================================== ============== ==============
 figure                               T25            T26
 ==================================== ============== ==============
-setup WNS at SS, flow extraction     +11.62 ps      +9.95 ps
+setup WNS at SS, flow extraction     +11.62 ps      +11.58 ps
 hold WNS at FF, flow extraction      +7.44 ps       +7.46 ps
 instances                            133,636        135,947
 crosstalk repair buffers             15,200         14,114
