@@ -624,3 +624,15 @@ These weaknesses are known and were not mended:
 * In CI the routed top is judged by flat timing, the equivalence proof and
   the router's reports, not by sign-off's timing audits, which took 160
   minutes at the top on T18 (run at e6b9bd1).
+* The slave takes any low ``STATUS[K]`` as partition K's sign that it has
+  seen its enable, and the queue flush of ``rst_prof_n`` or ``rst_trcK_n``
+  also holds ``st_drained`` low. If such a flush starts after an enable rose
+  and before the partition has seen it, and the enable is cleared
+  meanwhile, the slave takes the flush for the partition's answer. A
+  partition on a slow trace clock whose flush ends just as the enable's last
+  cycle passes its synchronizer can then take lanes while it shows drained,
+  and a ``HASH_SEED`` written meanwhile can reach the partitions before those
+  lanes are hashed. The race is found by reasoning and is not tested.
+* ``STATUS[K]`` can read 1 while partition K's enable is up and not yet seen
+  by the partition. Software that clears an enable and polls ``STATUS`` at
+  once should first wait a few trace cycles of the slowest core.

@@ -872,7 +872,9 @@ The copy is loaded only while the slave is out of reset, no enable is up or
 owed, the registers ask for none, and every partition shows drained. At that
 point no partition holds an enable in its synchronizer or a lane that is not
 yet hashed, at any ``clk_trc`` period and with a stopped clock, so the copy
-never changes under a partition that can hash. For example, with
+never changes under a partition that can hash. The one exception is a race
+with the queue flush of a reset, described in *Quiraing-HPP integration*,
+section Known weaknesses. For example, with
 ``PART_ENABLE[K]`` set and cleared two writes apart and core K on a 3 ns
 clock, partition K's enable stays up until its ``st_drained`` has been seen
 low, and the new seed follows only once K has drained. The performance

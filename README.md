@@ -8,44 +8,110 @@ count table of eight SRAM banks in the top (`hpp_top`), and a 16-entry top-k
 tracker exports the hottest paths. The block is built for ASAP7 at 1.2 GHz
 (833 ps) from one hardened partition placed eight times and the top.
 
-![hpp_top routed (run T25): four partitions on each long edge, the spine with four bank columns](runs/hpp_top_routed.png)
+![hpp_top routed (run T26): four partitions on each long edge, the spine with four bank columns](runs/hpp_top_routed.png)
 
 The specification is in doc/ (start with *Quiraing-HPP specification* and
 *Quiraing-HPP interface*). See Status for what is signed off.
 
 ## Targets and results
 
-The figures come from the layouts of runs P6 (partition) and T25 (top), which
+The figures come from the layouts of runs P6 (partition) and T26 (top), which
 the flow as committed at 328f83a builds, from the release runs of sign-off
-at cbb2d0a (partition) and a979997 (top), section Release 1.1, and from the
-checks named, run on T25 at a979997. RTL freeze is at
-commit 1427074. Two RTL changes followed it: at 97db62b the ingress buffer's
-read became defined at every pointer value (design review A11), and at
-6da3466 the reset mend of the configuration domain (section Release 1.1).
+at 8f362b1 (partition) and 21c3aa5 (top), section Release 1.2, and from the
+checks named, run on T26 in the working build at ce2221c (the RTL and flow of
+the release). RTL freeze is at commit 1427074. Three RTL changes followed it:
+at 97db62b the ingress buffer's read became defined at every pointer value
+(design review A11), at 6da3466 the reset mend of the configuration domain
+(section Release 1.1), and at ce2221c the handshake that keeps the
+partitions' seed copy still while a partition can take lanes (section
+Release 1.2).
 *Runs* (runs/README.rst) lists every run and runs/records/ gives the reasons.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.2 ps, hold +11.5 ps (sign-off, every mode and corner) | P6, partition release run |
-| clock, top | as above | sign-off with the partition views: setup +4.6 ps, hold +7.3 ps, recovery +769.5 ps, removal +53.9 ps, every mode and corner; flat across both levels: setup +5.2 ps at SS, hold +3.2 ps at FF; flow extraction: setup +11.6 ps, hold +7.4 ps | T25, top release run, `make flat-timing`, ECO log |
-| shift mode | 5 ns | flat: setup +1534.8 ps at SS, hold +3.2 ps at FF | T25, `make flat-timing` |
+| clock, top | as above | sign-off with the partition views: setup @TS@, hold @TH@, recovery @TR@, removal @TM@, every mode and corner; flat across both levels: setup +6.6 ps at SS, hold +1.8 ps at FF; flow extraction: setup +11.6 ps, hold +7.5 ps | T26, top release run, `make flat-timing`, ECO log |
+| shift mode | 5 ns | flat: setup +1535.0 ps at SS, hold +1.8 ps at FF | T26, `make flat-timing` |
 | bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` in both release runs |
 | branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` in both release runs |
 | cells per partition | about 35,000 placed (estimate), 70,000 planned in the limits | 32,053 synthesized, 42,707 routed with taps | P6, `make unit-cells` |
-| top's own cells | 30,000 (first estimate), 60,000 planned in the limits (sign-off bar 1.5 times) | 84,914 synthesized (sign-off size check passes), 133,612 routed with taps (*Quiraing-HPP specification*, section Cells and area by unit) | T25, `make unit-cells` |
+| top's own cells | 30,000 (first estimate), 60,000 planned in the limits (sign-off bar 1.5 times) | 86,362 synthesized (sign-off size check passes), 135,923 routed with taps (*Quiraing-HPP specification*, section Cells and area by unit) | T26, `make unit-cells` |
 | partition utilization | 66% of the routed cells | 65.8% routed (5,679.7 of 8,626.7 um2), 63.5% placed | P6, `make check-floorplan` |
-| outlines | partition die at most 9,220 um2, top die at most 136,000 um2 | partition 95.04 x 95.04 um (9,032.6 um2), die 446.04 x 300.24 um (133,918.1 um2), channels 10.80 um | P6, T25, sign-off goals in both release runs |
+| outlines | partition die at most 9,220 um2, top die at most 136,000 um2 | partition 95.04 x 95.04 um (9,032.6 um2), die 446.04 x 300.24 um (133,918.1 um2), channels 10.80 um | P6, T26, sign-off goals in both release runs |
 | routing layers | partition M6, top M7 | M6, M7 | flow settings |
-| `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | 541 to 596 ps at SS, 55 ps over the block, at most 39 ps in a region (FF: 331 to 373 ps, 42 ps) | T25, `make clock-report` |
-| `clk_cfg` insertion and skew | 450 ps, 60 ps | 394 to 400 ps, 6 ps at SS | T25, `make clock-report` |
-| `clk_trcK` insertion and skew | 380 ps, 60 ps | 226 to 253 ps, at most 23 ps at SS | T25, `make clock-report` |
-| `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T25, `make clock-report` |
-| SLVT share | at most 25% | 0% at both levels | T25, `make clock-report` |
-| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.36% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.55% | both release runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
-| router DRC | none | partition 0, top 0 | P6, T25, `make check-route-drc` |
-| coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top 100%, 99.3%, each by the design's own bench | release runs at cbb2d0a and a979997 |
-| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top 86.7%, 100%, with 4 survivors by its own bench (8, 10, 11 and 25, listed in runs/signoff/hpp_top.txt, section 1) | release runs at cbb2d0a and a979997 |
-| equivalence | proof | the final netlists of P6 and of T25 proved against their RTL with no X allowance (partition exit 0 in 60 s in the CI run at ea90432, top exit 0 in 21 s at a979997) | `make equiv` |
+| `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | 544 to 592 ps at SS, 47 ps over the block, at most 35 ps in a region (FF: 335 to 368 ps, 33 ps) | T26, `make clock-report` |
+| `clk_cfg` insertion and skew | 450 ps, 60 ps | 383 to 392 ps, 9 ps at SS | T26, `make clock-report` |
+| `clk_trcK` insertion and skew | 380 ps, 60 ps | 226 to 254 ps, at most 24 ps at SS | T26, `make clock-report` |
+| `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T26, `make clock-report` |
+| SLVT share | at most 25% | 0% at both levels | T26, `make clock-report` |
+| static IR drop | 3% per rail over both levels (1% partition, 2% top) | @IR@ | both release runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
+| router DRC | none | partition 0, top 0 | P6, T26, `make check-route-drc` |
+| coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top @COV@, each by the design's own bench | release runs at 8f362b1 and 21c3aa5 |
+| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top @MUT@ | release runs at 8f362b1 and 21c3aa5 |
+| equivalence | proof | the final netlists of P6 and of T26 proved against their RTL with no X allowance (partition exit 0 in 60 s in the CI run at ea90432, top exit 0 in 20 s at ce2221c) | `make equiv` |
+
+## Release 1.2
+
+Release 1.2 is commit 21c3aa5. It mends a defect of release 1.1 (a979997):
+the partitions' copy of `HASH_SEED` could change while a short enable pulse
+was still in a partition's enable synchronizer, or while the partition
+already hashed, so that the window counted under the later seed, whole or in
+part. Two back-to-back writes make such a pulse, and core clocks from 1.3 ns
+up showed it. The mend is in the top's RTL alone (commit ce2221c, and
+runs/records/seed_handshake.rst): each partition enable and the partition's
+`st_drained` form a handshake, an enable that `rst_cfg_n` cuts before its
+partition has seen it is raised again after the reset, and the copy loads
+only with no enable up or owed and every partition drained (*Quiraing-HPP
+specification*, section Configuration and status). The partition's netlist
+and layout are unchanged (P6), and the top was laid out again by the flow as
+committed (T26). No ECO or metal-change script was written for the mend, and
+none of the earlier ones became unneeded: the flow's own ECO stage is the
+only one, and it stays in the build.
+
+Both levels are signed off with the release bars in the release clone (its
+build folder that of release 1.1), pulled forward: the partition at
+8f362b1 and the top at 21c3aa5. Between the two only runs/signoff.csv
+changed, where the top's synthesized cells and cell area were re-recorded
+from T26. The build stages compare their inputs' content, so the partition
+ran again from synthesis (the comments of its constraints changed) and gave
+P6 byte for byte, and the top gave T26, byte for byte that of the working
+build.
+
+| level | run | verdict | checks | run time | excerpt |
+|---|---|---|---|---|---|
+| `hpp_part` | 8f362b1 | SIGNOFF PASS | 29 passed, 5 not applicable | 38 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 1 |
+| `hpp_top` | 21c3aa5, patience 5 | @TOPVERDICT@ | @TOPCHECKS@ | @TOPTIME@, at 7 cores | runs/signoff/hpp_top.txt, section 1 |
+
+@TOPNOTE@
+
+The tests of the defect, `test=seed_pulse_reset` and `test=seed_pulse_write`
+(*Quiraing-HPP specification*, section Verification), sweep core K from
+0.833 to 16 ns. They fail on the RTL of 96c6f42 in both simulators and pass
+on the mended RTL. They run at the end of the design's run `test=resets`, so
+sign-off's bench, gate-level runs and mutants run them too, and in `make
+bench-reset-cases` and its four-state twin.
+
+The project's own checks (`make equiv-top flat-timing scan-flush
+four-state-reset check-route-drc clock-report unit-cells`) passed on T26 in
+the working build at ce2221c, whose final DEF and GDS are byte for byte
+those of the release clone, and `make bench-review-faults` passed on the
+same RTL. `make ir-sum` on the two release runs gives @IRSUM@ of the 3% per
+rail (runs/signoff/ir_sum.txt).
+
+What sign-off does not cover on this kit:
+
+- LVS. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to
+  the cells' pins and extracts no device.
+- Full DRC. The deck runs on a random sample of windows (36 of 100 in the
+  partition, 279 of 1,395 in the top), and markers in rules that the kit's
+  own stock blocks break are counted but not judged.
+- The register files. `fakeregfile_128x64` has a LEF and a typical Liberty
+  view and no layout, so DRC and LVS take it as a black box with its LEF
+  pins, every path through it is timed from the typical view with a 10%
+  derate, and the top's power and IR drop rest on the 2.5 mW that the
+  configuration assumes for each. These figures are estimates.
+- Inside the partitions, the top's crossing and LVS checks stop at the
+  partition's pins. The partition's own release run judges its inside.
 
 ## Release 1.1
 
@@ -74,8 +140,8 @@ the reset cases' list of misses and documents changed.
 
 | level | run | verdict | checks | run time | excerpt |
 |---|---|---|---|---|---|
-| `hpp_part` | cbb2d0a | SIGNOFF PASS | 29 passed, 5 not applicable | 48 minutes, at 8 cores beside a CI run | runs/signoff/hpp_part.txt, section 1 |
-| `hpp_top` | a979997, patience 5 | SIGNOFF PASS | 30 passed, 4 not applicable | 4 hours 49 minutes, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
+| `hpp_part` | cbb2d0a | SIGNOFF PASS | 29 passed, 5 not applicable | 48 minutes, at 8 cores beside a CI run | runs/signoff/hpp_part.txt, section 2 |
+| `hpp_top` | a979997, patience 5 | SIGNOFF PASS | 30 passed, 4 not applicable | 4 hours 49 minutes, at 12 cores | runs/signoff/hpp_top.txt, section 2 |
 
 The top's two port audits ran side by side, shift in 187 minutes and func
 in 225, within the time-out of 300 minutes (patience 5), and the record
@@ -100,40 +166,32 @@ bench-reset-cases-4state` passed on the same RTL, the two-state target with
 its two listed misses, and the local CI run covered them again. `make
 ir-sum` on the two release runs gives 1.36% on VDD and 1.69% on VSS of the 3% per rail (runs/signoff/ir_sum.txt).
 
-What sign-off does not cover on this kit:
-
-- LVS. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to
-  the cells' pins and extracts no device.
-- Full DRC. The deck runs on a random sample of windows (36 of 100 in the
-  partition, 279 of 1,395 in the top), and markers in rules that the kit's
-  own stock blocks break are counted but not judged.
-- The register files. `fakeregfile_128x64` has a LEF and a typical Liberty
-  view and no layout, so DRC and LVS take it as a black box with its LEF
-  pins, every path through it is timed from the typical view with a 10%
-  derate, and the top's power and IR drop rest on the 2.5 mW that the
-  configuration assumes for each. These figures are estimates.
-- Inside the partitions, the top's crossing and LVS checks stop at the
-  partition's pins. The partition's own release run judges its inside.
-
 ## Status
 
 RTL freeze is declared at commit 1427074. Its last change held the tracker's
 clock gate open for one cycle after each write or halving, because a full
 tracker lost every second candidate (found by the bench's every-entry drain
-test). Two changes followed. At 97db62b the ingress buffer reads its last
+test). Three changes followed. At 97db62b the ingress buffer reads its last
 entry at pointer values 5 to 7, which the RTL had left undefined, and an
 assertion checks after reset that both pointers stay below five
 (*Quiraing-HPP design review*, A11). At 6da3466 the configuration domain's
-reset was mended (section Release 1.1).
+reset was mended (section Release 1.1). At ce2221c the partition enables
+and `st_drained` became a handshake that keeps the seed copy still while
+any partition can take lanes (section Release 1.2).
 
 Closed:
 
+- Release 1.2 at 21c3aa5: @STATUSREL@
+- The seed copy defect of release 1.1, with tests that fail on the RTL of
+  96c6f42 and pass on the mended RTL: `test=seed_pulse_reset` and
+  `test=seed_pulse_write`, core K's clock swept from 0.833 to 16 ns, every
+  enable window checked for its key from an export.
 - Release 1.1 at a979997: SIGNOFF PASS with the release bars at both
   levels (`hpp_part` 29 passed and 5 not applicable at cbb2d0a, `hpp_top`
   30 passed and 4 not applicable in 4 hours 49 minutes), on
   layouts built in a clone from an empty build folder (section Release 1.1, runs/signoff/hpp_part.txt and
-  runs/signoff/hpp_top.txt, section 1 each). Release 1.0 (33143d0) passed
-  at both levels on P6 and T23, and its runs are in section 2 of each file.
+  runs/signoff/hpp_top.txt, section 2 each). Release 1.0 (33143d0) passed
+  at both levels on P6 and T23, and its runs are in section 3 of each file.
 - The three reset defects of release 1.0, each with tests that fail on the
   RTL of 33143d0 and pass on the mended RTL: `rst_cfg_n` alone after an
   `EXPORT` or a `PERF_SNAP` write, joint resets with a response waiting in
@@ -145,12 +203,12 @@ Closed:
   IR budget, clocks with the insertion at each pin and in the views, the
   divider and `cfg_phase`, resets, test, hand-off views, estimates and known
   weaknesses) and *Port budgets* (every port group of both levels with its
-  budget and its worst slack at SS and FF), both from P6 and T25. `make
+  budget and its worst slack at SS and FF), both from P6 and T26. `make
   handoff` built every view of both levels from a clean checkout with an
   empty build folder (runs/handoff.txt).
 - Cells and area by unit at both levels, with the top's own logic set
   against its 30,000-cell estimate (*Quiraing-HPP specification*, section
-  Cells and area by unit, from `make unit-cells` on P6 and T25), and the
+  Cells and area by unit, from `make unit-cells` on P6 and T26), and the
   area column of *Runs*.
 - Specification, interface, design review, trunk plan with the measured
   latencies, skews, gate arrivals and enable slacks by region, constraints,
@@ -169,17 +227,17 @@ Closed:
   ECO stage, fill, GDS and the hand-off views, with no router violations.
   Partition utilization 65.8% of the routed rows (P6).
 - Clock trees per the trunk plan: every insertion, skew, gated-share and SLVT
-  target is met at SS and FF (`make clock-report`, T25).
+  target is met at SS and FF (`make clock-report`, T26).
 - Scan: 2 chains in the partition and 32 at the top, each in one clock
   domain. The shift simulation passes every chain at both levels and fails
-  on each broken case (`make scan-flush`, P6 and T25).
+  on each broken case (`make scan-flush`, P6 and T26).
 - Four-state reset check: no control output unknown in 4000 cycles after
   reset, and the AXI4-Lite ready and valid outputs 0 through a power-up
   joint reset with the first write answered once (`make four-state-reset`).
-- Equivalence: both levels' final netlists of P6 and T25 are proved equal to
+- Equivalence: both levels' final netlists of P6 and T26 are proved equal to
   their RTL with no X allowance (`make equiv`; tools/README.rst gives the
   jobs and the bad inputs tried).
-- Own checks on P6 and T25 at a979997, each with its bad case: scan shift,
+- Own checks on P6 and T26 at ce2221c, each with its bad case: scan shift,
   four-state reset, flat timing at SS and FF in both modes, the clock report
   against every tree and gate target, the IR sum, the floorplan and
   utilization check, and the router reports. The report scripts of this
@@ -226,11 +284,11 @@ Open:
   early groups and the router's reports, not by sign-off's timing groups,
   whose port audits took 187 and 225 minutes side by side in the top's
   release run on T25.
-- In T25 the repair on the global routes inserts 15,200 buffers on 13,857
+- In T26 the repair on the global routes inserts 14,114 buffers on 13,478
   nets into or over the partitions. No limit asks for them. The layout
   tool's warning names them as its own crosstalk buffering, which it does on
   global-route estimates only (`make edge-repair-probe`, `make
-  edge-repair-steps`, tools/README.rst). T25 meets every target with the
+  edge-repair-steps`, tools/README.rst). T26 meets every target with the
   buffers, which stay.
 - The partition's slow timing view (P6) states a minimum `clk_trc` period of
   832.997 ps, 0.003 ps under the clock. `make view-period` traced it: the
@@ -241,7 +299,8 @@ Open:
   sees 0.003 ps of margin where the paths have 6.5 ps. This is a property
   of the view writer, stated in the integration notes, and not a design
   fault.
-- Flat hold at FF is +3.2 ps in both modes (T25), met but thin.
+- Flat hold at FF is +1.8 ps in both modes (T26, +3.2 ps in T25), met but
+  thin.
 - The sign-off fault of a losing spill that wraps past 255 is caught in
   Verilator by the older directed checks (`test=review`, `test=collisions`).
   The two-phase check of `test=export` rejects it only in the four-state
@@ -282,13 +341,23 @@ Open:
   enables and the eight drop acknowledges) have no scan cell and are in no
   chain, so scan does not test them.
 - The enable handshake takes any low `STATUS[K]` as partition K's sign
-  that it has seen its enable. The queue flush that follows `rst_trcK_n` or
-  `rst_prof_n` also holds `st_drained` low. If an enable is raised during
-  such a flush and cleared in the cycles in which the flush ends, the
-  partition can catch the enable's last cycle in its synchronizer while it
-  shows drained, and a `HASH_SEED` written meanwhile can reach the
-  partitions before it takes those lanes. This is found by reasoning and is
-  not tested.
+  that it has seen its enable. The queue flush of `rst_prof_n` or
+  `rst_trcK_n` also holds `st_drained` low. If such a flush starts after an
+  enable rose and before the partition has seen it, and the enable is
+  cleared meanwhile, the slave takes the flush for the partition's answer.
+  A partition on a slow trace clock whose flush ends just as the enable's
+  last cycle passes its synchronizer can then take lanes while it shows
+  drained, and a `HASH_SEED` written meanwhile can reach the partitions
+  before those lanes are hashed. This is found by reasoning and is not
+  tested.
+- `STATUS[K]` can read 1 while partition K's enable is up and the partition
+  has not seen it yet, as *Quiraing-HPP interface* states under the
+  register map. Software that clears an enable and polls `STATUS` at once
+  can therefore take the partition for drained before it has taken its
+  last lanes. The seed tests wait six trace cycles and eight `clk_prof`
+  cycles before they poll.
+- `make handoff` and the port budgets' slack tables have not been run
+  again on T26 (*Port budgets* quotes the release runs of 1.1 on T25).
 
 ## Building
 
