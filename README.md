@@ -252,8 +252,11 @@ Closed:
   scan shift and four-state reset checks, the reset cases in both
   simulators, and the report scripts' cases. One
   make runs these jobs, six at a time, each as soon as the files it reads
-  exist. `.ci/run` passed on a clean clone of ea90432 with an empty HOME in
-  1,671 s (28 minutes) beside the partition's release run, and on a clean
+  exist. `.ci/run` passed on a clean clone of 2bfa7cf (layouts P6 and T26)
+  with an empty HOME in 1,114 s (19 minutes), beside the top's release run,
+  which the kernel then stopped for want of memory (section Release 1.2). It
+  passed on a clean clone of ea90432 in 1,671 s beside the partition's
+  release run of 1.1, and on a clean
   clone of 73eaed1 (layouts P6 and T23) with nothing else running in 947 s
   (16 minutes). Times of the run at 73eaed1:
 
