@@ -1243,8 +1243,9 @@ an access in the first cycle after it ends, together with the others, from a
 random start state. A reset in each cycle of a transfer between clocks is
 not yet tested (*Quiraing-HPP design review*, S3).
 
-The configuration reset has directed tests of its own, which also run at the
-end of the design's runs ``test=axil``, ``test=export`` and ``test=resets``.
+The configuration reset and the seed copy have directed tests of their own,
+which also run at the end of the design's runs ``test=axil``,
+``test=export`` and ``test=resets``.
 An AXI4-Lite monitor counts every handshake and response, so a response
 without a request, a second response or a ready or valid output high in a
 reset fails the run.
@@ -1270,6 +1271,18 @@ reset fails the run.
 | ``power_joint``         | power-up through a joint reset with the trace resets released   |
 |                         | first, and the same first-cycle write, from eight random starts |
 |                         | (``make bench-reset-cases``) and in the four-state simulator    |
++-------------------------+-----------------------------------------------------------------+
+| ``seed_pulse_reset``    | ``rst_cfg_n`` alone while partition 2 keeps entries behind a    |
+|                         | stopped clock, then ``CTRL.enable`` set and cleared back to     |
+|                         | back for partition 5 as partition 2's drain ends, core 5 from   |
+|                         | 0.833 to 16 ns: the window counts under the seed from before    |
+|                         | the reset, and no other key is exported                         |
++-------------------------+-----------------------------------------------------------------+
+| ``seed_pulse_write``    | ``PART_ENABLE[5]`` set and cleared back to back around a        |
+|                         | ``HASH_SEED`` write, with and without partition 2 enabled, at   |
+|                         | four phases of core 5's cycle from 0.833 to 16 ns: the window   |
+|                         | counts under the earlier seed, the later one's key holds only   |
+|                         | the execution made under it                                     |
 +-------------------------+-----------------------------------------------------------------+
 
 In the two-state runs of ``power_joint`` the simulator applies an
