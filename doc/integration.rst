@@ -174,11 +174,11 @@ rail, and the chip's own drop up to those straps comes on top of the 3%.
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 | Level     | Budget | VDD                      | VSS                      | Source                                     |
 +===========+========+==========================+==========================+============================================+
-| partition | 1%     | 0.157% (1.10 mV)         | 0.144% (1.01 mV)         | partition's release run at cbb2d0a         |
+| partition | 1%     | 0.157% (1.10 mV)         | 0.144% (1.01 mV)         | partition's release run at 8f362b1         |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| top       | 2%     | 1.20% (8.39 mV)          | 1.55% (10.82 mV)         | top's release run at a979997 on T25        |
+| top       | 2%     | 1.20% (8.38 mV)          | 1.54% (10.79 mV)         | top's release run at 21c3aa5 on T26        |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| sum       | 3%     | 1.36% (9.49 mV)          | 1.69% (11.82 mV)         | ``make ir-sum`` on the two runs            |
+| sum       | 3%     | 1.35% (9.47 mV)          | 1.69% (11.79 mV)         | ``make ir-sum`` on the two runs            |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 
 The drop of the top rests on the power of its register files, which is an
@@ -190,7 +190,7 @@ Consumption
 +---------------------------+--------------------+-----------------------------------------------------+
 | Item                      | Power              | Source                                              |
 +===========================+====================+=====================================================+
-| one partition             | 7.755 mW           | partition's release run at cbb2d0a, workload run,   |
+| one partition             | 7.755 mW           | partition's release run at 8f362b1, workload run,   |
 |                           |                    | TT, functional mode                                 |
 +---------------------------+--------------------+-----------------------------------------------------+
 | one register file         | 2.5 mW (estimate)  | assumed by the top's sign-off (``macro_mw``), 40 mW |

@@ -44,7 +44,7 @@ Release 1.2).
 | `clk_trcK` insertion and skew | 380 ps, 60 ps | 226 to 254 ps, at most 24 ps at SS | T26, `make clock-report` |
 | `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T26, `make clock-report` |
 | SLVT share | at most 25% | 0% at both levels | T26, `make clock-report` |
-| static IR drop | 3% per rail over both levels (1% partition, 2% top) | @IR@ | both release runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
+| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.35% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.54% | both release runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
 | router DRC | none | partition 0, top 0 | P6, T26, `make check-route-drc` |
 | coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top @COV@, each by the design's own bench | release runs at 8f362b1 and 21c3aa5 |
 | mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top @MUT@ | release runs at 8f362b1 and 21c3aa5 |
@@ -95,7 +95,7 @@ The project's own checks (`make equiv-top flat-timing scan-flush
 four-state-reset check-route-drc clock-report unit-cells`) passed on T26 in
 the working build at ce2221c, whose final DEF and GDS are byte for byte
 those of the release clone, and `make bench-review-faults` passed on the
-same RTL. `make ir-sum` on the two release runs gives @IRSUM@ of the 3% per
+same RTL. `make ir-sum` on the two release runs gives 1.35% on VDD and 1.69% on VSS of the 3% per
 rail (runs/signoff/ir_sum.txt).
 
 What sign-off does not cover on this kit:
