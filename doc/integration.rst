@@ -13,11 +13,11 @@ budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P6
 for the partition and run T26 for the top, as listed in *Runs*, and the
-sign-off figures from the release runs of 1.1, the partition's at cbb2d0a
-and the top's at a979997 on T25 (SIGNOFF PASS; the top in 4 hours 49 minutes,
-its two port audits side by side in 187 and 225 minutes). The outputs
-are in runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt, section 1
-each (*Quiraing-HPP*, section Release 1.1).
+sign-off figures from the release runs of 1.2, the partition's at 8f362b1
+and the top's at 21c3aa5 on T26 (SIGNOFF PASS; the top in 3 hours 30
+minutes, its port audits ending 3 hours 20 minutes in). The outputs are in
+runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt, section 1 each
+(*Quiraing-HPP*, section Release 1.2).
 
 
 Outline and placement
@@ -196,7 +196,7 @@ Consumption
 | one register file         | 2.5 mW (estimate)  | assumed by the top's sign-off (``macro_mw``), 40 mW |
 |                           |                    | for the sixteen                                     |
 +---------------------------+--------------------+-----------------------------------------------------+
-| whole block               | 161.58 mW          | top's release run at a979997 on T25, which counts   |
+| whole block               | 160.96 mW          | top's release run at 21c3aa5 on T26, which counts   |
 |                           |                    | each partition with its own run's figure            |
 +---------------------------+--------------------+-----------------------------------------------------+
 
@@ -465,14 +465,14 @@ Timing
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | Check                                  | Setup, SS          | Hold, FF           | Source                                 |
 +========================================+====================+====================+========================================+
-| partition, every mode and corner       | +10.2 ps           | +11.5 ps           | partition's release run at cbb2d0a     |
+| partition, every mode and corner       | +10.2 ps           | +11.5 ps           | partition's release run at 8f362b1     |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views, flow   | +11.58 ps          | +7.46 ps           | ECO log of T26                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | flat across both levels, functional    | +6.6 ps            | +1.8 ps            | ``make flat-timing`` on T26            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views,        | +4.6 ps            | +7.3 ps            | top's release run at a979997 on T25    |
+| top with the partition's views,        | +5.9 ps            | +7.0 ps            | top's release run at 21c3aa5 on T26    |
 | sign-off, functional                   |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 
@@ -573,10 +573,10 @@ rules that the kit's stock blocks break too.
 
 =================================== ============================= ============================
 check                               partition, release run at     top, release run at
-                                    cbb2d0a on P6                 a979997 on T25
+                                    8f362b1 on P6                 21c3aa5 on T26
 =================================== ============================= ============================
 DRC windows checked                 36 of 100                     279 of 1,395                
-DRC markers not judged              21,647 in 11 rules            208,653 in 16 rules         
+DRC markers not judged              21,647 in 11 rules            208,911 in 17 rules         
 mutants caught by the own bench     28 of 30, 18 of 20            26 of 30, 20 of 20
 =================================== ============================= ============================
 

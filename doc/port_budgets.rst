@@ -71,8 +71,8 @@ Budgets are in ps for the functional mode, with the shift budget as a share
 of the 5000 ps shift period. Slack is the least over the group's pins in the
 functional mode, in ps. For an output it is the slack at the pin, and for an
 input that of the endpoints whose worst path starts at the pin. The
-partition's figures come from its release run at cbb2d0a on run P6, and the
-top's from its release run at a979997 on run T25, both read from the runs'
+partition's figures come from its release run at 8f362b1 on run P6, and the
+top's from its release run at 21c3aa5 on run T26, both read from the runs'
 endpoint tables by ``make port-slack``.
 
 .. list-table::
@@ -97,40 +97,40 @@ endpoint tables by ``make port-slack``.
      - 291, about 240 from pin to register, so the retire registers sit in
        the edge strip next to partition K
      - 65%
-     - +68.2
-     - +31.6
-     - +168.0
-     - +7.3
+     - +67.3
+     - +30.2
+     - +168.1
+     - +7.0
    * - top
      - ``axil_*`` in and out
      - ``clk_cfg``
      - 700, 700
      - 966 of the 1666 ps period, registers in the west region
      - 42%
-     - +535.6
-     - +96.4
-     - +752.9
-     - +38.1
+     - +519.9
+     - +98.3
+     - +737.0
+     - +38.7
    * - top
      - ``exp_ready`` in, ``exp_valid``, ``exp_data``, ``exp_last`` out
      - ``clk_prof``
      - 375, 375
      - 458, registers at the west edge
      - 45%
-     - +4.6
-     - +89.4
-     - +205.9
-     - +44.2
+     - +5.9
+     - +123.2
+     - +197.8
+     - +54.9
    * - top
      - ``cfg_phase`` out
      - ``clk_prof``
      - none, 375
      - 458, a leaf flop at the west edge
      - 45%
-     - +251.3
-     - +156.5
-     - +352.0
-     - +66.0
+     - +164.9
+     - +210.4
+     - +317.7
+     - +96.2
    * - top
      - ``scan_in``, ``scan_out``
      - clock of the chain
@@ -138,9 +138,9 @@ endpoint tables by ``make port-slack``.
      - 500, setup not timed in func
      - 40%
      - not timed
-     - +55.0
+     - +47.7
      - not timed
-     - +16.5
+     - +14.8
    * - top
      - ``rst_prof_n``, ``rst_cfg_n``, ``rst_trcK_n`` in
      - none
@@ -148,9 +148,9 @@ endpoint tables by ``make port-slack``.
      - 833 from the pin to the synchronizer, 583 from ``rst_trcK_n`` to
        partition K
      - 5000, 3500
-     - +368.0
+     - +505.5
      - removed
-     - +563.9
+     - +563.6
      - removed
    * - top
      - ``scan_en``, ``test_mode`` in
@@ -251,14 +251,13 @@ asynchronous rows the shift column gives the bound in ps, and their slack is
 against the bound. At the partition the worst setup slack of all, +10.2 ps,
 is the synchronous ``rst_prof_n`` into the credit counter, and the worst hold
 slack at a port, +13.9 ps at FF, is a retire input. At the top the export
-link is the tightest for setup, where ``exp_ready`` reaches the data register
-with +4.6 ps at SS, which is also the top's worst setup slack, and a retire
-input for hold, with +7.3 ps at FF, which is also the top's worst hold slack
-at FF in the functional mode.
+link is the tightest group for setup, with +5.9 ps at SS, and a retire input
+for hold, with +7.0 ps at FF, and these are also the top's worst setup and hold slack in the
+functional mode.
 
 In shift every group of the partition keeps at least +1260 ps of setup slack
-at SS (release run at cbb2d0a on P6), and every group of the top at least
-+1527 ps (release run at a979997 on T25), and hold is as in the functional
+at SS (release run at 8f362b1 on P6), and every group of the top at least
++1526 ps (release run at 21c3aa5 on T26), and hold is as in the functional
 mode (``make
 port-slack PORT_SLACK_MODE=shift`` on the same runs). ``scan_en`` and ``test_mode`` are held by case analysis
 in both modes, so no path from them is timed at either level, and the budget

@@ -30,7 +30,7 @@ Release 1.2).
 | target | limit | measured | run |
 |---|---|---|---|
 | clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.2 ps, hold +11.5 ps (sign-off, every mode and corner) | P6, partition release run |
-| clock, top | as above | sign-off with the partition views: setup @TS@, hold @TH@, recovery @TR@, removal @TM@, every mode and corner; flat across both levels: setup +6.6 ps at SS, hold +1.8 ps at FF; flow extraction: setup +11.6 ps, hold +7.5 ps | T26, top release run, `make flat-timing`, ECO log |
+| clock, top | as above | sign-off with the partition views: setup +5.9 ps, hold +7.0 ps, recovery +752.9 ps, removal +62.6 ps, every mode and corner; flat across both levels: setup +6.6 ps at SS, hold +1.8 ps at FF; flow extraction: setup +11.6 ps, hold +7.5 ps | T26, top release run, `make flat-timing`, ECO log |
 | shift mode | 5 ns | flat: setup +1535.0 ps at SS, hold +1.8 ps at FF | T26, `make flat-timing` |
 | bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` in both release runs |
 | branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` in both release runs |
@@ -46,8 +46,8 @@ Release 1.2).
 | SLVT share | at most 25% | 0% at both levels | T26, `make clock-report` |
 | static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.35% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.54% | both release runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
 | router DRC | none | partition 0, top 0 | P6, T26, `make check-route-drc` |
-| coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top @COV@, each by the design's own bench | release runs at 8f362b1 and 21c3aa5 |
-| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top @MUT@ | release runs at 8f362b1 and 21c3aa5 |
+| coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top 100%, 99.3%, each by the design's own bench | release runs at 8f362b1 and 21c3aa5 |
+| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top 86.7%, 100%, with 4 survivors by its own bench (8, 10, 11 and 25, listed in runs/signoff/hpp_top.txt, section 1) | release runs at 8f362b1 and 21c3aa5 |
 | equivalence | proof | the final netlists of P6 and of T26 proved against their RTL with no X allowance (partition exit 0 in 60 s in the CI run at ea90432, top exit 0 in 20 s at ce2221c) | `make equiv` |
 
 ## Release 1.2
@@ -80,9 +80,17 @@ build.
 | level | run | verdict | checks | run time | excerpt |
 |---|---|---|---|---|---|
 | `hpp_part` | 8f362b1 | SIGNOFF PASS | 29 passed, 5 not applicable | 38 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 1 |
-| `hpp_top` | 21c3aa5, patience 5 | @TOPVERDICT@ | @TOPCHECKS@ | @TOPTIME@, at 7 cores | runs/signoff/hpp_top.txt, section 1 |
+| `hpp_top` | 21c3aa5, patience 5 | SIGNOFF PASS | 30 passed, 4 not applicable | 3 hours 30 minutes, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
 
-@TOPNOTE@
+The top's run finished its port audits (clocks, sdc, constrained and
+exceptions) 3 hours 20 minutes in, within the time-out of 300 minutes
+(patience 5), and the record check found all 20 figures within 2% of
+runs/signoff.csv: setup +5.9 ps (`exp_ready` into the export's beat
+register at SS), hold +7.0 ps (a retire input at FF), 160.96 mW. A first
+start of the run at 7 cores, beside the partition's run and then beside a
+CI run, was stopped by the kernel for want of memory 27 minutes in and gave
+no verdict; the run above was started again with nothing else beside it
+(its output follows the run's in runs/signoff/hpp_top.txt, section 1).
 
 The tests of the defect, `test=seed_pulse_reset` and `test=seed_pulse_write`
 (*Quiraing-HPP specification*, section Verification), sweep core K from
@@ -181,7 +189,11 @@ any partition can take lanes (section Release 1.2).
 
 Closed:
 
-- Release 1.2 at 21c3aa5: @STATUSREL@
+- Release 1.2 at 21c3aa5: SIGNOFF PASS with the release bars at both
+  levels (`hpp_part` 29 passed and 5 not applicable at 8f362b1, `hpp_top`
+  30 passed and 4 not applicable in 3 hours 30 minutes), on P6 and T26
+  built in the release clone (section Release 1.2, runs/signoff/hpp_part.txt
+  and runs/signoff/hpp_top.txt, section 1 each).
 - The seed copy defect of release 1.1, with tests that fail on the RTL of
   96c6f42 and pass on the mended RTL: `test=seed_pulse_reset` and
   `test=seed_pulse_write`, core K's clock swept from 0.833 to 16 ns, every
@@ -285,8 +297,8 @@ Open:
   catches it in both (*Mutant survivors and their tests*).
 - In CI the routed top is judged by flat timing, the equivalence proof, the
   early groups and the router's reports, not by sign-off's timing groups,
-  whose port audits took 187 and 225 minutes side by side in the top's
-  release run on T25.
+  whose port audits ended 3 hours 20 minutes into the top's release run on
+  T26.
 - In T26 the repair on the global routes inserts 14,114 buffers on 13,478
   nets into or over the partitions. No limit asks for them. The layout
   tool's warning names them as its own crosstalk buffering, which it does on
