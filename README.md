@@ -371,8 +371,8 @@ Open:
   can therefore take the partition for drained before it has taken its
   last lanes. The seed tests wait six trace cycles and eight `clk_prof`
   cycles before they poll.
-- `make handoff` and the port budgets' slack tables have not been run
-  again on T26 (*Port budgets* quotes the release runs of 1.1 on T25).
+- `make handoff` has not been run again on T26. *Port budgets* quotes
+  `make port-slack` on the release runs of 1.2.
 
 ## Building
 
