@@ -59,8 +59,9 @@ set_max_delay -ignore_clock_latency $async_inside -from [get_ports rst_trc_n]
 set_false_path -hold -from [get_ports rst_trc_n]
 
 # cfg_hash_seed is static. The top changes it only once every partition has shown, through its drained flag, that it
-# saw its last enable fall and has drained, so it never moves while a hash register can use it, whatever the trace
-# clock. It keeps the share of an asynchronous input to bound its wires.
+# saw its last enable fall and has hashed its last lane. Neither that flag nor the enable synchronizer takes a reset,
+# and a flush does not lower the flag, so the seed never moves while a hash register can use it, whatever the trace
+# clock and the resets. It keeps the share of an asynchronous input to bound its wires.
 set_max_delay -ignore_clock_latency $async_inside -from [get_ports {cfg_hash_seed[*]}]
 # No hold check on the static hash seed.
 set_false_path -hold -from [get_ports {cfg_hash_seed[*]}]

@@ -146,9 +146,10 @@ set_max_delay -ignore_clock_latency $async_outside -from [get_clocks clk_cfg] -t
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_pins {u_part*/cfg_enable u_part*/st_drops_ack}]
 
 # The partitions' hash seed is static. The slave loads it from HASH_SEED only while no partition enable is up, owed
-# or asked for and every partition shows drained. An enable rises only while its partition shows drained and stays
-# up until the partition shows it, so no partition then holds an enable in its synchronizer or a lane not yet hashed,
-# and the seed never moves while a hash register can use it. It keeps the top's share of an asynchronous input to
+# or asked for and every partition's drained flag is high. An enable rises only while its partition's flag is high
+# and stays up until the flag falls. No reset or flush lowers the flag, and the partitions' enable synchronizers take
+# no reset, so no partition then holds an enable in its synchronizer or a lane not yet hashed, and the seed never
+# moves while a hash register can use it. It keeps the top's share of an asynchronous input to
 # bound its wires.
 set_max_delay -ignore_clock_latency $async_outside -from [get_clocks clk_cfg] -to [get_pins {u_part*/cfg_hash_seed[*]}]
 # No hold check on the static hash seed.

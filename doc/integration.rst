@@ -359,7 +359,7 @@ the chip's side.
 |                |                          | input and drains, and the drained records still reach the     |
 |                |                          | banks, counted under the seed they were taken with. An enable |
 |                |                          | that a partition had not seen yet rises again after release   |
-|                |                          | until the partition shows it in ``STATUS[K]``. The new        |
+|                |                          | until the partition shows it in its drained flag. The new     |
 |                |                          | ``HASH_SEED`` reaches the partitions only once every one is   |
 |                |                          | disabled and drained. The export link keeps running, and no   |
 |                |                          | snapshot or counter copy is started.                          |
@@ -368,7 +368,10 @@ the chip's side.
 |                |                          | at most 32 ``clk_trcK`` plus 32 ``clk_prof`` cycles after     |
 |                |                          | release. ``rtK_drop`` is 0 from the second ``clk_trcK`` edge  |
 |                |                          | of the reset, and ``DROPS_K`` restarts from 0 at its next     |
-|                |                          | snapshot. No other port is touched.                           |
+|                |                          | snapshot. An enable that is up through the reset is still     |
+|                |                          | seen after it, so partition K takes input again until the     |
+|                |                          | enable falls, under the seed in place when the window opened. |
+|                |                          | No other port is touched.                                     |
 +----------------+--------------------------+---------------------------------------------------------------+
 
 ``rst_prof_n`` and ``rst_cfg_n`` asserted together also stop the divider, so
@@ -398,7 +401,9 @@ behind it is in reset. A simple power-up order is:
 
 From a random power-up state ``rtK_drop`` may pulse once before the second
 ``clk_trcK`` edge of the reset, and that pulse is no drop. A partition's
-trace side takes its reset only while its core's clock runs. After
+trace side takes its reset only while its core's clock runs. Its enable
+synchronizer has no reset and takes the cleared enable at the first two
+``clk_trcK`` edges of the power-up reset. After
 ``rst_prof_n``, a stopped ``clk_trcK`` stalls partition K's read side alone,
 until ``clk_trcK`` runs again. A partition whose clock is stopped keeps its
 cache entries and drains, and shows drained in ``STATUS[K]``, only once the
@@ -624,15 +629,6 @@ These weaknesses are known and were not mended:
 * In CI the routed top is judged by flat timing, the equivalence proof and
   the router's reports, not by sign-off's timing audits, which took 160
   minutes at the top on T18 (run at e6b9bd1).
-* The slave takes any low ``STATUS[K]`` as partition K's sign that it has
-  seen its enable, and the queue flush of ``rst_prof_n`` or ``rst_trcK_n``
-  also holds ``st_drained`` low. If such a flush starts after an enable rose
-  and before the partition has seen it, and the enable is cleared
-  meanwhile, the slave takes the flush for the partition's answer. A
-  partition on a slow trace clock whose flush ends just as the enable's last
-  cycle passes its synchronizer can then take lanes while it shows drained,
-  and a ``HASH_SEED`` written meanwhile can reach the partitions before those
-  lanes are hashed. The race is found by reasoning and is not tested.
 * ``STATUS[K]`` can read 1 while partition K's enable is up and not yet seen
   by the partition. Software that clears an enable and polls ``STATUS`` at
   once should first wait a few trace cycles of the slowest core.

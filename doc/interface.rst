@@ -233,8 +233,8 @@ follows these rules:
 +------------+--------------------+--------+------------+--------------------------------------------------------+
 | 0x004      | ``CTRL``           | RW     | 0          | [0] enable, [1] export_on_tick                         |
 +------------+--------------------+--------+------------+--------------------------------------------------------+
-| 0x008      | ``PART_ENABLE``    | RW     | 0          | [7:0] partition K takes input when bit K and           |
-|            |                    |        |            | ``CTRL.enable`` are both set                           |
+| 0x008      | ``PART_ENABLE``    | RW     | 0          | [7:0] with ``CTRL.enable``, partition K's enable       |
+|            |                    |        |            | request (see the enable handshake below)               |
 +------------+--------------------+--------+------------+--------------------------------------------------------+
 | 0x00C      | ``HASH_SEED``      | RW     | 0          | [31:0] hash seed of every partition                    |
 +------------+--------------------+--------+------------+--------------------------------------------------------+
@@ -258,40 +258,49 @@ follows these rules:
 
 Bits not listed read 0 and ignore writes. K and b run from 0 to 7.
 
-Partition K's enable and ``STATUS[K]`` make a handshake. The enable rises
-only while ``STATUS[K]`` reads 1, so a partition that is still draining
-starts to take input once it has drained. Once up, the enable stays up until
-``STATUS[K]`` reads 0, which shows that the partition has seen it, even if
+Partition K's enable and the partition's drained flag (``st_drained``) make
+a handshake. The flag is low while the partition's synchronized enable is 1
+or its pipeline, cache or queue write holds a lane or an entry, and at no
+other time, so neither a reset nor a queue flush lowers it. The enable rises
+only while the flag reads 1 at the slave, so a partition that is still
+draining starts to take input once it has drained. Once up, the enable stays
+up until the flag reads 0, which shows that the partition has seen it, even if
 ``PART_ENABLE[K]`` or ``CTRL.enable`` is cleared sooner. A short enable window
 therefore lasts at least about two ``clk_trcK`` and two ``clk_cfg`` cycles,
-and with ``clk_trcK`` stopped it lasts until the clock runs again. An enable
-that ``rst_cfg_n`` clears before the partition has shown it rises again after
-the reset until the partition shows it.
+and with ``clk_trcK`` stopped it lasts until the clock runs again. The
+partition's enable synchronizer takes no reset, so an enable that is up
+through ``rst_trcK_n`` is still seen after it, and the partition takes input
+again until the enable has fallen. An enable that ``rst_cfg_n`` clears before
+the partition has shown it rises again after the reset until the partition
+shows it.
 
 The partitions hash with a copy of ``HASH_SEED``. The slave loads the copy
 at each ``clk_cfg`` edge at which it is out of reset, no partition enable is
-up or waits to rise again after ``rst_cfg_n``, the registers ask for none, and
-``STATUS[7:0]`` reads all ones. By the handshake, no partition then holds an
-enable in its synchronizer or a lane that is not yet hashed, whatever its
-clock, so the copy never changes under a partition that can hash. A write to
-``HASH_SEED`` reaches the partitions once every partition is disabled and
+up or waits to rise again after ``rst_cfg_n``, the registers ask for none,
+every partition's drained flag reads 1 and ``STATUS[7:0]`` reads all ones.
+By the handshake, no partition then holds an enable in its synchronizer or a
+lane that is not yet hashed, whatever its clock and whichever resets were
+asserted, so the copy never changes under a partition that can hash. A write
+to ``HASH_SEED`` reaches the partitions once every partition is disabled and
 drained, and a read returns the value written. Every enable window counts
 under the copy that was in place when the window opened. ``HASH_SEED``
 should still be written only while every partition is disabled and drained,
 because a partition enabled before the copy is loaded hashes with the old
 seed.
 
-``STATUS[K]`` is partition K's ``st_drained`` through a synchronizer. It is
-high when the partition's synchronized enable is 0, its cache is empty, its
-queue is empty and its write side is running. It keeps following
-``st_drained`` through ``rst_cfg_n`` alone, and reads 0 after a reset of
-``rst_cfg_n`` and ``rst_prof_n`` together until the partition's flag has
-passed the synchronizer. ``STATUS[K]`` can read 1 while partition K's enable
-is up and the partition has not seen it yet, and ``rst_trcK_n`` restarts the
-partition's enable synchronizer at 0, so ``STATUS[K]`` can read 1 for a few
-cycles after that reset while the enable is up, until the enable has passed
-the synchronizer again. ``STATUS[8]`` is high while a snapshot is being
-sent, when a new export request would be ignored.
+``STATUS[K]`` reads 1 when partition K is disabled and drained. It is the
+partition's drained flag, through a synchronizer and two more ``clk_cfg``
+cycles, while the top sees the partition's queue empty and not in a flush
+from the queue pointers and ``ev_flush`` on ``clk_prof``. The two extra
+cycles bring the flag to ``STATUS`` after the pointer of the partition's
+last queue write, at any clock ratio. ``STATUS[K]`` reads 0 during
+``rst_prof_n`` and for 4 ``clk_prof`` cycles after it, while the top sees
+the queue flush of either reset, and after a reset of ``rst_cfg_n`` and
+``rst_prof_n`` together until the flag has passed the synchronizer. It keeps
+following the flag through ``rst_cfg_n`` alone. ``STATUS[K]`` can read 1
+while partition K's enable is up and the partition has not seen it yet.
+``STATUS[8]`` is high while a snapshot is being sent, when a new export
+request would be ignored.
 
 ``DROPS_K`` holds the latest snapshot of partition K's drop counter. The
 counter counts lost path executions, saturates at 65535 and is reset only by
@@ -465,7 +474,10 @@ side takes part in the flush, which ends at most 32 ``clk_trcK`` plus 32
 ``clk_prof`` cycles after ``rst_prof_n`` rises. Lanes already in the trace
 pipeline finish, and those whose evictions need the queue meanwhile are
 dropped and counted.
-``rst_trcK_n`` alone touches only core K's retire port.
+``rst_trcK_n`` alone touches only core K's retire port. An enable that is
+up during the reset stays in partition K's synchronizer, and the partition
+takes input again after the reset until the enable falls, under the seed that
+was in place when the window opened.
 
 The minimum reset lengths are 16 ``clk_prof`` cycles for ``rst_prof_n``, 16
 ``clk_trcK`` cycles for ``rst_trcK_n`` and 8 ``clk_cfg`` cycles for

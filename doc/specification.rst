@@ -626,13 +626,15 @@ When the synchronized ``cfg_enable`` is 0, the partition takes no input and
 discards its open path. It evicts the valid entries, lowest number first, one
 per cycle whenever the queue has a slot. Drain evictions wait for a slot and
 are not dropped. ``st_drained`` is a registered ``clk_trc`` output that is
-high when the enable is off, no enabled lanes are left in T0 to T3, no entry
-is valid, no queue write is in flight, the queue is empty as W sees it (the
-write pointer equals the synchronized read pointer) and W is in RUN. Lanes
-taken before the enable fell are still merged before the drain starts.
-``rst_trc_n`` restarts the enable synchronizer at 0, so the partition counts
-as disabled, and can show drained, until the enable has passed the
-synchronizer again.
+high when the synchronized enable is off, no enabled lanes are left in T0 to
+T3, no entry is valid and no queue write is in flight. Lanes taken before the
+enable fell are still merged before the drain starts. The top reads
+``st_drained`` as the partition's answer to its enable, so neither the flag
+nor the enable synchronizer takes a reset, and a queue flush does not lower
+the flag. Through ``rst_trc_n`` the synchronizer keeps following
+``cfg_enable``, so an enable that is up during the reset is taken again once
+W runs, and the flag shows it. The state of the queue reaches ``STATUS`` from
+the top's own view of the pointers.
 
 Read side and credits
 ---------------------
@@ -858,7 +860,10 @@ status registers listed in *Quiraing-HPP interface*. Partition k's
 
 The slave must know when a partition can take lanes, and it sees a partition
 only through ``st_drained``, two ``clk_cfg`` edges late. We therefore make the
-enable and ``st_drained`` a handshake. An enable rises only while the
+enable and ``st_drained`` a handshake. ``st_drained`` is low only for an
+enable that has passed the partition's synchronizer or for the partition's
+own lanes and entries, never for a reset or a flush (section Disable and
+drain), so a low flag always means that the partition has seen the enable. An enable rises only while the
 partition shows drained, so a partition that then shows not drained has seen
 it. Once up, the enable stays up until the partition shows not drained,
 whatever the registers say, so no enable pulse is too short for the
@@ -868,13 +873,27 @@ clears, and rises again after the reset until the partition shows it.
 ``enable_owed`` and the synchronized ``st_drained`` keep their values
 through ``rst_cfg_n`` alone.
 
+``STATUS[k]`` is the synchronized ``st_drained``, two ``clk_cfg`` edges
+later again, while ``top_activity`` sees partition k's queue empty and not
+in a flush (its synchronized write pointer equals ``ev_rptr_gray``, its
+synchronized ``ev_flush`` is 0, and ``rst_prof_n`` has been released for 4
+cycles). The flag rises at least one ``clk_trc`` cycle after the partition's
+last queue write, and that write's pointer reaches the ``clk_prof`` register
+that ``clk_cfg`` samples within four ``clk_prof`` edges, so with the two
+extra edges ``STATUS[k]`` never rises ahead of the pointer (at least 7
+``clk_prof`` periods against 4).
+
 The copy is loaded only while the slave is out of reset, no enable is up or
-owed, the registers ask for none, and every partition shows drained. At that
+owed, the registers ask for none, every partition's synchronized
+``st_drained`` is high and ``STATUS[7:0]`` reads all ones. The flag alone
+makes the load safe. ``STATUS`` is added so that the copy changes only while
+software can see every partition disabled and drained, and it is not used
+alone because it lags the flag by two edges and can still show a high flag
+from before an enable's answer. At that
 point no partition holds an enable in its synchronizer or a lane that is not
-yet hashed, at any ``clk_trc`` period and with a stopped clock, so the copy
-never changes under a partition that can hash. The one exception is a race
-with the queue flush of a reset, described in *Quiraing-HPP integration*,
-section Known weaknesses. For example, with
+yet hashed, at any ``clk_trc`` period, with a stopped clock and whichever
+resets were asserted, so the copy never changes under a partition that can
+hash. For example, with
 ``PART_ENABLE[K]`` set and cleared two writes apart and core K on a 3 ns
 clock, partition K's enable stays up until its ``st_drained`` has been seen
 low, and the new seed follows only once K has drained. The performance
@@ -1142,8 +1161,9 @@ Ports that cross between clocks (the Gray pointers, ``ev_flush``,
 ``cfg_enable``, the drop-count handshake and ``st_drained``) are bounded by a
 maximum delay of one ``clk_prof`` period (833 ps) from the launching register
 to the first synchronizer flop, shared 250 ps inside the partition and 583 ps
-outside. ``cfg_hash_seed`` changes only once every partition has shown that it
-saw its last enable fall and has drained, and is timed under the same bound.
+outside. ``cfg_hash_seed`` changes only once every partition has shown,
+through a flag that no reset or flush lowers, that it saw its last enable
+fall and has hashed its last lane, and is timed under the same bound.
 
 
 Test

@@ -84,7 +84,7 @@ reason = "queue words, written on clk_trc and read on clk_prof only at slots tha
 [[crossing]]
 scheme = "static"
 from = ["cfg_hash_seed"]
-reason = "hash seed from a clk_cfg register that the top loads only once every partition has shown, through its drained flag, that it saw its last enable fall and has drained"
+reason = "hash seed from a clk_cfg register that the top loads only once every partition has shown, through a drained flag that no reset or flush lowers and an enable synchronizer without reset, that it saw its last enable fall and has hashed its last lane"
 
 [[allow]]
 what = "unread_input"

@@ -117,7 +117,7 @@ reason = "clk_cfg levels into partition K, which takes each into a two-flop sync
 [[crossing]]
 scheme = "static"
 from = ["u_axil.hash_seed"]
-reason = "hash seed copy that the slave loads from HASH_SEED only while no partition enable is up, owed or asked for and every partition shows drained, each enable staying up until its partition has shown it, so that no enable is then in a partition synchronizer"
+reason = "hash seed copy that the slave loads from HASH_SEED only while no partition enable is up, owed or asked for and every partition's drained flag is high, each enable staying up until the flag, which no reset or flush lowers, has shown it, so that no enable is then in a partition synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -55,7 +55,6 @@ module hpp_part #(
   logic [2:0]       drop_amount;
   logic             cache_empty;
   logic             pipeline_enabled;
-  logic             queue_empty;
   logic [79:0]      read_record;
   logic [3:0]       read_address;
   logic             read_flush;
@@ -71,12 +70,14 @@ module hpp_part #(
     .rst_out_n (rst_trace_n)
   );
 
+  // The enable synchronizer takes no reset, so that it never restarts at 0
+  // under an enable that the top still holds up (see part_status).
   hpp_sync2 #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_enable_sync (
     .clk   (clk_trc),
-    .rst_n (rst_trace_n),
+    .rst_n (1'b1),
     .d     (cfg_enable),
     .q     (enable)
   );
@@ -163,8 +164,7 @@ module hpp_part #(
     .write_acknowledge  (write_acknowledge),
     .flush              (ev_flush),
     .write_run          (write_run),
-    .slot_available     (slot_available),
-    .queue_empty        (queue_empty)
+    .slot_available     (slot_available)
   );
 
   part_evict_read u_evict_read (
@@ -190,8 +190,7 @@ module hpp_part #(
     .enable           (enable),
     .pipeline_enabled (pipeline_enabled),
     .cache_empty      (cache_empty),
-    .queue_empty      (queue_empty),
-    .write_run        (write_run),
+    .write_valid      (write_valid),
     .st_drops_ack     (st_drops_ack),
     .rt_drop          (rt_drop),
     .st_drained       (st_drained),

@@ -17,8 +17,7 @@ module part_evict_fifo (
   output logic        write_acknowledge,
   output logic        flush,
   output logic        write_run,
-  output logic        slot_available,
-  output logic        queue_empty
+  output logic        slot_available
 );
 
   logic [15:0][79:0] slots;
@@ -115,6 +114,5 @@ module part_evict_fifo (
   assign full = write_pointer_gray == full_pattern;
   assign full_after_write = step_gray == full_pattern;
   assign slot_available = write_run & ~full & ~(write_valid & full_after_write);
-  assign queue_empty = (write_pointer_gray == read_pointer_sync) & ~write_valid;
 
 endmodule

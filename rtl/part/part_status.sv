@@ -6,8 +6,7 @@ module part_status (
   input  logic        enable,
   input  logic        pipeline_enabled,
   input  logic        cache_empty,
-  input  logic        queue_empty,
-  input  logic        write_run,
+  input  logic        write_valid,
   input  logic        st_drops_ack,
   output logic        rt_drop,
   output logic        st_drained,
@@ -36,12 +35,19 @@ module part_status (
     if (!rst_n) begin
       drop_count <= '0;
       rt_drop    <= 1'b0;
-      st_drained <= 1'b0;
     end else begin
       drop_count <= drop_sum[16] ? 16'hffff : drop_sum[15:0];
       rt_drop    <= drop_amount != 3'd0;
-      st_drained <= ~enable & ~pipeline_enabled & cache_empty & queue_empty & write_run;
     end
+  end
+
+  // The top takes a low st_drained as the sign that we have seen our enable,
+  // so it is low only for an enable or a lane of ours, never for a reset or a
+  // queue flush. It has no reset, and the enable synchronizer has none
+  // either: in our reset both still follow the enable, and the pipeline and
+  // cache hold nothing. The queue's state is read by the top from the pointers.
+  always_ff @(posedge clk) begin
+    st_drained <= ~enable & ~pipeline_enabled & cache_empty & ~write_valid;
   end
 
   // snapshot handshake; st_drops holds while the request is up

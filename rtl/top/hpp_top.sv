@@ -163,6 +163,7 @@ module hpp_top (
   logic [15:0][41:0] entry_start;
   logic [15:0][11:0] entry_count;
   logic              export_busy;
+  logic [7:0]        queue_idle;
   logic              export_pending;
 
   // configuration and activity
@@ -754,6 +755,7 @@ module hpp_top (
     .enable_part         (enable_part),
     .enable_pair         (enable_pair),
     .enable_topk         (enable_topk),
+    .queue_idle          (queue_idle),
     .perf_snap_toggle    (perf_snap_toggle),
     .bank_update_total   (bank_update_total),
     .cycles_snap         (cycles_snap),
@@ -790,6 +792,7 @@ module hpp_top (
     .export_toggle    (export_toggle),
     .perf_snap_toggle (perf_snap_toggle),
     .st_drained       (st_drained),
+    .queue_idle       (queue_idle),
     .st_drops         (st_drops),
     .st_drops_req     (st_drops_req),
     .st_drops_ack     (st_drops_ack),

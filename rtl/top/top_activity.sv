@@ -20,6 +20,7 @@ module top_activity (
   output logic [7:0]      enable_part,
   output logic [3:0]      enable_pair,
   output logic            enable_topk,
+  output logic [7:0]      queue_idle,
   input  logic            perf_snap_toggle,
   input  logic [7:0][31:0] bank_update_total,
   output logic [31:0]     cycles_snap,
@@ -74,6 +75,13 @@ module top_activity (
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       queue_pending[k] = wptr_sync[k] != ev_rptr_gray[k];
+    end
+  end
+
+  // queue part of STATUS: empty and not in a flush, out of our reset
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      queue_idle[k] <= !reset_hold && !queue_pending[k] && !flush_sync[k];
     end
   end
 

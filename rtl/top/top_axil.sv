@@ -37,6 +37,7 @@ module top_axil (
   output logic             perf_snap_toggle,
 
   input  logic [7:0]       st_drained,
+  input  logic [7:0]       queue_idle,
   input  logic [7:0][15:0] st_drops,
   input  logic [7:0]       st_drops_req,
   output logic [7:0]       st_drops_ack,
@@ -78,6 +79,8 @@ module top_axil (
   logic [31:0] byte_mask;
   logic [31:0] read_value;
   logic [7:0]  drained_sync;
+  logic [7:0]  drained_late;
+  logic [7:0]  drained_status;
   logic [7:0]  drops_req_sync;
   logic [7:0][15:0] drops;
   logic [31:0] seed_value;
@@ -218,6 +221,21 @@ module top_axil (
     .q     (drained_sync)
   );
 
+  // STATUS[K] also needs partition K's queue empty, which the activity logic
+  // sees from the pointers on clk_prof. The partition's drained flag rises at
+  // least one trace cycle after its last queue write, and two more clk_cfg
+  // cycles here make it reach STATUS after that write's pointer does at
+  // every clock ratio.
+  always_ff @(posedge clk) begin
+    if (joint_reset) begin
+      drained_late   <= '0;
+      drained_status <= '0;
+    end else begin
+      drained_late   <= drained_sync;
+      drained_status <= drained_late & queue_idle;
+    end
+  end
+
   hpp_sync2 #(
     .WIDTH (8)
   ) u_drops_req_sync (
@@ -254,13 +272,16 @@ module top_axil (
 
   // Seed seen by the partitions
   // It is loaded only while no enable is up or owed, none is asked for, and
-  // every partition shows drained. By the handshake above, no partition then
-  // holds an enable in its synchronizer or a lane that is not yet hashed, so
-  // the copy never changes under a partition that can hash, whatever its
-  // clock, a stopped one included. It takes no reset, because a reset of
-  // rst_cfg_n alone must not change it under partitions that are still
-  // draining.
-  assign seed_load = rst_n && part_enable == '0 && enable_owed == '0 && enable_next == '0 && drained_sync == '1;
+  // every partition's drained flag is high, which by the handshake above means
+  // that no partition holds an enable in its synchronizer or a lane that is
+  // not yet hashed, whatever its clock, a stopped one included. We also wait
+  // for STATUS to read all ones, so that the copy changes only when software
+  // can see every partition disabled and drained. drained_status alone would
+  // not do: it lags drained_sync, so it can still hold a high flag from
+  // before an enable's answer. The copy takes no reset, because a reset of rst_cfg_n
+  // alone must not change it under partitions that are still draining.
+  assign seed_load = rst_n && part_enable == '0 && enable_owed == '0 && enable_next == '0 && drained_sync == '1
+                     && drained_status == '1;
 
   always_ff @(posedge clk) begin
     if (seed_load)
@@ -291,7 +312,7 @@ module top_axil (
       ADDR_PART_ENABLE:  read_value = {24'd0, part_enable_bits};
       ADDR_HASH_SEED:    read_value = seed_value;
       ADDR_SWEEP_PERIOD: read_value = {16'd0, sweep_period};
-      ADDR_STATUS:       read_value = {23'd0, export_busy, drained_sync};
+      ADDR_STATUS:       read_value = {23'd0, export_busy, drained_status};
       ADDR_CYCLES_SNAP:  read_value = cycles_snap;
       default:           read_value = '0;
     endcase
