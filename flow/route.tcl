@@ -18,7 +18,15 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 
 repair_design
-repair_timing -setup -setup_margin 5
+# The partition's outline is sized from its routed cells. Its misses on the
+# global routes are a few ps on the combining cache's entry registers, which
+# sizing mends: with buffering, the repair of run P7's first layout added
+# 2,558 buffers and 4.6% of area, and routed at 67.9% of the rows.
+if {$level eq "hpp_part"} {
+  repair_timing -setup -setup_margin 5 -skip_buffering
+} else {
+  repair_timing -setup -setup_margin 5
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
