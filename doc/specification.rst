@@ -1270,40 +1270,53 @@ An AXI4-Lite monitor counts every handshake and response, so a response
 without a request, a second response or a ready or valid output high in a
 reset fails the run.
 
-+-------------------------+-----------------------------------------------------------------+
-| Test                    | Stimulus and check                                              |
-+=========================+=================================================================+
-| ``cfg_reset_export``    | ``rst_cfg_n`` alone after an odd number of ``EXPORT`` writes:   |
-|                         | no beat until the next write                                    |
-+-------------------------+-----------------------------------------------------------------+
-| ``cfg_reset_snap``      | ``rst_cfg_n`` alone after one ``PERF_SNAP`` write: the snapshot |
-|                         | registers keep their values                                     |
-+-------------------------+-----------------------------------------------------------------+
-| ``joint_reset_axil``    | joint resets of 16 to 45 cycles with a write response or read   |
-|                         | data waiting, asserted and released in every order within a few |
-|                         | cycles, and a ``HASH_SEED`` write offered in the first cycle    |
-|                         | after ``rst_cfg_n`` rises: answered once, and read back         |
-+-------------------------+-----------------------------------------------------------------+
-| ``cfg_reset_seed``      | ``rst_cfg_n`` alone with lanes in every cycle on every core and |
-|                         | a nonzero seed: exact counts under the programmed seed, and no  |
-|                         | other key exported                                              |
-+-------------------------+-----------------------------------------------------------------+
-| ``power_joint``         | power-up through a joint reset with the trace resets released   |
-|                         | first, and the same first-cycle write, from eight random starts |
-|                         | (``make bench-reset-cases``) and in the four-state simulator    |
-+-------------------------+-----------------------------------------------------------------+
-| ``seed_pulse_reset``    | ``rst_cfg_n`` alone while partition 2 keeps entries behind a    |
-|                         | stopped clock, then ``CTRL.enable`` set and cleared back to     |
-|                         | back for partition 5 as partition 2's drain ends, core 5 from   |
-|                         | 0.833 to 16 ns: the window counts under the seed from before    |
-|                         | the reset, and no other key is exported                         |
-+-------------------------+-----------------------------------------------------------------+
-| ``seed_pulse_write``    | ``PART_ENABLE[5]`` set and cleared back to back around a        |
-|                         | ``HASH_SEED`` write, with and without partition 2 enabled, at   |
-|                         | four phases of core 5's cycle from 0.833 to 16 ns: the window   |
-|                         | counts under the earlier seed, the later one's key holds only   |
-|                         | the execution made under it                                     |
-+-------------------------+-----------------------------------------------------------------+
++----------------------------+-----------------------------------------------------------------+
+| Test                       | Stimulus and check                                              |
++============================+=================================================================+
+| ``cfg_reset_export``       | ``rst_cfg_n`` alone after an odd number of ``EXPORT`` writes:   |
+|                            | no beat until the next write                                    |
++----------------------------+-----------------------------------------------------------------+
+| ``cfg_reset_snap``         | ``rst_cfg_n`` alone after one ``PERF_SNAP`` write: the snapshot |
+|                            | registers keep their values                                     |
++----------------------------+-----------------------------------------------------------------+
+| ``joint_reset_axil``       | joint resets of 16 to 45 cycles with a write response or read   |
+|                            | data waiting, asserted and released in every order within a few |
+|                            | cycles, and a ``HASH_SEED`` write offered in the first cycle    |
+|                            | after ``rst_cfg_n`` rises: answered once, and read back         |
++----------------------------+-----------------------------------------------------------------+
+| ``cfg_reset_seed``         | ``rst_cfg_n`` alone with lanes in every cycle on every core and |
+|                            | a nonzero seed: exact counts under the programmed seed, and no  |
+|                            | other key exported                                              |
++----------------------------+-----------------------------------------------------------------+
+| ``power_joint``            | power-up through a joint reset with the trace resets released   |
+|                            | first, and the same first-cycle write, from eight random starts |
+|                            | (``make bench-reset-cases``) and in the four-state simulator    |
++----------------------------+-----------------------------------------------------------------+
+| ``seed_pulse_reset``       | ``rst_cfg_n`` alone while partition 2 keeps entries behind a    |
+|                            | stopped clock, then ``CTRL.enable`` set and cleared back to     |
+|                            | back for partition 5 as partition 2's drain ends, core 5 from   |
+|                            | 0.833 to 16 ns: the window counts under the seed from before    |
+|                            | the reset, and no other key is exported                         |
++----------------------------+-----------------------------------------------------------------+
+| ``seed_pulse_write``       | ``PART_ENABLE[5]`` set and cleared back to back around a        |
+|                            | ``HASH_SEED`` write, with and without partition 2 enabled, at   |
+|                            | four phases of core 5's cycle from 0.833 to 16 ns: the window   |
+|                            | counts under the earlier seed, the later one's key holds only   |
+|                            | the execution made under it                                     |
++----------------------------+-----------------------------------------------------------------+
+| ``seed_trace_reset``       | partition 5 enabled under a seed that the copy keeps through    |
+|                            | ``rst_cfg_n`` (partition 2 holds entries behind a stopped       |
+|                            | clock), then ``rst_prof_n`` and ``rst_trc5_n`` in three orders  |
+|                            | of overlap at or just above their minimum lengths, and          |
+|                            | ``CTRL`` = 0 written one cycle before to four cycles after      |
+|                            | ``rst_trc5_n`` rises, core 5 from 2 to 16.4 ns: every execution |
+|                            | counts under the window's seed, the later seed's key holds only |
+|                            | the execution made under it                                     |
++----------------------------+-----------------------------------------------------------------+
+| ``seed_trace_reset_write`` | the same resets and writes with a ``HASH_SEED`` write waiting   |
+|                            | while partition 5 is enabled: every execution counts under the  |
+|                            | earlier seed                                                    |
++----------------------------+-----------------------------------------------------------------+
 
 In the two-state runs of ``power_joint`` the simulator applies an
 asynchronous clear only at its falling edge. From two of the eight starts the

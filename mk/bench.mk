@@ -18,8 +18,12 @@ BENCH_RUNS   ?= $(shell python3 -c 'import json; print("\n".join(a.replace(" ", 
 
 bench: bench-verilator
 
-# The Verilator build also counts the A1 window of design review item A1.
-BENCH_DEFINES := +define+HPP_COVER_A1
+# The Verilator build also counts the A1 window of design review item A1 and
+# checks that the seed tests' trace resets meet core K's queue flush in the
+# state they aim at. Both read nets inside dut, which the netlists that
+# sign-off runs this bench on do not have, so they stay behind defines that
+# sign-off never sets.
+BENCH_DEFINES := +define+HPP_COVER_A1 +define+HPP_PROBES_SEED
 
 $(BENCH_DIR)/verilator/Vtb: $(BENCH_FILES) $(BENCH_INC)
 	rm -rf $(BENCH_DIR)/verilator
@@ -73,12 +77,12 @@ REVIEW_RUNS := +test=reset_twice +test=reset_crossing
 bench-review-cases: BENCH_RUNS = $(REVIEW_RUNS)
 bench-review-cases: bench-verilator
 
-# Resets of the configuration port and short enable pulses against the
-# partitions' seed copy. All but power_joint also run inside the design's runs
-# axil, export and resets. power_joint runs from eight random starts, each seed
-# with its own order of releasing rst_cfg_n and rst_prof_n.
+# Resets of the configuration port, short enable pulses and trace resets
+# against the partitions' seed copy. All but power_joint also run inside the
+# design's runs axil, export and resets. power_joint runs from eight random
+# starts, each seed with its own order of releasing rst_cfg_n and rst_prof_n.
 RESET_RUNS := +test=cfg_reset_export +test=cfg_reset_snap +test=joint_reset_axil +test=cfg_reset_seed \
-              +test=seed_pulse_reset +test=seed_pulse_write \
+              +test=seed_pulse_reset +test=seed_pulse_write +test=seed_trace_reset +test=seed_trace_reset_write \
               $(foreach n,1 2 3 4 5 6 7 8,+test=power_joint,+seed=$(n),+verilator+rand+reset+2,+verilator+seed+$(n))
 
 # power_joint fails from two of its eight starts, which the misses file lists

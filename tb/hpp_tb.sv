@@ -539,6 +539,7 @@ module tb;
   localparam int WATCH_PROTOCOL = 5;
 
   bit          axi_watch = 1'b0;
+  real         write_taken_time = 0.0;
   bit          axi_sampled = 1'b0;
   axi_sample_t axi_before;
   int          cfg_reset_edges = 0;
@@ -615,6 +616,7 @@ module tb;
                                            seen.wready));
     if (seen.awvalid === 1'b1 && seen.wvalid === 1'b1 && seen.awready === 1'b1 && seen.wready === 1'b1) begin
       axi_writes_taken++;
+      write_taken_time = $realtime;
       writes_open++;
     end
     if (seen.arvalid === 1'b1 && seen.arready === 1'b1) begin
@@ -656,6 +658,14 @@ module tb;
   endfunction
 
   real saved_period [PARTITIONS];
+
+`ifdef HPP_PROBES_SEED
+  // queue flush of partition 5, core K of the seed tests
+  logic part5_read_flush;
+  logic part5_write_acknowledge;
+  assign part5_read_flush = dut.u_part5.read_flush;
+  assign part5_write_acknowledge = dut.u_part5.u_evict_fifo.write_acknowledge;
+`endif
 
 `ifdef HPP_COVER_A1
 `include "hpp_tb_probes_a1.svh"

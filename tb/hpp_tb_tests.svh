@@ -336,6 +336,8 @@ task automatic test_resets();
   seed_across_cfg_reset();
   seed_pulse_reset_sweep();
   seed_pulse_write_sweep();
+  seed_trace_sweep(1'b0);
+  seed_trace_sweep(1'b1);
 endtask
 
 // Review findings and the second review's cases
@@ -2829,6 +2831,256 @@ task automatic seed_pulse_write_sweep();
   pulse_finish();
 endtask
 
+// The seed copy across rst_prof_n and rst_trcK_n. Core K retires four lanes
+// of one path in every trace cycle under S1 while its enable is up. The
+// profiler reset and K's trace reset meet in one of three orders, and
+// CTRL = 0 is written a few of K's cycles around the trace reset's release.
+// Whatever K takes after its reset counts under S1, because the window
+// opened under S1. Executions that K takes in its reset or while the flush
+// discards its queue are lost, so only a lower bound holds for S1.
+real seed_reset_periods [8] = '{2.0, 2.5, 3.3, 4.1, 6.0, 8.3, 12.0, 16.4};
+int  seed_reset_offsets [6] = '{-1, 0, 1, 2, 3, 4};
+
+// Input of rst_cfg_n alone: J keeps entries under S1 with its clock stopped,
+// so the copy holds S1 through the reset while HASH_SEED reads 0. K's
+// window then opens under S1, J restarts and drains, and the copy still
+// holds S1 because K is enabled.
+task automatic trace_reset_cfg_start(int cfg_hold, output logic [31:0] later_seed);
+  int         j = PULSE_J;
+  int         k = PULSE_K;
+  path_spec_t path_j;
+
+  path_j = hot_path(-1, 1);
+  write_enable(8'h1 << j);
+  push_loop(j, '{path_j}, 3);
+  wait_lanes_done(j);
+  trc_stop[j] = 1'b1;
+  prof_cycles(8);
+
+  cfg_point();
+  pins.rst_cfg_n = 1'b0;
+  model_cfg_reset();
+  prof_cycles(cfg_hold);
+  pins.rst_cfg_n = 1'b1;
+  expect_read(ADDR_HASH_SEED, 32'h0);
+  expect_read(ADDR_STATUS, 32'h0, 32'(8'h1 << j));
+
+  axi_write(ADDR_PART_ENABLE, 32'(8'h1 << k));
+  axi_write(ADDR_CTRL, 32'h1);
+  enable_mask = 8'h1 << k;
+  later_seed = 32'h0;
+endtask
+
+// The resets meet in one of three orders:
+// - ORDER_AFTER: rst_trcK_n within one of K's cycles after rst_prof_n rises,
+//   both at their lengths, while the flush of K's queue is still open
+// - ORDER_AFTER_JOINED: the same, but rst_prof_n is held until K's queue
+//   write side has joined the flush
+// - ORDER_INSIDE: rst_trcK_n once the write side has joined the flush, while
+//   rst_prof_n is still asserted
+// On slow clocks the last two hold rst_prof_n past its length.
+//
+// CTRL = 0 is aimed so that its handshake comes offset of K's cycles after
+// rst_trcK_n rises. The offer leads by WRITE_LEAD, the usual time from offer
+// to handshake, and the handshake actually seen is reported.
+localparam real WRITE_LEAD = 5.5;
+
+localparam int ORDER_AFTER        = 0;
+localparam int ORDER_AFTER_JOINED = 1;
+localparam int ORDER_INSIDE       = 2;
+
+// Time from the fall of rst_prof_n until K's queue write side is surely in
+// the flush's acknowledge state, taken from the clock periods because the
+// bench must not look inside dut. The read side raises its flush at the
+// second clk_prof edge after the fall, 1.5 cycles on, and the write side
+// takes it through two flops on clk_trcK and acknowledges at the next edge,
+// at most 3 of K's cycles later. We wait one more K cycle for an edge that
+// meets the flush as it rises, and 2.5 more clk_prof cycles for the clock
+// tree and flop delays of a netlist.
+function automatic real flush_join_time(int k);
+  return 4.0 * prof_period + 4.0 * trc_period[k];
+endfunction
+
+task automatic trace_reset_pair(int k, int order, int prof_hold, int trace_hold, int offset, string phase,
+                                output int prof_length, output real write_cycles, output string write_side);
+  real  joined;
+  real  trace_release = 0.0;
+  event trace_go;
+
+  @(negedge pins.clk_prof);
+  pins.rst_prof_n = 1'b0;
+  model_prof_reset();
+  joined = $realtime + flush_join_time(k);
+  prof_length = 0;
+  fork
+    begin
+      prof_cycles(prof_hold);
+      prof_length = prof_hold;
+      while ((order == ORDER_INSIDE && pins.rst_trc_n[k] !== 1'b0) ||
+             (order == ORDER_AFTER_JOINED && $realtime < joined)) begin
+        prof_cycles(1);
+        prof_length++;
+      end
+      prof_cycles(1);
+      prof_length++;
+      pins.rst_prof_n = 1'b1;
+      if (order != ORDER_INSIDE)
+        ->trace_go;
+    end
+    begin
+      if (order == ORDER_INSIDE)
+        #(joined - $realtime);
+      else
+        @(trace_go);
+      @(negedge pins.clk_trc[k]);
+
+      // stimulus against the flush state, where the build can see it
+`ifdef HPP_PROBES_SEED
+      if (part5_read_flush !== 1'b1 && part5_write_acknowledge !== 1'b1)
+        check_fail($sformatf("%s: core %0d's queue flush ended before rst_trc%0d_n", phase, k, k));
+      if (order != ORDER_AFTER && part5_write_acknowledge !== 1'b1)
+        check_fail($sformatf("%s: core %0d's queue write side had not joined the flush at rst_trc%0d_n", phase, k,
+                             k));
+      write_side = part5_write_acknowledge === 1'b1 ? "acknowledging" : "not yet acknowledging";
+`else
+      write_side = "not probed";
+`endif
+
+      pins.rst_trc_n[k] = 1'b0;
+      cache[k].lose_entries();
+      builder[k].clear();
+      fork
+        begin
+          trc_cycles(k, trace_hold);
+          pins.rst_trc_n[k] = 1'b1;
+          trace_release = $realtime;
+        end
+        begin
+          #((trace_hold + offset) * trc_period[k] - WRITE_LEAD);
+          axi_write(ADDR_CTRL, 32'h0);
+        end
+      join
+    end
+  join
+  write_cycles = (write_taken_time - trace_release) / trc_period[k];
+endtask
+
+// After the resets K's path gets one execution alone under the seed that
+// the copy then holds, and one under S1 written back. The later seed's key
+// must hold exactly its one execution. S1's key holds its one and whatever
+// K took after its reset, at most the lanes driven since rst_prof_n fell.
+// No other key may appear.
+task automatic check_trace_reset(string phase, snapshot_t snapshot, path_spec_t path, logic [31:0] later_seed,
+                                 int driven);
+  key_t later_key = path_key(path.start, path.outcomes, 5'(path.length), later_seed);
+  int   first = -1;
+  int   later = -1;
+
+  for (int e = 0; e < 16; e++) begin
+    if (!snapshot[e].valid)
+      continue;
+    if (snapshot[e].key == path.key)
+      first = snapshot[e].count - 1;
+    else if (snapshot[e].key == later_key)
+      later = snapshot[e].count - 1;
+    else
+      check_fail($sformatf("%s: exported key 0x%08h (count %0d) is none of the test's keys", phase, snapshot[e].key,
+                           snapshot[e].count));
+  end
+  $display("- %s: %0d executions after the resets under S1, %0d under the later seed (%s)", phase, first, later,
+           later == 0 && first >= 0 ? "right" : "wrong");
+  if (first < 0)
+    check_fail($sformatf("%s: core %0d's key 0x%08h under S1 missing from the export", phase, PULSE_K, path.key));
+  else if (first > LANES * driven)
+    check_fail($sformatf("%s: S1's key counts %0d executions of core %0d, more than the %0d driven", phase, first,
+                         PULSE_K, LANES * driven));
+  if (later < 0)
+    check_fail($sformatf("%s: core %0d's key 0x%08h under the later seed 0x%08h missing from the export", phase,
+                         PULSE_K, later_key, later_seed));
+  else if (later != 0)
+    check_fail($sformatf("%s: %0d of core %0d's executions after the resets count under the later seed 0x%08h",
+                         phase, later, PULSE_K, later_seed));
+endtask
+
+// One point of either input. Without a write the copy holds S1 through
+// rst_cfg_n (the input above) and the later seed is 0. With a write,
+// HASH_SEED = S2 waits while K is enabled.
+task automatic trace_reset_round(bit with_write, real period, int order, int offset, int prof_hold, int trace_hold,
+                                 int cfg_hold);
+  int          j = PULSE_J;
+  int          k = PULSE_K;
+  logic [31:0] seed_first = with_write ? 32'h71E2_4D09 : 32'h3C5A_0E71;
+  logic [31:0] seed_later = 32'h0B96_C35A;
+  path_spec_t  path_k;
+  int          driven;
+  int          prof_length;
+  real         write_cycles;
+  string       write_side;
+  string       input_name;
+  string       order_name [3] = '{"after rst_prof_n", "after rst_prof_n held to the join", "inside rst_prof_n"};
+  string       phase;
+  snapshot_t   snapshot;
+
+  input_name = with_write ? "HASH_SEED written while enabled" : "HASH_SEED cleared by rst_cfg_n";
+  phase = $sformatf("%s, core %0d at %0.1f ns, rst_trc%0d_n %0d cycles %s, CTRL = 0 aimed %0d cycles from its release",
+                    input_name, k, period, k, trace_hold, order_name[order], offset);
+  pulse_start(seed_first);
+  path_k = hot_path(-1, 1);
+
+  // K's window opens under S1
+  if (with_write) begin
+    axi_write(ADDR_PART_ENABLE, 32'(8'h1 << k));
+    enable_mask = 8'h1 << k;
+  end else begin
+    trace_reset_cfg_start(cfg_hold, seed_later);
+  end
+  trc_period[k] = period;
+  pulse_stream(k, path_k, period);
+  trc_cycles(k, 8);
+  if (with_write) begin
+    axi_write(ADDR_HASH_SEED, seed_later);
+  end else begin
+    trc_stop[j] = 1'b0;
+    wait_drained(8'h1 << j);
+  end
+  prof_cycles(8);
+
+  // both resets, then CTRL = 0
+  driven = lane_queue[k].size();
+  trace_reset_pair(k, order, prof_hold, trace_hold, offset, phase, prof_length, write_cycles, write_side);
+  phase = $sformatf("%s (rst_prof_n %0d cycles, queue write side %s, write taken %0.1f cycles from the release)",
+                    phase, prof_length, write_side, write_cycles);
+  enable_mask = 8'h00;
+  wait_pulse_drained(k);
+  driven -= lane_queue[k].size();
+  if (lane_queue[k].size() == 0)
+    check_fail($sformatf("%s: core %0d's lanes ran out before the partitions drained", phase, k));
+  lane_queue[k].delete();
+  trc_period[k] = 0.833;
+
+  // each key once more, alone
+  axi_write(ADDR_PART_ENABLE, 32'h0);
+  axi_write(ADDR_CTRL, 32'h1);
+  touch_alone(k, path_k);
+  write_seed(seed_first);
+  touch_alone(k, path_k);
+  export_now(snapshot);
+  check_trace_reset(phase, snapshot, path_k, seed_later, driven);
+endtask
+
+// Reset lengths step through their minimum and a little above: rst_prof_n
+// 17 to 24 clk_prof cycles, rst_trcK_n 17 to 20 of K's cycles and rst_cfg_n
+// 16 to 21 clk_prof cycles.
+task automatic seed_trace_sweep(bit with_write, int period_step = 1, int offset_step = 1);
+  axi_watch = 1'b1;
+  for (int p = 0; p < $size(seed_reset_periods); p += period_step)
+    for (int o = 0; o < $size(seed_reset_offsets); o += offset_step)
+      for (int order = ORDER_AFTER; order <= ORDER_INSIDE; order++)
+        trace_reset_round(with_write, seed_reset_periods[p], order, seed_reset_offsets[o],
+                          17 + (p + 3 * o + order) % 8, 17 + (p + o + order) % 4, 16 + (p + o) % 6);
+  pulse_finish();
+endtask
+
 // Power-on from whatever state the flops hold, through a joint reset. The
 // trace resets rise after their 16 cycles, and rst_cfg_n and rst_prof_n after
 // 18 to 25 clk_prof cycles, in an order that the seed chooses. A HASH_SEED
@@ -2944,6 +3196,16 @@ task automatic test_seed_pulse_write();
   seed_pulse_write_sweep();
 endtask
 
+task automatic test_seed_trace_reset();
+  power_on();
+  seed_trace_sweep(1'b0);
+endtask
+
+task automatic test_seed_trace_reset_write();
+  power_on();
+  seed_trace_sweep(1'b1);
+endtask
+
 task automatic run_test(string name);
   case (name)
     "workload": test_workload();
@@ -2968,6 +3230,8 @@ task automatic run_test(string name);
     "cfg_reset_seed": test_cfg_reset_seed();
     "seed_pulse_reset": test_seed_pulse_reset();
     "seed_pulse_write": test_seed_pulse_write();
+    "seed_trace_reset": test_seed_trace_reset();
+    "seed_trace_reset_write": test_seed_trace_reset_write();
     "power_joint": test_power_joint();
     default:    check_fail({"unknown test ", name});
   endcase
