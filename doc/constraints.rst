@@ -88,6 +88,15 @@ command's SDC procedures), so every port is registered at its boundary. An input
 outside uses after its clock edge, and the inside keeps the rest of the period less setup and uncertainty.
 Every ``-min`` delay is 0.
 
+``at_mean_arrival`` names the register whose clock arrival is nearest the mean as the reference pin, and the
+timer then removes the pessimism of the clock path that the port's register shares with it. That credit depends
+on which register is nearest, and that depends on what a session loads: sign-off loads one corner and the
+partitions' views, flat timing one corner and the partitions' netlists, the layout flow both corners. On T27 a
+port path of the export link differed by up to 58 ps between these choices. The top's ECO stage therefore
+repairs setup against budgets without reference pins, moved by the slow corner's mean arrival (early for
+outputs, late for inputs), which take no credit and hold against any register near the mean, and repairs hold
+against the constraints as written.
+
 Top
 ~~~
 

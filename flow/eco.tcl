@@ -66,7 +66,18 @@ if {$level eq "hpp_top"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
+# At the top, setup is repaired against port budgets that take no credit for
+# a shared clock path, and hold against the constraints as written
+# (port_reference.tcl).
+if {$level eq "hpp_top"} {
+  source [file dirname [info script]]/port_reference.tcl
+  read_sdc_for_setup $::env(SDC_FUNC)
+}
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+if {$level eq "hpp_top"} {
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+}
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose

@@ -96,7 +96,7 @@ $(TOP_DIR)/routed.odb: $(TOP_DIR)/route.stamp
 	$(call timed,route,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/route.tcl,$(TOP_DIR)/route.log))
 
 $(TOP_DIR)/eco.stamp: FORCE | $(TOP_DIR)/routed.odb
-	$(call stamp,$(TOP_DIR)/routed.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/eco.tcl $(FLOW)/clock_branches.tcl,$(ECO_SETUP_MARGIN))
+	$(call stamp,$(TOP_DIR)/routed.odb $(TOP_SDC) $(FLOW)/common.tcl $(FLOW)/eco.tcl $(FLOW)/clock_branches.tcl $(FLOW)/port_reference.tcl,$(ECO_SETUP_MARGIN))
 
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.stamp
 	$(call timed,eco,$(TOP_DIR),$(top_route_env) FLOW_CORNERS='ss ff' $(call layout,$(FLOW)/eco.tcl,$(TOP_DIR)/eco.log))
