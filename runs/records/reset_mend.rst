@@ -117,3 +117,35 @@ slew and load repair (``flow/eco.tcl``). Run T25 is T24 with that ECO: 149
 misses before repair and none after, 85.6 ps at the same pin, flow setup
 +11.62 ps and hold +7.44 ps, 133,636 instances. The partition's ECO keeps its
 code path, and P6 came out byte for byte the same.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit a979997. Both levels were signed off with the release
+bars in a clone whose build folder was empty when it was made at e24554d,
+and which was then pulled forward: the partition at cbb2d0a and the top at
+a979997, in the order that ``make signoff`` uses. After e24554d only the
+stages from the ECO on ran again (``flow/eco.tcl`` changed for the top), and
+the layouts are P6 and T25, byte for byte those of the working build.
+Between cbb2d0a and a979997 only the CI make targets, the reset cases' list
+of misses and documents changed.
+
+============ ========== ============ =========================== ====================== ====================================
+level        run        verdict      checks                      run time               output
+============ ========== ============ =========================== ====================== ====================================
+``hpp_part`` cbb2d0a    SIGNOFF PASS 29 passed, 5 not applicable 48 minutes, 8 cores    runs/signoff/hpp_part.txt, section 3
+``hpp_top``  a979997    SIGNOFF PASS 30 passed, 4 not applicable 4 h 49 min, 12 cores   runs/signoff/hpp_top.txt, section 3
+============ ========== ============ =========================== ====================== ====================================
+
+The top's two port audits ran side by side, shift in 187 minutes and func
+in 225, within the time-out of 300 minutes (patience 5), and the record
+check found all 20 figures within 2% of runs/signoff.csv. The new tests of
+the three defects run inside the design's runs ``test=axil``,
+``test=export`` and ``test=resets``, so sign-off's bench, gate-level runs and
+mutants ran them too. The power-up case runs outside them, in ``make
+bench-reset-cases`` (two-state, eight random starts) and its four-state
+twin, and in ``make four-state-reset``. The project's own checks (``make
+scan-flush scan-flush-broken flat-timing clock-report clock-report-tight
+check-floorplan check-route-drc unit-cells equiv-top``) passed on T25 in the
+working build at a979997. ``make ir-sum`` on the two release runs gave
+1.36% on VDD and 1.69% on VSS of the 3% per rail.

@@ -45,8 +45,8 @@ The enable and ``st_drained`` now form a handshake in ``top_axil``:
 No timing exception was added. The seed crossing keeps its static waiver,
 and its reasons in both sign-off configurations and both SDC files now
 state the handshake. A race with the queue flush after ``rst_trcK_n`` or
-``rst_prof_n`` remains, found by reasoning and untested (README, open
-items).
+``rst_prof_n`` remained, found by reasoning and untested at this release. It
+was mended in release 1.3 (*Drained flag without reset: runs P7 and T27*).
 
 Tests
 -----
@@ -100,3 +100,37 @@ the four-state reset check, ``make scan-flush`` (every chain in both clock
 orders), flat timing and the clock report (every target met) and the router
 reports. Flat hold at FF fell to +1.8 ps. It is met, but thinner than in
 T25.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 21c3aa5. Both levels were signed off with the release
+bars in the release clone (its build folder that of release 1.1), pulled
+forward: the partition at 8f362b1 and the top at 21c3aa5. Between the two
+only runs/signoff.csv changed, where the top's synthesized cells and cell
+area were re-recorded from T26. The build stages compare their inputs'
+content, so the partition ran again from synthesis (the comments of its
+constraints changed) and gave P6 byte for byte, and the top gave T26, byte
+for byte that of the working build.
+
+============ ========== ============ =========================== ====================== ====================================
+level        run        verdict      checks                      run time               output
+============ ========== ============ =========================== ====================== ====================================
+``hpp_part`` 8f362b1    SIGNOFF PASS 29 passed, 5 not applicable 38 minutes, 8 cores    runs/signoff/hpp_part.txt, section 2
+``hpp_top``  21c3aa5    SIGNOFF PASS 30 passed, 4 not applicable 3 h 30 min, 12 cores   runs/signoff/hpp_top.txt, section 2
+============ ========== ============ =========================== ====================== ====================================
+
+The top's run finished its port audits (clocks, sdc, constrained and
+exceptions) 3 hours 20 minutes in, within the time-out of 300 minutes
+(patience 5), and the record check found all 20 figures within 2% of
+runs/signoff.csv: setup +5.9 ps (``exp_ready`` into the export's beat
+register at SS), hold +7.0 ps (a retire input at FF), recovery +752.9 ps,
+removal +62.6 ps, 160.96 mW. A first start of the run at 7 cores, beside the
+partition's run and then beside a CI run, was stopped by the kernel for want
+of memory 27 minutes in and gave no verdict; the run above was started again
+with nothing else beside it. ``make ir-sum`` on the two release runs gave
+1.35% on VDD and 1.69% on VSS of the 3% per rail. The project's own checks
+(``make equiv-top flat-timing scan-flush four-state-reset check-route-drc
+clock-report unit-cells``) passed on T26 in the working build at ce2221c,
+and ``make bench-review-faults`` passed on the same RTL. The local CI run on
+a clean clone of 2bfa7cf passed in 1,114 s with an empty HOME.
