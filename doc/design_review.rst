@@ -132,21 +132,23 @@ First review
        directly and is timed as a clock-gating check with about 450 ps at SS.
      - ``signoff timing: slack gating/func/ss`` and ``gating/func/ff``, and
        the per-region latency and skew report against *clk_prof trunk plan*
-     - fixed (T26: every region's skew is at most 34.5 ps at SS in ``make
-       clock-report``, and the least enable slack is 53 ps of setup at SS and
-       167 ps of hold at FF, *clk_prof trunk plan*, section Gate latency. The top's
-       sign-off slack check passed every mode and corner on T23 at 7a15d28.)
+     - fixed (T27: every region's skew is at most 31.1 ps at SS in ``make
+       clock-report``, and the least enable slack is 12.6 ps of setup at SS,
+       at bank pair 3's gate in ``make flat-timing``. The least enable hold
+       slack was 167 ps at FF on T26, *clk_prof trunk plan*, section Gate
+       latency. The top's sign-off slack check passed every mode and corner
+       on T23 at 7a15d28.)
    * - R9
      - At least 5,120 flops, about 370 um2 for scan and 8 to 24% layout growth
        put a 92 um partition at 71 to 87% utilization.
      - medium
      - The outline is sized from the cell area after scan times the measured
-       growth over 0.66, now 95.04 um square (run P6), and the die follows it.
+       growth over 0.66, now 95.04 um square (run P7), and the die follows it.
      - the CI floorplan check on the routed partition, and ``signoff layout:
        placement`` (``utilisation_pct``)
      - fixed (P2 placed at 59.7% against 61 to 71%. The re-sized outline
        placed at 64.1% in run P3 and routed at 65.2% in run R-P3. P5 routed
-       at 70.6%, and the outline of P6 routes at 65.8%.)
+       at 70.6%, and the outline of P7 routes at 66.2%.)
    * - R10
      - A divider on a 530 ps leaf, plus its clock-to-output, the bypass mux
        and two buffer levels, puts ``clk_cfg`` at about 690 ps against 450 ps.
@@ -156,7 +158,7 @@ First review
        flop.
      - ``signoff timing: clocks`` (``clock_latency_ns``) at SS, and ``signoff
        timing: slack hold/func/ff`` on the ``clk_cfg`` to ``clk_prof`` paths
-     - fixed (T26: ``clk_cfg`` at 383 to 392 ps at SS in ``make
+     - fixed (T27: ``clk_cfg`` at 367 to 379 ps at SS in ``make
        clock-report``, and the top's sign-off slack check passed on T23 at
        7a15d28. The clocks group passed on T18 at 423fde9.)
 

@@ -81,8 +81,8 @@ Flat timing
 -----------
 
 ``make flat-timing`` runs four sessions (SS and FF, func and shift), the two
-corners side by side. On T26 the functional sessions took 103 s each and
-the shift sessions 90 and 91 s (session times in ``build/flat/summary.txt``).
+corners side by side. On T27 the functional sessions took 102 and 105 s and
+the shift sessions 88 and 90 s (session times in ``build/flat/summary.txt``).
 Most of that is spent reading the constraints, because every
 ``at_mean_arrival`` call measures all registers of its clock. Each session
 writes ``CORNER_MODE.txt`` with these sections:
@@ -101,12 +101,12 @@ verdict                each negative slack, listed or not, and the result row
 ====================== =========================================================
 
 ``make flat-summary`` then collects the result rows into ``summary.txt``.
-The first row of T26 reads:
+The first row of T27 reads:
 
 .. code-block:: text
 
    corner mode    setup WNS    setup TNS  failing   hold WNS     hold TNS  failing verdict
-   ss     func          6.6          0.0        0       17.4          0.0        0 PASS
+   ss     func         11.8          0.0        0       22.1          0.0        0 PASS
 
 A negative WNS passes only under a key in ``signoff/pending`` of the form
 ``flat-CORNER-MODE-CHECK`` (for example ``flat-ss-func-setup``, and ``*`` may

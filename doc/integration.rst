@@ -11,8 +11,8 @@ do is given in *Quiraing-HPP interface* and how the block works in
 *Quiraing-HPP specification*. The budgets of every port are in *Port
 budgets*.
 
-Unless a row says otherwise, the figures come from the final layouts, run P6
-for the partition and run T26 for the top, as listed in *Runs*, and the
+Unless a row says otherwise, the figures come from the final layouts, run P7
+for the partition and run T27 for the top, as listed in *Runs*, and the
 sign-off figures from the release runs of 1.2, the partition's at 8f362b1
 and the top's at 21c3aa5 on T26 (SIGNOFF PASS; the top in 3 hours 30
 minutes, its port audits ending 3 hours 20 minutes in). The outputs are in
@@ -26,9 +26,9 @@ Outline and placement
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
 | Level           | Module       | Layout     | Outline            | Area            | Layers                   |
 +=================+==============+============+====================+=================+==========================+
-| Trace partition | ``hpp_part`` | run P6     | 95.04 x 95.04 um   | 9,032.6 um2     | M1 to M6                 |
+| Trace partition | ``hpp_part`` | run P7     | 95.04 x 95.04 um   | 9,032.6 um2     | M1 to M6                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
-| Top             | ``hpp_top``  | run T26    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
+| Top             | ``hpp_top``  | run T27    | 446.04 x 300.24 um | 133,918.1 um2   | signals M1 to M7, power  |
 |                 |              |            |                    |                 | up to M9                 |
 +-----------------+--------------+------------+--------------------+-----------------+--------------------------+
 
@@ -230,7 +230,7 @@ registers for core K and partition K's trace side.
 Insertion delay
 ---------------
 
-The clock report of ``make clock-report`` on T26 times the block flat, with
+The clock report of ``make clock-report`` on T27 times the block flat, with
 both levels' netlists and parasitics, and gives the latency from each clock
 pin to every register clock pin as the mid of its early and late arrival.
 A ``BUFx2`` drives each pin, as in the constraints.
@@ -238,16 +238,16 @@ A ``BUFx2`` drives each pin, as in the constraints.
 ============== ========= ======================= =======================
 clock pin      registers SS (ps)                 FF (ps)
 ============== ========= ======================= =======================
-``clk_prof``   18,244    544.4 to 591.8 (47.3)   335.2 to 368.2 (33.0)
-``clk_cfg``    373       382.9 to 391.7 (8.8)    219.6 to 225.6 (6.0)
-``clk_trc0``   5,545     232.0 to 253.5 (21.5)   140.2 to 154.3 (14.1)
-``clk_trc1``   5,545     230.2 to 248.5 (18.3)   139.6 to 153.8 (14.1)
-``clk_trc2``   5,545     232.0 to 250.8 (18.8)   140.3 to 154.5 (14.1)
-``clk_trc3``   5,545     226.0 to 245.9 (19.9)   137.2 to 151.4 (14.1)
-``clk_trc4``   5,545     230.1 to 250.6 (20.5)   139.5 to 153.6 (14.1)
-``clk_trc5``   5,545     226.2 to 249.7 (23.5)   137.3 to 151.5 (14.1)
-``clk_trc6``   5,545     231.3 to 251.1 (19.8)   140.0 to 154.1 (14.1)
-``clk_trc7``   5,545     226.2 to 243.8 (17.6)   137.4 to 151.6 (14.1)
+``clk_prof``   18,252    538.8 to 589.1 (50.3)   324.6 to 359.8 (35.2)
+``clk_cfg``    389       367.1 to 378.6 (11.5)   205.4 to 213.7 (8.4)
+``clk_trc0``   5,545     234.6 to 246.3 (11.7)   143.5 to 150.5 (7.0)
+``clk_trc1``   5,545     234.4 to 250.1 (15.7)   143.4 to 150.4 (7.0)
+``clk_trc2``   5,545     234.6 to 247.2 (12.5)   143.6 to 150.6 (7.0)
+``clk_trc3``   5,545     234.2 to 245.9 (11.7)   143.4 to 150.4 (7.0)
+``clk_trc4``   5,545     239.2 to 252.4 (13.2)   145.9 to 152.9 (7.0)
+``clk_trc5``   5,545     234.4 to 247.1 (12.7)   143.5 to 150.4 (7.0)
+``clk_trc6``   5,545     233.9 to 245.8 (11.9)   143.3 to 150.3 (7.0)
+``clk_trc7``   5,545     237.9 to 249.9 (12.0)   145.4 to 152.4 (7.0)
 ============== ========= ======================= =======================
 
 Skew is in parentheses. ``clk_cfg`` has no pin and its figures count from
@@ -258,7 +258,7 @@ figure is within the targets of *Quiraing-HPP specification* (650 ps for
 ``clk_prof``, 450 ps for ``clk_cfg`` and 380 ps for each ``clk_trcK``), and
 *clk_prof trunk plan* breaks ``clk_prof`` down by trunk gate.
 
-The timing views of T26 carry the same insertion as ``min_clock_tree_path``
+The timing views of T27 carry the same insertion as ``min_clock_tree_path``
 and ``max_clock_tree_path`` on each clock pin. The table gives the rising
 edge at an input transition of 20 ps (``make view-latency``), and the views
 hold the range from 0 to 319 ps.
@@ -266,28 +266,28 @@ hold the range from 0 to 319 ps.
 ============== ============= ============= ============= =============
 view pin       SS min (ps)   SS max (ps)   FF min (ps)   FF max (ps)
 ============== ============= ============= ============= =============
-``clk_prof``   24.2          593.6         15.7          373.1
-``clk_trc0``   217.3         249.0         134.6         155.0
-``clk_trc1``   216.4         245.0         134.3         154.7
-``clk_trc2``   217.5         246.4         134.8         155.2
-``clk_trc3``   212.2         242.0         131.9         152.4
-``clk_trc4``   216.3         246.4         134.3         154.6
-``clk_trc5``   212.2         245.4         132.0         152.4
-``clk_trc6``   217.5         247.1         134.7         155.1
-``clk_trc7``   212.4         241.1         132.2         152.6
+``clk_prof``   23.7          590.9         15.4          363.3
+``clk_trc0``   220.2         241.5         137.7         151.2
+``clk_trc1``   220.2         245.5         137.8         151.2
+``clk_trc2``   220.4         243.1         137.9         151.4
+``clk_trc3``   220.5         242.3         137.9         151.4
+``clk_trc4``   225.5         248.5         140.4         153.9
+``clk_trc5``   220.5         243.2         137.9         151.4
+``clk_trc6``   220.3         241.9         137.8         151.3
+``clk_trc7``   224.3         245.9         140.0         153.4
 ============== ============= ============= ============= =============
 
 Note that the minimum at ``clk_prof`` is set by the divider's toggle
-register, which is clocked at the root ahead of the tree (34.6 ps at SS in
+register, which is clocked at the root ahead of the tree (34.2 ps at SS in
 the clock report, which does not count it as a sink). The earliest leaf of
-the tree is at 544.4 ps. A chip tree that balanced on the minimum would
-be off by about 520 ps, so the maximum, or the report's leaf range, is the
+the tree is at 538.8 ps. A chip tree that balanced on the minimum would
+be off by about 515 ps, so the maximum, or the report's leaf range, is the
 figure to balance against.
 
 The partition's own views give the insertion of its internal trees, which the
-top balanced against. At 20 ps they read 52.7 to 58.5 ps (``clk_prof``) and
-153.4 to 180.2 ps (``clk_trc``) at SS, and 33.8 to 38.4 ps and 95.2 to
-114.4 ps at FF.
+top balanced against. At 20 ps they read 57.1 to 62.0 ps (``clk_prof``) and
+160.8 to 178.7 ps (``clk_trc``) at SS, and 35.8 to 39.7 ps and 100.4 to
+112.7 ps at FF (P7).
 
 Divider and ``cfg_phase``
 -------------------------
@@ -442,21 +442,21 @@ chain n  flops                                          shift clock             
 2K       partition K, trace side                        ``clk_trcK``                 5,362    no
 2K+1     partition K, read side                         ``clk_prof``                 112      no
 16+K     top's retire registers for core K              ``clk_trcK``                 183      yes
-24       ``clk_cfg`` registers and the AXI4-Lite slave  ``clk_prof`` through bypass  351      yes
-25       top's ``clk_prof`` registers                   ``clk_prof``                 2,473    yes
-26       top's ``clk_prof`` registers                   ``clk_prof``                 2,479    yes
-27       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
-28       top's ``clk_prof`` registers                   ``clk_prof``                 2,472    no
-29       top's ``clk_prof`` registers                   ``clk_prof``                 2,479    yes
-30       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
-31       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
+24       ``clk_cfg`` registers and the AXI4-Lite slave  ``clk_prof`` through bypass  367      yes
+25       top's ``clk_prof`` registers                   ``clk_prof``                 2,477    yes
+26       top's ``clk_prof`` registers                   ``clk_prof``                 2,469    yes
+27       top's ``clk_prof`` registers                   ``clk_prof``                 2,484    no
+28       top's ``clk_prof`` registers                   ``clk_prof``                 2,475    yes
+29       top's ``clk_prof`` registers                   ``clk_prof``                 2,476    no
+30       top's ``clk_prof`` registers                   ``clk_prof``                 2,479    yes
+31       top's ``clk_prof`` registers                   ``clk_prof``                 2,480    no
 ======== ============================================== ============================ ======== =========
 
-K runs from 0 to 7. The lengths are the stitcher's reports of P6 and T26. A
+K runs from 0 to 7. The lengths are the stitcher's reports of P7 and T27. A
 full load takes 5,362 shifts, 26.8 us at 5 ns. ``make scan-flush`` shifted
-every chain of T26 at its reported length, in both orders of the clock edges
-(*Scan chains*). Flat timing of T26 in shift mode shows +1535.0 ps of setup
-slack at SS and +1.8 ps of hold slack at FF (``make flat-timing``).
+every chain of T27 at its reported length, in both orders of the clock edges
+(*Scan chains*). Flat timing of T27 in shift mode shows +1526.4 ps of setup
+slack at SS and +4.8 ps of hold slack at FF (``make flat-timing``).
 
 Only shift is timed and simulated. Capture (``test_mode`` at 1 and
 ``scan_en`` at 0) has no constraints and was not simulated, and ``scan_en``
@@ -472,10 +472,10 @@ Timing
 +========================================+====================+====================+========================================+
 | partition, every mode and corner       | +10.2 ps           | +11.5 ps           | partition's release run at 8f362b1     |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views, flow   | +11.58 ps          | +7.46 ps           | ECO log of T26                         |
+| top with the partition's views, flow   | +11.85 ps          | +7.66 ps           | ECO log of T27                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| flat across both levels, functional    | +6.6 ps            | +1.8 ps            | ``make flat-timing`` on T26            |
+| flat across both levels, functional    | +11.8 ps           | +4.8 ps            | ``make flat-timing`` on T27            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views,        | +5.9 ps            | +7.0 ps            | top's release run at 21c3aa5 on T26    |
 | sign-off, functional                   |                    |                    |                                        |
@@ -541,7 +541,7 @@ command is installed. The top's file also defines ``clk_cfg`` on the pin
 ``u_clk_div.u_clk_out/Y``, and stops with an error if the netlist lacks it.
 
 The top's GDS holds the top's routed layout with the kit's cells and the
-partition's GDS of P6 merged in, as one ``hpp_part`` cell placed eight times.
+partition's GDS of P7 merged in, as one ``hpp_part`` cell placed eight times.
 The register files stay empty cells, because the kit gives
 ``fakeregfile_128x64`` a LEF and a typical Liberty view but no layout, and
 the chip must supply their layout at the places listed above. Sign-off's DRC
@@ -602,21 +602,20 @@ These weaknesses are known and were not mended:
   window was reached at 8 read side edges in 6 of its 12 slow sweeps, counted
   in ``make bench-review-cases`` only; sign-off's extra bench does not count
   it.
-* The slow view of the partition (P6) states a minimum ``clk_trc`` period of
+* The slow view of the partition (P7) states a minimum ``clk_trc`` period of
   832.997 ps, so a timer that checks the partitions against that view finds
-  only 0.003 ps to spare at 833 ps. The figure is not a path's. The view
-  writer states the clock's own period less 4 ppm whenever the paths meet
-  it, and the paths' own limit otherwise. Written with ``clk_trc`` at 700,
-  833 and 1,000 ps (``make view-period``), the view states 826.461, 832.997
-  and 999.996 ps, while the timer's own minimum-period report gives
-  826.45 ps at each. The partition's trace paths therefore have about 6.5 ps
-  in hand at SS by the timer of the layout (the whole sign-off run at
-  790075e measured +13.6 ps).
-* Flat hold at FF is +1.8 ps in both modes (T26), although the top's own
+  only 0.003 ps to spare at 833 ps. The figure is not a path's. Written with
+  ``clk_trc`` at 700, 833 and 1,000 ps (``make view-period`` on P7), the view
+  states 814.645, 832.997 and 975.174 ps, while the timer's own
+  minimum-period report gives 814.64 ps at each. Only at 700 ps, which the
+  paths do not meet, is the view's figure theirs. The partition's trace
+  paths therefore have about 18.4 ps in hand at SS by the timer of the
+  layout (the whole sign-off run at 790075e measured +13.6 ps).
+* Flat hold at FF is +4.8 ps in both modes (T27), although the top's own
   repair aims at a hold margin of 5 ps against its own extraction.
-* In T26 the repair on the global routes found 14,459 nets into or over the
+* In T27 the repair on the global routes found 14,573 nets into or over the
   partitions and register files that needed sharper edges, and inserted
-  14,114 buffers in 13,478 nets (route log), where the same step in T18
+  14,545 buffers in 13,776 nets (route log), where the same step in T18
   buffered 4 nets. The top's cells grew with it. No limit of the design
   asks for these buffers. The layout tool's warning names them as its own
   crosstalk buffering, which it does on global-route estimates only (``make

@@ -60,8 +60,8 @@ The split adds up to one period only when the port registers of the two
 levels see the same mean clock arrival. The top's tree was balanced against
 the latency in the partition's view to that end, and any difference that
 remains moves time from one side to the other, which only flat timing across
-both levels shows. In run T26 flat timing shows +6.6 ps of setup slack at SS
-and +1.8 ps of hold slack at FF (``make flat-timing``).
+both levels shows. In run T27 flat timing shows +11.8 ps of setup slack at SS
+and +4.8 ps of hold slack at FF (``make flat-timing``).
 
 
 Budgets and measured slack

@@ -31,18 +31,18 @@ chain  clock         flops                                            length
 2K     ``clk_trcK``  partition K, its chain 0                         5362
 2K+1   ``clk_prof``  partition K, its chain 1                         112
 16+K   ``clk_trcK``  the top's retire port registers for core K       183
-24     ``clk_cfg``   configuration registers and the AXI4-Lite slave  351
-25     ``clk_prof``  the top's ``clk_prof`` flops, westmost seventh   2473
-26     ``clk_prof``  the next seventh to the east                     2479
-27     ``clk_prof``  the next seventh                                 2476
-28     ``clk_prof``  the next seventh                                 2472
-29     ``clk_prof``  the next seventh                                 2479
-30     ``clk_prof``  the next seventh                                 2477
-31     ``clk_prof``  the eastmost seventh                             2476
+24     ``clk_cfg``   configuration registers and the AXI4-Lite slave  367
+25     ``clk_prof``  the top's ``clk_prof`` flops, westmost seventh   2477
+26     ``clk_prof``  the next seventh to the east                     2469
+27     ``clk_prof``  the next seventh                                 2484
+28     ``clk_prof``  the next seventh                                 2475
+29     ``clk_prof``  the next seventh                                 2476
+30     ``clk_prof``  the next seventh                                 2479
+31     ``clk_prof``  the eastmost seventh                             2480
 ====== ============= ================================================ ==========
 
 The top's ``clk_prof`` flops are split by x into seven chains of about equal
-share. The lengths are the stitcher's reports of P6 and T26. The stitcher
+share. The lengths are the stitcher's reports of P7 and T27. The stitcher
 writes them for each level into ``reports/scan_chains.txt`` in the level's
 build folder, and the flush takes them from there. The top's report lists the
 partition chains without a length, so the top's flush also reads the
@@ -80,13 +80,13 @@ The synchronous resets play no part in shift, because the scan flop takes
 it clears the ``clk_cfg`` reset synchronizer and 20 slave flops
 asynchronously. Those 22 flops have no scan cell and are in no chain.
 
-The stimulus runs for the longest chain plus 128 shifts (5490 on P6 and T26).
+The stimulus runs for the longest chain plus 128 shifts (5490 on P7 and T27).
 For a chain of length L, the bit read at ``scan_out`` after rising edge t must
 equal the bit applied at ``scan_in`` before edge t-L+1, inverted when L is
 odd. The check compares every bit from edge L-1 to the end, and an unknown bit
 counts as wrong. For example, chain 1 of a partition (112 flops) shows the
-first applied bit after its 112th edge, not inverted, and a chain 24 of 351
-flops shows it inverted after its 351st edge. Bits before that are the unknown
+first applied bit after its 112th edge, not inverted, and a chain 24 of 367
+flops shows it inverted after its 367th edge. Bits before that are the unknown
 start state of the flops and are not compared. ``scan_out`` is read 2 ns after
 the falling edge, so a lockup latch at the end of a chain (open while its
 clock is low) would add no stage. The chains have none: the clock divider's
@@ -137,7 +137,7 @@ when the flush exits 1 with that chain failing and every other chain passing.
 The copies are written to ``build/scan/cases``.
 
 ================== ===================================================== ======================
-case               change                                                result on P6 and T26
+case               change                                                result on P7 and T27
 ================== ===================================================== ======================
 partition, cut     scan input of the middle flop of chain 1 tied low     chain 1 fits no length
 partition, skip    the middle flop of chain 0 left out                   chain 0 fits 5361
@@ -148,21 +148,21 @@ top, cut           scan input of the middle flop of chain 24 tied low    chain 2
 Results
 -------
 
-Runs on the routed netlists of P6 and T26, four build threads:
+Runs on the routed netlists of P7 and T27, four build threads:
 
 =========================== ===================================== ================
 target                      result                                time
 =========================== ===================================== ================
-``scan-flush-part``         2 of 2 chains pass                    6 s
-``scan-flush-top``          32 of 32 chains pass                  58 s
-``scan-flush-broken``       4 of 4 cases fail on their own chain  4 to 6 s per
+``scan-flush-part``         2 of 2 chains pass                    4 s
+``scan-flush-top``          32 of 32 chains pass                  53 s
+``scan-flush-broken``       4 of 4 cases fail on their own chain  3 to 5 s per
                                                                   partition case,
-                                                                  68 s for the
+                                                                  70 s for the
                                                                   top's
 =========================== ===================================== ================
 
 The results and times are those of the three targets run in the build folder
-of T26 (``result.txt`` of each level in ``build/scan`` and ``flush.log`` of
+of T27 (``result.txt`` of each level in ``build/scan`` and ``flush.log`` of
 each case in ``build/scan/cases``, with the time that each flush prints at its
 end). On the older layouts R-P3 and R2 the same three targets passed in 4 s,
 61 s and about 80 s.

@@ -24,9 +24,9 @@ Levels and instances
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
 | Level           | Module       | Instances                  | Routing  | Size (estimate)               | Placed cells (run)      | Routed cells (run)          |
 +=================+==============+============================+==========+===============================+=========================+=============================+
-| Trace partition | ``hpp_part`` | ``u_part0`` .. ``u_part7`` | M1 to M6 | 35,000 cells                  | 36,744 (P2)             | 42,707 (P6)                 |
+| Trace partition | ``hpp_part`` | ``u_part0`` .. ``u_part7`` | M1 to M6 | 35,000 cells                  | 36,744 (P2)             | 41,348 (P7)                 |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
-| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 135,923 of its own (T26)    |
+| Top             | ``hpp_top``  | one                        | M1 to M7 | 30,000 cells of its own logic | 97,585 (T5)             | 136,947 of its own (T27)    |
 +-----------------+--------------+----------------------------+----------+-------------------------------+-------------------------+-----------------------------+
 
 The eight partitions are one hardened layout placed eight times. Partition k
@@ -50,7 +50,7 @@ Cells and area by unit
 
 The tables count the standard cells of each RTL unit and their area in the
 synthesized netlist and in the routed one, from ``make unit-cells`` on the
-final layouts, P6 and T26. Registers and the cells that the RTL names count
+final layouts, P7 and T27. Registers and the cells that the RTL names count
 to the unit in their name. Synthesis leaves the other cells unnamed, and so
 does the layout with its buffers, so each of these counts to the unit whose
 registers its output reaches first, or whose registers drive it where its
@@ -64,25 +64,25 @@ Partition, ``CC_ENTRIES`` at 32:
 unit                                   copies synthesized synthesized routed      routed
                                               cells       area        cells       area
 ====================================== ====== =========== =========== =========== ===========
-``u_comb_cache``                       1      22,768      2,913.0     29,840      3,747.1
-``u_evict_fifo``                       1      4,892       774.1       5,527       918.3
-``g_hash[*].u_hash``                   4      1,745       325.8       2,237       418.7
-``u_sig_builder``                      1      1,161       187.2       1,261       219.1
-``u_evict_read``                       1      1,020       141.3       1,178       162.0
-``u_status``                           1      239         30.8        263         34.9
-``u_retire_in``                        1      218         62.7        1,017       145.1
-reset and enable synchronizers         2      8           1.5         11          2.0
-clock tree                             \-     0           0           165         32.5
+``u_comb_cache``                       1      22,695      2,926.9     28,538      3,771.9
+``u_evict_fifo``                       1      4,813       774.0       5,539       925.8
+``g_hash[*].u_hash``                   4      1,746       325.8       2,188       421.3
+``u_sig_builder``                      1      1,152       186.8       1,247       219.4
+``u_evict_read``                       1      1,021       141.7       1,182       161.9
+``u_status``                           1      230         29.6        261         35.0
+``u_retire_in``                        1      216         62.6        1,020       139.7
+reset and enable synchronizers         2      7           1.3         13          2.1
+clock tree                             \-     0           0           152         30.4
 taps and end caps                      \-     0           0           1,207       35.2
 between ports only                     \-     2           0.2         1           0.1
-total                                  \-     32,053      4,436.6     42,707      5,714.9
+total                                  \-     31,882      4,448.8     41,348      5,742.8
 ====================================== ====== =========== =========== =========== ===========
 
 The combining cache is 71% of the partition. Its 2,779 registers are the
 entries' start signatures, keys and counts, about 710 synthesized cells an
 entry, so a partition at another ``CC_ENTRIES`` can be sized from that. The
-retire input grows by 530 hold buffers in the layout, because its registers
-sit at the retire edge next to the top's.
+retire input grows from 216 to 1,020 cells in the layout, mostly hold buffers,
+because its registers sit at the retire edge next to the top's.
 
 Top:
 
@@ -90,27 +90,27 @@ Top:
 unit                                   copies synthesized synthesized routed      routed
                                               cells       area        cells       area
 ====================================== ====== =========== =========== =========== ===========
-``g_bank[*].u_bank`` without the owed  8      25,198      3,438.7     34,378      4,519.0
+``g_bank[*].u_bank`` without the owed  8      25,460      3,457.2     34,783      4,560.2
 counts
-``g_bank[*].u_bank.u_owed``            8      23,081      2,873.3     28,634      3,609.4
-``g_ingress[*].u_ingress``             8      15,447      2,338.4     21,109      3,161.1
-``u_topk``                             1      7,563       1,038.8     9,299       1,333.3
-``u_export``                           1      5,442       772.6       6,949       1,005.3
-``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,897       1,031.8
-``u_activity``                         1      2,825       470.9       4,777       705.1
-``u_axil``                             1      1,680       237.6       4,035       463.3
-``g_chain[*].u_stage``                 4      1,524       244.0       3,006       413.1
-``g_bank[*].u_arb``                    8      426         50.3        542         65.9
-``u_sweep``                            1      122         16.7        420         42.6
-clock divider, trunk gates, reset      18     41          7.9         102         14.9
+``g_bank[*].u_bank.u_owed``            8      23,110      2,870.0     28,340      3,592.0
+``g_ingress[*].u_ingress``             8      15,750      2,344.2     22,112      3,245.0
+``u_topk``                             1      7,316       1,032.3     9,030       1,310.6
+``u_export``                           1      5,634       781.7       7,248       1,029.8
+``u_retire0`` .. ``u_retire7``         8      2,976       495.3       7,908       1,036.9
+``u_activity``                         1      2,836       473.7       4,502       682.1
+``u_axil``                             1      1,737       245.7       4,113       476.5
+``g_chain[*].u_stage``                 4      1,608       248.8       3,027       427.3
+``g_bank[*].u_arb``                    8      340         42.2        488         59.6
+``u_sweep``                            1      122         16.7        500         50.2
+clock divider, trunk gates, reset      18     41          7.9         101         14.2
 synchronizers and own registers
-clock tree                             \-     0           0           1,033       273.5
+clock tree                             \-     0           0           1,042       283.6
 taps and end caps                      \-     0           0           13,461      392.5
-between ports and macro pins only      \-     37          2.7         281         23.9
-total                                  \-     86,362      11,987.0    135,923     17,054.8
+between ports and macro pins only      \-     37          2.7         292         23.9
+total                                  \-     86,967      12,018.4    136,947     17,184.5
 ====================================== ====== =========== =========== =========== ===========
 
-The top's own logic is 86,362 synthesized cells against the estimate of
+The top's own logic is 86,967 synthesized cells against the estimate of
 30,000, which was made before the decay and the ingress buffers were sized.
 Two kinds of register make most of the difference. The owed-halvings counts
 are 4 bits for each of the 128 sets of a bank, 4,096 registers in all, and
@@ -121,14 +121,14 @@ which is most of the ingress row. A derivative
 can scale the bank and owed rows with its sets, the ingress row with its
 buffer depth and the retire row with its cores.
 
-In the layout of T26 the top grows by 57% in cells and 42% in area. The
+In the layout of T27 the top grows by 57% in cells and 43% in area. The
 retire ports grow 2.7 times, mostly in hold buffers, because an input that
 may change at the clock edge (minimum delay 0) reaches registers whose clock
-arrives 226 to 254 ps after it at SS (``make clock-report`` on T26). The
-partition's retire input gains its 530 hold buffers in P6 for the same
-reason. In T26 the AXI4-Lite slave gains about 2,360 repair buffers, and the
-repair on the global routes inserts 14,114 buffers over the whole top (route
-log of T26, *Quiraing-HPP integration*, section Known weaknesses).
+arrives 234 to 252 ps after it at SS (``make clock-report`` on T27). The
+partition's retire input grows 4.7 times in P7 for the same reason. In T27
+the AXI4-Lite slave gains about 2,380 repair buffers, and the repair on the
+global routes inserts 14,545 buffers over the whole top (route log of T27,
+*Quiraing-HPP integration*, section Known weaknesses).
 
 
 Clocks
@@ -1002,8 +1002,9 @@ partition at 32 entries and from the layout growth measured on an earlier
 routed partition. With repair priced for speed the routed partition grew to
 71% of the rows of the 92.88 um outline (run P5), so the growth was measured
 again on the routed partition of run P6, whose repairs give spare slack back
-as area. The figures below come from the routed layouts of runs P6
-(partition, 65.8% of its rows) and T26 (top) of *Runs*.
+as area. The outline below was sized from P6 (65.8% of its rows). Run P7
+keeps it and routes at 66.2% of its rows (``make check-floorplan``), and the
+die is that of T27 (*Runs*).
 
 +----------------------------+----------------+-------------------------+--------------------------------------+
 | Item                       | First estimate | Measured                | Derivation                           |
@@ -1014,7 +1015,7 @@ as area. The figures below come from the routed layouts of runs P6
 +----------------------------+----------------+-------------------------+--------------------------------------+
 | Partition outline          | 105 x 105 um   | 95.04 x 95.04 um        | 4,835.5 x 1.17 / 0.66 plus the core  |
 |                            |                |                         | margin, in 1.08 um steps, routed at  |
-|                            |                |                         | 65.8% utilization                    |
+|                            |                |                         | 65.8% utilization in P6              |
 +----------------------------+----------------+-------------------------+--------------------------------------+
 | Channels and edge strips   | 12 um at most  | 10.80 um                | limit, in 1.08 um steps              |
 +----------------------------+----------------+-------------------------+--------------------------------------+

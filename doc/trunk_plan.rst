@@ -11,7 +11,7 @@ root. This plan was made before the tree was built. In the plan sections
 (Trunk and taps, Gates, Enable timing and Other clocks) the latencies are
 targets and the positions are estimates from the first floorplan (a die of
 about 540 x 310 um with the spine from y = 117 um to y = 192 um). The
-measured figures in the later sections are from run T26 unless another run
+measured figures in the later sections are from run T27 unless another run
 is named.
 
 
@@ -134,18 +134,21 @@ Targets and measured figures by region
 A region is the set of flops behind one trunk gate, or on the ungated trunk.
 The skew target is 60 ps within a region and 120 ps over the block. The
 measured figures come from the clock report (``make clock-report``) of run
-T26, timed flat across both levels with each level's extracted parasitics,
+T27, timed flat across both levels with each level's extracted parasitics,
 one corner a session. The gate column is the arrival at the trunk gate's
 clock pin, which follows the tap and the branch pads in front of the gate.
+It is the tap column of the report (``build/flat/clock_ss.txt`` and
+``clock_ff.txt``) rounded to whole ps with a half going to the even figure,
+so partition 0's gate, which reads 352.5 ps at SS, is given as 352.
 Leaf figures are the mid-point of the early and late arrival at each
 register's clock pin, the partitions' registers included.
 
-Every target is met at both corners. The leaves sit 14 to 62 ps later than
+Every target is met at both corners. The leaves sit 9 to 59 ps later than
 the first target of 530 ps, because the trunk was cut into pieces of at most
 60 um to make it scale with the corner (taps at 315 to 331 ps at SS in run
 T14, against 250 ps), and the branches are padded towards the latest one.
-``clk_cfg`` measured 383 to 392 ps at SS and 220 to 226 ps at FF, and each
-``clk_trcK`` 226 to 254 ps at SS, within their targets. Of the 18,244
+``clk_cfg`` measured 367 to 379 ps at SS and 205 to 214 ps at FF, and each
+``clk_trcK`` 234 to 252 ps at SS, within their targets. Of the 18,252
 ``clk_prof`` registers, 17,281 (94.7%) sit behind trunk gates, and no cell
 is SLVT.
 
@@ -181,165 +184,165 @@ is SLVT.
      - 530
      - 60
      - -
-     - 551 to 585
-     - 34
+     - 564 to 582
+     - 17
      - -
-     - 335 to 362
-     - 27
+     - 343 to 356
+     - 13
    * - tracker and export
      - west region
      - 250
      - 530
      - 60
-     - 395
-     - 574 to 584
-     - 10
-     - 239
-     - 347 to 356
-     - 10
+     - 368
+     - 559 to 573
+     - 14
+     - 223
+     - 338 to 352
+     - 14
    * - partition 0
      - column 0
      - 250
      - 530
      - 60
-     - 354
-     - 556 to 589
-     - 34
-     - 215
-     - 339 to 361
-     - 23
+     - 352
+     - 568 to 587
+     - 18
+     - 214
+     - 344 to 357
+     - 12
    * - partition 4
      - column 0
      - 250
      - 530
      - 60
-     - 354
-     - 555 to 574
-     - 20
-     - 215
-     - 336 to 351
-     - 14
+     - 327
+     - 567 to 582
+     - 15
+     - 199
+     - 347 to 359
+     - 13
    * - bank pair 0
      - column 0
      - 250
      - 530
      - 60
-     - 354
-     - 570 to 584
-     - 15
-     - 215
-     - 344 to 355
-     - 12
+     - 346
+     - 539 to 570
+     - 31
+     - 210
+     - 325 to 348
+     - 23
    * - partition 1
      - column 1
      - 250
      - 530
      - 60
-     - 401
-     - 565 to 588
-     - 24
-     - 245
-     - 342 to 358
-     - 16
+     - 405
+     - 578 to 589
+     - 11
+     - 247
+     - 349 to 360
+     - 11
    * - partition 5
      - column 1
      - 250
      - 530
      - 60
-     - 403
-     - 576 to 592
-     - 15
-     - 246
-     - 348 to 360
-     - 12
+     - 375
+     - 552 to 577
+     - 25
+     - 230
+     - 333 to 350
+     - 18
    * - bank pair 1
      - column 1
      - 250
      - 530
      - 60
-     - 378
-     - 570 to 579
-     - 9
-     - 231
-     - 344 to 354
-     - 9
+     - 353
+     - 556 to 578
+     - 22
+     - 217
+     - 338 to 354
+     - 15
    * - partition 2
      - column 2
      - 250
      - 530
      - 60
-     - 400
-     - 562 to 575
-     - 13
-     - 246
-     - 341 to 350
-     - 10
+     - 412
+     - 580 to 587
+     - 7
+     - 254
+     - 351 to 358
+     - 7
    * - partition 6
      - column 2
      - 250
      - 530
      - 60
-     - 395
-     - 562 to 569
-     - 7
-     - 243
-     - 341 to 346
-     - 5
+     - 384
+     - 551 to 575
+     - 24
+     - 238
+     - 336 to 352
+     - 16
    * - bank pair 2
      - column 2
      - 250
      - 530
      - 60
-     - 369
-     - 559 to 583
-     - 24
-     - 229
-     - 338 to 358
-     - 20
+     - 318
+     - 548 to 576
+     - 28
+     - 199
+     - 336 to 354
+     - 19
    * - partition 3
      - column 3
      - 250
      - 530
      - 60
-     - 359
-     - 544 to 571
-     - 27
-     - 226
-     - 338 to 357
-     - 19
+     - 378
+     - 543 to 573
+     - 30
+     - 237
+     - 335 to 359
+     - 24
    * - partition 7
      - column 3
      - 250
      - 530
      - 60
-     - 359
-     - 556 to 578
-     - 22
-     - 226
-     - 346 to 364
-     - 18
+     - 382
+     - 559 to 575
+     - 16
+     - 240
+     - 344 to 358
+     - 14
    * - bank pair 3
      - column 3
      - 250
      - 530
      - 60
-     - 340
-     - 557 to 585
-     - 28
-     - 215
-     - 343 to 368
-     - 25
+     - 312
+     - 543 to 573
+     - 30
+     - 198
+     - 341 to 359
+     - 18
    * - whole block
      - all regions
      - 250
      - 530
      - 120
      - -
-     - 544 to 592
-     - 47
+     - 539 to 589
+     - 50
      - -
-     - 335 to 368
-     - 33
+     - 325 to 360
+     - 35
 
 The ungated region's leaves sit in the west region and in every column, so
 its skew is measured over all of them. The whole-block skew is taken over
@@ -374,15 +377,16 @@ at 713 ps, padded every other branch by 25 to 80 ps, and left the leaves at
 up to 666 ps against the 650 ps target, with the region means 57 ps apart.
 Less the pads that it added, they were about 27 ps apart. The branches are now balanced
 after routing, on the extracted wires in the ECO stage, and a branch gets
-only the whole pads that keep it at or below the latest one. In run T26 the
-extracted branch means came within 28.3 ps of each other (595.4 to 623.7 ps
-at SS in the ECO log), and this balance added one pad to each of four
-branches, those of the gates of bank pair 0, partitions 0 and 5 and the
-tracker and export. The Branch pads column of the gate table below counts
-only the pads of the tree stage's balance (``branch_pad_*`` in the netlist),
-so these four gates have one pad more than the column gives.
+only the whole pads that keep it at or below the latest one. In run T27 the
+extracted branch means came within 33.5 ps of each other (593.5 to 627.0 ps
+at SS in the ECO log), and this balance added one pad to each of two
+branches, those of the gates of partitions 0 and 1. In run T26, whose gate
+table follows below, it added one pad to each of the gates of bank pair 0,
+partitions 0 and 5 and the tracker and export. The Branch pads column of that
+table counts only the pads of the tree stage's balance (``branch_pad_*`` in
+the netlist), so these four gates have one pad more than the column gives.
 
-``clk_cfg`` also came about 70 ps earlier between T19 and T26. Synthesis
+``clk_cfg`` also came about 85 ps earlier between T19 and T27. Synthesis
 renames the inverter and the bypass mux between the toggle and the output
 buffer, so the move of the divider's cells to the root missed them, and in run
 T19 the mux drove 3.8 fF of wire to the output buffer. Both are now placed at
@@ -392,11 +396,12 @@ modes, are LVT cells of the same size.
 Each gate's enable is checked as a clock-gating setup and hold check at the
 ICG's enable pin. The table gives the gate arrival and that slack in the
 functional mode of run T26, from flat sessions of one corner each with both
-levels' extracted parasitics. The gate arrival is the tap column of the
-clock report (``build/flat/clock_ss.txt`` and ``clock_ff.txt``), rounded to
-whole ps with a half going to the even figure, as in the region table.
-Partition 5's gate reads 245.5 ps at FF there, which both tables give as
-246.
+levels' extracted parasitics. It was not measured again on T27, whose gate
+arrivals are in the region table above. The gate arrival is the tap column
+of T26's clock report, rounded as in the region table, so partition 5's
+gate, which read 245.5 ps at FF, is given as 246. On T27 the least enable
+slack at SS is 12.6 ps of setup, at bank pair 3's gate (``make
+flat-timing``).
 
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 | Gate               | SS arrival (ps) | FF arrival (ps) | Tap tree levels | Branch pads | SS setup (ps) | SS hold (ps) | FF setup (ps) | FF hold (ps) |
@@ -428,7 +433,7 @@ Partition 5's gate reads 245.5 ps at FF there, which both tables give as
 | tracker and export | 395             | 239             | 1               | 2           | 128.5         | 321.7        | 425.9         | 167.2        |
 +--------------------+-----------------+-----------------+-----------------+-------------+---------------+--------------+---------------+--------------+
 
-At SS the worst setup paths of bank pairs 0 and 2 start at the owed-count
+In T26 the worst setup paths at SS of bank pairs 0 and 2 start at the owed-count
 registers of a bank, and those of bank pairs 1 and 3 at an ingress head
 request. For the tracker and export the worst path starts at the sweep tick,
 for partition 2 at the ingress buffer count of its core, and for the other
