@@ -11,9 +11,11 @@ and 3.7 ps worse in P6 (+6.55 against +10.2 ps). Flat timing and the clock
 report of the final layouts are in *Seed copy handshake: run T26*, *Reset
 mend: runs T24 and T25* and in
 *clk_prof trunk plan*. runs/signoff.csv holds the figures of the sign-off runs, as the sign-off
-command records them: the partition's from its whole run on P6, and the
-top's from its run on T23, but for the wire length, which comes from the
-routing group on T24 (``--record``), for the synthesized cells and the cell
+command records them: the partition's from its whole run on P6 but for the
+wire length, which comes from the routing group on P7 (``--only routing``,
+249,170 um against P6's 264,766), and the top's from its run on T23, but
+for the wire length, which comes from the routing group on T27 (857,820 um),
+for the synthesized cells and the cell
 area, which are those of ``make unit-cells`` and ``make clock-report`` on
 T26, entered by hand before its release run, and for timed endpoints, exceptions, excepted endpoints
 and max delays, which come from the constraints and still stand as the whole

@@ -16,7 +16,7 @@ hpp_part,power_mw,7.7546
 hpp_part,setup_slack_ns,0.010207
 hpp_part,synth_cells,32053
 hpp_part,timed_endpoints,22112
-hpp_part,wire_length_um,264766
+hpp_part,wire_length_um,249170
 hpp_top,bench_bank_updates_per_kcycle,1001
 hpp_top,bench_bank_updates_per_kcycle_sweep1,1001
 hpp_top,bench_bank_updates_per_kcycle_ticks,1001
@@ -34,4 +34,4 @@ hpp_top,power_mw,161.448
 hpp_top,setup_slack_ns,0.010832
 hpp_top,synth_cells,86362
 hpp_top,timed_endpoints,82832
-hpp_top,wire_length_um,842101
+hpp_top,wire_length_um,857820
