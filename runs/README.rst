@@ -87,6 +87,8 @@ T23   top     route+ECO    func  +7.9      0         +7.5 (FF)   n/a       0    
 T24   top     route+ECO    func  +12.0     0         +7.6 (FF)   n/a       0     133,375 16,599.3   71%       records/reset_mend.rst
 T25   top     route+ECO    func  +11.6     0         +7.4 (FF)   n/a       0     133,636 16,617.8   71%       records/reset_mend.rst
 T26   top     route+ECO    func  +11.6     0         +7.5 (FF)   n/a       0     135,947 16,662.2   71%       records/seed_handshake.rst
+P7    part    route+ECO    func  +23.3     0         +10.4 (FF)  n/a       0     41,348  5,707.6    66.2%     records/seed_flag.rst
+T27   top     route+ECO    func  +11.9     0         +7.7 (FF)   n/a       0     136,971 16,791.9   71%       records/seed_flag.rst
 ===== ======= ============ ===== ========= ========= =========== ========= ===== ======= ========== ========= ===================================
 
 The layouts of P5 and T18 were rebuilt from commit 03bb3f0 with 8 layout
@@ -95,7 +97,9 @@ threads and gave the same figures (partition ECO setup +2.78 ps and hold
 P6 and T23 are the layouts of release 1.0, built by the flow as committed at
 7a15d28. P6 and T25 are those of release 1.1, built by the flow as committed
 at 328f83a. T26 is the top of the seed copy handshake (ce2221c), on P6
-(*Seed copy handshake: run T26*). T24, the first top with the reset mend (e24554d), failed sign-off's
+(*Seed copy handshake: run T26*). P7 and T27 are the layouts of release 1.3,
+built by the flow as committed at 6cb7ed8 (*Drained flag without reset: runs
+P7 and T27*); P7's figures are those of its slack group (``--only slack``). T24, the first top with the reset mend (e24554d), failed sign-off's
 slew check on the scan enables, which the ECO of T25 repairs (*Reset mend:
 runs T24 and T25*). T19a, a
 top on P6 with the RTL before the ingress change, appears only in *Top on
