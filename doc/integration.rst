@@ -13,11 +13,10 @@ budgets*.
 
 Unless a row says otherwise, the figures come from the final layouts, run P7
 for the partition and run T27 for the top, as listed in *Runs*, and the
-sign-off figures from the release runs of 1.2, the partition's at 8f362b1
-and the top's at 21c3aa5 on T26 (SIGNOFF PASS; the top in 3 hours 30
-minutes, its port audits ending 3 hours 20 minutes in). The outputs are in
-runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt, section 1 each
-(*Quiraing-HPP*, section Release 1.2).
+sign-off figures from the release runs of 1.3, both at 9b46185 (SIGNOFF
+PASS; the top in 4 hours 4 minutes). The outputs are in runs/signoff/hpp_part.txt
+and runs/signoff/hpp_top.txt, section 1 each (*Quiraing-HPP*, section
+Release 1.3).
 
 
 Outline and placement
@@ -174,11 +173,11 @@ rail, and the chip's own drop up to those straps comes on top of the 3%.
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 | Level     | Budget | VDD                      | VSS                      | Source                                     |
 +===========+========+==========================+==========================+============================================+
-| partition | 1%     | 0.157% (1.10 mV)         | 0.144% (1.01 mV)         | partition's release run at 8f362b1         |
+| partition | 1%     | 0.152% (1.06 mV)         | 0.144% (1.01 mV)         | partition's release run at 9b46185         |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| top       | 2%     | 1.20% (8.38 mV)          | 1.54% (10.79 mV)         | top's release run at 21c3aa5 on T26        |
+| top       | 2%     | 1.20% (8.42 mV)          | 1.56% (10.92 mV)         | top's release run at 9b46185 on T27        |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
-| sum       | 3%     | 1.35% (9.47 mV)          | 1.69% (11.79 mV)         | ``make ir-sum`` on the two runs            |
+| sum       | 3%     | 1.36% (9.49 mV)          | 1.70% (11.92 mV)         | ``make ir-sum`` on the two runs            |
 +-----------+--------+--------------------------+--------------------------+--------------------------------------------+
 
 The drop of the top rests on the power of its register files, which is an
@@ -190,13 +189,13 @@ Consumption
 +---------------------------+--------------------+-----------------------------------------------------+
 | Item                      | Power              | Source                                              |
 +===========================+====================+=====================================================+
-| one partition             | 7.755 mW           | partition's release run at 8f362b1, workload run,   |
+| one partition             | 7.845 mW           | partition's release run at 9b46185, workload run,   |
 |                           |                    | TT, functional mode                                 |
 +---------------------------+--------------------+-----------------------------------------------------+
 | one register file         | 2.5 mW (estimate)  | assumed by the top's sign-off (``macro_mw``), 40 mW |
 |                           |                    | for the sixteen                                     |
 +---------------------------+--------------------+-----------------------------------------------------+
-| whole block               | 160.96 mW          | top's release run at 21c3aa5 on T26, which counts   |
+| whole block               | 163.18 mW          | top's release run at 9b46185 on T27, which counts   |
 |                           |                    | each partition with its own run's figure            |
 +---------------------------+--------------------+-----------------------------------------------------+
 
@@ -470,14 +469,14 @@ Timing
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | Check                                  | Setup, SS          | Hold, FF           | Source                                 |
 +========================================+====================+====================+========================================+
-| partition, every mode and corner       | +10.2 ps           | +11.5 ps           | partition's release run at 8f362b1     |
+| partition, every mode and corner       | +23.3 ps           | +10.4 ps           | partition's release run at 9b46185     |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | top with the partition's views, flow   | +11.85 ps          | +7.66 ps           | ECO log of T27                         |
 | extraction                             |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 | flat across both levels, functional    | +11.8 ps           | +4.8 ps            | ``make flat-timing`` on T27            |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
-| top with the partition's views,        | +5.9 ps            | +7.0 ps            | top's release run at 21c3aa5 on T26    |
+| top with the partition's views,        | +14.0 ps           | +7.3 ps            | top's release run at 9b46185 on T27    |
 | sign-off, functional                   |                    |                    |                                        |
 +----------------------------------------+--------------------+--------------------+----------------------------------------+
 
@@ -578,10 +577,10 @@ rules that the kit's stock blocks break too.
 
 =================================== ============================= ============================
 check                               partition, release run at     top, release run at
-                                    8f362b1 on P6                 21c3aa5 on T26
+                                    9b46185 on P7                 9b46185 on T27
 =================================== ============================= ============================
 DRC windows checked                 36 of 100                     279 of 1,395                
-DRC markers not judged              21,647 in 11 rules            208,911 in 17 rules         
+DRC markers not judged              20,586 in 11 rules            209,886 in 17 rules         
 mutants caught by the own bench     28 of 30, 18 of 20            26 of 30, 20 of 20
 =================================== ============================= ============================
 

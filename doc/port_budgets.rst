@@ -71,8 +71,8 @@ Budgets are in ps for the functional mode, with the shift budget as a share
 of the 5000 ps shift period. Slack is the least over the group's pins in the
 functional mode, in ps. For an output it is the slack at the pin, and for an
 input that of the endpoints whose worst path starts at the pin. The
-partition's figures come from its release run at 8f362b1 on run P6, and the
-top's from its release run at 21c3aa5 on run T26, both read from the runs'
+partition's figures come from its release run at 9b46185 on run P7, and the
+top's from its release run at 9b46185 on run T27, both read from the runs'
 endpoint tables by ``make port-slack``.
 
 .. list-table::
@@ -97,40 +97,40 @@ endpoint tables by ``make port-slack``.
      - 291, about 240 from pin to register, so the retire registers sit in
        the edge strip next to partition K
      - 65%
-     - +67.3
-     - +30.2
-     - +168.1
-     - +7.0
+     - +62.1
+     - +32.1
+     - +165.5
+     - +7.3
    * - top
      - ``axil_*`` in and out
      - ``clk_cfg``
      - 700, 700
      - 966 of the 1666 ps period, registers in the west region
      - 42%
-     - +519.9
-     - +98.3
-     - +737.0
-     - +38.7
+     - +498.4
+     - +93.0
+     - +733.7
+     - +43.8
    * - top
      - ``exp_ready`` in, ``exp_valid``, ``exp_data``, ``exp_last`` out
      - ``clk_prof``
      - 375, 375
      - 458, registers at the west edge
      - 45%
-     - +5.9
-     - +123.2
-     - +197.8
-     - +54.9
+     - +29.1
+     - +62.9
+     - +203.8
+     - +27.9
    * - top
      - ``cfg_phase`` out
      - ``clk_prof``
      - none, 375
      - 458, a leaf flop at the west edge
      - 45%
-     - +164.9
-     - +210.4
-     - +317.7
-     - +96.2
+     - +110.4
+     - +261.3
+     - +284.2
+     - +121.8
    * - top
      - ``scan_in``, ``scan_out``
      - clock of the chain
@@ -138,9 +138,9 @@ endpoint tables by ``make port-slack``.
      - 500, setup not timed in func
      - 40%
      - not timed
-     - +47.7
+     - +50.3
      - not timed
-     - +14.8
+     - +14.5
    * - top
      - ``rst_prof_n``, ``rst_cfg_n``, ``rst_trcK_n`` in
      - none
@@ -148,9 +148,9 @@ endpoint tables by ``make port-slack``.
      - 833 from the pin to the synchronizer, 583 from ``rst_trcK_n`` to
        partition K
      - 5000, 3500
-     - +505.5
+     - +531.2
      - removed
-     - +563.6
+     - +571.2
      - removed
    * - top
      - ``scan_en``, ``test_mode`` in
@@ -169,30 +169,30 @@ endpoint tables by ``make port-slack``.
      - 542, 542
      - 291, T0 registers at the retire edge
      - 65%
-     - +59.2
-     - +53.1
-     - +164.1
-     - +13.9
+     - +69.5
+     - +44.7
+     - +166.6
+     - +11.6
    * - partition
      - ``ev_credit``, ``rst_prof_n`` in
      - ``clk_prof``
      - 583, none
      - 250
      - 70%
-     - +10.2
-     - +38.8
-     - +111.4
-     - +15.4
+     - +23.3
+     - +28.5
+     - +112.9
+     - +12.7
    * - partition
      - ``ev_valid``, ``ev_record``, ``ev_rptr_gray`` out
      - ``clk_prof``
      - none, 583
      - 250
      - 70%
-     - +60.6
-     - +89.0
-     - +148.4
-     - +39.4
+     - +51.1
+     - +87.1
+     - +144.5
+     - +38.8
    * - partition
      - ``ev_wptr_gray``, ``ev_flush``, ``st_drained``, ``st_drops``,
        ``st_drops_req`` out
@@ -201,39 +201,39 @@ endpoint tables by ``make port-slack``.
      - 250, held against the launching clock so that the bits of a Gray
        pointer or of the held drop count stay close together
      - 70%
-     - +101.9
-     - +78.0
-     - +160.6
-     - +36.5
+     - +100.2
+     - +75.7
+     - +161.4
+     - +35.5
    * - partition
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk_trc``
      - 583, 583
      - 250
      - 70%
-     - +36.7
-     - +73.0
-     - +131.2
-     - +18.7
+     - +41.7
+     - +65.3
+     - +131.5
+     - +20.6
    * - partition
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk_prof``
      - 583, 583
      - 250
      - 70%
-     - +91.3
-     - +47.9
-     - +163.6
-     - +16.0
+     - +79.4
+     - +38.3
+     - +155.5
+     - +10.4
    * - partition
      - ``cfg_enable``, ``st_drops_ack``, ``cfg_hash_seed``, ``rst_trc_n`` in
      - none
      - none
      - 250 from the pin to the ``clk_trc`` synchronizer, 583 in the top
      - 1500
-     - +113.0
+     - +113.1
      - removed
-     - +174.5
+     - +175.9
      - removed
    * - partition
      - ``scan_en``, ``test_mode`` in
@@ -248,16 +248,17 @@ endpoint tables by ``make port-slack``.
 
 K runs from 0 to 7, so each top row with K stands for eight groups. For the
 asynchronous rows the shift column gives the bound in ps, and their slack is
-against the bound. At the partition the worst setup slack of all, +10.2 ps,
+against the bound. At the partition the worst setup slack of all, +23.3 ps,
 is the synchronous ``rst_prof_n`` into the credit counter, and the worst hold
-slack at a port, +13.9 ps at FF, is a retire input. At the top the export
-link is the tightest group for setup, with +5.9 ps at SS, and a retire input
-for hold, with +7.0 ps at FF, and these are also the top's worst setup and hold slack in the
-functional mode.
+slack at a port, +10.4 ps at FF, is a scan input of chain 1. At the top the
+export link is the tightest group for setup, with +29.1 ps at SS, and a
+retire input for hold, with +7.3 ps at FF, which is also the top's worst
+hold slack in the functional mode. The top's worst setup slack, +14.0 ps at
+SS, is a register file's read data into a bank's count register.
 
-In shift every group of the partition keeps at least +1260 ps of setup slack
-at SS (release run at 8f362b1 on P6), and every group of the top at least
-+1526 ps (release run at 21c3aa5 on T26), and hold is as in the functional
+In shift every group of the partition keeps at least +1273 ps of setup slack
+at SS (release run at 9b46185 on P7), and every group of the top at least
++1521 ps (release run at 9b46185 on T27), and hold is as in the functional
 mode (``make
 port-slack PORT_SLACK_MODE=shift`` on the same runs). ``scan_en`` and ``test_mode`` are held by case analysis
 in both modes, so no path from them is timed at either level, and the budget

@@ -8,111 +8,59 @@ count table of eight SRAM banks in the top (`hpp_top`), and a 16-entry top-k
 tracker exports the hottest paths. The block is built for ASAP7 at 1.2 GHz
 (833 ps) from one hardened partition placed eight times and the top.
 
-![hpp_top routed (run T26): four partitions on each long edge, the spine with four bank columns](runs/hpp_top_routed.png)
+![hpp_top routed (run T27): four partitions on each long edge, the spine with four bank columns](runs/hpp_top_routed.png)
 
 The specification is in doc/ (start with *Quiraing-HPP specification* and
-*Quiraing-HPP interface*). See Status for what is signed off.
+*Quiraing-HPP interface*). See Status for what is signed off, and tools/ for
+the tools that the flow runs at each step.
 
-## Targets and results
+## Release 1.3
 
-The figures come from the layouts of runs P6 (partition) and T26 (top), which
-the flow as committed at 328f83a builds, from the release runs of sign-off
-at 8f362b1 (partition) and 21c3aa5 (top), section Release 1.2, and from the
-checks named, run on T26 in the working build at ce2221c (the RTL and flow of
-the release). RTL freeze is at commit 1427074. Three RTL changes followed it:
-at 97db62b the ingress buffer's read became defined at every pointer value
-(design review A11), at 6da3466 the reset mend of the configuration domain
-(section Release 1.1), and at ce2221c the handshake that keeps the
-partitions' seed copy still while a partition can take lanes (section
-Release 1.2).
-*Runs* (runs/README.rst) lists every run and runs/records/ gives the reasons.
+Release 1.3 is commit 9b46185, and its layouts are runs P7 (partition) and
+T27 (top), which the flow as committed at 6cb7ed8 builds. Both levels are
+signed off with the release bars, in a clone of the repository whose layouts
+were built there and are byte for byte those of the working build:
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +10.2 ps, hold +11.5 ps (sign-off, every mode and corner) | P6, partition release run |
-| clock, top | as above | sign-off with the partition views: setup +5.9 ps, hold +7.0 ps, recovery +752.9 ps, removal +62.6 ps, every mode and corner; flat across both levels: setup +6.6 ps at SS, hold +1.8 ps at FF; flow extraction: setup +11.6 ps, hold +7.5 ps | T26, top release run, `make flat-timing`, ECO log |
-| shift mode | 5 ns | flat: setup +1535.0 ps at SS, hold +1.8 ps at FF | T26, `make flat-timing` |
-| bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` in both release runs |
-| branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` in both release runs |
-| cells per partition | about 35,000 placed (estimate), 70,000 planned in the limits | 32,053 synthesized, 42,707 routed with taps | P6, `make unit-cells` |
-| top's own cells | 30,000 (first estimate), 60,000 planned in the limits (sign-off bar 1.5 times) | 86,362 synthesized (sign-off size check passes), 135,923 routed with taps (*Quiraing-HPP specification*, section Cells and area by unit) | T26, `make unit-cells` |
-| partition utilization | 66% of the routed cells | 65.8% routed (5,679.7 of 8,626.7 um2), 63.5% placed | P6, `make check-floorplan` |
-| outlines | partition die at most 9,220 um2, top die at most 136,000 um2 | partition 95.04 x 95.04 um (9,032.6 um2), die 446.04 x 300.24 um (133,918.1 um2), channels 10.80 um | P6, T26, sign-off goals in both release runs |
-| routing layers | partition M6, top M7 | M6, M7 | flow settings |
-| `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | 544 to 592 ps at SS, 47 ps over the block, at most 35 ps in a region (FF: 335 to 368 ps, 33 ps) | T26, `make clock-report` |
-| `clk_cfg` insertion and skew | 450 ps, 60 ps | 383 to 392 ps, 9 ps at SS | T26, `make clock-report` |
-| `clk_trcK` insertion and skew | 380 ps, 60 ps | 226 to 254 ps, at most 24 ps at SS | T26, `make clock-report` |
-| `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,244) | T26, `make clock-report` |
-| SLVT share | at most 25% | 0% at both levels | T26, `make clock-report` |
-| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.35% (VDD), 1.69% (VSS); partition 0.16%, 0.14%; top 1.20%, 1.54% | both release runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
-| router DRC | none | partition 0, top 0 | P6, T26, `make check-route-drc` |
-| coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top 100%, 99.3%, each by the design's own bench | release runs at 8f362b1 and 21c3aa5 |
-| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top 86.7%, 100%, with 4 survivors by its own bench (8, 10, 11 and 25, listed in runs/signoff/hpp_top.txt, section 1) | release runs at 8f362b1 and 21c3aa5 |
-| equivalence | proof | the final netlists of P6 and of T26 proved against their RTL with no X allowance (partition exit 0 in 60 s in the CI run at ea90432, top exit 0 in 20 s at ce2221c) | `make equiv` |
-
-## Release 1.2
-
-Release 1.2 is commit 21c3aa5. It mends a defect of release 1.1 (a979997):
-the partitions' copy of `HASH_SEED` could change while a short enable pulse
-was still in a partition's enable synchronizer, or while the partition
-already hashed, so that the window counted under the later seed, whole or in
-part. Two back-to-back writes make such a pulse, and core clocks from 1.3 ns
-up showed it. The mend is in the top's RTL alone (commit ce2221c, and
-runs/records/seed_handshake.rst): each partition enable and the partition's
-`st_drained` form a handshake, an enable that `rst_cfg_n` cuts before its
-partition has seen it is raised again after the reset, and the copy loads
-only with no enable up or owed and every partition drained (*Quiraing-HPP
-specification*, section Configuration and status). The partition's netlist
-and layout are unchanged (P6), and the top was laid out again by the flow as
-committed (T26). No ECO or metal-change script was written for the mend, and
-none of the earlier ones became unneeded: the flow's own ECO stage is the
-only one, and it stays in the build.
-
-Both levels are signed off with the release bars in the release clone (its
-build folder that of release 1.1), pulled forward: the partition at
-8f362b1 and the top at 21c3aa5. Between the two only runs/signoff.csv
-changed, where the top's synthesized cells and cell area were re-recorded
-from T26. The build stages compare their inputs' content, so the partition
-ran again from synthesis (the comments of its constraints changed) and gave
-P6 byte for byte, and the top gave T26, byte for byte that of the working
-build.
-
-| level | run | verdict | checks | run time | excerpt |
+| level | run | verdict | checks | run time | output |
 |---|---|---|---|---|---|
-| `hpp_part` | 8f362b1 | SIGNOFF PASS | 29 passed, 5 not applicable | 38 minutes, at 8 cores | runs/signoff/hpp_part.txt, section 1 |
-| `hpp_top` | 21c3aa5, patience 5 | SIGNOFF PASS | 30 passed, 4 not applicable | 3 hours 30 minutes, at 12 cores | runs/signoff/hpp_top.txt, section 1 |
+| `hpp_part` | 9b46185 | SIGNOFF PASS | 29 passed, 5 not applicable | 55 minutes, at 6 cores | runs/signoff/hpp_part.txt, section 1 |
+| `hpp_top` | 9b46185, patience 5 | SIGNOFF PASS | 30 passed, 4 not applicable | 4 hours 4 minutes, at 11 cores | runs/signoff/hpp_top.txt, section 1 |
 
-The top's run finished its port audits (clocks, sdc, constrained and
-exceptions) 3 hours 20 minutes in, within the time-out of 300 minutes
-(patience 5), and the record check found all 20 figures within 2% of
-runs/signoff.csv: setup +5.9 ps (`exp_ready` into the export's beat
-register at SS), hold +7.0 ps (a retire input at FF), 160.96 mW. A first
-start of the run at 7 cores, beside the partition's run and then beside a
-CI run, was stopped by the kernel for want of memory 27 minutes in and gave
-no verdict; the run above was started again with nothing else beside it
-(its output follows the run's in runs/signoff/hpp_top.txt, section 1).
+The partition's run shared the machine with a CI run for its first 30 minutes and with the top's run for its last 24. The top's port audit of the functional mode at SS took from 57 minutes to 4 hours 2 minutes into its run, within the time-out of 300 minutes (patience 5), and both record checks found all 20 figures within 2% of runs/signoff.csv. Partition: setup +23.3 ps (`rst_prof_n` into the credit counter), hold +10.4 ps (a scan input at FF), 7.845 mW. Top: setup +14.0 ps (a register file's read data into a bank counter at SS), hold +7.3 ps (a retire input at FF), recovery +706.8 ps, removal +142.3 ps, 163.18 mW.
 
-The tests of the defect, `test=seed_pulse_reset` and `test=seed_pulse_write`
-(*Quiraing-HPP specification*, section Verification), sweep core K from
-0.833 to 16 ns. They fail on the RTL of 96c6f42 in both simulators and pass
-on the mended RTL. They run at the end of the design's run `test=resets`, so
-sign-off's bench, gate-level runs and mutants run them too, and in `make
-bench-reset-cases` and its four-state twin.
+Release 1.3 mends the enable handshake of release 1.2 (21c3aa5) across
+trace resets and queue flushes. The slave took a low `st_drained` as the
+partition's sign that it had seen its enable, but `rst_trcK_n` and the
+queue flushes also lowered it, and `rst_trcK_n` restarted the partition's
+enable synchronizer, so a waiting `HASH_SEED` could reach a partition that
+then took lanes. Now `st_drained` and the enable synchronizer take no reset,
+the flag falls only for the partition's own enable, lanes and entries, and
+the top builds `STATUS` from the flag and its own view of each queue
+(*Quiraing-HPP specification*, sections Disable and drain and Configuration
+and status). The tests `test=seed_trace_reset` and
+`test=seed_trace_reset_write` fail on the RTL of 00224b0 and pass on the
+release. Both levels were laid out again, and two flow changes came with
+them: the partition's repair on the global routes sizes without buffering,
+and the top's ECO repairs setup against port budgets that take no credit
+for a shared clock path. runs/records/seed_flag.rst gives the cause, the
+fix, the trials and the figures before and after. No ECO or metal-change
+script was written for this release, and none became unneeded.
 
-The project's own checks (`make equiv-top flat-timing scan-flush
-four-state-reset check-route-drc clock-report unit-cells`) passed on T26 in
-the working build at ce2221c, whose final DEF and GDS are byte for byte
-those of the release clone, and `make bench-review-faults` passed on the
-same RTL. `make ir-sum` on the two release runs gives 1.35% on VDD and 1.69% on VSS of the 3% per
-rail (runs/signoff/ir_sum.txt).
+The project's own checks (`make equiv flat-timing scan-flush
+four-state-reset check-route-drc clock-report unit-cells check-floorplan`)
+passed on P7 and T27 in the working build at 6cb7ed8, `make
+bench-reset-cases` and `make bench-reset-cases-4state` passed on the RTL of
+b8d0c3d with the tests of cd71417 (the two-state target with its two listed
+misses), and `.ci/run` passed on a clean clone of 9b46185 with an empty HOME in 1,666 s, beside the partition's release run. `make ir-sum` on the two release runs gives
+1.36% on VDD and 1.70% on VSS of the 3% per rail (runs/signoff/ir_sum.txt).
 
 What sign-off does not cover on this kit:
 
 - LVS. ASAP7 has no LVS deck, so sign-off traces the GDS's metal and vias to
   the cells' pins and extracts no device.
-- Full DRC. The deck runs on a random sample of windows (36 of 100 in the
-  partition, 279 of 1,395 in the top), and markers in rules that the kit's
-  own stock blocks break are counted but not judged.
+- Full DRC. The deck runs on a random sample of windows (36 of 100 in the partition, 279 of 1,395 in the top), and
+  markers in rules that the kit's own stock blocks break are counted but not
+  judged.
 - The register files. `fakeregfile_128x64` has a LEF and a typical Liberty
   view and no layout, so DRC and LVS take it as a black box with its LEF
   pins, every path through it is timed from the typical view with a 10%
@@ -121,140 +69,96 @@ What sign-off does not cover on this kit:
 - Inside the partitions, the top's crossing and LVS checks stop at the
   partition's pins. The partition's own release run judges its inside.
 
-## Release 1.1
+Earlier releases, each signed off at both levels with the release bars; their
+defects and runs are in the run records named:
 
-Release 1.1 is commit a979997. It mends three defects of release 1.0
-(33143d0) that showed when the configuration domain was reset: `rst_cfg_n`
-alone started a snapshot and a counter copy that nobody had requested; in a
-joint reset with `rst_prof_n`, which stops `clk_cfg`, the AXI4-Lite slave
-held `axil_bvalid` and `axil_rvalid` and acted after the restart on stale
-state; and `rst_cfg_n` alone changed the partitions' hash seed while they
-were still taking lanes. The mend is in the top's RTL alone (commit 6da3466,
-and runs/records/reset_mend.rst): the request toggles take the `clk_prof`
-reset, the `clk_cfg` reset synchronizer and the 20 slave flops that the
-ports and the trace clocks see clear asynchronously on `rst_cfg_n`, and the
-partitions hash with a copy of `HASH_SEED` that is loaded only while every
-partition is disabled and drained. The partition's netlist and layout are
-unchanged (P6), and the top was laid out again (T25).
+| release | commit | layouts | sign-off output | record |
+|---|---|---|---|---|
+| 1.2 | 21c3aa5 | P6, T26 | section 2 of runs/signoff/hpp_part.txt and hpp_top.txt | runs/records/seed_handshake.rst |
+| 1.1 | a979997 | P6, T25 | section 3 | runs/records/reset_mend.rst |
+| 1.0 | 33143d0 | P6, T23 | section 4 | runs/README.rst |
 
-Both levels are signed off with the release bars in a clone whose build
-folder was empty when it was made at e24554d, and which was then pulled
-forward: the partition at cbb2d0a and the top at a979997, in the order that
-`make signoff` uses. The build stages compare their inputs' content, so
-after e24554d only the stages from the ECO on ran again (`flow/eco.tcl`
-changed for the top), and the layouts are P6 and T25, byte for byte those
-of the working build. Between cbb2d0a and a979997 only the CI make targets,
-the reset cases' list of misses and documents changed.
+## Targets and results
 
-| level | run | verdict | checks | run time | excerpt |
-|---|---|---|---|---|---|
-| `hpp_part` | cbb2d0a | SIGNOFF PASS | 29 passed, 5 not applicable | 48 minutes, at 8 cores beside a CI run | runs/signoff/hpp_part.txt, section 2 |
-| `hpp_top` | a979997, patience 5 | SIGNOFF PASS | 30 passed, 4 not applicable | 4 hours 49 minutes, at 12 cores | runs/signoff/hpp_top.txt, section 2 |
+The figures come from the layouts P7 and T27, from the release runs of 1.3
+at 9b46185 (partition) and 9b46185 (top), and from the checks
+named, run on P7 and T27 in the working build at 6cb7ed8. *Runs*
+(runs/README.rst) lists every run, and runs/records/ gives the reasons.
 
-The top's two port audits ran side by side, shift in 187 minutes and func
-in 225, within the time-out of 300 minutes (patience 5), and the record
-check found all 20 figures within 2% of runs/signoff.csv.
-
-The release bars let nothing stand open: signoff/pending is empty, the
-record check compares every figure with runs/signoff.csv, and coverage and
-mutants count the design's own bench alone. The new tests of the three
-defects run inside the design's runs `test=axil`, `test=export` and
-`test=resets`, since the configuration takes at most twelve runs, and so
-sign-off's bench, gate-level runs and mutants run them too. The power-up
-case runs outside them, in `make bench-reset-cases` (two-state, eight
-random starts) and its four-state twin, and in the four-state reset check
-(`make four-state-reset`).
-
-The project's own checks (`make scan-flush scan-flush-broken flat-timing
-clock-report clock-report-tight check-floorplan check-route-drc unit-cells
-equiv-top`) passed on T25 in the working build at a979997, whose final DEF
-and GDS are byte for byte those of the release clone. `make
-four-state-reset four-state-reset-broken` and `make bench-reset-cases
-bench-reset-cases-4state` passed on the same RTL, the two-state target with
-its two listed misses, and the local CI run covered them again. `make
-ir-sum` on the two release runs gives 1.36% on VDD and 1.69% on VSS of the 3% per rail (runs/signoff/ir_sum.txt).
+| target | limit | measured | run |
+|---|---|---|---|
+| clock, partition | 833 ps at SS, 5% OCV, 25 ps setup uncertainty | setup +23.3 ps, hold +10.4 ps (sign-off, every mode and corner) | P7, partition release run |
+| clock, top | as above | sign-off with the partition views: setup +14.0 ps, hold +7.3 ps, recovery +706.8 ps, removal +142.3 ps, every mode and corner; flat across both levels: setup +11.8 ps at SS, hold +4.8 ps at FF; flow extraction: setup +11.9 ps, hold +7.7 ps | T27, top release run, `make flat-timing`, ECO log |
+| shift mode | 5 ns | flat: setup +1526.4 ps at SS, hold +4.8 ps at FF | T27, `make flat-timing` |
+| bank updates per 1000 cycles | 1000 | 1001 | bench run `test=workload` in both release runs |
+| branches per 1000 trace cycles | 4000 | 4000 | bench run `test=workload` in both release runs |
+| cells per partition | about 35,000 placed (estimate), 70,000 planned in the limits | 31,882 synthesized, 41,348 routed with taps | P7, `make unit-cells` |
+| top's own cells | 30,000 (first estimate), 60,000 planned in the limits (sign-off bar 1.5 times) | 86,967 synthesized (sign-off size check passes), 136,947 routed with taps (*Quiraing-HPP specification*, section Cells and area by unit) | T27, `make unit-cells` |
+| partition utilization | 66% of the routed cells | 66.2% routed (5,707.6 of 8,626.7 um2), 62.0% placed | P7, `make check-floorplan` |
+| outlines | partition die at most 9,220 um2, top die at most 136,000 um2 | partition 95.04 x 95.04 um (9,032.6 um2), die 446.04 x 300.24 um (133,918.1 um2), channels 10.80 um | P7, T27, sign-off goals in both release runs |
+| routing layers | partition M6, top M7 | M6, M7 | flow settings |
+| `clk_prof` insertion and skew | 650 ps, 120 ps, 60 ps in a region | 538.8 to 589.1 ps at SS, 50.3 ps over the block, at most 31.1 ps in a region (FF: 324.6 to 359.8 ps, 35.2 ps) | T27, `make clock-report` |
+| `clk_cfg` insertion and skew | 450 ps, 60 ps | 367.1 to 378.6 ps, 11.5 ps at SS | T27, `make clock-report` |
+| `clk_trcK` insertion and skew | 380 ps, 60 ps | 233.9 to 252.4 ps, at most 15.7 ps at SS | T27, `make clock-report` |
+| `clk_prof` flops behind trunk gates | at least 85% | 94.7% (17,281 of 18,252) | T27, `make clock-report` |
+| SLVT share | at most 25% | 0% at both levels | T27, `make clock-report` |
+| static IR drop | 3% per rail over both levels (1% partition, 2% top) | sum 1.36% (VDD), 1.70% (VSS); partition 0.15%, 0.14%; top 1.20%, 1.56% | both release runs, `make ir-sum` (runs/signoff/ir_sum.txt) |
+| router DRC | none | partition 0, top 0 | P7, T27, `make check-route-drc` |
+| coverage | 90% of lines and branches | partition 100% of lines, 98.1% of branches; top 100%, 99.3%, each by the design's own bench | both release runs |
+| mutants | 85% of 30, 70% of 20 in control, by the design's own bench at a release | partition 93.3%, 90.0%; top 86.7%, 100%, with 4 survivors by its own bench (8, 10, 11 and 25, listed in runs/signoff/hpp_top.txt, section 1) | both release runs |
+| equivalence | proof | the final netlists of P7 and T27 proved against their RTL with no X allowance (partition exit 0 in 43 s, top in 17 s, at 6cb7ed8) | `make equiv` |
 
 ## Status
 
-RTL freeze is declared at commit 1427074. Its last change held the tracker's
-clock gate open for one cycle after each write or halving, because a full
-tracker lost every second candidate (found by the bench's every-entry drain
-test). Three changes followed. At 97db62b the ingress buffer reads its last
-entry at pointer values 5 to 7, which the RTL had left undefined, and an
-assertion checks after reset that both pointers stay below five
-(*Quiraing-HPP design review*, A11). At 6da3466 the configuration domain's
-reset was mended (section Release 1.1). At ce2221c the partition enables
-and `st_drained` became a handshake that keeps the seed copy still while
-any partition can take lanes (section Release 1.2).
+RTL freeze is declared at commit 1427074. Four changes followed it: at
+97db62b the ingress buffer's read became defined at every pointer value
+(*Quiraing-HPP design review*, A11), at 6da3466 the reset mend of the
+configuration domain (release 1.1), at ce2221c the enable handshake that
+keeps the partitions' seed copy still (release 1.2), and at b8d0c3d the
+drained flag without reset that makes the handshake hold across trace
+resets and queue flushes (release 1.3).
 
 Closed:
 
-- Release 1.2 at 21c3aa5: SIGNOFF PASS with the release bars at both
-  levels (`hpp_part` 29 passed and 5 not applicable at 8f362b1, `hpp_top`
-  30 passed and 4 not applicable in 3 hours 30 minutes), on P6 and T26
-  built in the release clone (section Release 1.2, runs/signoff/hpp_part.txt
-  and runs/signoff/hpp_top.txt, section 1 each).
-- The seed copy defect of release 1.1, with tests that fail on the RTL of
-  96c6f42 and pass on the mended RTL: `test=seed_pulse_reset` and
-  `test=seed_pulse_write`, core K's clock swept from 0.833 to 16 ns, every
-  enable window checked for its key from an export.
-- Release 1.1 at a979997: SIGNOFF PASS with the release bars at both
-  levels (`hpp_part` 29 passed and 5 not applicable at cbb2d0a, `hpp_top`
-  30 passed and 4 not applicable in 4 hours 49 minutes), on
-  layouts built in a clone from an empty build folder (section Release 1.1, runs/signoff/hpp_part.txt and
-  runs/signoff/hpp_top.txt, section 2 each). Release 1.0 (33143d0) passed
-  at both levels on P6 and T23, and its runs are in section 3 of each file.
-- The three reset defects of release 1.0, each with tests that fail on the
-  RTL of 33143d0 and pass on the mended RTL: `rst_cfg_n` alone after an
-  `EXPORT` or a `PERF_SNAP` write, joint resets with a response waiting in
-  every order of release with a write offered in the first cycle, `rst_cfg_n`
-  alone with lanes in every cycle under a nonzero seed, and power-up through
-  a joint reset in both simulators (*Quiraing-HPP specification*, section
-  Verification).
+- Release 1.3: SIGNOFF PASS with the release bars at both levels at 9b46185 (`hpp_part` 29 passed and 5 not applicable, `hpp_top` 30 passed and 4 not applicable in 4 hours 4 minutes), on P7 and T27 built in the release clone (section Release 1.3, runs/signoff/hpp_part.txt and runs/signoff/hpp_top.txt, section 1 each).
+- The seed copy across trace resets and queue flushes. `test=seed_trace_reset`
+  and `test=seed_trace_reset_write` sweep core 5 from 2.0 to 16.4 ns, the
+  `CTRL` = 0 write from one cycle before to four after `rst_trc5_n` rises and
+  three overlaps of `rst_prof_n` and `rst_trc5_n`, 144 points each, and check
+  every execution's key from an export. On 00224b0, 37 and 36 points fail;
+  on the release all pass in both simulators. They run at the end of
+  `test=resets`, so sign-off's bench, gate-level runs and mutants run them,
+  and in `make bench-reset-cases` and its four-state twin.
+- The defects of releases 1.0 to 1.2, with their tests (runs/records/,
+  *Quiraing-HPP specification*, section Verification).
 - Hand-off: *Quiraing-HPP integration* (outline, instances, pins, power and
   IR budget, clocks with the insertion at each pin and in the views, the
   divider and `cfg_phase`, resets, test, hand-off views, estimates and known
-  weaknesses) and *Port budgets* (every port group of both levels with its
-  budget and its worst slack at SS and FF), both from P6 and T26. `make
-  handoff` built every view of both levels from a clean checkout with an
-  empty build folder (runs/handoff.txt).
-- Cells and area by unit at both levels, with the top's own logic set
-  against its 30,000-cell estimate (*Quiraing-HPP specification*, section
-  Cells and area by unit, from `make unit-cells` on P6 and T26), and the
-  area column of *Runs*.
-- Specification, interface, design review, trunk plan with the measured
-  latencies, skews, gate arrivals and enable slacks by region, constraints,
-  scan, flat timing and protocol models, in doc/.
+  weaknesses) and *Port budgets*, with the layout figures of P7 and T27.
+- Cells and area by unit at both levels (*Quiraing-HPP specification*,
+  section Cells and area by unit, `make unit-cells` on P7 and T27).
+- Specification, interface, design review, trunk plan, constraints, scan,
+  flat timing and protocol models, in doc/.
 - RTL of every unit at full size. The testbench passes all twelve runs in
   Verilator and in the four-state simulator, with both figures at target, in
-  both release runs. Its reference model follows both victim phases that the
-  specification allows after a trace reset, and a sign-off fault in which the
-  losing spill wraps past 255 is caught by the bench.
-- Every design review item is closed. The last two, A1 (two trace resets
-  with the partition's gate closed between them) and S3 (a trace reset in
-  each cycle of a crossing), have directed bench cases that pass and that
-  fail on patches bringing back each fault (`make bench-review-faults`, in
-  CI).
+  both release runs. A sign-off fault in which the losing spill wraps past
+  255 is caught by the bench.
+- Every design review item is closed, A1 and S3 with directed bench cases
+  that fail on patches bringing back each fault (`make bench-review-faults`,
+  in CI).
 - Both levels through synthesis, scan, floorplan, clock trees, routing, an
   ECO stage, fill, GDS and the hand-off views, with no router violations.
-  Partition utilization 65.8% of the routed rows (P6).
 - Clock trees per the trunk plan: every insertion, skew, gated-share and SLVT
-  target is met at SS and FF (`make clock-report`, T26).
+  target is met at SS and FF (`make clock-report`, T27).
 - Scan: 2 chains in the partition and 32 at the top, each in one clock
   domain. The shift simulation passes every chain at both levels and fails
-  on each broken case (`make scan-flush`, P6 and T26).
+  on each broken case (`make scan-flush`, P7 and T27).
 - Four-state reset check: no control output unknown in 4000 cycles after
   reset, and the AXI4-Lite ready and valid outputs 0 through a power-up
   joint reset with the first write answered once (`make four-state-reset`).
-- Equivalence: both levels' final netlists of P6 and T26 are proved equal to
-  their RTL with no X allowance (`make equiv`; tools/README.rst gives the
-  jobs and the bad inputs tried).
-- Own checks on P6 and T26 at ce2221c, each with its bad case: scan shift,
-  four-state reset, flat timing at SS and FF in both modes, the clock report
-  against every tree and gate target, the IR sum, the floorplan and
-  utilization check, and the router reports. The report scripts of this
-  release (port slack, view latency, cells by unit) each have a good and a
-  refused bad case in CI.
+- Equivalence: the final netlists of P7 and T27 are proved equal to their
+  RTL with no X allowance (`make equiv`; tools/README.rst gives the jobs and
+  the bad inputs tried).
 - CI (`.ci/run`): both levels through detailed routing, ECO and GDS, the
   design groups with coverage and mutants, `signoff run --early` on both
   placed DEFs, the floorplan and scan check, equivalence of both levels'
@@ -262,117 +166,73 @@ Closed:
   and grid checks, the router reports of both levels, flat timing of both
   levels (fails on negative slack that signoff/pending does not list), the
   scan shift and four-state reset checks, the reset cases in both
-  simulators, and the report scripts' cases. One
-  make runs these jobs, six at a time, each as soon as the files it reads
-  exist. `.ci/run` passed on a clean clone of 2bfa7cf (layouts P6 and T26)
-  with an empty HOME in 1,114 s (19 minutes), beside the top's release run,
-  which the kernel then stopped for want of memory (section Release 1.2). It
-  passed on a clean clone of ea90432 in 1,671 s beside the partition's
-  release run of 1.1, and on a clean
-  clone of 73eaed1 (layouts P6 and T23) with nothing else running in 947 s
-  (16 minutes). Times of the run at 73eaed1:
-
-  | job | cores | time |
-  |---|---|---|
-  | partition layout, GDS and both sets of views | 4 | 4.5 min |
-  | top synthesis to final views | 4 | 12.2 min |
-  | design groups, top (bench, coverage, mutants) | 5 | 15.7 min |
-  | design groups, partition | 2 | 9.3 min |
-  | early groups, partition and top | 2 each | 3.6 min, 10.0 min |
-  | routed groups, partition | 2 | 9.7 min |
-  | equivalence, partition and top | 4 | 39 s, 16 s |
-  | flat timing, two corners side by side | 2 x 4 | 3.5 min |
-  | scan shift, partition and top, before the bad cases | 4 | 5 s, 59 s |
-  | floorplan check, router reports, four-state checks | 1 | under 10 s each |
+  simulators, and the report scripts' cases, six jobs at a time in one make.
+  `.ci/run` passed on a clean clone of 9b46185 (layouts P7 and T27) with an empty HOME in 1,666 s (28 minutes), beside the partition's release run.
 
 Open:
 
-- Mutant survivors at the top: four by the design's own bench in the
-  release runs of 1.0 and 1.1 (8, 10, 11 and 25; the bars pass), two (10
-  and 11) with the extra bench, which kills 8 and 25. An
-  inverted bit of the reset hold counter's decrement gives the same four
-  cycles of hold from every reset. A lost reset of partition 2's read
-  pointer shows only from some random power-up states of the flattened
-  netlist, where the queue deadlocks, and from none in the RTL, so no seed
-  catches it in both (*Mutant survivors and their tests*).
+- Mutant survivors at the top: four by the design's own bench in every release run since 1.0 (8, 10, 11 and 25; the bars pass), two (10 and 11) with the extra bench, which kills 8 and 25. An inverted bit of the
+  reset hold counter's decrement gives the same four cycles of hold from
+  every reset. A lost reset of partition 2's read pointer shows only from
+  some random power-up states of the flattened netlist, and from none in the
+  RTL (*Mutant survivors and their tests*).
+- The port budgets count from the register nearest the mean clock arrival,
+  and which register that is depends on what a session loads: the flow
+  (both corners), sign-off (one corner, partition views) and flat timing
+  (one corner, partition netlists) can each take another, and the credit
+  for the shared clock path then differs by up to 58 ps on an export
+  output. The top's ECO repairs setup without that credit, and flat timing
+  keeps its own choice (a partition register in T27). Hold is still repaired
+  against the flow's choice.
+- The trunk plan's table of enable slacks at the trunk gates is T26's, since
+  no report gives it per gate. Flat timing of T27 gives the least enable
+  setup slack as +12.6 ps at SS, at bank pair 3's gate (53 ps in T26).
 - In CI the routed top is judged by flat timing, the equivalence proof, the
   early groups and the router's reports, not by sign-off's timing groups,
-  whose port audits ended 3 hours 20 minutes into the top's release run on
-  T26.
-- In T26 the repair on the global routes inserts 14,114 buffers on 13,478
+  whose port audits take over three hours at the top.
+- In T27 the repair on the global routes inserts 14,545 buffers on 13,776
   nets into or over the partitions. No limit asks for them. The layout
   tool's warning names them as its own crosstalk buffering, which it does on
   global-route estimates only (`make edge-repair-probe`, `make
-  edge-repair-steps`, tools/README.rst). T26 meets every target with the
+  edge-repair-steps`, tools/README.rst). T27 meets every target with the
   buffers, which stay.
-- The partition's slow timing view (P6) states a minimum `clk_trc` period of
-  832.997 ps, 0.003 ps under the clock. `make view-period` traced it: the
-  view writer states the clock's own period less 4 ppm whenever the paths
-  meet it (999.996 ps with the clock at 1,000 ps), and 826.461 ps, the
-  paths' own limit, with the clock at 700 ps. The timer's own report gives
-  826.45 ps at every period. A timer that reads the view at 833 ps therefore
-  sees 0.003 ps of margin where the paths have 6.5 ps. This is a property
-  of the view writer, stated in the integration notes, and not a design
-  fault.
-- Flat hold at FF is +1.8 ps in both modes (T26, +3.2 ps in T25), met but
-  thin.
+- The partition's slow timing view (P7) states a minimum `clk_trc` period of
+  832.997 ps, 0.003 ps under the clock, where the timer's own report gives
+  814.64 ps (`make view-period`). A timer that reads the view at 833 ps
+  therefore sees 0.003 ps of margin where the paths have 18.4 ps. This is a
+  property of the view writer, stated in the integration notes.
+- Flat hold at FF is +4.8 ps in both modes (T27), under the 5 ps that the
+  top's own repair aims at.
+- The design's twelve bench runs take about 62 s together, over the
+  40 s that sign-off advises for its gate-level runs and mutants, since
+  `test=resets` grew to about 28 s with the seed tests.
 - The sign-off fault of a losing spill that wraps past 255 is caught in
   Verilator by the older directed checks (`test=review`, `test=collisions`).
   The two-phase check of `test=export` rejects it only in the four-state
-  simulator; in Verilator `test=export` passes on the fault. `make
-  bench-review-faults` (in CI) runs that four-state case, which sign-off
-  does not.
+  simulator. `make bench-review-faults` (in CI) runs that four-state case,
+  which sign-off does not.
 - The review cases A1 and S3 run outside the design's twelve bench runs,
   in `make bench-review-cases` and in each level's extra bench of sign-off,
-  which counts for coverage and mutants except at a release. A1's deadlock
-  can arise only while `clk_prof` is slower than the partition's clock, so
-  most of its sweeps run `clk_prof` at 1.9 and 1.3 ns. The Verilator
-  build of `make bench-review-cases` counts the read side's edges in the
-  window (in WAIT, `w_ack` seen low with `w_req` high): 8 edges in 6 of the
-  12 slow sweeps, none at one period, and the test fails if no sweep reaches
-  it (seen to fail with only the one-period sweep, in `make
-  bench-review-faults`). Sign-off's extra bench builds without the count. The S3 faults are reproduced
-  by their effects (a credit lost, records sent twice), since a zero-delay
-  simulation cannot show a clear inside a setup window.
+  which counts for coverage and mutants except at a release. A1's window
+  was reached at 8 read side edges in 6 of the 12 slow sweeps of the
+  Verilator build; sign-off's extra bench builds without the count.
 - `make bench-reset-cases` lists two misses. From two-state random starts 3
-  and 6 of `test=power_joint`, the `clk_cfg` reset synchronizer's output
-  starts low, and the simulator applies an asynchronous clear only at its
-  falling edge, so the slave's ready and valid flops keep their random 1
-  until the first `clk_cfg` edge after the restart. The first write then
-  completes its handshake there with no response (start 3), or `arready`
-  and `rvalid` stay high through the reset (start 6). In silicon the low
-  level clears them at once, and the four-state runs pass from every order
-  of release. Clearing those flops from the raw `rst_cfg_n` as well would
-  let two-state simulation show it, but the raw reset would then reach more
-  than its synchronizer, against sign-off's rule for resets.
+  and 6 of `test=power_joint`, the simulator applies an asynchronous clear
+  only at its falling edge, so the slave's ready and valid flops keep their
+  random 1 until the first `clk_cfg` edge after the restart. In silicon the
+  low level clears them at once, and the four-state runs pass from every
+  order of release.
 - The reset tests leave some cases out: an `EXPORT` or `PERF_SNAP` write
   whose handshake falls in a `clk_prof` reset, `rst_cfg_n` while a snapshot
   is being sent, and a write response and read data waiting together in a
   joint reset. The AXI4-Lite monitor allows the ready and valid outputs to
-  stay high up to the fifth `clk_prof` edge of `rst_cfg_n`, so it would not
-  notice a return to a synchronous clear while `clk_cfg` runs.
-- The 22 flops that clear asynchronously on `rst_cfg_n` (the `clk_cfg`
-  reset synchronizer, the slave's four ready and valid flops, the eight
-  enables and the eight drop acknowledges) have no scan cell and are in no
-  chain, so scan does not test them.
-- The enable handshake takes any low `STATUS[K]` as partition K's sign
-  that it has seen its enable. The queue flush of `rst_prof_n` or
-  `rst_trcK_n` also holds `st_drained` low. If such a flush starts after an
-  enable rose and before the partition has seen it, and the enable is
-  cleared meanwhile, the slave takes the flush for the partition's answer.
-  A partition on a slow trace clock whose flush ends just as the enable's
-  last cycle passes its synchronizer can then take lanes while it shows
-  drained, and a `HASH_SEED` written meanwhile can reach the partitions
-  before those lanes are hashed. This is found by reasoning and is not
-  tested.
+  stay high up to the fifth `clk_prof` edge of `rst_cfg_n`.
+- The 22 flops that clear asynchronously on `rst_cfg_n` have no scan cell
+  and are in no chain, so scan does not test them.
 - `STATUS[K]` can read 1 while partition K's enable is up and the partition
   has not seen it yet, as *Quiraing-HPP interface* states under the
   register map. Software that clears an enable and polls `STATUS` at once
-  can therefore take the partition for drained before it has taken its
-  last lanes. The seed tests wait six trace cycles and eight `clk_prof`
-  cycles before they poll.
-- `make handoff` has not been run again on T26. *Port budgets* quotes
-  `make port-slack` on the release runs of 1.2.
+  can take the partition for drained before it has taken its last lanes.
 
 ## Building
 
@@ -390,7 +250,7 @@ Open:
 | `make view-period` | the minimum `clk_trc` period that the partition's slow view states, written with the clock at 700, 833 and 1,000 ps, beside the timer's own figure |
 | `make bench-review-cases` | the directed bench cases of design review items A1 and S3 (`test=reset_twice`, `test=reset_crossing`) in Verilator |
 | `make bench-review-faults` | those cases on copies of the RTL patched with each review fault (tests/cases/faults), each of which must fail; A1 with only its one-period sweep, which must fail on its window count; `test=export` in the four-state simulator on the losing-spill fault, which must fail |
-| `make bench-reset-cases`, `make bench-reset-cases-4state` | the configuration reset tests and power-up through a joint reset from eight starts, in Verilator (passes only when exactly the runs listed in tests/cases/reset_misses.txt fail) and in the four-state simulator |
+| `make bench-reset-cases`, `make bench-reset-cases-4state` | the configuration reset tests, the seed copy tests across short enables and trace resets, and power-up through a joint reset from eight starts, in Verilator (passes only when exactly the runs listed in tests/cases/reset_misses.txt fail) and in the four-state simulator |
 | `make own-checks` | scan shift of every chain, four-state reset check, flat timing at SS and FF in both modes, the clock report, and the IR drop sum, each with its bad case |
 | `make gds-part views-final-part` | the partition to GDS and its final views |
 | `make gds-top views-final-top` | the top to GDS and its final views |
